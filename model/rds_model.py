@@ -1,0 +1,794 @@
+import argparse
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+from model.crc32c import crc32c
+from model.formats import Command, Completion, HostWrite, SubCommand
+from model.pdu import (
+    BEAT_BYTES,
+    FLAG_DDGST,
+    FLAG_HDGST,
+    FULL_KEEP,
+    HEADER_BYTES,
+    PAYLOAD_OFFSET,
+    PDU_OVERHEAD,
+    PDU_TYPE_C2H_DATA,
+    PduHeader,
+    cid_fields,
+    last_keep,
+    make_cid,
+    split_beats,
+)
+
+# SIZES
+NUM_QUEUES = 32
+NUM_TAGS = 256
+NUM_SLOTS = 8
+NUM_MEMBERS = 4
+MAX_LENGTH = 2 * 1024 * 1024
+MIN_SEGMENT = 512
+MAX_SEGSHIFT = 8
+LINE_BYTES = 32
+WINDOW_MASK = (1 << 24) - 1
+COUNTER_MASK = (1 << 32) - 1
+ADDRESS_MASK = (1 << 64) - 1
+
+# REGISTER MAP
+REG_ID = 0x000
+REG_PARAM = 0x004
+REG_STATUS = 0x008
+REG_IRQ_ENABLE = 0x00C
+REG_FATAL = 0x010
+REG_UNDERFLOW_INFO = 0x014
+REG_ABORT = 0x018
+REG_ERR_INFO = 0x01C
+REG_HDGST_ERRORS = 0x020
+REG_DDGST_ERRORS = 0x024
+REG_FRAME_ERRORS = 0x028
+REG_CHECK_ERRORS = 0x02C
+REG_ABORTS = 0x030
+REG_PDUS = 0x034
+REG_CONN_SELECT = 0x040
+REG_CONN_CONFIG = 0x044
+REG_QUEUE_PATH = 0x100
+REG_QUEUE_SEG = 0x180
+
+ID_VALUE = 0x52445301
+AHB_REGISTERS = (REG_ID, REG_PARAM, REG_STATUS, REG_IRQ_ENABLE)
+COUNTER_REGISTERS = {
+    REG_HDGST_ERRORS: "hdgst_errors",
+    REG_DDGST_ERRORS: "ddgst_errors",
+    REG_FRAME_ERRORS: "frame_errors",
+    REG_CHECK_ERRORS: "check_errors",
+    REG_ABORTS: "aborts",
+    REG_PDUS: "pdus",
+}
+
+# ERR_INFO CAUSES
+CAUSE_NONE = 0
+CAUSE_CONNECTION = 1
+CAUSE_FRAMING = 2
+CAUSE_HDGST = 3
+CAUSE_LOOKUP = 4
+CAUSE_RANGE = 5
+
+# INTERPRETATIONS
+# Every point that the interface leaves open is settled in this block.
+#
+# - The intake takes the lowest free parent tag and the issue the lowest free slot.
+# - The descriptor queue depth is a constructor argument, unlimited by default, so
+#   only the 256 tags hold the intake back.
+# - A command with LENGTH out of range waits its turn in the descriptor queue and
+#   completes with DESC when the issue reaches it.
+# - A tkeep or tlast that disagrees with PLEN drops the whole PDU like any other
+#   framing error, with no host write and no debit.
+# - The room check adds in full precision, so a count that wrapped after an
+#   underflow leaves the connection without room until an abort or a reset.
+# - Host addresses wrap modulo 2^64, and host write bytes outside the strobes are zero.
+# - An abort runs as soon as it is requested, unless an issue choice is in flight,
+#   in which case it runs right after the choice is written.
+
+
+def choose_tag(busy):
+    return busy.index(False)
+
+
+def choose_slot(slots):
+    return next(slot for slot in range(NUM_SLOTS) if not slots >> slot & 1)
+
+
+# A framing, header digest or range error aborts its connection only while the
+# connection is enabled, as the abort section states. A connection that software
+# disabled keeps its entries until they complete or software writes ABORT.
+ABORT_ONLY_IF_ENABLED = True
+
+# The lookup fails for a disabled connection only while its abort waits or runs.
+# A connection that software disabled through CONN_CONFIG still places PDUs for
+# its outstanding segments.
+LOOKUP_FAILS_WHILE_ABORT_PENDING = True
+
+# A software ABORT write of a connection at or above NUM_CONN does nothing and
+# leaves the read-back value, like a CONN_CONFIG write through such a CONN_SELECT.
+ABORT_WRITE_OUT_OF_RANGE_IGNORED = True
+
+# ABORT reads back the connection of the last abort request, from software or
+# from a PDU error.
+ABORT_READBACK_ANY_SOURCE = True
+
+# AHB address bits 1:0 are ignored.
+AHB_IGNORE_BYTE_OFFSET = True
+
+
+class AhbError(Exception):
+    """The access ended with an ERROR response."""
+
+
+class PortNotReady(Exception):
+    """A transfer was offered while the port's ready is low."""
+
+
+@dataclass
+class Connection:
+    window: int = 0
+    enable: bool = False
+    outstanding: int = 0
+    slots: int = 0
+    range_debits: int = 0  # debited by range failures since the last abort, for the invariant only
+
+
+@dataclass
+class Entry:
+    conn: int
+    slot: int
+    ptag: int
+    seglo: int
+    offset: int
+    seglen: int
+    received: int = 0
+
+
+@dataclass
+class Parent:
+    tag: int
+    haddr: int
+    length: int
+    queue: int
+    handle: int
+    segment_size: int
+    next_segment: int = 0
+    placed: int = 0
+    lost: int = 0
+    unissued: int = 0
+    ddgst: bool = False
+    lost_flag: bool = False
+    nopath: bool = False
+    desc: bool = False
+
+    @property
+    def accounted(self):
+        return self.placed + self.lost + self.unissued
+
+    @property
+    def segment_count(self):
+        return -(-self.length // self.segment_size)
+
+
+@dataclass
+class IssueChoice:
+    kind: str  # "segment", "nopath" or "desc"
+    ptag: int
+    conn: int = 0
+    slot: int = 0
+    index: int = 0
+    offset: int = 0
+    seglen: int = 0
+
+
+@dataclass
+class PduResult:
+    conn: int
+    placed: bool
+    cause: int = CAUSE_NONE
+    ddgst_error: bool = False
+    abort_requested: bool = False
+    underflow: bool = False
+    header: PduHeader = None
+    host_writes: list = field(default_factory=list)
+    completions: list = field(default_factory=list)
+
+
+@dataclass
+class Counters:
+    hdgst_errors: int = 0
+    ddgst_errors: int = 0
+    frame_errors: int = 0
+    check_errors: int = 0
+    aborts: int = 0
+    pdus: int = 0
+
+    def bump(self, name):
+        setattr(self, name, (getattr(self, name) + 1) & COUNTER_MASK)
+
+
+class RdsModel:
+    def __init__(self, num_conn=96, descriptor_depth=None, auto_issue=False):
+        if num_conn % 16 or not 16 <= num_conn <= 128:
+            raise ValueError("NUM_CONN must be a multiple of 16 from 16 to 128")
+        self.num_conn = num_conn
+        self.descriptor_depth = descriptor_depth
+        self.auto_issue = auto_issue
+        self.irq_enable = 0
+        self.in_reset = False
+
+        self.events = []
+        self.sub_commands = []
+        self.host_writes = []
+        self.completions = []
+        self.retired = []
+
+        self._clear_core()
+
+    # CORE STATE
+    def _clear_core(self):
+        self.connections = [Connection() for _ in range(self.num_conn)]
+        self.entries = {}
+        self.parents = {}
+        self.tag_busy = [False] * NUM_TAGS
+        self.descriptors = deque()
+        self.queue_path = [0] * NUM_QUEUES
+        self.queue_seg = [0] * NUM_QUEUES
+        self.counters = Counters()
+        self.fatal = 0
+        self.err_info = 0
+        self.abort_last = 0
+        self.conn_select = 0
+        self.pending_aborts = deque()
+        self.choice = None
+        self.partial_beats = []
+        self.partial_tuser = 0
+
+    def assert_core_reset(self):
+        self.in_reset = True
+        self._clear_core()
+
+    def release_core_reset(self):
+        # The 128-cycle scrub leaves nothing to model, because the table is already empty.
+        self.in_reset = False
+
+    def core_reset(self):
+        self.assert_core_reset()
+        self.release_core_reset()
+
+    def ahb_reset(self):
+        self.irq_enable = 0
+
+    @property
+    def irq(self):
+        return bool(self.fatal and self.irq_enable & 1)
+
+    @property
+    def cmd_ready(self):
+        if self.in_reset or not (False in self.tag_busy):
+            return False
+        return self.descriptor_depth is None or len(self.descriptors) < self.descriptor_depth
+
+    @property
+    def pdu_ready(self):
+        return not self.in_reset
+
+    @property
+    def abort_busy(self):
+        return bool(self.pending_aborts)
+
+    # OUTPUT LOG
+    def _emit(self, kind, record):
+        self.events.append((kind, record))
+        if kind == "sub":
+            self.sub_commands.append(record)
+        elif kind == "hw":
+            self.host_writes.append(record)
+        else:
+            self.completions.append(record)
+
+    def _after_event(self):
+        self._run_aborts()
+        if self.auto_issue and self.choice is None:
+            self.issue()
+
+    # COMMAND INTAKE
+    def push_command(self, haddr, length, queue, handle):
+        """Offer one descriptor. Returns the parent tag that it took."""
+        if not self.cmd_ready:
+            raise PortNotReady("cmd_ready is low")
+        command = Command(haddr & ADDRESS_MASK, length & 0x3FFFFF, queue & 0x1F, handle & 0x3FF)
+        tag = choose_tag(self.tag_busy)
+        self.tag_busy[tag] = True
+
+        shift = min(self.queue_seg[command.queue] & 0xF, MAX_SEGSHIFT)
+        parent = Parent(
+            tag=tag,
+            haddr=command.haddr,
+            length=command.length,
+            queue=command.queue,
+            handle=command.handle,
+            segment_size=MIN_SEGMENT << shift,
+        )
+        parent.desc = not 1 <= command.length <= MAX_LENGTH
+        self.parents[tag] = parent
+        self.descriptors.append(tag)
+        self._after_event()
+        return tag
+
+    def push_command_word(self, word):
+        command = Command.unpack(word)
+        return self.push_command(command.haddr, command.length, command.queue, command.handle)
+
+    # ISSUE
+    def _enabled_members(self, queue):
+        members = []
+        path = self.queue_path[queue]
+        for member in range(NUM_MEMBERS):
+            byte = path >> (8 * member) & 0xFF
+            conn = byte & 0x7F
+            if byte & 0x80 and conn < self.num_conn and self.connections[conn].enable:
+                members.append((member, conn))
+        return members
+
+    def _has_room(self, conn, seglen):
+        state = self.connections[conn]
+        if state.outstanding == 0:
+            return True
+        return state.outstanding + seglen <= state.window
+
+    def issue_begin(self):
+        """Make the next issue choice and hold it in flight. Returns it, or None when the issue waits."""
+        if self.choice is not None:
+            raise RuntimeError("an issue choice is already in flight")
+        if self.in_reset or not self.descriptors:
+            return None
+        parent = self.parents[self.descriptors[0]]
+
+        if parent.desc:
+            choice = IssueChoice("desc", parent.tag)
+        else:
+            index = parent.next_segment
+            offset = index * parent.segment_size
+            seglen = min(parent.segment_size, parent.length - offset)
+            members = self._enabled_members(parent.queue)
+            if not members:
+                choice = IssueChoice("nopath", parent.tag, index=index, offset=offset)
+            else:
+                best = None
+                for member, conn in members:
+                    state = self.connections[conn]
+                    if state.slots == (1 << NUM_SLOTS) - 1:
+                        continue
+                    if not self._has_room(conn, seglen):
+                        continue
+                    key = (state.outstanding, member)
+                    if best is None or key < best[0]:
+                        best = (key, conn)
+                if best is None:
+                    return None
+                conn = best[1]
+                slot = choose_slot(self.connections[conn].slots)
+                choice = IssueChoice("segment", parent.tag, conn, slot, index, offset, seglen)
+
+        self.choice = choice
+        return choice
+
+    def issue_commit(self):
+        """Write the choice in flight. The slot set and the credit apply to the current values."""
+        choice = self.choice
+        if choice is None:
+            raise RuntimeError("no issue choice in flight")
+        self.choice = None
+        parent = self.parents[choice.ptag]
+
+        if choice.kind == "desc":
+            self.descriptors.popleft()
+            self._complete(parent)
+        elif choice.kind == "nopath":
+            self.descriptors.popleft()
+            parent.unissued += parent.length - choice.offset
+            parent.nopath = True
+            self._check_parent(parent)
+        else:
+            state = self.connections[choice.conn]
+            state.outstanding = (state.outstanding + choice.seglen) & WINDOW_MASK
+            state.slots |= 1 << choice.slot
+            seglo = choice.index % 32
+            self.entries[(choice.conn, choice.slot)] = Entry(
+                conn=choice.conn,
+                slot=choice.slot,
+                ptag=choice.ptag,
+                seglo=seglo,
+                offset=choice.offset,
+                seglen=choice.seglen,
+            )
+            parent.next_segment += 1
+            if parent.next_segment == parent.segment_count:
+                self.descriptors.popleft()
+            self._emit("sub", SubCommand(
+                cid=make_cid(choice.ptag, choice.slot, seglo),
+                conn=choice.conn,
+                queue=parent.queue,
+                offset=choice.offset,
+                seglen=choice.seglen,
+                handle=parent.handle,
+            ))
+
+        self._run_aborts()
+        return choice
+
+    def issue(self, limit=None):
+        """Issue until the head command waits or limit choices are made. Returns the sub-commands sent."""
+        before = len(self.sub_commands)
+        made = 0
+        while limit is None or made < limit:
+            if self.issue_begin() is None:
+                break
+            self.issue_commit()
+            made += 1
+        return self.sub_commands[before:]
+
+    # PDU STREAM
+    def receive_beat(self, data, keep, last, tuser):
+        """Offer one beat. Returns a PduResult on the beat with tlast, else None."""
+        if not self.pdu_ready:
+            raise PortNotReady("pdu_tready is low")
+        if len(data) != BEAT_BYTES:
+            raise ValueError("a beat carries 32 bytes")
+        if not self.partial_beats:
+            self.partial_tuser = tuser & 0x7F
+        self.partial_beats.append((bytes(data), keep & FULL_KEEP))
+        if not last:
+            return None
+        beats = self.partial_beats
+        self.partial_beats = []
+        writes = len(self.host_writes)
+        completions = len(self.completions)
+        result = self._process_pdu(self.partial_tuser, beats)
+        self._after_event()
+        result.host_writes = self.host_writes[writes:]
+        result.completions = self.completions[completions:]
+        return result
+
+    def receive_pdu(self, tuser, stream, beats=None):
+        """Offer a whole PDU, as stream bytes or as a list of Beat."""
+        if beats is None:
+            beats = split_beats(stream)
+        result = None
+        for beat in beats:
+            result = self.receive_beat(beat.data, beat.keep, beat.last, tuser)
+        if result is None:
+            raise ValueError("the beats end without tlast")
+        return result
+
+    def _framing_ok(self, header, beats):
+        if header.pdu_type != PDU_TYPE_C2H_DATA:
+            return False
+        if header.flags & (FLAG_HDGST | FLAG_DDGST) != FLAG_HDGST | FLAG_DDGST:
+            return False
+        if header.hlen != HEADER_BYTES or header.pdo != PAYLOAD_OFFSET:
+            return False
+        if header.datal < 1 or header.plen != header.datal + PDU_OVERHEAD:
+            return False
+        if len(beats) != -(-header.plen // BEAT_BYTES):
+            return False
+        if any(keep != FULL_KEEP for _, keep in beats[:-1]):
+            return False
+        return beats[-1][1] == last_keep(header.plen)
+
+    def _drop(self, result, cause, counter):
+        result.placed = False
+        result.cause = cause
+        self.counters.bump(counter)
+        self.err_info = (1 << 31) | (cause << 8) | result.conn
+        return result
+
+    def _error_abort(self, result):
+        conn = result.conn
+        if self.connections[conn].enable or not ABORT_ONLY_IF_ENABLED:
+            self._request_abort(conn)
+            result.abort_requested = True
+
+    def _process_pdu(self, tuser, beats):
+        result = PduResult(conn=tuser, placed=False)
+        stream = b"".join(data for data, _ in beats)
+
+        # connection
+        if tuser >= self.num_conn:
+            return self._drop(result, CAUSE_CONNECTION, "frame_errors")
+
+        # framing
+        header = PduHeader.parse(stream)
+        result.header = header
+        if not self._framing_ok(header, beats):
+            self._drop(result, CAUSE_FRAMING, "frame_errors")
+            self._error_abort(result)
+            return result
+
+        # header digest
+        if crc32c(stream[:HEADER_BYTES]) != header.hdgst:
+            self._drop(result, CAUSE_HDGST, "hdgst_errors")
+            self._error_abort(result)
+            return result
+
+        # lookup
+        conn = tuser
+        ptag, slot, seglo = cid_fields(header.cccid)
+        entry = self.entries.get((conn, slot))
+        blocked = LOOKUP_FAILS_WHILE_ABORT_PENDING and conn in self.pending_aborts
+        if blocked or entry is None or entry.ptag != ptag or entry.seglo != seglo:
+            self._drop(result, CAUSE_LOOKUP, "check_errors")
+            self._error_abort(result)
+            return result
+
+        # range
+        if header.datao != entry.received or header.datao + header.datal > entry.seglen:
+            result.underflow = self._debit(conn, header.datal)
+            self.connections[conn].range_debits += header.datal
+            self._drop(result, CAUSE_RANGE, "check_errors")
+            self._error_abort(result)
+            return result
+
+        # place
+        result.placed = True
+        result.underflow = self._debit(conn, header.datal)
+        entry.received += header.datal
+        if entry.received == entry.seglen:
+            del self.entries[(conn, slot)]
+            self.connections[conn].slots &= ~(1 << slot)
+        self.counters.bump("pdus")
+
+        parent = self.parents[ptag]
+        data = stream[PAYLOAD_OFFSET:PAYLOAD_OFFSET + header.datal]
+        self._write_lines(parent.haddr + entry.offset + header.datao, data)
+
+        # data digest joins the parent before the bytes count
+        ddgst_offset = PAYLOAD_OFFSET + header.datal
+        ddgst = int.from_bytes(stream[ddgst_offset:ddgst_offset + 4], "little")
+        if crc32c(data) != ddgst:
+            result.ddgst_error = True
+            self.counters.bump("ddgst_errors")
+            parent.ddgst = True
+        parent.placed += header.datal
+        self._check_parent(parent)
+        return result
+
+    def _debit(self, conn, amount):
+        state = self.connections[conn]
+        underflow = amount > state.outstanding
+        if underflow:
+            self.fatal |= 1
+        state.outstanding = (state.outstanding - amount) & WINDOW_MASK
+        return underflow
+
+    def _write_lines(self, start, data):
+        end = start + len(data)
+        for line in range(start // LINE_BYTES, (end - 1) // LINE_BYTES + 1):
+            line_start = line * LINE_BYTES
+            low = max(start, line_start)
+            high = min(end, line_start + LINE_BYTES)
+            buffer = bytearray(LINE_BYTES)
+            buffer[low - line_start:high - line_start] = data[low - start:high - start]
+            strobe = ((1 << (high - low)) - 1) << (low - line_start)
+            self._emit("hw", HostWrite(line_start & ADDRESS_MASK, bytes(buffer), strobe))
+
+    # PARENTS
+    def _check_parent(self, parent):
+        if parent.accounted == parent.length:
+            self._complete(parent)
+
+    def _complete(self, parent):
+        completion = Completion(
+            handle=parent.handle,
+            ptag=parent.tag,
+            ddgst=parent.ddgst,
+            lost=parent.lost_flag,
+            nopath=parent.nopath,
+            desc=parent.desc,
+        )
+        self._emit("cpl", completion)
+        self.retired.append(parent)
+        del self.parents[parent.tag]
+        self.tag_busy[parent.tag] = False
+
+    # CONNECTION ABORT
+    def _request_abort(self, conn):
+        if ABORT_READBACK_ANY_SOURCE:
+            self.abort_last = conn
+        self.connections[conn].enable = False
+        if conn not in self.pending_aborts:
+            self.pending_aborts.append(conn)
+
+    def _run_aborts(self):
+        # An abort waits for the issue choice in flight, so it never clears a slot that
+        # the choice is about to take.
+        while self.pending_aborts and self.choice is None:
+            conn = self.pending_aborts[0]
+            for slot in range(NUM_SLOTS):
+                entry = self.entries.pop((conn, slot), None)
+                if entry is None:
+                    continue
+                parent = self.parents[entry.ptag]
+                parent.lost += entry.seglen - entry.received
+                parent.lost_flag = True
+                self._check_parent(parent)
+            state = self.connections[conn]
+            state.outstanding = 0
+            state.slots = 0
+            state.range_debits = 0
+            self.counters.bump("aborts")
+            self.pending_aborts.popleft()
+
+    # REGISTERS
+    def _word_address(self, address, size):
+        if size != 2:
+            raise AhbError("only 32-bit accesses are taken")
+        address &= 0xFFF
+        if AHB_IGNORE_BYTE_OFFSET:
+            address &= ~0x3
+        in_core = address not in AHB_REGISTERS
+        if in_core and self.in_reset:
+            raise AhbError("core register accessed during core reset")
+        return address
+
+    def read(self, address, size=2):
+        address = self._word_address(address, size)
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_PARAM:
+            return self.num_conn | NUM_QUEUES << 8
+        if address == REG_STATUS:
+            return int(self.in_reset) | int(self.fatal != 0) << 1 | int(self.abort_busy) << 2
+        if address == REG_IRQ_ENABLE:
+            return self.irq_enable
+        if address == REG_FATAL:
+            return self.fatal
+        if address == REG_ABORT:
+            return self.abort_last | int(self.abort_busy) << 31
+        if address == REG_ERR_INFO:
+            return self.err_info
+        if address in COUNTER_REGISTERS:
+            return getattr(self.counters, COUNTER_REGISTERS[address])
+        if address == REG_CONN_SELECT:
+            return self.conn_select
+        if REG_QUEUE_PATH <= address < REG_QUEUE_PATH + 4 * NUM_QUEUES:
+            return self.queue_path[(address - REG_QUEUE_PATH) // 4]
+        if REG_QUEUE_SEG <= address < REG_QUEUE_SEG + 4 * NUM_QUEUES:
+            return self.queue_seg[(address - REG_QUEUE_SEG) // 4]
+        return 0
+
+    def write(self, address, value, size=2):
+        address = self._word_address(address, size)
+        value &= 0xFFFFFFFF
+        if address == REG_IRQ_ENABLE:
+            self.irq_enable = value & 1
+        elif address == REG_ABORT:
+            conn = value & 0x7F
+            if conn < self.num_conn or not ABORT_WRITE_OUT_OF_RANGE_IGNORED:
+                self.abort_last = conn
+                self._request_abort(conn)
+        elif address == REG_CONN_SELECT:
+            self.conn_select = value & 0x7F
+        elif address == REG_CONN_CONFIG:
+            if self.conn_select < self.num_conn:
+                state = self.connections[self.conn_select]
+                state.window = value & WINDOW_MASK
+                state.enable = bool(value >> 31 & 1)
+        elif REG_QUEUE_PATH <= address < REG_QUEUE_PATH + 4 * NUM_QUEUES:
+            self.queue_path[(address - REG_QUEUE_PATH) // 4] = value
+        elif REG_QUEUE_SEG <= address < REG_QUEUE_SEG + 4 * NUM_QUEUES:
+            self.queue_seg[(address - REG_QUEUE_SEG) // 4] = value & 0xF
+        self._after_event()
+
+    # CONFIGURATION HELPERS
+    def configure_connection(self, conn, window, enable=True):
+        self.write(REG_CONN_SELECT, conn)
+        self.write(REG_CONN_CONFIG, (window & WINDOW_MASK) | int(enable) << 31)
+
+    def configure_queue(self, queue, members, segshift=0):
+        """members: up to four connection numbers, or (connection, enable) pairs."""
+        word = 0
+        for index, member in enumerate(members):
+            conn, enable = member if isinstance(member, tuple) else (member, True)
+            word |= ((conn & 0x7F) | int(enable) << 7) << (8 * index)
+        self.write(REG_QUEUE_PATH + 4 * queue, word)
+        self.write(REG_QUEUE_SEG + 4 * queue, segshift)
+
+    def abort(self, conn):
+        self.write(REG_ABORT, conn)
+
+    # INVARIANTS
+    def check_invariants(self):
+        """Raise AssertionError when the state disagrees with itself."""
+        for conn, state in enumerate(self.connections):
+            slots = 0
+            for slot in range(NUM_SLOTS):
+                if (conn, slot) in self.entries:
+                    slots |= 1 << slot
+            assert slots == state.slots, f"slot bits of connection {conn}"
+            remaining = sum(entry.seglen - entry.received
+                            for entry in self.entries.values() if entry.conn == conn)
+            expected = (remaining - state.range_debits) & WINDOW_MASK
+            assert state.outstanding == expected, f"outstanding bytes of connection {conn}"
+        for tag in range(NUM_TAGS):
+            assert self.tag_busy[tag] == (tag in self.parents), f"tag {tag}"
+        for entry in self.entries.values():
+            assert entry.ptag in self.parents, f"entry of connection {entry.conn} slot {entry.slot}"
+        for parent in self.parents.values():
+            assert parent.accounted < parent.length or parent.desc, f"parent {parent.tag}"
+
+
+# SELFTEST
+def _selftest():
+    from model.workload import Target
+
+    model = RdsModel(num_conn=16)
+    for conn in range(4):
+        model.configure_connection(conn, window=16384)
+    model.configure_queue(0, [0, 1, 2, 3], segshift=2)
+    model.configure_queue(1, [(4, True)], segshift=0)
+
+    target = Target(pdu_bytes=1000)
+    handles = {}
+    for handle, length in enumerate([5000, 20000, 1, 0, 70000, 2048]):
+        handles[handle] = length
+        model.push_command(0x10000 * (handle + 1) + handle * 7, length, 0, handle)
+    model.push_command(0x900000, 4096, 1, 100)
+
+    # one data digest error, then drain
+    corrupt_next = True
+    while model.descriptors or model.entries:
+        for sub in model.issue():
+            target.accept(sub)
+        pdu = target.next_pdu()
+        if pdu is None:
+            break
+        conn, stream, _ = pdu
+        if corrupt_next:
+            stream = stream[:-1] + bytes([stream[-1] ^ 0x80])
+            corrupt_next = False
+        model.receive_pdu(conn, stream)
+        model.check_invariants()
+
+    print(f"sub-commands  {len(model.sub_commands)}")
+    print(f"PDUs placed   {model.read(REG_PDUS)}")
+    print(f"host writes   {len(model.host_writes)}")
+    print(f"completions   {len(model.completions)}")
+    for completion in model.completions:
+        flags = [name for name in ("ddgst", "lost", "nopath", "desc") if getattr(completion, name)]
+        print(f"  handle {completion.handle:4d} tag {completion.ptag:3d} {' '.join(flags) or 'ok'}")
+    print(f"DDGST_ERRORS  {model.read(REG_DDGST_ERRORS)}")
+
+    expected = {0: ["ddgst"], 1: [], 2: [], 3: ["desc"], 4: [], 5: [], 100: ["nopath"]}
+    seen = {c.handle: [n for n in ("ddgst", "lost", "nopath", "desc") if getattr(c, n)]
+            for c in model.completions}
+    failures = []
+    if seen != expected:
+        failures.append(f"completions {seen} differ from {expected}")
+    if any(model.tag_busy):
+        failures.append("a parent tag is still busy")
+    if any(state.outstanding or state.slots for state in model.connections):
+        failures.append("a connection still holds bytes or slots")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("selftest " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.rds_model")
+    parser.add_argument("--selftest", action="store_true", help="run a short scenario and print a summary")
+    arguments = parser.parse_args(argv)
+    if arguments.selftest:
+        return _selftest()
+    parser.print_help()
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
