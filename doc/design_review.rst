@@ -1,0 +1,164 @@
+Bordeaux-RDS design review
+==========================
+
+The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each
+finding is a concrete case worked through the plan that fails. The plan was fixed for each finding, and
+*Bordeaux-RDS specification* carries the fix. Testbench runs are named as ``+test=NAME`` selects them, and physical
+items by the run record that covers them.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Host buffer 32-byte aligned, DATAO 0, DATAL 4096, PDO 28. The 4-byte rotation makes beat k carry the tail
+       of line k-1 and the head of line k, 256 line writes in 129 beats. With one write port a bank and a line
+       written whole, ingress falls to half a beat a cycle
+     - high
+     - Line n lives in bank n mod 8, row n div 8. The rotated beat goes on one bus to all banks with a byte
+       mask, row and enable for each, so two adjacent banks are written in one cycle. A line drains only after
+       its last piece is written
+     - ``workload`` (host offsets 0 to 31, PDO 28, ``beats_per_kcycle``), ``b2b``
+   * - DR-2
+     - The issue reads connection c and takes free slot 5, while a PDU completes slot 2 of c and releases it at
+       the edge at which the issue's write lands. Both write the slot bits of row c. Losing the release leaks
+       slot 2, and losing the allocation hands slot 5 out twice
+     - medium
+     - The slot bits are set and clear flops with separate enables, each applied to the current value
+     - ``dr2``, pipeline model
+   * - DR-3
+     - Connection 5 has 8,192 bytes outstanding. A stale PDU of 4,096 bytes is debited before its entry check and
+       then rejected. The real 8,192 bytes drive the count to -4,096, a fatal underflow on a healthy connection
+     - high
+     - The debit follows the entry and range checks and is taken only by headers that pass the lookup. The next
+       header on a connection is at least two cycles later, so the loop stays single-cycle
+     - ``dr3``, pipeline model
+   * - DR-4
+     - A read of a core register while ``core_rst_n`` is low never gets its acknowledge, so ``ahb_hreadyout``
+       stays low and the fabric stops. A core reset between the core's write and the acknowledge's return
+       repeats the write after reset. An AHB reset just after the request rises lets the core write zero to
+       address 0
+     - high
+     - A core-in-reset flag in the AHB domain sets asynchronously, and while it is set a core-register access ends
+       at once with ERROR. The request's address and data registers have no reset, and no new request is raised
+       until the acknowledge is low
+     - ``resets``
+   * - DR-5
+     - The ECO's clamp forces 24 result bits to zero with the subtractor's borrow, its last output. At SS a buffer
+       and an AND2 cost about 64 ps in SLVT and 100 ps in RVT, against the 30 ps that the loop kept. The ECO
+       revision would miss setup on every counter flop
+     - high
+     - Both window loops close with at least 70 ps at SS. The ECO's RTL patch is timed as a variant at trial
+       placement. If the base cannot hold 70 ps, the ECO clears the row one cycle later through the
+       configuration write port and states that transient
+     - placement timing run of the ECO variant, then the ECO revision's sign-off
+   * - DR-6
+     - ``core_rst_n`` falls just after an edge. ``pdu_tready`` and ``cmd_ready`` stay high until the next edge and
+       hand a beat and a 2 MiB command into registers that clear on that edge, while the senders count them as
+       delivered. After the reset a late PDU for slot 2 of a re-enabled connection matches the stale entry, and
+       its data land in the buffer of a new parent with the same tag
+     - medium
+     - Each ``ready`` and ``valid`` output is gated by the asynchronously asserted reset, the reset synchronizers
+       are non-scan flops that assert asynchronously, and the sub-command table is scrubbed for 128 cycles after a
+       core reset with ``cmd_ready`` and ``pdu_tready`` low
+     - ``dr6``, ``resets``
+   * - DR-7
+     - A header digest error on connection 9 for slot 2 of parent 40. Its command ID and DATAL cannot be trusted
+       and the data are never resent, so slot 2, 4 KiB of window and tag 40 are held for ever. Eight such errors
+       take the connection out of service, and 256 stop the intake
+     - medium
+     - Header digest, framing, out-of-range connection, lookup and range errors drop the PDU and abort the
+       connection. The abort, also started over AHB, counts each valid entry's remaining bytes as lost, clears the
+       entries and zeroes the outstanding bytes
+     - ``dr7``, ``errors``, protocol model
+   * - DR-8
+     - Fourteen gate levels (96 to 1 read, 24-bit subtract, fan-out, next-state select) give about +32 ps at SS in
+       SLVT and -280 ps in RVT. The issue credit is a second read-modify-write of the same depth that had no
+       budget
+     - medium
+     - Both loops are budgeted. The one-hot row select and the complemented operand are registered an edge
+       earlier, the adders sit at the centre of the array, and the loop cones are SLVT
+     - placement timing run, both loops by endpoint group, and the routed runs
+   * - DR-9
+     - A staging column is 134.4 um high and a counter RAM 33.6 um, 168 um in a core of about 163 um. Rotating the
+       RAM is ruled out by its horizontal M4 supply pins
+     - medium
+     - The two counter RAMs stack in a separate column east of the staging banks at the north, with the drain and
+       the east pins below. Staging pairs face each other across shared channels, and the column budget is
+       derived in the specification
+     - floorplan run and the floorplan check
+   * - DR-10
+     - From the middle of the south edge to the farthest corner is about 285 um. With RVT clock buffers and gates
+       the path takes about 446 ps, over the 380 ps cap, and with SLVT about 307 ps
+     - medium
+     - SLVT clock buffers and clock gates, with a latency budget for each tree level
+     - clock tree check on each tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covered by
+   * - SR-1
+     - The last PDU of a parent drains its lines before its data digest is checked. If the drain counts bytes as
+       lines leave, the parent completes as a success ahead of the digest result, and a corrupt PDU is reported
+       good
+     - high
+     - Fixed in the drain. A PDU's bytes count toward its parent only after its data digest has been checked
+     - ``late_digest``, protocol model
+   * - SR-2
+     - A parent of 8 KiB has one 4 KiB PDU in the ingress pipeline when an abort walks its entry with 8 KiB
+       remaining. The walk counts 8 KiB as lost, the parent completes and frees its tag, and the PDU's host writes
+       and byte count then land on a parent that no longer exists
+     - high
+     - Fixed. The abort disables the connection, waits until the headers in the pipeline and any issue choice in
+       flight have written their results, and only then walks the entries
+     - ``abort_inflight``, pipeline model
+   * - SR-3
+     - Software disables every member of a queue's path group while a command of that queue is due. The issue
+       waits for room that never comes, and because commands issue one at a time in arrival order, every later
+       command of every queue waits behind it
+     - high
+     - Fixed by ``NOPATH``. The command's unissued bytes count as not issued, it completes once its issued
+       segments are done, and the next command goes ahead
+     - ``errors``, protocol model
+   * - SR-4
+     - A segment of 8 KiB receives its first 4 KiB PDU twice and never the second. With only
+       DATAO + DATAL <= SEGLEN checked, the repeat passes, the received count reaches 8 KiB, and the read
+       completes as a success with 4 KiB of the host buffer never written
+     - high
+     - Fixed. DATAO must equal the bytes received for the segment. A range failure debits its DATAL from the
+       window, which keeps an excess delivery visible as an underflow, and aborts the connection
+     - ``repeat_pdu``, protocol model
+   * - SR-5
+     - The master presents a core-register write in the first cycle after ``ahb_hresetn`` rises. The slave's
+       address-phase registers are still held by the synchronized reset, so the write is not captured, while
+       the master is answered OKAY
+     - medium
+     - Fixed. The address phase is captured outside the synchronized reset and served when the internal reset
+       ends, with ``ahb_hreadyout`` low in its data phase until then
+     - ``ahb_post_reset``, ``resets``
+   * - SR-6
+     - In the ECO's fallback, a debit on connection c underflows while a credit to c waits one cycle behind it.
+       In the next cycle the credit adds to the wrapped count and the fallback's clear zeroes the row, so the
+       credit is lost, the count is one segment low and a later debit flags a false underflow. The clear also
+       meets configuration writes on the shared port
+     - medium
+     - Open until the ECO is timed. The specification states the fallback rule. Issue credits to the underflowed
+       connection are held one more cycle, and the clear has priority over configuration writes
+     - placement timing run of the ECO variant, which decides whether the fallback is used

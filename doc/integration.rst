@@ -1,0 +1,185 @@
+Bordeaux-RDS integration notes
+==============================
+
+The chip has one Bordeaux-RDS for each of its two 400GbE ports. Each instance sits between the queue engine and
+the capsule builder at its north edge, the TCP offload engine at its west edge, the host DMA engine at its east
+edge, and the AHB fabric, clocks and test at its south edge. It is delivered as one hardened block on ASAP7, in two
+revisions, the base revision and the ECO revision, which differs only in its handling of a window underflow.
+
+The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
+figures below are in *Bordeaux-RDS specification*. Until the outline is fixed at RTL freeze, sizes and delays are
+estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Notes
+   * - ``core_clk``
+     - 640 ps (1.5625 GHz)
+     - 10 ns
+     - enters at the middle of the south edge. Insertion delay inside the block at most 380 ps and skew at most
+       60 ps, to match the TCP engine and the DMA engine
+   * - ``ahb_hclk``
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - the fabric clock, asynchronous to ``core_clk``. All crossings are inside the block
+
+The two clocks have no phase relation, and no port is on a divided or generated clock. The port budgets count
+from the mean arrival of the clock at the block's port registers, which lie within 30 ps of that mean. The
+chip's tree must therefore deliver ``core_clk`` to the neighbours' registers at the block's mean latency, which
+the Liberty views carry, for the budgets to hold as stated.
+
+Resets
+------
+
+``core_rst_n`` and ``ahb_hresetn`` are active low and asynchronous, and either may be applied alone. The block
+synchronizes their release itself, so the chip needs no reset synchronizer in front of them. The internal reset of
+a domain lasts until the second clock edge after its pin rises, so the clock must run for the release.
+
+- A core reset alone clears all core state and drops ``cmd_ready``, ``pdu_tready``, ``sub_valid``, ``hw_valid``
+  and ``cpl_valid`` at once. After release the block scrubs its tables for 128 ``core_clk`` cycles with
+  ``cmd_ready`` and ``pdu_tready`` low. Sub-commands issued before the reset are lost, and their late PDUs are
+  dropped.
+- While the core is in reset, core-register accesses end with an ERROR response. Software sees the reset in
+  ``STATUS`` bit 0 and must configure the connections and path groups again.
+- An AHB reset alone leaves the traffic running. It clears ``IRQ_ENABLE`` and holds ``ahb_hreadyout`` low while it
+  lasts.
+
+In test mode (``test_mode`` high) the reset pins drive the block's flops directly. In functional mode
+``test_mode`` and ``scan_en`` must be held low.
+
+Pin edges
+---------
+
+Each interface has its pins on one edge, next to the neighbour it connects to. The pin counts and spans are in
+*Bordeaux-RDS specification*, Floorplan.
+
+- West: the PDU stream, on M4 and M6, along nearly the whole edge.
+- North: command intake and sub-commands, on M5 and M7, between about 37 and 104 um from the west end of the die.
+- East: completions and host writes, on M4 and M6, in the part of the edge below the counter RAMs.
+- South: AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` on M5 between about 67 and 105 um, ``core_clk``,
+  ``core_rst_n``, ``scan_en`` and ``test_mode`` on M5 at the middle, and the scan ports on M7 spread along the edge.
+
+Pins are spread evenly along their stretch, on alternating layers where two are named. Signals inside use M2 to
+M7. The supply pins are the M9 straps over the
+whole block. The block uses all layers up to M9, so chip signals do not cross it.
+
+Port budgets
+------------
+
+A budget is the external share of the period on all ports of the interface, inputs and outputs alike, so a
+``ready`` has the same budget as its ``valid``. The chip side of a port (the partner's clock to output, or its
+setup, and the wire between the blocks) must fit inside it. The block meets the rest with margin, as derived in
+*Bordeaux-RDS specification*, Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget in and out
+   * - PDU stream
+     - west
+     - ``core_clk``
+     - 288 ps
+   * - command intake
+     - north
+     - ``core_clk``
+     - 256 ps
+   * - sub-commands
+     - north
+     - ``core_clk``
+     - 256 ps
+   * - host writes
+     - east
+     - ``core_clk``
+     - 320 ps
+   * - completions
+     - east
+     - ``core_clk``
+     - 224 ps
+   * - AHB-Lite
+     - south
+     - ``ahb_hclk``
+     - 1.0 ns
+   * - scan and test ports, functional mode
+     - south
+     - their chain's clock
+     - 288 ps in, 320 ps out
+   * - every port, scan shift
+     -
+     -
+     - 3.0 ns
+
+Hold is met for an external minimum delay of 0 on every input. The outputs change no earlier than the
+clock-to-output of the fast Liberty view, which the partner's hold check must use.
+
+What the integrator provides
+----------------------------
+
+- Drivers and loads. The block is timed with ``BUFx2_ASAP7_75t_L`` driving each input and 5 fF on each output.
+  Each input needs a driver at least that strong, and each output a load no heavier, counting the wire to the
+  partner's first cell. Other drivers or loads must be timed again with the views.
+- The clock at the south pin with the neighbours' latency matched, as under Clocks.
+- The two resets, asynchronous and glitch free, each with its clock running for the release.
+- Supply on the M9 straps. The block's static drop, about 9 mV of the 14 mV limit by the estimate, is measured
+  from those pins. The chip's drop down to them comes on top and must fit in the chip's share of the supply
+  budget. The estimate draws 265 mW at TT, 379 mA per rail at 0.7 V, of which the 41 SRAM macros take 205 mW.
+- An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
+  access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
+- A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
+- For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
+  ``test_mode`` high and both clocks at 10 ns. A core chain holds about 790 flops.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from a clean checkout, for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block with the kit's cells merged
+   * - LEF
+     - abstract with the outline, signal pins on M4 and M5, supply pins on M9 and obstructions
+   * - Liberty
+     - timing model at SS, TT and FF, one corner for each view, written from the constraints without the port
+       driving cells, so that the chip's drivers are timed
+   * - netlist
+     - the final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - the block's constraints by mode, functional and scan shift
+
+Timing reports of both revisions at every corner go with the views.
+
+Known limits
+------------
+
+- In the base revision a window underflow is fatal. The block keeps running, but software must reset the core.
+  The ECO revision saturates the count at zero and reports the connection in ``UNDERFLOW_INFO``.
+- The floorplan and the 41 macros hold for ``NUM_CONN`` = 96 only. Another value changes the sub-command macro
+  count and the outline.
+- The block expects header and data digests on each PDU, no padding, HLEN 24 and PDO 28. It does not check the
+  reserved header bytes.
+- A late framing error and a data digest error are seen after some of the PDU's data have been written to host
+  memory. The parent completes with ``LOST`` or ``DDGST``, and the buffer must be treated as invalid.
+- One connection abort runs at a time. Further requests wait and are merged by connection.
+- ``ahb_hreadyout`` is low while ``ahb_hresetn`` is low. AHB-Lite expects a slave to hold ``HREADYOUT`` high in
+  reset, so a fabric that routes this slave's ``ahb_hreadyout`` during reset sees a wait state.
+- The SRAMs are the kit's fakeregfile_128x64 and fakeram_256x64. They have abstract views and typical-only timing,
+  no layout in the GDS, no built-in self-test, and they are outside the scan chains. Each figure that involves
+  them is an estimate, and the chip must replace them with real macros of the same pins and size.
+- The block's drop figure assumes a feed along the full M9 straps. A chip that feeds them at discrete points sees
+  more drop, which is the chip's to budget.

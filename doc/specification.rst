@@ -1,0 +1,1089 @@
+Bordeaux-RDS specification
+==========================
+
+Bordeaux-RDS is the multipath NVMe/TCP read splitter of one 400GbE port. It takes host read commands of up to
+2 MiB from the queue engine, cuts each into segments, issues each segment as a sub-command on the least loaded
+connection of the command's path group, and places the C2HData payload that the TCP offload engine returns into
+host memory through a 32 KB staging buffer. The data path moves one 256-bit beat in each cycle of ``core_clk``
+(640 ps, 1.5625 GHz). Software reaches the block over AHB-Lite on ``ahb_hclk`` (2.0 ns), which is asynchronous
+to the core.
+
+The block is one flat level on ASAP7, with about 85,000 placed cells and 41 SRAM macros. A flat level keeps the
+whole clock tree in one run, which we need to hold insertion delay to 380 ps and skew to 60 ps. What is seen at
+the ports and registers is given in *Bordeaux-RDS interface* and is not repeated here. This document gives the
+structure behind it, its timing and its physical plan.
+
+Sizes, delays and power below are derived from the ASAP7 kit and are estimates until trial synthesis and the
+layout runs replace them. Figures that involve the SRAM macros rest on their typical-only timing models.
+
+Data flow
+---------
+
+A command is accepted by the intake, takes one of 256 parent tags, and has its host address written into the
+parent address RAM and its handle and byte count into the expected-count RAM. The issue unit cuts the command
+into segments in order. For each segment it picks a connection, takes a free slot, writes the sub-command table
+entry, credits the connection's outstanding bytes and presents the sub-command.
+
+PDUs arrive whole on the stream, interleaved between connections. The ingress pipeline checks each header, reads
+the entry for the connection and slot that the command ID names, checks the data offset against the bytes
+already received, debits the connection's window, adds the offsets to the parent's host address, rotates the
+payload to the host byte offset and writes it into staging lines with byte masks. The data digest is checked as
+the last beat passes.
+
+The drain sends staged lines in arrival order as host writes. Once a PDU's lines have left and its data digest
+has been checked, the drain adds the PDU's bytes to its parent's count. A parent whose count reaches its
+expected bytes completes, and its tag returns to the intake.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``rds_pdu_ingress``
+     - skid register on the stream, PDU framing, header fields, ``pdu_tready``
+   * - ``rds_crc32c_header``, ``rds_crc32c_data``
+     - header digest over bytes 0 to 23, data digest at 32 bytes a cycle with a byte count for the last beat
+   * - ``rds_lookup``
+     - sub-command table and parent address reads, entry and range checks, entry update with a one-deep
+       bypass, debit request, host address
+   * - ``rds_conn_state``
+     - ``NUM_CONN`` connection rows in flops: outstanding bytes (24), window (24), enable, eight slot bits.
+       One debit read-modify-write port, one credit read-modify-write port, four issue read ports, a
+       configuration write port, slot set and clear enables, abort disable and clear
+   * - ``rds_conn_abort``
+     - abort queue, disable, drain wait, walk of a connection's eight entries, lost-byte updates
+   * - ``rds_subcmd_table``
+     - six macros, read ports for the lookup and the abort, one write port shared by the lookup, the abort and
+       the issue, the scrub after reset
+   * - ``rds_cmd_intake``
+     - descriptor queue, parent tag allocation, parent address and expected-count writes, ``DESC`` check
+   * - ``rds_issue``
+     - segmenting, connection choice, slot allocation, credit, sub-command output, ``NOPATH``
+   * - ``rds_parent_table``
+     - parent address RAM, expected-count RAM and count RAM
+   * - ``rds_aligner``
+     - byte rotation to the host offset, byte masks, line addresses
+   * - ``rds_staging``
+     - eight banks, circular line allocation, per-PDU line descriptors, nearly-full flag
+   * - ``rds_drain``
+     - host write output, the parent counter read-modify-write, completion queue and ``cpl_*`` output
+   * - ``rds_regs``
+     - AHB-Lite slave, register map, core-in-reset flag, request and acknowledge crossing, core registers
+   * - wrappers
+     - ``rds_sram_rf_128x64``, ``rds_sram_sp_256x64``, ``rds_clock_gate``, ``rds_sync``, ``rds_reset_sync``
+
+SRAMs, clock gates and synchronizers are only instantiated through their wrappers. Each interface port is
+registered at the block edge, and the ``valid`` and ``ready`` outputs are gated by the asynchronously asserted
+reset of their domain.
+
+Memories
+--------
+
+Both clocks of each two-clock macro are ``core_clk``. The design does not rely on a read and a write of one
+address in the same cycle. The shipped simulation models of both macros are wrong or empty, so the project keeps
+models of its own with the LEF's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+     - Instances
+   * - staging
+     - fakeregfile_128x64 (1R1W, bit mask)
+     - 32
+     - 8 banks of 4 lanes. Lane L holds bytes 8L to 8L+7 of a 32-byte line. Line n (0 to 1023) is in bank
+       n mod 8, row n div 8
+     - ``u_staging.g_bank[B].g_lane[L].u_sram.u_macro``
+   * - sub-command table
+     - fakeregfile_128x64
+     - 6
+     - macro M holds connections 16M to 16M+15, row {conn[3:0], slot[2:0]}
+     - ``u_subcmd_table.g_ram[M].u_sram.u_macro``
+   * - parent host addresses
+     - fakeram_256x64 (single port)
+     - 1
+     - word = ``HADDR`` of the tag
+     - ``u_parent_table.u_addr_ram.u_macro``
+   * - parent expected counts
+     - fakeregfile_128x64
+     - 1
+     - row tag[6:0], half tag[7] (bits 31:0 or 63:32) holds {handle[9:0], expected[21:0]}
+     - ``u_parent_table.u_expect_ram.u_macro``
+   * - parent counts
+     - fakeregfile_128x64
+     - 1
+     - same rows and halves, {status[3:0], count[21:0]} in bits 25:0 of the half. Status bits are
+       ``DDGST``, ``LOST``, ``NOPATH``, ``DESC`` from bit 0
+     - ``u_parent_table.u_count_ram.u_macro``
+
+The staging size is 32 macros of 128 x 64 bits, 32 KB, and 1024 lines. The sub-command table needs
+``NUM_CONN`` x 8 / 128 macros, so the count of 41 macros holds at ``NUM_CONN`` = 96 only.
+
+.. list-table:: Sub-command table entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 8:1
+     - parent tag
+   * - 20:9
+     - segment index (12 bits, 4096 segments of 512 bytes in 2 MiB), ``SEGLO`` is bits 4:0
+   * - 24:21
+     - ``SEGSHIFT``, so that the segment offset is index << (9 + ``SEGSHIFT``)
+   * - 42:25
+     - segment length, 1 to 131,072
+   * - 60:43
+     - bytes received
+   * - 63:61
+     - zero
+
+The count row of a parent is written back as zero when the parent completes, so a new parent on the same tag
+starts from zero. After a core reset the scrub writes zero into all rows of the sub-command table and of the
+count RAM.
+
+Ingress pipeline
+----------------
+
+A header beat is accepted into the input register at edge 0. After acceptance a beat does not stall. The
+sub-command table write port gives the lookup priority, the parent address read goes ahead of a command's write,
+and staging takes one beat a cycle. The only bypass is the one-deep bypass of an entry's received count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered at this edge
+   * - 1
+     - header fields, framing and header digest results. Sub-command table and parent address read requests,
+       which the macros sample at edge 2. One-hot row select of the connection
+   * - 2
+     - macro read data valid after this edge
+   * - 3
+     - entry check (enable, valid, parent tag, ``SEGLO``) and range check. Entry update (received count), and
+       the slot clear request when the segment is complete
+   * - 4
+     - debit request (one-hot row and complemented DATAL) for a header that passed the lookup. Host address and
+       rotation amount
+   * - 5
+     - window debit, the single-cycle read-modify-write of the connection's outstanding bytes in cycle 4.
+       Rotated beat on the bank write bus, with a byte mask, row and write enable for each bank
+   * - 6
+     - macro writes. The first payload byte is in staging
+
+The first payload byte lies in the header beat (stream bytes 28 to 31) and is written at edge 6, one cycle inside
+the limit of 7.
+
+The read in cycle 2 is the tightest step of the pipeline. The kit's Liberty of fakeregfile_128x64 gives 218 ps
+from clock to read data, and 240 ps with the 10% derate that our constraints put on typical-only views. That
+leaves 640 - 240 - 20 = 380 ps, less the flop's setup, for the 6:1 macro select and the entry and range compares.
+The write at edge 6 needs 50 ps of setup at the macro (55 ps derated), which leaves 565 ps for the write bus to
+reach all eight banks.
+
+A PDU is at least 33 bytes (24 header, 4 header digest, at least 1 data byte, 4 data digest), so it takes at least
+two beats, and two headers are at least two cycles apart anywhere on the stream. For the next header on the same
+connection and slot, two cycles later, the macro read happens in the cycle in which the first header's update
+is written. The lookup takes the received count from the update register then. A header four cycles later reads
+the macro after the write has landed, so one bypass stage is enough. The window debit of the first header is
+written at edge 5, and the second header reads it at edge 6, so the window loop stays single-cycle.
+
+Window loops
+------------
+
+The outstanding bytes of a connection are changed by two read-modify-write loops of the same depth. The debit
+loop subtracts DATAL for a header that passed the lookup, and the credit loop adds the length of an issued
+segment. Each loop reads one row through a 96 to 1 one-hot AND-OR mux, adds or subtracts 24 bits, fans the result
+out to the 96 rows and writes it into the selected row through a next-state select. The one-hot row select and
+the complemented DATAL (or the segment length) are registered one edge earlier, the adders sit at the centre of
+the counter array, and both loop cones use SLVT cells. A debit and a credit on the same connection in one cycle
+are decided by a compare of the registered connection numbers. The debit is written and the credit waits one
+cycle. The compare ends in selects and clock gate enables, off both loops.
+
+Both loops must close with at least 70 ps of setup slack at SS, placed and routed. The reserve pays for the ECO's
+clamp (*Bordeaux-RDS design review*, DR-5 and DR-8).
+
+We estimate the loop from the kit's SS Liberty (0.63 V, 100 C) of the SLVT sequential, simple, AO and OA cells and
+of the SLVT inverters and buffers, interpolated at each stage's input slew and load. Loads are the receivers' pin
+capacitances from the same Liberty plus the wire. Wire delay is the Elmore delay of the stage's wire, using the
+kit's RC setup: 32.3 ohm/um and 0.173 fF/um for signal wires, 19.3 ohm/um and 0.172 fF/um on M5, and
+11.9 ohm/um and 0.176 fF/um on M6. The wire lengths assume a counter array of about 60 by 60 um.
+
+.. list-table:: Debit loop at SS, SLVT
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire
+     - Delay (ps)
+   * - clock to output, driving the two loop reads and one buffer to the issue ports
+     - SDFHx1
+     - 4 um
+     - 63.0
+   * - read, 2 rows
+     - AOI22x1
+     - 3 um
+     - 25.7
+   * - read, 8 rows
+     - NAND4xp75
+     - 8 um
+     - 28.3
+   * - read, 24 rows
+     - NOR3x2
+     - 20 um
+     - 26.7
+   * - read, 96 rows, to the centre
+     - NAND4xp75
+     - 25 um, M5
+     - 44.3
+   * - generate and propagate
+     - NAND2x1
+     - 2 um
+     - 37.9
+   * - prefix levels 1 to 5
+     - OAI21x1, AOI21x1
+     - 2 to 12 um
+     - 145.3
+   * - sum
+     - XNOR2x2
+     - 2 um
+     - 41.8
+   * - fan-out to four quarter trunks
+     - BUFx12f
+     - 40 um, M6
+     - 25.0
+   * - fan-out to 24 rows
+     - BUFx6f
+     - 30 um, M5
+     - 32.7
+   * - next-state select
+     - AO22x1
+     - 1 um
+     - 26.9
+   * - setup
+     - SDFHx1
+     -
+     - 18.2
+   * - total, 14 gate levels
+     -
+     -
+     - 515.8
+
+.. list-table:: Loop budget at SS
+   :header-rows: 1
+
+   * - Item
+     - SLVT
+     - LVT
+     - RVT
+   * - path from the table (ps)
+     - 516
+     - 628
+     - 841
+   * - with the 5% late derate on cells and wires (ps)
+     - 542
+     - 660
+     - 883
+   * - available: 640, less 20 setup uncertainty and 10 local skew between row clock gates (ps)
+     - 610
+     - 610
+     - 610
+   * - setup slack (ps)
+     - +68
+     - -50
+     - -273
+
+The credit loop has the same depth with an adder in place of the subtractor, so it gets the same estimate. At
++68 ps both loops sit 2 ps under the 70 ps reserve, which is inside the accuracy of this estimate. The loops
+need the SLVT cone, since LVT misses by 50 ps.
+
+The ECO clamps the debit result at zero with the subtractor's borrow. The borrow drives 24 AND2 gates through a
+buffer, and the AND2 sits between the sum and the fan-out. In series, the buffer (BUFx6f, 24 loads and 15 um)
+and the AND2x2 cost 62.9 ps in SLVT at SS, 66 ps derated, and 95 ps in RVT. Where the borrow's buffer runs beside
+the sum gate, the added delay falls to about 21 ps. With the serial cost, the ECO loop would keep about +2 ps.
+
+We therefore time the ECO's RTL patch as a variant at trial placement (*Bordeaux-RDS design review*, DR-5). If
+the base holds 70 ps there, the ECO clamps in the loop. Otherwise the ECO uses the fallback described under ECO
+readiness, which puts nothing into the loop.
+
+The eight slot bits of a row are set and clear flops. The issue sets a bit and the ingress clears a bit through
+separate enables, both applied to the current value, so an allocation and a release on one connection in the
+same cycle both take effect.
+
+Issue path
+----------
+
+The issue unit starts at most one segment every two cycles, and only one choice is in flight. A segment of 512
+bytes comes back as at least 17 beats (512 data bytes and 32 bytes of header and digests), so this rate is more
+than eight times what the stream needs at the smallest segment size.
+
+A choice reads the outstanding bytes, window, enable and slot bits of the up to four members of the path group
+through the four issue read ports. The outstanding bytes can only fall
+between that read and the credit, through debits and aborts, so a member that had room still has room. The
+credit reads the current value again through its loop and does not write back a stored copy. A member at or
+above ``NUM_CONN`` counts as disabled.
+
+The command ID of a sub-command is {parent tag, slot, ``SEGLO``}. The parent address read can therefore start at
+edge 1 together with the table read, and a stale or corrupt ID fails the entry check because the entry's parent
+tag or segment index differs.
+
+Commands and completions
+------------------------
+
+The intake holds a small descriptor queue and allocates parent tags from a free list. A command whose
+``LENGTH`` is 0 or above 2 MiB takes a tag, issues nothing and completes with ``DESC`` through a zero-byte
+update of its count, which still compares the count with the expected bytes.
+
+A command whose path group has no enabled member when one of its segments is due issues nothing more. The issue
+sends its unissued bytes to the count with ``NOPATH`` and goes on with the next command. Without this, one path
+group whose connections were all disabled would hold the intake, since commands issue one at a time in arrival
+order. A member that is enabled but has no free slot or no room makes the issue wait.
+
+The drain's counter pipeline takes one update at a time: a PDU's bytes, an abort's lost bytes or a command's
+unissued bytes. It reads the count and expected rows, adds, merges the status, compares, and writes back the sum,
+or zero on completion, with a bypass for back-to-back updates of one tag. PDU updates come at most once in two
+cycles, because PDUs are at least two beats, so at least half the cycles are free for abort and issue updates. A
+completion enters the completion queue, and the tag is freed when it does.
+
+Errors and aborts
+-----------------
+
+The PDU checks run in the order of *Bordeaux-RDS interface*, PDU stream. A PDU that fails any of them is
+dropped up to its ``pdu_tlast``, and a header digest, framing, lookup or range error on an enabled connection
+aborts that connection, because NVMe/TCP treats these as fatal transport errors and does not resend the data.
+Without the abort, the PDU's slot, window bytes and parent tag would be held for ever.
+
+*Bordeaux-RDS interface* settles these points of the design:
+
+- DATAO must equal the bytes already received for the segment. The range check is therefore also an order check,
+  and a repeated or reordered PDU on a segment fails it instead of completing the read with bytes that were
+  never written.
+- A range failure on a lookup hit debits its DATAL from the window and aborts the connection. Only headers that
+  passed the lookup touch the window, so a stale command ID does not debit. Because a placed PDU cannot exceed
+  its segment, the debit of a range failure is the only way the count can go below zero. Debiting it keeps a
+  duplicate or excess delivery visible as a window underflow, which the ECO needs as its trigger.
+- A ``pdu_tlast`` or ``pdu_tkeep`` that disagrees with PLEN is seen only at the end of the PDU, when some of its
+  lines may have left. The drain closes the PDU there, counts its DATAL toward the parent with ``LOST`` and the
+  connection is aborted. The abort's walk counts only the bytes that the segment has not received, so no byte is
+  counted twice.
+- A data digest error leaves the PDU placed and the connection running, and marks the parent ``DDGST``.
+
+A window underflow sets ``FATAL`` bit 0 and the count wraps. In the base revision underflow is fatal and
+``UNDERFLOW_INFO`` reads zero.
+
+An abort, from an error or from a write of ``ABORT``, runs in four steps:
+
+1. The connection is disabled. The disable has priority over a configuration write in the same cycle. Later
+   headers of the connection fail the lookup on a disabled connection and start no further abort.
+2. The abort waits at least 6 cycles after the disable, so that all headers whose entry check saw the connection
+   enabled have written their entry updates and debits, and until no issue choice is in flight.
+3. It reads the eight entries through the table's second read port in cycles without a header. Each valid
+   entry's remaining bytes go to its parent's count with ``LOST``, and the entry is cleared through the write
+   port, below the lookup's priority.
+4. It sets the outstanding bytes to zero and clears all eight slot bits.
+
+The wait of step 2 is what keeps a byte from being counted both as placed and as lost. One abort runs at a time.
+Requests are queued, and a request for a connection that is already waiting or aborting is merged.
+
+Staging and drain
+-----------------
+
+Lines are allocated from a circular buffer of 1024 in arrival order. A flop queue holds one descriptor per PDU:
+first line, line count, host line address, first and last byte masks, parent tag, byte count and, once known,
+the data digest result. This is how each line carries its host address.
+
+Because the header is 28 bytes, almost every beat straddles two host lines. Consecutive lines sit in different
+banks, so one beat writes the tail of line n and the head of line n+1 in the same cycle, with one byte mask for
+each bank. A line may drain only after its last piece is written.
+
+The drain sends one line a cycle. A PDU of DATAL bytes at host offset h (0 to 31) within its first line covers
+floor((h + DATAL - 1) / 32) + 1 lines, at most floor((DATAL + 30) / 32) + 1, and takes
+floor((DATAL + 31) / 32) + 1 beats. It needs no more lines than beats, so the drain keeps up with the stream
+while ``hw_ready`` stays high. A host line that two PDUs share is sent twice with disjoint strobes, in arrival
+order.
+
+``pdu_tready`` falls when staging or the descriptor queue is nearly full. The margin must cover what is already
+past the decision: the registered ``pdu_tready``, the skid register and the six pipeline edges, at most 9 beats.
+Within a PDU the line count is at most the beat count, so these beats need at most 10 lines, and at most 5
+descriptors since PDUs are at least two beats. The thresholds must leave at least that room.
+
+Lines drain as soon as they are written, so a PDU larger than the staging buffer cannot deadlock. The drain adds a
+PDU's bytes to its parent's count only when its lines have left and its data digest has been checked. A parent
+therefore cannot complete ahead of a digest result, and its completion carries ``DDGST`` when any of its PDUs
+failed.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` and ``ahb_hclk`` are asynchronous. An AHB access to a core register raises a request that crosses
+into the core with a synchronizer, and the core's acknowledge crosses back. The transfer is held in wait states
+meanwhile, about eight ``ahb_hclk`` cycles. The request's address and data registers are held stable while the
+request is up and have no reset. No port is on a divided or generated clock.
+
+Each domain has a reset synchronizer of two non-scan flops that assert asynchronously and release on the second
+edge. A third synchronizer on ``ahb_hclk`` takes ``core_rst_n`` and forms the core-in-reset flag of the AHB
+domain. Flops inside use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
+synchronizers pass the reset pin straight through.
+
+A core reset alone does the following:
+
+- ``cmd_ready``, ``pdu_tready``, ``sub_valid``, ``hw_valid`` and ``cpl_valid`` fall as soon as ``core_rst_n``
+  falls, since each is gated by the asynchronous reset, so no transfer is taken into registers that are being
+  cleared.
+- All connection, parent, staging and register state of the core is cleared.
+- After release, the sub-command table and the count RAM are scrubbed for 128 cycles with ``cmd_ready`` and
+  ``pdu_tready`` low, so that no entry from before the reset matches a late PDU.
+- The core-in-reset flag sets at once in the AHB domain. While it is set, an access to a core register ends with
+  an ERROR response and raises no request. An access during the scrub waits in wait states.
+
+An AHB reset alone leaves the traffic running. It clears ``IRQ_ENABLE`` and the slave's own state and holds
+``ahb_hreadyout`` low. A core write that was already requested completes in the core. After either reset no new
+request is raised until the acknowledge of the last one has fallen. The slave's address-phase registers lie
+outside the synchronized AHB reset, so an address phase presented in the first cycle after ``ahb_hresetn`` rises
+is captured while the internal reset is still releasing, and is served when it ends, with ``ahb_hreadyout`` low in
+its data phase until then. Without that capture the access would be lost and still answered OKAY.
+
+Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
+placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
+one clock domain and do not end on a synchronizer's first stage. The reset synchronizers and the SRAM macros are
+outside the chains. With about 12,000 flops, of which about 150 are in the AHB domain, each core chain holds about
+790 flops, and a load takes about 7.9 us at the 100 MHz shift clock.
+
+Clock gates are ASAP7 ICG cells behind ``rds_clock_gate``, with the test enable driven from ``scan_en``. The
+connection state has one gate per row, since only a few rows change in a cycle.
+
+Threshold voltages
+------------------
+
+LVT is the default. SLVT is used for the cones below, which the timing above needs. SLVT is limited to 32% of the
+cells, 27,200 of 85,000, and a project script counts the share on each layout.
+
+.. list-table:: SLVT estimate
+   :header-rows: 1
+
+   * - Cone
+     - Cells
+   * - both window loops: 2,304 counter flops, their next-state selects, two read trees, adders and fan-out
+     - 7,900
+   * - header and data CRC32C
+     - 7,500
+   * - aligner
+     - 1,500
+   * - address add and range and entry checks
+     - 600
+   * - clock tree buffers and gates
+     - 400
+   * - total
+     - 17,900 (21%)
+
+That leaves about 9,000 cells for timing repair before the limit.
+
+Floorplan
+---------
+
+The outline is a 1.5 to 1 die at 62% starting utilization of cells and macros over the core, fixed at RTL
+freeze. The core sits 2.16 um (8 rows) inside the die on all sides. With die height h, margin m = 2.16 um and the
+cell and macro areas from the netlist:
+
+   (1.5 h - 2 m) (h - 2 m) = (A_cells + A_macros) / 0.62
+
+and h is rounded up to a step of 1.08 um (4 rows and 30 sites). The macro area follows from the kit's LEF sizes,
+8.36 x 33.6 um (280.9 um2) for fakeregfile_128x64 and 16.72 x 42.0 um (702.2 um2) for fakeram_256x64, so
+40 x 280.9 + 702.2 = 11,938 um2. With our cell estimate of 12,500 um2 the core needs 24,438 / 0.62 = 39,416 um2,
+which gives h = 165.7 um, rounded to 166.32 um. The die is 249.48 x 166.32 um and the core 245.16 x 162.00 um
+(600 rows of the kit's 0.27 um site height), at 61.5% after the rounding.
+
+**This is an estimate. Trial synthesis replaces the cell area, and the outline is recomputed from it before it
+is fixed.**
+
+The columns from west to east follow the data flow. A face-to-face macro pair is 2 x 8.36 + 12.0 = 28.72 um
+wide, and five of them (the sub-command pair and four staging pairs) take 143.6 um. The logic columns share the
+remaining 101.56 um in the ratio 35 to 40 to 26.
+
+.. list-table:: Column budget (estimate)
+   :header-rows: 1
+
+   * - Column
+     - Contents
+     - Width (um)
+     - Cells (um2, estimate)
+     - Local density
+   * - 1
+     - ingress, CRC, aligner
+     - 35.19
+     - 3,400
+     - 60%
+   * - 2
+     - sub-command pair with the lookup in its channel, parent address RAM at the north
+     - 28.72
+     - 500 in the 1,210 um2 channel
+     - 41%
+   * - 3
+     - connection state, issue, intake, register block at the south
+     - 40.22
+     - 4,500, and 1,000 for the register block
+     - 69%, 84% with the register block
+   * - 4
+     - staging, four face-to-face pairs of bank columns
+     - 114.88
+     - 1,800 in 6,451 um2 of channels
+     - 28%
+   * - 5
+     - counter RAMs at the north-east corner, drain west of and below them
+     - 26.14
+     - 1,300 in 3,673 um2 beside the RAMs
+     - 35%
+   * - total
+     -
+     - 245.16
+     - 12,500
+     -
+
+Column 3 is the one at risk. The connection state alone has 5,472 flops (57 a row), four issue read ports and two
+read-modify-write ports, and with the register block the column would sit above the 70% at which we expect it to
+route. The budget is therefore redone from the trial netlist's unit areas, at no more than 70% in any logic
+column, taking width from column 5 first. Moving 8 um from column 5 to column 3 brings them to 70% and 55%.
+
+.. list-table:: Macro stacks
+   :header-rows: 1
+
+   * - Stack
+     - Height (um)
+     - Left in the 162 um core
+   * - staging bank column, 4 x 33.6, centred
+     - 134.4
+     - strips of about 13 um below and 15 um above, on the 2.16 um macro grid
+   * - sub-command column, 3 x 33.6, 12 um of intake logic, parent address RAM (42.0) at the north edge
+     - 154.8
+     - about 6.5 um below
+   * - counter RAMs, 2 x 33.6, at the north-east corner
+     - 67.2
+     - 94.8 um below for the drain and the east pins
+
+A counter RAM above a staging column would need 134.4 + 33.6 = 168 um, more than the core's height, and rotating
+it would turn its M4 supply pins vertical. The counter RAMs therefore stand in a separate column
+(*Bordeaux-RDS design review*, DR-9).
+
+- Macros are placed in R0 or MY only, so that their M4 supply bars stay horizontal under the M5 straps.
+- A fakeregfile has its signal pins on M4 at its west edge in R0, so MY faces them east. The staging pairs face
+  each other across a shared channel of 12 um, and the backs of neighbouring pairs touch. Writes enter the
+  staging from the west, and reads leave to the east.
+- The sub-command pair faces across the lookup channel. The parent address RAM faces the intake logic east of
+  it, and the counter RAMs face the drain.
+- Macros have halos of 1 um, and soft blockages close the channel mouths so that the placer does not fill them.
+
+Over the staging banks M1 to M4 are blocked, so the west-to-east traffic runs on M6. Over the 134.4 um bank
+height M6 has 2,100 tracks at its 0.064 um pitch. The power straps take about 13%, leaving about 1,830. The write
+bus (256 data bits and a mask, row and enable for each bank, about 576 wires), the read bus (256) and the bank
+addresses and controls (about 110) need about 950, 52% of what is left.
+
+Pins are spread evenly along the stretch of edge in front of the logic that serves them, on alternating layers
+where they are dense. Byte lanes keep each strobe next to its data byte.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Stretch and layers
+     - Pitch on one layer
+   * - west
+     - PDU stream, controls in the middle of the data bytes
+     - 298
+     - 158 um, M4 and M6
+     - 1.06 um
+   * - north
+     - command intake over column 2 and the west of column 3, sub-commands over the rest of column 3
+     - 130 and 98
+     - 40.8 and 26.2 um, M5 and M7
+     - 0.63 and 0.53 um
+   * - east
+     - completions and host writes, below the counter RAMs
+     - 388
+     - 89.8 um, M4 and M6
+     - 0.46 um
+   * - south
+     - AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` under column 3, ``core_clk``, ``core_rst_n``, ``scan_en`` and
+       ``test_mode`` at the middle, the scan ports spread along the edge
+     - 89, 4 and 32
+     - 38.2 um on M5, 8 um on M5, M7
+     - 0.43 um on M5
+
+``core_clk`` enters at the middle of the south edge. Each core scan chain has its pins under a strip of the core
+one fifteenth of its width, and chain 15 has its pins under the register block. Signals route on M2 to M7, inside
+the limit of M7.
+
+Clock tree
+----------
+
+The core tree is a balanced tree from the middle of the south edge. The farthest register sits at the north-east
+or north-west corner of the core, 122.6 + 164.2 = 286.7 um from the pin, and the path below covers 286 um of
+wire. Clock buffers and
+clock gates are SLVT. The SRAM clock pins (25 fF each in the kit's Liberty of the macros) hang on leaves of the
+register tree, not on a separate macro tree, so that the macros are clocked within the same skew as the flops.
+
+The delays are from the kit's SS Liberty of the SLVT and LVT inverters and buffers and of the sequential cells
+(for ``ICGx8DC``), with the port's driver from the specification's limits (``BUFx2_ASAP7_75t_L``) setting the
+slew at the pin. Wire delay is the Elmore delay of each branch on M5 with the kit's RC setup (19.3 ohm/um,
+0.172 fF/um). A level that splits drives both branches.
+
+.. list-table:: Insertion delay to the farthest register at SS
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Branch wire
+     - SLVT cell (ps)
+     - LVT cell (ps)
+     - Wire (ps)
+     - SLVT total (ps)
+     - LVT total (ps)
+   * - 1 root, north to the centre
+     - BUFx16f
+     - 83 um
+     - 25.8
+     - 30.7
+     - 15.2
+     - 40.9
+     - 45.7
+   * - 2 centre, east and west
+     - BUFx16f
+     - 2 x 62 um
+     - 31.7
+     - 38.1
+     - 9.2
+     - 81.8
+     - 92.8
+   * - 3 north and south
+     - BUFx12f
+     - 2 x 41 um
+     - 26.5
+     - 32.2
+     - 4.6
+     - 113.0
+     - 129.6
+   * - 4 east and west
+     - BUFx12f
+     - 2 x 30 um
+     - 23.6
+     - 28.7
+     - 2.8
+     - 139.4
+     - 161.1
+   * - 5 north and south
+     - BUFx12f
+     - 2 x 20 um
+     - 21.4
+     - 26.0
+     - 1.6
+     - 162.3
+     - 188.7
+   * - 6 east and west
+     - BUFx12f
+     - 2 x 20 um
+     - 20.4
+     - 24.9
+     - 1.6
+     - 184.3
+     - 215.1
+   * - 7 leaf spine, 4 gates a branch
+     - BUFx12f
+     - 2 x 15 um
+     - 35.4
+     - 41.7
+     - 7.2
+     - 226.9
+     - 263.8
+   * - 8 clock gate to 48 flops
+     - ICGx8DC
+     - 15 um
+     - 32.5
+     - 39.1
+     - 7.0
+     - 266.4
+     - 309.7
+
+Levels 1 to 7 hold 64 buffers, and level 8 has 256 gates or leaf buffers, which reach about 12,300 clock pins.
+With the 5% late derate the insertion delay is 280 ps in SLVT against the cap of 380 ps, a margin of 100 ps. LVT
+would give 325 ps (55 ps margin) and RVT 408 ps, over the cap. We keep SLVT because the margin has to absorb the
+levels and detours that the tree builder adds and the heavier macro leaves (*Bordeaux-RDS design review*,
+DR-10). The clock slew at the flops is 32 ps at SS and 27 ps at TT, against the limit of 60 ps at TT.
+
+A clock gate is itself a leaf driver and must be sized for its flops. In the kit's TT Liberty of the SLVT
+sequential cells, ICGx2 passes the 60 ps slew limit at about 32 flops and ICGx4 at about 64. A connection row has 57
+flops, so its gate must be ICGx4 or larger, and the estimate above uses ICGx8DC.
+
+.. list-table:: Skew budget
+   :header-rows: 1
+
+   * - Source
+     - Allowance (ps)
+   * - levels 1 and 2, common to all paths
+     - 0
+   * - levels 3 to 6, residual imbalance after balancing, 4 ps each
+     - 16
+   * - level 7, position of a gate along its spine (7 ps of wire)
+     - 8
+   * - level 8, leaf load and wire (7 ps of wire)
+     - 10
+   * - SRAM clock pins on separate leaves
+     - 10
+   * - gated against ungated leaves
+     - 6
+   * - total, against 60
+     - 50
+
+Registers on port paths must also lie within 30 ps of the mean clock arrival, since the port budgets count from
+that mean. They sit on leaves of levels 6 to 8 near the pins, which the tree builder balances to the mean.
+
+The AHB tree is small, about 150 registers at the south of column 3, and has no insertion cap.
+
+Power grid
+----------
+
+Power is estimated at TT, the corner of the sign-off power check, with 5 mW assumed for each SRAM macro.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Basis
+   * - 41 SRAM macros
+     - 205
+     - 5 mW each, from the specification's limits
+   * - clock
+     - 14
+     - about 6,800 flops clocked in a cycle (the connection rows are mostly gated), each 0.59 fJ of internal
+       clock energy from the kit's TT Liberty of the LVT scan flop plus 0.49 fF of clock pin at 0.7 V, and about
+       4 pF of tree wire
+   * - data path and control
+     - 25
+     - activity assumed from the workload, with half the data bits toggling in a cycle
+   * - leakage
+     - 1
+     - kit's TT Liberty, 2.6 nW for an LVT and 26 nW for an SLVT scan flop
+   * - margin
+     - 20
+     -
+   * - total
+     - 265
+     - 379 mA per rail at 0.7 V, 9.5 uA/um2 over the core
+
+The macros dominate. Over one fakeregfile_128x64 the draw is 7.14 mA on 280.9 um2, 25.4 uA/um2. Logic averages
+3.1 uA/um2 over its 27,800 um2, and we take twice that, 6.2 uA/um2, for the dense SLVT cones.
+
+The limit is 2% of 0.7 V, 14 mV, on each rail. The grid is a mesh from the M9 block pins down to the cell rails
+and the macros' M4 bars. M7 carries straps only to pass the current between M6 and M8. Widths and pitches are
+per net (a VDD and a VSS strap in each pitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Share of the layer
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54, on the cell rails
+     -
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, and 2.16 over the macros
+     - 4%, 11% over the macros
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 11%
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - 5%
+   * - M8
+     - horizontal
+     - 1.6
+     - 6.48
+     - 49%
+   * - M9
+     - vertical
+     - 1.6
+     - 6.48, the block pins
+     - 49%
+
+Sheet resistances come from the kit's RC setup for M1 to M7, as its resistance per um at minimum width times that
+width, and from the kit's extraction rules for M8 and M9, which the RC setup leaves out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance at minimum width
+     - Sheet resistance (ohm/sq)
+     - At the strap width (ohm/um)
+   * - M1
+     - 70.4 ohm/um at 0.018 um
+     - 1.27
+     - 27.9 for M1 and M2 in parallel
+   * - M2
+     - 46.2 ohm/um at 0.018 um
+     - 0.83
+     -
+   * - M5
+     - 19.3 ohm/um at 0.024 um
+     - 0.46
+     - 3.86
+   * - M6
+     - 11.9 ohm/um at 0.032 um
+     - 0.38
+     - 1.32
+   * - M7
+     - 12.5 ohm/um at 0.032 um
+     - 0.40
+     - 1.39
+   * - M8
+     - 8.4 ohm/um at 0.040 um
+     - 0.34
+     - 0.21
+   * - M9
+     - 8.9 ohm/um at 0.040 um
+     - 0.36
+     - 0.22
+
+Via resistances are also the RC setup's: 17.2 ohm a cut for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and
+6.3 for V8. For each crossing we count half the cuts that its overlap holds at the connection's cut pitch: 98 for
+V8, 42 for V7, 8 for V6, 4 for V5, and 2 for V4 and for the stack from M5 down to a rail.
+
+The block is fed over its M9 pins, so M9 adds no drop inside the block. Each strap between two feeding straps is a
+line loaded by current density J over its band b (its pitch) and fed at both ends a span s apart, whose largest
+drop is J b r s^2 / 8, with r its resistance per um. A via array at a crossing carries the current of one pitch
+by one pitch. We use the macro density (25.4 uA/um2) along the whole macro path, which overstates the drop in the
+staging channels.
+
+.. list-table:: Static drop on one rail (estimate)
+   :header-rows: 1
+
+   * - Step
+     - Over a staging macro (mV)
+     - In dense logic (mV)
+   * - M8 between M9 straps (band 6.48, span 6.48)
+     - 0.18
+     - 0.04
+   * - V8 and V7 at the M9 and M8, and M8 and M7 crossings
+     - 0.42
+     - 0.10
+   * - M7 between M8 straps (band 10.8, span 6.48)
+     - 2.01
+     - 0.49
+   * - V6 at the M7 and M6 crossing, 1.5 mA over the macros
+     - 1.52
+     - 0.37
+   * - M6 between M7 straps (band 5.4, span 10.8)
+     - 2.64
+     - 0.64
+   * - V5 at the M6 and M5 crossing
+     - 0.87
+     - 0.53
+   * - M5 between M6 straps (band 2.16 over macros and 5.4 over logic, span 5.4)
+     - 0.77
+     - 0.47
+   * - V4 to the macro's M4 bars (0.768 um apart)
+     - 0.25
+     -
+   * - V2 to V4 stack from M5 to the rail
+     -
+     - 0.42
+   * - M1 and M2 rails (band 0.54, span 5.4)
+     -
+     - 0.34
+   * - total, against 14
+     - 8.7
+     - 3.4
+
+The staging banks set the grid, with 5.3 mV of margin. M6 between the M7 straps and M7 between the M8 straps are
+the largest steps. Halving the M7 pitch would cut the M6 step to a quarter, at the cost of another 5% of M7.
+
+**These are estimates. The layout's IR analysis at the workload's power replaces them.** It feeds the grid over the
+block pins on their highest layer. The platform's RC setup gives M8 and M9 no resistance, so the flow's drop
+analysis takes those two layers from the extraction rules. The chip's drop down to the M9 pins comes on top of this
+block's 2% and is the chip's budget.
+
+Port budgets
+------------
+
+A port budget is the external share of the cycle, counted from the mean clock arrival at the block's registers,
+and it applies to all ports of its interface, ``ready`` included. Inside, a path has the period less the budget,
+the 20 ps setup uncertainty and up to 30 ps by which its port register may sit off the mean. Paths are LVT at SS,
+from the kit's SS Liberty of the LVT cells, with the specification's port driver (``BUFx2_ASAP7_75t_L``) and
+5 fF load, a port buffer on each port and the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget (ps)
+     - Inside (ps)
+     - Worst path inside
+     - Path (ps)
+     - Margin (ps)
+   * - PDU stream
+     - 288
+     - 302
+     - register, reset gate and buffer to ``pdu_tready``
+     - 131
+     - 164
+   * - command intake
+     - 256
+     - 334
+     - register, reset gate and buffer to ``cmd_ready``
+     - 131
+     - 196
+   * - sub-commands
+     - 256
+     - 334
+     - ``sub_ready`` to the enables of 97 output registers
+     - 213
+     - 111
+   * - host writes
+     - 320
+     - 270
+     - ``hw_ready`` to the enables of 353 output registers
+     - 239
+     - 19
+   * - completions
+     - 224
+     - 366
+     - ``cpl_ready`` to the enables of 33 output registers
+     - 206
+     - 150
+   * - AHB-Lite
+     - 1000 of 2000
+     - 950
+     - input to register
+     - 83
+     - 860
+
+Data inputs take 83 ps and registered outputs 109 ps on all interfaces. The fan-out of a ``ready`` input is the
+limit. ``hw_ready`` fanned out to all 353 host write registers leaves only 19 ps, so the host write output is a
+two-entry stage in which ``hw_ready`` drives the valid and select flops only, about ten loads, which leaves about
+150 ps like the completions. In scan shift the budget is 3.0 ns of the 10 ns period on all ports.
+
+Hold at FF needs the input's data to arrive after the hold time of its register plus 8 ps of uncertainty and up to
+30 ps of register offset. With an external minimum delay of 0, an input can need up to about 40 ps of hold delay.
+The SRAM inputs need 50 ps of hold in the kit's Liberty of the macros, 55 ps derated, at all corners.
+
+ECO readiness
+-------------
+
+The ECO makes the outstanding count saturate at zero on underflow instead of wrapping, and sets a sticky flag with
+the offending connection in ``UNDERFLOW_INFO``. After netlist freeze, floorplan, macros, pins, power grid and clock
+tree stay frozen. At most 200 instances may be added or moved, and new flops join existing clock leaves and scan
+chains.
+
+The base revision prepares it:
+
+- Underflow is already detected. It sets ``FATAL`` bit 0 and ``ahb_irq``, and ``rds_conn_state`` already reports
+  the connection with it.
+- ``UNDERFLOW_INFO`` is reserved and reads zero. Core registers reach the AHB side through one read path, so the
+  ECO adds only core-domain flops and read terms.
+- Spare gates are spread near the connection state and the register block, and local density there leaves room
+  for about 200 added cells.
+- The window loops keep the reserve that the clamp needs (see Window loops).
+
+The clamp ECO needs about 70 instances: 24 AND2 gates and two buffers for the clamp, 8 flops with their enable
+selects for the flag and connection, about 10 read terms and about 10 hold buffers.
+
+If trial placement shows that the base cannot hold 70 ps, the ECO instead clears the row one cycle after the
+underflow through the configuration write port, and its specification states that for one cycle the count reads
+the wrapped value. The issue sees no room on that connection in that cycle, which is safe. The clear can meet a
+credit that waited one cycle behind the underflowing debit. The fallback therefore follows two rules:
+
+- Issue credits to the underflowed connection are held one more cycle, so that they apply after the clear, to
+  zero.
+- The clear has priority over a configuration write in the same cycle, which waits one cycle.
+
+Verification
+------------
+
+The specification and the Python reference model come before the RTL. The self-checking testbench (top module
+``rds_tb``) is written from this specification and *Bordeaux-RDS interface* by an engineer other than the RTL's
+author. It checks all ports against a scoreboard that follows the reference model, on RTL and on netlists. A run
+is selected with ``+test=NAME``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+   * - ``workload``
+     - sustained traffic with a beat offered every cycle and every sink ready, host offsets 0 to 31, PDO 28 and
+       segment sizes from 512 bytes. Measures ``beats_per_kcycle`` (at least 1000) and gives the activity for
+       the power check
+   * - ``b2b``
+     - back-to-back headers on one connection and on one slot, and two-beat PDUs that straddle host lines
+   * - ``resets``
+     - each reset alone in mid-traffic and in mid-access, and a beat, a command and an AHB access in the first
+       cycle after each reset ends
+   * - ``errors``
+     - each PDU check, late framing errors, data digest errors, aborts from errors and from ``ABORT``, a path
+       group with no enabled member, ``DESC``, the error counters and ``ERR_INFO``
+   * - ``backpressure``
+     - random ``hw_ready``, ``sub_ready`` and ``cpl_ready``, staging and descriptor queue filled to the
+       nearly-full point, no beat lost or repeated
+   * - ``dr2``
+     - a segment completes on a connection in the cycle of an allocation on it
+   * - ``dr3``
+     - a stale command ID and a range failure followed by the real data, with no underflow
+   * - ``dr6``
+     - core reset alone in mid-traffic, a late PDU after it, a descriptor offered in the first cycle after the
+       scrub
+   * - ``dr7``
+     - eight segments outstanding on one connection and one header digest error. Every parent completes with
+       ``LOST`` and every tag returns
+   * - ``late_digest``
+     - a parent whose last PDU's data digest fails after its other bytes have drained completes after the
+       digest, with ``DDGST``
+   * - ``abort_inflight``
+     - an abort while PDUs of the connection are in the ingress pipeline and an issue choice is in flight. No
+       byte is counted both placed and lost
+   * - ``repeat_pdu``
+     - a repeated and an excess PDU on a partly received segment. Range failure, debit, abort and no completion
+       with unwritten bytes
+   * - ``ahb_post_reset``
+     - an AHB access in the first cycle after ``ahb_hresetn`` rises is captured and served
+
+Two Murphi models check the protocol before its RTL, each at the smallest size at which requests collide:
+
+- The protocol model covers sub-commands and parents: commands, segments, slots, entries, PDUs (placed,
+  repeated, stale, late), aborts, host writes and completions, as messages. A message that a state does not
+  expect is an error. It checks ownership (a tag, slot or entry has one owner and is freed once), data (a
+  completed parent's bytes were written once or counted lost or not issued, and success means every byte was
+  written with good digests), order (a completion follows its parent's last host write) and freedom from
+  deadlock, including a path group with no enabled member.
+- The pipeline model covers the ingress pipeline cycle by cycle, edges 0 to 6, with the sub-command entries, the
+  outstanding counts, the slot bits and the abort, and only the stalls and bypasses stated above: the one-deep
+  received-count bypass and the credit that waits one cycle behind a debit. It checks that the next header sees
+  the previous header's update, that no slot set or clear is lost, that no byte debits before its checks, that
+  no byte is counted both placed and lost across an abort, that on a connection without a range failure or abort
+  the outstanding count equals the remaining bytes of its valid entries, and freedom from deadlock.
+
+Each counterexample becomes a directed testbench run. ``make model`` runs both models outside CI.
+
+**Model results: see the run records.**
+
+Project scripts cover what the sign-off command does not measure: a scan shift simulation through every chain,
+a four-state simulation in which no control output is unknown after reset, the SLVT share, the clock tree's
+insertion delay and skew, and a floorplan check of utilization, keep-outs, pin edges, macro orientation, scan
+chains and routing layers.
