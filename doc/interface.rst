@@ -406,7 +406,8 @@ connection, or when software writes ``ABORT``. It runs as follows:
 4. The connection's outstanding bytes are set to zero and all its slots are freed.
 
 One abort runs at a time. A request that arrives while one runs waits for it, and a second request for a
-connection that is already waiting or aborting is merged. ``STATUS`` bit 2 shows that an abort is running or
+connection that is already waiting or aborting is merged. Step 1 takes effect when the request is taken, so a
+waiting connection is already disabled and drops its new headers. ``STATUS`` bit 2 shows that an abort is running or
 waiting. Software enables the connection again by writing ``CONN_CONFIG``.
 
 Registers
@@ -496,7 +497,8 @@ states, which takes about eight ``ahb_hclk`` cycles.
      - ``PDUS``
      - RO
      - core
-     - PDUs placed, wraps
+     - PDUs placed, counted at the PDU's last beat. A PDU with a late framing error is not counted here, nor
+       in ``DDGST_ERRORS``
    * - 0x040
      - ``CONN_SELECT``
      - RW

@@ -7,6 +7,7 @@ from model.crc32c import crc32c
 from model.formats import Command, Completion, HostWrite, SubCommand
 from model.pdu import (
     BEAT_BYTES,
+    DIGEST_BYTES,
     FLAG_DDGST,
     FLAG_HDGST,
     FULL_KEEP,
@@ -81,13 +82,27 @@ CAUSE_RANGE = 5
 #   only the 256 tags hold the intake back.
 # - A command with LENGTH out of range waits its turn in the descriptor queue and
 #   completes with DESC when the issue reaches it.
-# - A tkeep or tlast that disagrees with PLEN drops the whole PDU like any other
-#   framing error, with no host write and no debit.
-# - The room check adds in full precision, so a count that wrapped after an
-#   underflow leaves the connection without room until an abort or a reset.
+# - A PDU's header checks, entry update and window debit take effect at its first
+#   beat, and its drop counter and ERR_INFO are written there. Its data digest, PDUS
+#   and its bytes in the parent take effect at its end.
+# - A host line leaves as soon as the PDU's last byte in that line has arrived.
+# - A PDU that passed its header checks ends at the first of its pdu_tlast and its
+#   last beat by PLEN, and its beats after that, up to pdu_tlast, are dropped. A PDU
+#   dropped at its header ends at its pdu_tlast.
+# - A PDU whose tlast or tkeep disagrees with PLEN takes its data bytes by position,
+#   whatever tkeep says. The lines that it completed before its end have left, and the
+#   line that an early tlast cut short is never written. Its data digest is not
+#   checked, and it is not counted in PDUS or DDGST_ERRORS. ERR_INFO gives it cause 2.
+# - An abort request disables its connection at once. The lookup fails from then until
+#   that abort has ended, also while the request waits behind another abort, so every
+#   header after the request is dropped.
+# - The room check adds in full precision. A count that wrapped after an underflow
+#   lasts only until the abort that the range failure requested has ended, and the
+#   connection is disabled all that time.
 # - Host addresses wrap modulo 2^64, and host write bytes outside the strobes are zero.
 # - An abort runs as soon as it is requested, unless an issue choice is in flight,
 #   in which case it runs right after the choice is written.
+# - A merged abort request still sets the connection that ABORT reads back.
 
 
 def choose_tag(busy):
@@ -97,16 +112,6 @@ def choose_tag(busy):
 def choose_slot(slots):
     return next(slot for slot in range(NUM_SLOTS) if not slots >> slot & 1)
 
-
-# A framing, header digest or range error aborts its connection only while the
-# connection is enabled, as the abort section states. A connection that software
-# disabled keeps its entries until they complete or software writes ABORT.
-ABORT_ONLY_IF_ENABLED = True
-
-# The lookup fails for a disabled connection only while its abort waits or runs.
-# A connection that software disabled through CONN_CONFIG still places PDUs for
-# its outstanding segments.
-LOOKUP_FAILS_WHILE_ABORT_PENDING = True
 
 # A software ABORT write of a connection at or above NUM_CONN does nothing and
 # leaves the read-back value, like a CONN_CONFIG write through such a CONN_SELECT.
@@ -193,9 +198,25 @@ class PduResult:
     ddgst_error: bool = False
     abort_requested: bool = False
     underflow: bool = False
+    header_passed: bool = False  # lookup and range passed, entry and window updated
     header: PduHeader = None
     host_writes: list = field(default_factory=list)
     completions: list = field(default_factory=list)
+
+
+@dataclass
+class PduInProgress:
+    result: PduResult
+    writes_mark: int
+    completions_mark: int
+    beats: int = 0
+    last_beat: int = 0  # index of the last beat by PLEN
+    ptag: int = 0
+    host_start: int = 0
+    written: int = 0  # data bytes already sent as host writes
+    stream: bytearray = field(default_factory=bytearray)
+    misframed: bool = False
+    ended: bool = False
 
 
 @dataclass
@@ -245,8 +266,7 @@ class RdsModel:
         self.conn_select = 0
         self.pending_aborts = deque()
         self.choice = None
-        self.partial_beats = []
-        self.partial_tuser = 0
+        self.current_pdu = None
 
     def assert_core_reset(self):
         self.in_reset = True
@@ -440,19 +460,24 @@ class RdsModel:
             raise PortNotReady("pdu_tready is low")
         if len(data) != BEAT_BYTES:
             raise ValueError("a beat carries 32 bytes")
-        if not self.partial_beats:
-            self.partial_tuser = tuser & 0x7F
-        self.partial_beats.append((bytes(data), keep & FULL_KEEP))
+        data = bytes(data)
+        if self.current_pdu is None:
+            self.current_pdu = PduInProgress(
+                result=PduResult(conn=tuser & 0x7F, placed=False),
+                writes_mark=len(self.host_writes),
+                completions_mark=len(self.completions),
+            )
+            self._check_header(self.current_pdu, data)
+        pdu = self.current_pdu
+        self._take_beat(pdu, data, keep & FULL_KEEP, last)
+        if last:
+            self.current_pdu = None
+        self._after_event()
         if not last:
             return None
-        beats = self.partial_beats
-        self.partial_beats = []
-        writes = len(self.host_writes)
-        completions = len(self.completions)
-        result = self._process_pdu(self.partial_tuser, beats)
-        self._after_event()
-        result.host_writes = self.host_writes[writes:]
-        result.completions = self.completions[completions:]
+        result = pdu.result
+        result.host_writes = self.host_writes[pdu.writes_mark:]
+        result.completions = self.completions[pdu.completions_mark:]
         return result
 
     def receive_pdu(self, tuser, stream, beats=None):
@@ -466,20 +491,14 @@ class RdsModel:
             raise ValueError("the beats end without tlast")
         return result
 
-    def _framing_ok(self, header, beats):
+    def _header_fields_ok(self, header):
         if header.pdu_type != PDU_TYPE_C2H_DATA:
             return False
         if header.flags & (FLAG_HDGST | FLAG_DDGST) != FLAG_HDGST | FLAG_DDGST:
             return False
         if header.hlen != HEADER_BYTES or header.pdo != PAYLOAD_OFFSET:
             return False
-        if header.datal < 1 or header.plen != header.datal + PDU_OVERHEAD:
-            return False
-        if len(beats) != -(-header.plen // BEAT_BYTES):
-            return False
-        if any(keep != FULL_KEEP for _, keep in beats[:-1]):
-            return False
-        return beats[-1][1] == last_keep(header.plen)
+        return header.datal >= 1 and header.plen == header.datal + PDU_OVERHEAD
 
     def _drop(self, result, cause, counter):
         result.placed = False
@@ -489,42 +508,40 @@ class RdsModel:
         return result
 
     def _error_abort(self, result):
-        conn = result.conn
-        if self.connections[conn].enable or not ABORT_ONLY_IF_ENABLED:
-            self._request_abort(conn)
-            result.abort_requested = True
+        self._request_abort(result.conn)
+        result.abort_requested = True
 
-    def _process_pdu(self, tuser, beats):
-        result = PduResult(conn=tuser, placed=False)
-        stream = b"".join(data for data, _ in beats)
+    def _check_header(self, pdu, beat):
+        result = pdu.result
+        conn = result.conn
 
         # connection
-        if tuser >= self.num_conn:
-            return self._drop(result, CAUSE_CONNECTION, "frame_errors")
+        if conn >= self.num_conn:
+            self._drop(result, CAUSE_CONNECTION, "frame_errors")
+            return
 
-        # framing
-        header = PduHeader.parse(stream)
+        # framing of the header fields
+        header = PduHeader.parse(beat)
         result.header = header
-        if not self._framing_ok(header, beats):
+        if not self._header_fields_ok(header):
             self._drop(result, CAUSE_FRAMING, "frame_errors")
             self._error_abort(result)
-            return result
+            return
 
         # header digest
-        if crc32c(stream[:HEADER_BYTES]) != header.hdgst:
+        if crc32c(beat[:HEADER_BYTES]) != header.hdgst:
             self._drop(result, CAUSE_HDGST, "hdgst_errors")
             self._error_abort(result)
-            return result
+            return
 
-        # lookup
-        conn = tuser
+        # lookup, which never tests ENABLE
         ptag, slot, seglo = cid_fields(header.cccid)
         entry = self.entries.get((conn, slot))
-        blocked = LOOKUP_FAILS_WHILE_ABORT_PENDING and conn in self.pending_aborts
-        if blocked or entry is None or entry.ptag != ptag or entry.seglo != seglo:
+        if conn in self.pending_aborts or entry is None or entry.ptag != ptag or entry.seglo != seglo:
             self._drop(result, CAUSE_LOOKUP, "check_errors")
-            self._error_abort(result)
-            return result
+            if self.connections[conn].enable:
+                self._error_abort(result)
+            return
 
         # range
         if header.datao != entry.received or header.datao + header.datal > entry.seglen:
@@ -532,31 +549,77 @@ class RdsModel:
             self.connections[conn].range_debits += header.datal
             self._drop(result, CAUSE_RANGE, "check_errors")
             self._error_abort(result)
-            return result
+            return
 
-        # place
-        result.placed = True
+        # entry and window, before the PDU's end is known
+        result.header_passed = True
         result.underflow = self._debit(conn, header.datal)
         entry.received += header.datal
         if entry.received == entry.seglen:
             del self.entries[(conn, slot)]
             self.connections[conn].slots &= ~(1 << slot)
-        self.counters.bump("pdus")
+        pdu.ptag = ptag
+        pdu.host_start = self.parents[ptag].haddr + entry.offset + header.datao
+        pdu.last_beat = -(-header.plen // BEAT_BYTES) - 1
 
-        parent = self.parents[ptag]
-        data = stream[PAYLOAD_OFFSET:PAYLOAD_OFFSET + header.datal]
-        self._write_lines(parent.haddr + entry.offset + header.datao, data)
+    def _take_beat(self, pdu, data, keep, last):
+        index = pdu.beats
+        pdu.beats += 1
+        if not pdu.result.header_passed or pdu.ended:
+            return
+        final = index == pdu.last_beat
+        if keep != (last_keep(pdu.result.header.plen) if final else FULL_KEEP) or last != final:
+            pdu.misframed = True
+        pdu.stream += data
+        self._write_lines(pdu)
+        if final or last:
+            pdu.ended = True
+            self._end_pdu(pdu)
+
+    def _write_lines(self, pdu):
+        datal = pdu.result.header.datal
+        arrived = min(max(len(pdu.stream) - PAYLOAD_OFFSET, 0), datal)
+        end = pdu.host_start + datal
+        position = pdu.host_start + pdu.written
+        while position < end:
+            line_start = position // LINE_BYTES * LINE_BYTES
+            high = min(line_start + LINE_BYTES, end)
+            if pdu.host_start + arrived < high:
+                break
+            buffer = bytearray(LINE_BYTES)
+            first = PAYLOAD_OFFSET + position - pdu.host_start
+            buffer[position - line_start:high - line_start] = pdu.stream[first:first + high - position]
+            strobe = ((1 << (high - position)) - 1) << (position - line_start)
+            self._emit("hw", HostWrite(line_start & ADDRESS_MASK, bytes(buffer), strobe))
+            position = high
+        pdu.written = position - pdu.host_start
+
+    def _end_pdu(self, pdu):
+        result = pdu.result
+        datal = result.header.datal
+        parent = self.parents[pdu.ptag]
+
+        # tlast or tkeep against PLEN: the entry and window keep the header's update
+        if pdu.misframed:
+            self._drop(result, CAUSE_FRAMING, "frame_errors")
+            self._error_abort(result)
+            parent.lost += datal
+            parent.lost_flag = True
+            self._check_parent(parent)
+            return
 
         # data digest joins the parent before the bytes count
-        ddgst_offset = PAYLOAD_OFFSET + header.datal
-        ddgst = int.from_bytes(stream[ddgst_offset:ddgst_offset + 4], "little")
+        data = bytes(pdu.stream[PAYLOAD_OFFSET:PAYLOAD_OFFSET + datal])
+        ddgst_offset = PAYLOAD_OFFSET + datal
+        ddgst = int.from_bytes(pdu.stream[ddgst_offset:ddgst_offset + DIGEST_BYTES], "little")
         if crc32c(data) != ddgst:
             result.ddgst_error = True
             self.counters.bump("ddgst_errors")
             parent.ddgst = True
-        parent.placed += header.datal
+        result.placed = True
+        self.counters.bump("pdus")
+        parent.placed += datal
         self._check_parent(parent)
-        return result
 
     def _debit(self, conn, amount):
         state = self.connections[conn]
@@ -565,17 +628,6 @@ class RdsModel:
             self.fatal |= 1
         state.outstanding = (state.outstanding - amount) & WINDOW_MASK
         return underflow
-
-    def _write_lines(self, start, data):
-        end = start + len(data)
-        for line in range(start // LINE_BYTES, (end - 1) // LINE_BYTES + 1):
-            line_start = line * LINE_BYTES
-            low = max(start, line_start)
-            high = min(end, line_start + LINE_BYTES)
-            buffer = bytearray(LINE_BYTES)
-            buffer[low - line_start:high - line_start] = data[low - start:high - start]
-            strobe = ((1 << (high - low)) - 1) << (low - line_start)
-            self._emit("hw", HostWrite(line_start & ADDRESS_MASK, bytes(buffer), strobe))
 
     # PARENTS
     def _check_parent(self, parent):

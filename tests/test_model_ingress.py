@@ -220,31 +220,35 @@ def _framing_cases():
     def zero_length(sub):
         return split_beats(build_pdu(sub.cid, 0, b""))
 
-    return {
+    header_cases = {
         "type": lambda sub: beats_of(sub, pdu_type=0x05),
         "hdgstf": lambda sub: beats_of(sub, flags=0x02),
         "ddgstf": lambda sub: beats_of(sub, flags=0x01),
         "hlen": lambda sub: beats_of(sub, hlen=20),
         "pdo": lambda sub: beats_of(sub, pdo=32),
         "plen": lambda sub: beats_of(sub, plen=100 + 33),
-        "datal": lambda sub: beats_of(sub, datal=99),
         "zero_length": zero_length,
+    }
+    # PLEN from DATAL 99 puts 3 bytes in the last beat, where the stream keeps 4
+    end_cases = {
+        "datal": lambda sub: beats_of(sub, datal=99),
         "extra_beat": extra_beat,
         "early_last": early_last,
         "middle_keep": middle_keep,
         "last_keep": last_keep_wrong,
     }
+    return header_cases, end_cases
 
 
-FRAMING_CASES = _framing_cases()
+HEADER_FRAMING_CASES, END_FRAMING_CASES = _framing_cases()
 
 
-@pytest.mark.parametrize("case", sorted(FRAMING_CASES))
+@pytest.mark.parametrize("case", sorted(HEADER_FRAMING_CASES))
 def test_framing_error_drops_and_aborts(case):
     model = make_model(segshift=0)
     tag = model.push_command(0x100, 512, 0, 6)
     sub, = model.issue()
-    result = model.receive_pdu(0, None, beats=FRAMING_CASES[case](sub))
+    result = model.receive_pdu(0, None, beats=HEADER_FRAMING_CASES[case](sub))
     assert not result.placed and result.cause == CAUSE_FRAMING
     assert model.read(REG_FRAME_ERRORS) == 1
     assert model.read(REG_ERR_INFO) == err_info(0, CAUSE_FRAMING)
@@ -274,6 +278,143 @@ def test_connection_out_of_range(tuser):
     assert model.read(REG_ERR_INFO) == err_info(tuser, CAUSE_CONNECTION)
     assert model.read(REG_ABORTS) == 0
     assert deliver(model, sub).placed
+
+
+# TLAST OR TKEEP AGAINST PLEN
+def within(writes, low, high):
+    """Every strobed byte lies in [low, high)."""
+    return all(low <= address < high for write in writes for address, _ in write.bytes_written())
+
+
+@pytest.mark.parametrize("case", sorted(END_FRAMING_CASES))
+def test_end_framing_error_counts_bytes_and_aborts(case):
+    model = make_model(segshift=0)
+    tag = model.push_command(0x100, 512, 0, 6)
+    sub, = model.issue()
+    result = model.receive_pdu(0, None, beats=END_FRAMING_CASES[case](sub))
+    assert not result.placed and result.cause == CAUSE_FRAMING
+    assert result.header_passed and result.abort_requested
+    assert model.read(REG_FRAME_ERRORS) == 1
+    assert model.read(REG_CHECK_ERRORS) == 0 and model.read(REG_DDGST_ERRORS) == 0
+    assert model.read(REG_PDUS) == 0
+    assert model.read(REG_ERR_INFO) == err_info(0, CAUSE_FRAMING)
+    assert model.read(REG_ABORTS) == 1
+    assert within(model.host_writes, 0x100, 0x100 + 100)
+    image = host_image(model.host_writes)
+    assert all(image[a] == (pattern(6, a - 0x100, 1)[0], 1) for a in image)
+    assert model.completions == [Completion(handle=6, ptag=tag, lost=True)]
+    parent = model.retired[0]
+    datal = 99 if case == "datal" else 100
+    assert (parent.placed, parent.lost) == (0, 512)
+    assert result.header.datal == datal
+    state = model.connections[0]
+    assert (state.enable, state.outstanding, state.slots) == (False, 0, 0)
+    model.check_invariants()
+
+
+def _two_connections():
+    model = make_model(conns=2, segshift=3)
+    model.configure_queue(1, [1], 3)
+    first = model.push_command(0x10000, 4096, 0, 1)
+    second = model.push_command(0x20000, 4096, 1, 2)
+    subs = model.issue()
+    assert [sub.conn for sub in subs] == [0, 1]
+    return model, subs, (first, second)
+
+
+def test_early_tlast_updates_entry_and_window_then_aborts():
+    model, (sub, other), _ = _two_connections()
+    beats = split_beats(pdu_for(sub, 0, 1000))
+    assert len(beats) == 33
+    # tlast on beat 10: data bytes 0 to 323 have arrived
+    cut = beats[:10] + [Beat(beats[10].data, FULL_KEEP, True)]
+    # an issue choice in flight holds the abort, so that the header's update can be seen
+    model.push_command(0x30000, 512, 1, 3)
+    assert model.issue_begin() is not None
+    result = model.receive_pdu(0, None, beats=cut)
+    assert result.header_passed and result.cause == CAUSE_FRAMING and result.abort_requested
+    assert model.entries[(0, 0)].received == 1000
+    assert model.connections[0].outstanding == 4096 - 1000
+    assert model.retired == [] and model.parents[0].lost == 1000
+
+    # the lines completed before the end have left, the line cut short has not
+    assert [w.addr for w in result.host_writes] == [0x10000 + 32 * line for line in range(10)]
+    assert host_image(result.host_writes) == {0x10000 + n: (pattern(1, n, 1)[0], 1) for n in range(320)}
+
+    model.issue_commit()
+    assert model.read(REG_ABORTS) == 1 and model.read(REG_FRAME_ERRORS) == 1
+    assert model.retired[0].lost == 4096 and model.completions[0].lost
+    assert model.connections[0].outstanding == 0
+
+    # the next beat is a new header
+    assert deliver(model, other).placed
+    assert model.completions[-1] == Completion(handle=2, ptag=1)
+
+
+def test_late_tlast_drops_the_extra_beats():
+    model, (sub, other), _ = _two_connections()
+    beats = split_beats(pdu_for(sub, 0, 100))
+    extra = Beat(pdu_for(other, 0, 100)[:32], FULL_KEEP, False)
+    late = beats[:-1] + [Beat(beats[-1].data, beats[-1].keep, False), extra, extra, Beat(bytes(32), 1, True)]
+    result = model.receive_pdu(0, None, beats=late)
+    assert result.cause == CAUSE_FRAMING and result.header_passed
+    image = host_image(result.host_writes)
+    assert sorted(image) == list(range(0x10000, 0x10000 + 100))
+    assert bytes(image[a][0] for a in sorted(image)) == pattern(1, 0, 100)
+    assert model.read(REG_FRAME_ERRORS) == 1 and model.read(REG_HDGST_ERRORS) == 0
+    assert model.read(REG_CHECK_ERRORS) == 0 and model.read(REG_PDUS) == 0
+    assert deliver(model, other).placed
+    assert model.read(REG_PDUS) == 1
+
+
+def test_end_framing_error_that_completes_its_segment():
+    model, (sub, other), (first, _) = _two_connections()
+    assert deliver(model, sub, 0, 4000).placed
+    beats = split_beats(pdu_for(sub, 4000, 96, bad_ddgst=True))
+    beats = [Beat(beats[0].data, FULL_KEEP ^ 1, False)] + beats[1:]
+    result = model.receive_pdu(0, None, beats=beats)
+    assert result.cause == CAUSE_FRAMING and not result.ddgst_error
+    assert model.read(REG_DDGST_ERRORS) == 0
+    parent = model.retired[0]
+    assert parent.tag == first and (parent.placed, parent.lost) == (4000, 96)
+    assert model.completions[0] == Completion(handle=1, ptag=first, lost=True)
+    assert model.read(REG_ABORTS) == 1
+    assert deliver(model, other).placed
+    model.check_invariants()
+
+
+def test_end_framing_error_on_disabled_connection_aborts():
+    model, (sub, _), _ = _two_connections()
+    disable(model, 0)
+    beats = split_beats(pdu_for(sub, 0, 64))
+    result = model.receive_pdu(0, None, beats=beats[:1] + [Beat(beats[1].data, beats[1].keep, True)])
+    assert result.cause == CAUSE_FRAMING and result.abort_requested
+    assert model.read(REG_ABORTS) == 1
+    assert model.completions[0].lost and model.retired[0].lost == 4096
+
+
+def test_header_cause_wins_over_end_framing():
+    model, (sub, _), _ = _two_connections()
+    stale = split_beats(build_pdu(make_cid(sub.ptag, sub.slot, sub.seglo ^ 1), 0, bytes(200)))
+    result = model.receive_pdu(0, None, beats=stale[:2] + [Beat(stale[2].data, FULL_KEEP, True)])
+    assert result.cause == CAUSE_LOOKUP and not result.header_passed
+    assert model.read(REG_CHECK_ERRORS) == 1 and model.read(REG_FRAME_ERRORS) == 0
+    assert model.host_writes == []
+    assert model.connections[0].outstanding == 0 and model.read(REG_ABORTS) == 1
+
+
+def test_abort_after_header_leaves_the_pdu_placed():
+    model, (sub, _), (first, _) = _two_connections()
+    beats = split_beats(pdu_for(sub, 0, 4096))
+    model.receive_beat(beats[0].data, beats[0].keep, beats[0].last, 0)
+    model.write(REG_ABORT, 0)
+    assert model.read(REG_ABORTS) == 1 and model.retired == []
+    for beat in beats[1:-1]:
+        assert model.receive_beat(beat.data, beat.keep, beat.last, 0) is None
+    result = model.receive_beat(beats[-1].data, beats[-1].keep, beats[-1].last, 0)
+    assert result.placed
+    assert model.completions == [Completion(handle=1, ptag=first)]
+    assert len(host_image(model.host_writes)) == 4096
 
 
 # DR-7 ABORT WITH EIGHT SEGMENTS OUTSTANDING
@@ -422,23 +563,30 @@ def test_range_check(received, datao, datal, placed):
 
 # UNDERFLOW
 def test_underflow_wraps_and_is_fatal():
-    model = make_model(segshift=3)
+    model = make_model(conns=2, segshift=3)
+    model.configure_queue(1, [1], 3)
     model.push_command(0x100, 4096, 0, 1)
     sub, = model.issue()
     disable(model, 0)
+    # an issue choice in flight holds the abort, so the wrapped count can be seen
+    model.push_command(0x200, 512, 1, 2)
+    assert model.issue_begin().conn == 1
     result = deliver(model, sub, 0, 8192)
-    assert result.cause == CAUSE_RANGE and result.underflow and not result.abort_requested
+    assert result.cause == CAUSE_RANGE and result.underflow and result.abort_requested
     assert model.connections[0].outstanding == (1 << 24) - 4096
     assert model.read(REG_FATAL) == 1
-    assert model.read(REG_STATUS) == 0b010
+    assert model.read(REG_STATUS) == 0b110
     assert not model.irq
     model.write(REG_IRQ_ENABLE, 1)
     assert model.irq
 
-    # the wrapped count leaves no room
+    # the abort zeroes the wrapped count, and FATAL stays
+    model.issue_commit()
+    assert model.connections[0].outstanding == 0
+    assert model.read(REG_STATUS) == 0b010 and model.irq
     model.configure_connection(0, 1 << 20)
-    model.push_command(0x100, 512, 0, 2)
-    assert model.issue() == []
+    model.push_command(0x100, 512, 0, 3)
+    assert [sub.conn for sub in model.issue()] == [0]
 
     model.ahb_reset()
     assert not model.irq and model.read(REG_FATAL) == 1
@@ -523,3 +671,112 @@ def test_abort_write_out_of_range_is_ignored():
     model.write(REG_ABORT, 100)
     assert model.read(REG_ABORT) == 3
     assert model.read(REG_ABORTS) == 1
+
+
+# LOOKUP AND ENABLE
+def test_software_disabled_connection_keeps_placing():
+    model = make_model(segshift=0)
+    tag = model.push_command(0x100, 1024, 0, 1)
+    first, second = model.issue()
+    disable(model, 0)
+    assert deliver(model, first).placed
+    assert deliver(model, second).placed
+    assert model.completions == [Completion(handle=1, ptag=tag)]
+    assert model.read(REG_ABORTS) == 0 and model.read(REG_CHECK_ERRORS) == 0
+
+    # no new segment goes to it
+    model.push_command(0x900, 512, 0, 2)
+    assert model.issue() == []
+    assert model.completions[-1].nopath
+
+
+@pytest.mark.parametrize("enable", [True, False])
+def test_lookup_failure_aborts_only_an_enabled_connection(enable):
+    model = make_model(segshift=0)
+    model.push_command(0x100, 512, 0, 1)
+    sub, = model.issue()
+    if not enable:
+        disable(model, 0)
+    stale = build_pdu(make_cid(sub.ptag, (sub.slot + 1) % 8, sub.seglo), 0, bytes(100))
+    result = model.receive_pdu(0, stale)
+    assert result.cause == CAUSE_LOOKUP and result.abort_requested == enable
+    assert model.read(REG_CHECK_ERRORS) == 1
+    assert model.read(REG_ERR_INFO) == err_info(0, CAUSE_LOOKUP)
+    assert model.read(REG_ABORTS) == int(enable)
+    assert model.connections[0].outstanding == (0 if enable else 512)
+    assert deliver(model, sub).placed != enable
+
+
+def test_lookup_fails_while_abort_waits_or_runs():
+    model = make_model(conns=2, segshift=0)
+    model.push_command(0x100, 2048, 0, 1)
+    subs = model.issue()
+    assert [sub.conn for sub in subs] == [0, 1, 0, 1]
+    model.push_command(0x900, 512, 0, 2)
+    assert model.issue_begin() is not None
+
+    # the abort of 1 runs and waits for the choice, the abort of 0 waits behind it
+    model.write(REG_ABORT, 1)
+    model.write(REG_ABORT, 0)
+    assert list(model.pending_aborts) == [1, 0]
+    for sub in subs[:2]:
+        result = deliver(model, sub)
+        assert result.cause == CAUSE_LOOKUP and not result.abort_requested
+    assert model.entries[(0, 0)].received == 0 and model.entries[(1, 0)].received == 0
+    assert [state.outstanding for state in model.connections[:2]] == [1024, 1024]
+    assert model.read(REG_CHECK_ERRORS) == 2 and model.host_writes == []
+
+    model.issue_commit()
+    assert model.read(REG_ABORTS) == 2
+    assert model.retired[0].lost == 2048
+    model.check_invariants()
+
+
+# ERROR ABORTS
+def _disabled_with_one_segment():
+    model = make_model(segshift=0)
+    tag = model.push_command(0x100, 512, 0, 5)
+    sub, = model.issue()
+    disable(model, 0)
+    return model, sub, tag
+
+
+@pytest.mark.parametrize("error, cause, counter", [
+    ({"pdo": 32}, CAUSE_FRAMING, REG_FRAME_ERRORS),
+    ({"bad_hdgst": True}, CAUSE_HDGST, REG_HDGST_ERRORS),
+    ({"datao": 8}, CAUSE_RANGE, REG_CHECK_ERRORS),
+])
+def test_header_errors_abort_a_disabled_connection(error, cause, counter):
+    model, sub, tag = _disabled_with_one_segment()
+    datao = error.pop("datao", 0)
+    result = model.receive_pdu(0, pdu_for(sub, datao, 100, **error))
+    assert result.cause == cause and result.abort_requested
+    assert model.read(counter) == 1
+    assert model.read(REG_ERR_INFO) == err_info(0, cause)
+    assert model.read(REG_ABORTS) == 1
+    assert model.completions == [Completion(handle=5, ptag=tag, lost=True)]
+    assert model.connections[0].outstanding == 0 and model.entries == {}
+    assert model.read(REG_FATAL) == 0
+
+
+def test_error_requests_merge_with_waiting_and_running_aborts():
+    model = make_model(conns=2, segshift=0)
+    model.push_command(0x100, 2048, 0, 1)
+    subs = model.issue()
+    model.push_command(0x900, 512, 0, 2)
+    assert model.issue_begin() is not None
+    model.write(REG_ABORT, 1)
+    model.write(REG_ABORT, 0)
+
+    running = deliver(model, subs[1], bad_hdgst=True)
+    waiting = deliver(model, subs[0], pdo=32)
+    assert running.cause == CAUSE_HDGST and running.abort_requested
+    assert waiting.cause == CAUSE_FRAMING and waiting.abort_requested
+    assert list(model.pending_aborts) == [1, 0]
+    assert model.read(REG_ABORT) == 1 << 31
+
+    model.issue_commit()
+    assert model.read(REG_ABORTS) == 2
+    assert model.read(REG_HDGST_ERRORS) == 1 and model.read(REG_FRAME_ERRORS) == 1
+    assert all(c.lost for c in model.completions)
+    model.check_invariants()

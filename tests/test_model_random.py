@@ -3,9 +3,11 @@ from collections import defaultdict
 
 import pytest
 
-from model.pdu import build_pdu, cid_fields, make_cid
+from model.formats import HostWrite
+from model.pdu import FULL_KEEP, Beat, build_pdu, cid_fields, make_cid, split_beats
 from model.rds_model import (
     CAUSE_CONNECTION,
+    CAUSE_FRAMING,
     CAUSE_LOOKUP,
     MAX_LENGTH,
     REG_ABORT,
@@ -32,12 +34,14 @@ class Scoreboard:
         self.commands = {}
         self.written = {}
         self.counts = {}
+        self.loose = {}  # bytes of PDUs that failed tlast or tkeep, which may or may not be written
         self.completed = {}
         self.subs = defaultdict(list)
         self.placed = defaultdict(int)
         self.ddgst = set()
         self.host_index = 0
         self.event_index = 0
+        self.misframed = 0
         self.failures = []
 
     def command(self, handle, haddr, length, tag):
@@ -45,12 +49,18 @@ class Scoreboard:
         size = length if 1 <= length <= MAX_LENGTH else 0
         self.written[handle] = bytearray(size)
         self.counts[handle] = bytearray(size)
+        self.loose[handle] = bytearray(size)
 
     def pdu(self, sub, result, bad_ddgst):
         if result.placed:
             self.placed[sub] += result.header.datal
             if bad_ddgst:
                 self.ddgst.add(sub.handle)
+        elif result.header_passed:
+            if result.cause != CAUSE_FRAMING or not result.abort_requested:
+                self.failures.append("a PDU that passed its header was neither placed nor aborted")
+            position = sub.offset + result.header.datao
+            self.loose[sub.handle][position:position + result.header.datal] = b"\x01" * result.header.datal
         elif bad_ddgst and result.cause == 0:
             self.failures.append("a PDU was neither placed nor dropped")
 
@@ -88,6 +98,12 @@ class Scoreboard:
         counts[position:position + size] = b"\x01" * size
         self.written[handle][position:position + size] = write.data[low:high]
 
+    def definite(self, handle):
+        """Mask of 0xFF on every written byte outside the ranges that may or may not be written."""
+        counts = int.from_bytes(self.counts[handle], "little")
+        loose = int.from_bytes(self.loose[handle], "little")
+        return (counts & ~loose) * 0xFF
+
     def check_end(self):
         model = self.model
         assert not self.failures, self.failures[:5]
@@ -114,7 +130,8 @@ class Scoreboard:
                 offset += sub.seglen
             issued = offset
 
-            written = sum(self.counts[handle])
+            definite = self.definite(handle)
+            written = bin(definite).count("1") // 8
             lost_segments = [sub for sub in self.subs[handle] if self.placed[sub] < sub.seglen]
             assert parent.placed == written == sum(self.placed[sub] for sub in self.subs[handle])
             assert parent.placed + parent.lost + parent.unissued == length
@@ -126,15 +143,33 @@ class Scoreboard:
             if not (completion.lost or completion.nopath):
                 assert written == length
 
-            expected = pattern(handle, 0, length)
-            counts = self.counts[handle]
-            masked = bytes(value if counts[index] else 0 for index, value in enumerate(expected))
-            assert masked == bytes(self.written[handle]), f"data of handle {handle}"
+            expected = int.from_bytes(pattern(handle, 0, length), "little")
+            loose = int.from_bytes(self.loose[handle], "little") * 0xFF
+            seen = int.from_bytes(self.written[handle], "little") & ~loose
+            assert expected & definite == seen, f"data of handle {handle}"
 
         assert not any(model.tag_busy)
         assert model.entries == {}
         assert all(state.slots == 0 and state.outstanding == 0 for state in model.connections)
         model.check_invariants()
+
+
+def misframe(stream, rng):
+    """Beats of the stream with a tlast or tkeep that disagrees with PLEN."""
+    beats = split_beats(stream)
+    roll = rng.random()
+    if roll < 0.35:
+        cut = rng.randrange(len(beats) - 1)
+        return beats[:cut] + [Beat(beats[cut].data, FULL_KEEP, True)]
+    if roll < 0.7:
+        extra = [Beat(bytes(rng.randrange(256) for _ in range(32)), FULL_KEEP, False)
+                 for _ in range(rng.randint(1, 3))]
+        last = beats[-1]
+        return beats[:-1] + [Beat(last.data, last.keep, False)] + extra + [Beat(bytes(32), 1, True)]
+    index = rng.randrange(len(beats))
+    beat = beats[index]
+    keep = beat.keep ^ (1 << rng.randrange(32))
+    return beats[:index] + [Beat(beat.data, keep, beat.last)] + beats[index + 1:]
 
 
 def run_workload(seed, commands=150, errors=True):
@@ -192,13 +227,15 @@ def run_workload(seed, commands=150, errors=True):
         model.write(REG_ABORT, conn)
         aborted.add(conn)
 
-    def send(conn, stream, sub, bad_ddgst=False, own=None):
-        result = model.receive_pdu(conn, stream)
+    def send(conn, stream, sub, bad_ddgst=False, own=None, beats=None):
+        result = model.receive_pdu(conn, stream, beats)
         board.pdu(sub, result, bad_ddgst)
+        if result.header_passed and not result.placed:
+            board.misframed += 1
         if result.abort_requested:
             aborted.add(conn)
         elif not result.placed and result.cause != CAUSE_CONNECTION:
-            # a drop that started no abort, as on a connection that software disabled
+            # a lookup failure on a connection that software disabled starts no abort
             pending_aborts.append((step + rng.randint(1, 20), conn))
             if own is not None:
                 target.drop(own)
@@ -224,6 +261,8 @@ def run_workload(seed, commands=150, errors=True):
             send(sub.conn, segment.last_stream, sub)
         elif choice < 0.0305:
             send(NUM_CONN + rng.randrange(128 - NUM_CONN), target.take(segment, size), sub, own=segment)
+        elif choice < 0.0335:
+            send(sub.conn, None, sub, own=segment, beats=misframe(target.take(segment, size), rng))
         else:
             send(sub.conn, target.take(segment, size), sub, own=segment)
 
@@ -291,6 +330,7 @@ def test_random_workload_conserves_bytes_tags_and_slots(seed):
     model, board = run_workload(seed)
     assert len(board.completed) == 150
     assert model.read(REG_PDUS) > 0
+    assert board.misframed > 0
 
 
 def test_random_workload_without_errors_is_clean():
@@ -299,3 +339,59 @@ def test_random_workload_without_errors_is_clean():
     assert model.read(REG_DDGST_ERRORS) == 0
     statuses = {(c.lost, c.ddgst) for c in board.completed.values()}
     assert statuses == {(False, False)}
+
+
+# SCOREBOARD ON A PDU THAT FAILED TLAST
+def _misframed_run():
+    model = RdsModel(num_conn=NUM_CONN)
+    board = Scoreboard(model)
+    for conn in range(2):
+        model.configure_connection(conn, 1 << 20)
+    model.configure_queue(0, [0, 1], 1)
+    haddr = 3 * BUFFER_SPACING + 5
+    board.command(3, haddr, 2048, model.push_command(haddr, 2048, 0, 3))
+    first, second = model.issue()
+    target = Target()
+    target.accept(first)
+    target.accept(second)
+    board.pdu(first, model.receive_pdu(0, target.take(target.open[0], 300)), False)
+    board.pdu(second, model.receive_pdu(1, target.take(target.open[1])), False)
+
+    # tlast on beat 10 leaves 324 of the 500 data bytes
+    beats = split_beats(target.take(target.open[0], 500))
+    cut = beats[:10] + [Beat(beats[10].data, FULL_KEEP, True)]
+    result = model.receive_pdu(0, None, beats=cut)
+    board.pdu(first, result, False)
+    assert result.cause == CAUSE_FRAMING and result.host_writes
+    return model, board, result, haddr + first.offset + 300
+
+
+def _write_one_byte(model, address):
+    """A host write of the single byte at address, placed before the completion."""
+    line = address // 32 * 32
+    data = bytearray(32)
+    data[address - line] = pattern(3, address - (3 * BUFFER_SPACING + 5), 1)[0]
+    position = next(index for index, event in enumerate(model.events) if event[0] == "cpl")
+    model.events.insert(position, ("hw", HostWrite(line, bytes(data), 1 << (address - line))))
+
+
+@pytest.mark.parametrize("variant", ["as_model", "unwritten", "cut_line_written"])
+def test_scoreboard_takes_misframed_bytes_written_or_not(variant):
+    model, board, result, start = _misframed_run()
+    if variant == "unwritten":
+        model.events[:] = [event for event in model.events
+                           if not any(event[1] is write for write in result.host_writes)]
+    elif variant == "cut_line_written":
+        _write_one_byte(model, start + 499)
+    board.collect()
+    board.check_end()
+    assert board.completed[3].lost
+
+
+@pytest.mark.parametrize("offset", [-1, 500])
+def test_scoreboard_rejects_a_byte_outside_the_misframed_pdu(offset):
+    model, board, _, start = _misframed_run()
+    _write_one_byte(model, start + offset)
+    board.collect()
+    with pytest.raises(AssertionError):
+        board.check_end()

@@ -1,7 +1,8 @@
 import pytest
 
-from model.pdu import build_pdu
+from model.pdu import build_pdu, split_beats
 from model.rds_model import (
+    CAUSE_FRAMING,
     CAUSE_LOOKUP,
     REG_ABORT,
     REG_ABORTS,
@@ -161,7 +162,7 @@ def test_core_reset_in_mid_traffic():
         assert model.read(address) == 0
     assert all(state == type(state)() for state in model.connections)
     assert not any(model.tag_busy)
-    assert model.entries == {} and model.partial_beats == []
+    assert model.entries == {} and model.current_pdu is None
     sent = (len(model.sub_commands), len(model.host_writes), len(model.completions))
 
     # a late PDU from before the reset is a lookup failure on a disabled connection
@@ -179,6 +180,33 @@ def test_core_reset_in_mid_traffic():
     assert (len(model.sub_commands), len(model.host_writes), len(model.completions)) == \
         (sent[0], sent[1], sent[2] + 1)
     assert model.completions[-1].nopath
+
+
+def test_core_reset_cuts_a_pdu_after_its_header():
+    model, subs = _busy_model()
+    sub = subs[2]
+    stream = build_pdu(sub.cid, 0, pattern(sub.handle, sub.offset, 512))
+    beats = split_beats(stream)
+    before = len(model.host_writes)
+    for beat in beats[:4]:
+        model.receive_beat(beat.data, beat.keep, beat.last, sub.conn)
+    # the header completed the segment, and the first three lines have left
+    assert (sub.conn, sub.slot) not in model.entries
+    assert model.connections[sub.conn].outstanding == 0
+    sent = (len(model.host_writes), len(model.completions))
+    assert [w.addr for w in model.host_writes[before:]] == [0x500, 0x520, 0x540]
+
+    model.core_reset()
+    assert model.current_pdu is None
+    assert model.read(REG_PDUS) == 0 and model.read(REG_FRAME_ERRORS) == 0
+
+    # the tail of the cut PDU and the PDU again meet a disabled connection
+    tail = model.receive_beat(beats[4].data, beats[4].keep, True, sub.conn)
+    assert tail.cause == CAUSE_FRAMING and tail.abort_requested
+    again = model.receive_pdu(sub.conn, stream)
+    assert again.cause == CAUSE_LOOKUP and not again.abort_requested
+    assert (len(model.host_writes), len(model.completions)) == sent
+    assert model.read(REG_ABORTS) == 1 and model.read(REG_CHECK_ERRORS) == 1
 
 
 def test_core_reset_drops_issue_in_flight_and_waiting_aborts():
