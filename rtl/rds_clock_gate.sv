@@ -1,0 +1,16 @@
+// Integrated clock gate, with the scan enable forcing the clock on.
+module rds_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    ICGx2_ASAP7_75t_SL u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

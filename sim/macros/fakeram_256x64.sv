@@ -1,0 +1,25 @@
+// Simulation model of the ASAP7 fakeram_256x64 macro: single port, registered read.
+module fakeram_256x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+
+    logic [63:0] mem [256];
+
+    // A write leaves the read data unknown, so that nothing can depend on it.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+                rd_out <= 'x;
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end
+    end
+
+endmodule
