@@ -1,0 +1,54 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# DESIGN
+export DESIGN_NAME = rds
+export DESIGN_NICKNAME = rds
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/build/synth/rds.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rds.sdc
+export SIGNOFF_MODE = func
+export NUM_CORES = 8
+
+# LIBRARIES
+# LVT is the default threshold voltage, SLVT serves the cones that the policy names.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Instances whose cells may be SLVT: the window loops, the CRC cones, the aligner and the address
+# and range checks. Clock buffers and clock gates are allowed wherever they stand.
+export SLVT_INSTANCES = u_conn_state.* u_crc32c_header.* u_crc32c_data.* u_aligner.* u_lookup.*
+
+# FLOORPLAN
+# OUTLINE_UM (die width and height in um) freezes the outline; empty, it follows from the netlist.
+export OUTLINE_UM ?=
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sizing.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vt_policy.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/sizing.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/vt_policy.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sizing.tcl
+export SKIP_VT_SWAP = 1
+export SKIP_CRIT_VT_SWAP = 1
