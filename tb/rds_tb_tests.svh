@@ -1,0 +1,1413 @@
+    // COMMAND FEEDER
+    int feed_remaining = 0;
+    int feed_queues [$];
+    int feed_len_min = 1;
+    int feed_len_max = 16384;
+    int feed_backlog = 65536;
+    int feed_pending = 4;
+    bit directed_started = 1'b0;
+    int err_conn_window = 65536;
+
+    function automatic Command new_cmd(int queue, int length, int low);
+      Command cmd;
+      int offset;
+      bit [31:0] high;
+      bit [31:0] near;
+      cmd = new;
+      cmd.serial = next_serial++;
+      while (handle_busy[next_handle])
+        next_handle = (next_handle + 1) % 1024;
+      cmd.handle = next_handle;
+      handle_busy[next_handle] = 1'b1;
+      next_handle = (next_handle + 1) % 1024;
+      cmd.queue = queue;
+      cmd.length = length;
+      cmd.spare = 27'(test_rng.next());
+      offset = test_rng.range(0, 65535) * 32 + (low & 31);
+      high = test_rng.next();
+      near = test_rng.range(0, 2047) * 32 + (low & 31);
+      // some buffers sit just below a 4 GiB boundary, so that the address carries into bit 32
+      if (test_rng.chance(8))
+        cmd.haddr = {high, 32'hFFFF_0000 + near};
+      else
+        cmd.haddr = {high[19:0], 22'(cmd.serial), 22'(offset)};
+      cmd_src_q.push_back(cmd);
+      return cmd;
+    endfunction
+
+    function automatic int backlog_bytes();
+      longint total;
+      total = 0;
+      foreach (tgt_segs[i])
+        total += tgt_segs[i].seglen - tgt_segs[i].sent;
+      foreach (issue_q[i])
+        total += issue_q[i].length - issue_q[i].next_offset;
+      foreach (cmd_src_q[i])
+        total += cmd_src_q[i].length;
+      return (total > 32'h7FFF_FFFF) ? 32'h7FFF_FFFF : int'(total);
+    endfunction
+
+    function automatic int feed_length();
+      int pick;
+      int blocks;
+      pick = test_rng.range(0, 99);
+      if (pick < 4)
+        return test_rng.range(1, 8);
+      if (pick < 8) begin
+        blocks = test_rng.range(1, 8);
+        return 512 * blocks + test_rng.range(-1, 1);
+      end
+      return test_rng.range(feed_len_min, feed_len_max);
+    endfunction
+
+    // An event wait may also wake on a trigger from an earlier time step in one simulator, so
+    // waits count ticks themselves.
+    task automatic feeder();
+      int seen;
+      seen = cyc;
+      forever begin
+        @(core_ticked);
+        if (cyc != seen && feed_remaining > 0 && !core_in_reset && !scrub_active && cmd_src_q.size() < feed_pending &&
+            backlog_bytes() < feed_backlog && feed_queues.size() > 0) begin
+          int length;
+          length = feed_length();
+          if (length < 1)
+            length = 1;
+          void'(new_cmd(feed_queues[test_rng.range(0, feed_queues.size() - 1)], length, next_serial));
+          feed_remaining--;
+        end
+        seen = cyc;
+      end
+    endtask
+
+    // WAITING
+    task automatic wait_core(input int cycles);
+      int target;
+      target = cyc + cycles;
+      while (cyc < target)
+        @(core_ticked);
+    endtask
+
+    task automatic wait_ahb(input int cycles);
+      int target;
+      target = ahb_cyc + cycles;
+      while (ahb_cyc < target)
+        @(ahb_ticked);
+    endtask
+
+    task automatic wait_scrub();
+      int start;
+      start = cyc;
+      do
+        @(core_ticked);
+      while ((core_in_reset || scrub_active) && cyc - start < 2000);
+    endtask
+
+    task automatic wait_pdus_sent(input int limit);
+      int start;
+      start = cyc;
+      while ((pdu_q.size() > 0 || cur_pdu != null) && cyc - start < limit)
+        @(core_ticked);
+      if (pdu_q.size() > 0 || cur_pdu != null)
+        fail("bench: PDU stream did not go out");
+    endtask
+
+    // sub-commands are counted from the last mark, set before the reads that cause them
+    int sub_mark = 0;
+
+    function automatic void mark_subs();
+      sub_mark = stat_subs;
+    endfunction
+
+    task automatic wait_subs(input int count, input int limit);
+      int start;
+      start = cyc;
+      while (stat_subs < sub_mark + count && cyc - start < limit)
+        @(core_ticked);
+      if (stat_subs < sub_mark + count)
+        fail($sformatf("only %0d of %0d expected sub-commands issued within %0d cycles", stat_subs - sub_mark, count, limit));
+    endtask
+
+    task automatic wait_accepted(input int limit);
+      int start;
+      start = cyc;
+      while (cmd_src_q.size() > 0 && cyc - start < limit)
+        @(core_ticked);
+      if (cmd_src_q.size() > 0)
+        fail($sformatf("%0d commands still not accepted after %0d cycles (%0d live)", cmd_src_q.size(), limit, live_count));
+    endtask
+
+    function automatic void dump_state();
+      int shown;
+      $display("  state: %0d live, %0d issuing, %0d queued commands, %0d host lines expected, %0d target segments, %0d PDUs queued",
+               live_count, issue_q.size(), cmd_src_q.size(), exp_q.size(), tgt_segs.size(), pdu_q.size());
+      if (issue_q.size() > 0)
+        $display("  issuing handle %0d queue %0d at offset %0d of %0d", issue_q[0].handle, issue_q[0].queue,
+                 issue_q[0].next_offset, issue_q[0].length);
+      shown = 0;
+      foreach (live[handle]) begin
+        Command cmd;
+        cmd = live[handle];
+        if (shown < 8)
+          $display("  live handle %0d tag %0d length %0d placed %0d lost %0d unissued %0d written %0d digests %0d lines %0d finished %0d",
+                   handle, cmd.tag, cmd.length, cmd.placed, cmd.lost, cmd.unissued, cmd.written, cmd.pending_digest,
+                   cmd.pending_lines, cmd.finish_cycle);
+        shown++;
+      end
+    endfunction
+
+    function automatic bit drained();
+      if (cur_pdu != null)
+        return 1'b0;
+      return feed_remaining == 0 && cmd_src_q.size() == 0 && live_count == 0 && firm_lines() == 0 &&
+             pdu_q.size() == 0 && vif.cmd_valid !== 1'b1 && !core_in_reset && !scrub_active;
+    endfunction
+
+    // Loops that wait on an event avoid break, which the simulator mishandles there.
+    task automatic drain(input int limit, input string where);
+      int start;
+      start = cyc;
+      while (!drained() && cyc - start <= limit)
+        @(core_ticked);
+      if (!drained()) begin
+        fail($sformatf("%s: traffic did not drain within %0d cycles", where, limit));
+        dump_state();
+      end
+      wait_core(16);
+      if (vif.sub_valid === 1'b1 || vif.hw_valid === 1'b1 || vif.cpl_valid === 1'b1)
+        fail($sformatf("%s: output valid after the traffic drained", where));
+    endtask
+
+    // POLICY
+    function automatic void policy_default();
+      pol_pdu_min = 64;
+      pol_pdu_max = 2048;
+      pol_tiny = 5;
+      pol_gap_pdu = 0;
+      pol_gap_beat = 0;
+      pol_cmd_gap = 0;
+      pol_delay_min = 0;
+      pol_delay_max = 16;
+      pol_stick = 0;
+      pol_ddgst_bad = 0;
+      pol_sub_ready = 100;
+      pol_hw_ready = 100;
+      pol_cpl_ready = 100;
+      pol_sub_burst = 0;
+      pol_hw_burst = 0;
+      pol_cpl_burst = 0;
+      pol_burst_max = 24;
+      pol_ahb_noise = 10;
+      target_auto = 1'b1;
+      target_hold_new = 1'b0;
+      feed_remaining = 0;
+      feed_queues.delete();
+      feed_len_min = 1;
+      feed_len_max = 16384;
+      feed_backlog = 65536;
+      feed_pending = 4;
+      full_rate_on = 1'b0;
+      measure_on = 1'b0;
+    endfunction
+
+    function automatic void policy_pressure();
+      pol_sub_ready = 50;
+      pol_hw_ready = 40;
+      pol_cpl_ready = 50;
+      pol_sub_burst = 3;
+      pol_hw_burst = 3;
+      pol_cpl_burst = 3;
+      pol_gap_pdu = 10;
+      pol_gap_beat = 5;
+      pol_cmd_gap = 20;
+    endfunction
+
+    // RESETS
+    task automatic assert_core_reset();
+      real delay;
+      @(posedge vif.core_clk);
+      delay = test_rng.range(5, 140) / 1000.0;
+      #(delay);
+      vif.core_rst_n = 1'b0;
+      #0.001;
+      if (core_checking && {vif.cmd_ready, vif.pdu_tready, vif.sub_valid, vif.hw_valid, vif.cpl_valid} !== 5'b0)
+        fail($sformatf("ports still active right after core_rst_n fell: cmd_ready %b pdu_tready %b sub_valid %b hw_valid %b cpl_valid %b",
+                       vif.cmd_ready, vif.pdu_tready, vif.sub_valid, vif.hw_valid, vif.cpl_valid));
+    endtask
+
+    task automatic release_core_reset();
+      real delay;
+      @(posedge vif.core_clk);
+      delay = test_rng.range(5, 140) / 1000.0;
+      #(delay);
+      vif.core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      note($sformatf("core_rst_n rises at %0.3f ns", $realtime));
+    endtask
+
+    task automatic assert_ahb_reset();
+      real delay;
+      @(posedge vif.ahb_hclk);
+      delay = test_rng.range(20, 450) / 1000.0;
+      #(delay);
+      vif.ahb_hresetn = 1'b0;
+    endtask
+
+    task automatic release_ahb_reset();
+      real delay;
+      @(posedge vif.ahb_hclk);
+      delay = test_rng.range(20, 450) / 1000.0;
+      #(delay);
+      vif.ahb_hresetn = 1'b1;
+      note($sformatf("ahb_hresetn rises at %0.3f ns", $realtime));
+    endtask
+
+    task automatic core_reset(input int cycles);
+      assert_core_reset();
+      wait_core(cycles);
+      release_core_reset();
+      wait_scrub();
+    endtask
+
+    task automatic power_on_reset();
+      bit [31:0] data;
+      #0.1;
+      vif.core_rst_n = 1'b0;
+      vif.ahb_hresetn = 1'b0;
+      wait_core(3);
+      core_checking = 1'b1;
+      wait_ahb(3);
+      ahb_checking = 1'b1;
+      wait_core(24);
+      if (test_rng.chance(50)) begin
+        release_core_reset();
+        wait_ahb(test_rng.range(0, 3));
+        release_ahb_reset();
+      end else begin
+        release_ahb_reset();
+        wait_core(test_rng.range(0, 6));
+        release_core_reset();
+      end
+      wait_scrub();
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_read(REG_PARAM, data);
+      if (data[15:8] != 8'd32 || data[31:16] != 16'd0)
+        fail($sformatf("PARAM reads %h: expected 32 queues and zero upper bits", data));
+      if (data[7:0] < 16 || data[7:0] > 128 || data[3:0] != 0)
+        fail($sformatf("PARAM gives NUM_CONN %0d, not a multiple of 16 from 16 to 128", data[7:0]));
+      else
+        num_conn = data[7:0];
+      $display("rds_tb: NUM_CONN %0d", num_conn);
+    endtask
+
+    // fresh state for a directed case: a core reset between cases
+    task automatic fresh(input string name);
+      $display("rds_tb: case %s at cycle %0d", name, cyc);
+      policy_default();
+      if (directed_started)
+        core_reset(test_rng.range(4, 24));
+      directed_started = 1'b1;
+    endtask
+
+    function automatic Segment segment_at(Command cmd, int offset);
+      for (int c = 0; c < num_conn; c++)
+        for (int s = 0; s < 8; s++)
+          if (entry[c][s] != null && entry[c][s].cmd == cmd && entry[c][s].offset == offset)
+            return entry[c][s];
+      return null;
+    endfunction
+
+    function automatic bit segment_ready(Command cmd, int offset);
+      Segment found;
+      found = segment_at(cmd, offset);
+      return found != null && found.transferred;
+    endfunction
+
+    task automatic wait_segment(input Command cmd, input int offset, output Segment seg);
+      int start;
+      start = cyc;
+      while (!segment_ready(cmd, offset) && cyc - start < 3000)
+        @(core_ticked);
+      // the directed flow cannot go on without the segment
+      if (!segment_ready(cmd, offset)) begin
+        fail($sformatf("segment at offset %0d of handle %0d never issued", offset, cmd.handle));
+        finish_run();
+      end
+      seg = segment_at(cmd, offset);
+    endtask
+
+    function automatic void untarget(Segment seg);
+      foreach (tgt_segs[i])
+        if (tgt_segs[i] == seg) begin
+          tgt_segs.delete(i);
+          break;
+        end
+    endfunction
+
+    // queue a PDU of a segment and move the target's progress past it
+    function automatic Pdu send_pdu(Segment seg, int datao, int datal, fault_e fault, bit ddgst_bad, int gap, int hold_last);
+      Pdu p;
+      p = make_pdu(seg, datao, datal);
+      p.fault = fault;
+      p.ddgst_bad = ddgst_bad;
+      p.gap = gap;
+      p.hold_last = hold_last;
+      if (fault == FAULT_DATAL0)
+        p.datal = 0;
+      p.build(test_rng);
+      if (datao + datal > seg.sent)
+        seg.sent = datao + datal;
+      pdu_q.push_back(p);
+      return p;
+    endfunction
+
+    function automatic void send_rest(Segment seg, int chunk);
+      while (seg.sent < seg.seglen) begin
+        int datal;
+        datal = seg.seglen - seg.sent;
+        if (datal > chunk)
+          datal = chunk;
+        void'(send_pdu(seg, seg.sent, datal, FAULT_NONE, 1'b0, 0, 0));
+      end
+      untarget(seg);
+    endfunction
+
+    function automatic void release_holds();
+      foreach (tgt_segs[i])
+        tgt_segs[i].hold = 1'b0;
+      target_hold_new = 1'b0;
+    endfunction
+
+    // TAG RETURN
+    // Fills every parent tag with one-segment reads whose data are held back, so that a tag lost
+    // anywhere earlier shows up as a command that is never accepted.
+    task automatic tag_fill_check();
+      int conns;
+      int count;
+      int queues;
+      conns = (num_conn >= 32) ? 32 : num_conn;
+      count = conns * 8;
+      if (count > TAGS)
+        count = TAGS;
+      queues = conns / 4;
+      $display("rds_tb: tag fill with %0d reads over %0d connections", count, conns);
+      for (int c = 0; c < conns; c++)
+        conn_config(c, 65536, 1'b1);
+      for (int q = 0; q < queues; q++)
+        queue_config(24 + q, 4 * q, 4 * q + 1, 4 * q + 2, 4 * q + 3, 0);
+      target_hold_new = 1'b1;
+      for (int i = 0; i < count; i++)
+        void'(new_cmd(24 + (i % queues), test_rng.range(1, 512), i));
+      wait_accepted(4000);
+      if (count == TAGS) begin
+        void'(new_cmd(24, 512, 3));
+        wait_core(150);
+        if (cmd_src_q.size() == 0)
+          fail("a 257th read was accepted");
+      end
+      release_holds();
+      drain(20000, "tag fill");
+    endtask
+
+    // STANDARD CONFIGURATION
+    task automatic config_conns(input int first, input int count, input int window);
+      for (int c = first; c < first + count; c++)
+        conn_config(c, window, 1'b1);
+    endtask
+
+    // WORKLOAD
+    task automatic test_workload();
+      int conns;
+      int windows [5];
+      int beats_per_kcycle;
+      bit [31:0] value;
+      int pdus_before;
+      int pdus_after;
+      realtime start_ns;
+      realtime end_ns;
+      policy_default();
+      windows = '{32768, 65536, 98304, 131072, 262144};
+      conns = (num_conn >= 16) ? 16 : num_conn;
+      for (int c = 0; c < conns; c++)
+        conn_config(c, windows[test_rng.range(0, 4)], 1'b1);
+      queue_config(0, 0, 1, 2, 3, 3);
+      queue_config(1, 4, 5, 6, 7, 0);
+      queue_config(2, 8, 9, -1, -1, 5);
+      queue_config(3, 10, 11, 12, -1, 2);
+      queue_config(4, 13, 14, 15, 0, 4);
+      queue_config(5, 1, 5, 9, 13, 1);
+      queue_config(6, 2, 2, 6, -1, 3);
+      queue_config(7, 3, 7, 11, 15, 9);
+      check_config_readback("workload setup", 32'hFF);
+
+      pol_pdu_min = 200;
+      pol_pdu_max = 4096;
+      pol_tiny = 6;
+      pol_delay_max = 24;
+      feed_queues = '{0, 1, 2, 3, 4, 5, 6};
+      feed_len_min = 1;
+      feed_len_max = 6000;
+      feed_backlog = 98304;
+
+      // every host offset from 0 to 31, then one read with 128 KiB segments for the SEGSHIFT clamp
+      for (int low = 0; low < 32; low++)
+        void'(new_cmd(low % 7, test_rng.range(1, 700), low));
+      void'(new_cmd(7, 140000, 5));
+      feed_remaining = 100000;
+      wait_core(400);
+      while (backlog_bytes() < 65536 && cyc < 4000)
+        wait_core(1);
+
+      // measurement window, with a beat offered every cycle and every sink ready
+      measure_beats = 0;
+      measure_cycles = 0;
+      measure_dry = 0;
+      start_ns = $realtime;
+      measure_on = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        pdus_before = cnt_pdus;
+        reg_read(REG_PDUS, value);
+        pdus_after = cnt_pdus;
+        if (value > pdus_after || int'(value) + 8 < pdus_before)
+          fail($sformatf("PDUS reads %0d during traffic, outside %0d..%0d", value, pdus_before, pdus_after));
+        reg_read(REG_STATUS, value);
+        if (value !== 32'h0)
+          fail($sformatf("STATUS reads %h during clean traffic", value));
+        wait_core(500);
+      end
+      while (measure_cycles < 4096)
+        wait_core(1);
+      measure_on = 1'b0;
+      end_ns = $realtime;
+      feed_remaining = 0;
+      beats_per_kcycle = (measure_beats * 1000) / measure_cycles;
+      $display("FIGURE beats_per_kcycle %0d", beats_per_kcycle);
+      $display("FIGURE measure_start_ns %0d", int'(start_ns));
+      $display("FIGURE measure_end_ns %0d", int'(end_ns));
+      if (measure_dry > 0)
+        fail($sformatf("bench: source had no beat in %0d of %0d measured cycles", measure_dry, measure_cycles));
+      if (beats_per_kcycle < 1000)
+        fail($sformatf("throughput %0d beats per 1000 cycles, below 1000", beats_per_kcycle));
+      drain(12000, "workload");
+      check_registers("workload end");
+    endtask
+
+    // BACK-TO-BACK MINIMUM PDUS
+    task automatic test_b2b();
+      policy_default();
+      conn_config(0, 1048576, 1'b1);
+      conn_config(1, 1048576, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 0);
+      queue_config(1, 1, -1, -1, -1, 2);
+      queue_config(2, 0, 1, -1, -1, 1);
+
+      // back-to-back two-beat PDUs with 1 to 4 bytes, all on connection 0
+      pol_pdu_min = 1;
+      pol_pdu_max = 4;
+      pol_tiny = 0;
+      pol_stick = 100;
+      pol_delay_max = 0;
+      target_hold_new = 1'b1;
+      mark_subs();
+      for (int i = 0; i < 3; i++)
+        void'(new_cmd(0, 1024 - 3 * i, 28 + i));
+      wait_accepted(200);
+      wait_subs(6, 300);
+      release_holds();
+      wait_core(4);
+      full_rate_on = 1'b1;
+      drain(8000, "minimum PDUs");
+      full_rate_on = 1'b0;
+
+      // two-beat PDUs of up to 32 bytes that straddle host lines, over two connections
+      pol_pdu_min = 1;
+      pol_pdu_max = 32;
+      pol_stick = 50;
+      target_hold_new = 1'b1;
+      mark_subs();
+      for (int i = 0; i < 4; i++)
+        void'(new_cmd(2, 1500 + 7 * i, 17 + 4 * i));
+      void'(new_cmd(1, 3000, 31));
+      wait_accepted(200);
+      wait_subs(9, 400);
+      release_holds();
+      wait_core(4);
+      full_rate_on = 1'b1;
+      drain(8000, "straddling PDUs");
+      full_rate_on = 1'b0;
+
+      // mixed small PDUs with host write back-pressure
+      pol_pdu_min = 1;
+      pol_pdu_max = 40;
+      pol_stick = 70;
+      pol_hw_ready = 60;
+      feed_queues = '{0, 1, 2};
+      feed_len_min = 1;
+      feed_len_max = 1200;
+      feed_remaining = 10;
+      drain(10000, "small PDUs under back-pressure");
+      check_registers("minimum PDUs end");
+    endtask
+
+    // BACK-PRESSURE
+    task automatic test_backpressure();
+      policy_default();
+      config_conns(0, 8, 32768);
+      queue_config(0, 0, 1, 2, 3, 2);
+      queue_config(1, 4, 5, 6, 7, 0);
+      queue_config(2, 1, 3, 5, 7, 4);
+      queue_config(3, 6, -1, -1, -1, 1);
+      policy_pressure();
+      pol_pdu_min = 1;
+      pol_pdu_max = 1500;
+      pol_tiny = 10;
+      feed_queues = '{0, 1, 2, 3};
+      feed_len_min = 1;
+      feed_len_max = 8000;
+      feed_backlog = 30000;
+      feed_remaining = 30;
+      drain(30000, "back-pressure");
+
+      // completions held back while short reads pile up against the tag limit
+      pol_cpl_ready = 0;
+      pol_cpl_burst = 0;
+      pol_hw_ready = 70;
+      pol_sub_ready = 70;
+      feed_len_max = 200;
+      feed_pending = 8;
+      feed_remaining = 150;
+      wait_core(1500);
+      pol_cpl_ready = 30;
+      pol_cpl_burst = 5;
+      drain(20000, "completion back-pressure");
+      check_registers("back-pressure end");
+    endtask
+
+    // RESETS
+    task automatic test_resets();
+      AhbReq pending_read;
+      AhbReq pending_write;
+      AhbReq first_access;
+      AhbReq scrub_access;
+      bit [31:0] data;
+      Segment late [$];
+      Command offered;
+      int tries;
+      policy_default();
+      register_checks();
+      config_conns(0, 6, 65536);
+      queue_config(0, 0, 1, 2, -1, 2);
+      queue_config(1, 3, 4, 5, -1, 3);
+      pol_sub_ready = 80;
+      pol_hw_ready = 80;
+      pol_cpl_ready = 80;
+      feed_queues = '{0, 1};
+      feed_len_max = 20000;
+      feed_remaining = 100000;
+      wait_core(1200);
+
+      // core reset alone in mid-traffic, with AHB accesses in flight
+      $display("rds_tb: core reset in mid-traffic at cycle %0d", cyc);
+      ahb_post(REG_PDUS, 1'b0, 32'h0, 3'd2, pending_read);
+      ahb_post(REG_QUEUE_SEG + 12'(4 * 20), 1'b1, 32'h5, 3'd2, pending_write);
+      wait_ahb(test_rng.range(1, 6));
+      foreach (tgt_segs[i])
+        if (late.size() < 2 && tgt_segs[i].sent < tgt_segs[i].seglen)
+          late.push_back(tgt_segs[i]);
+      feed_remaining = 0;
+      assert_core_reset();
+      pdu_q.delete();
+      foreach (late[i])
+        void'(send_pdu(late[i], late[i].sent, 1 + (late[i].seglen - late[i].sent) / 2, FAULT_NONE, 1'b0, 0, 0));
+      if (cmd_src_q.size() == 0)
+        offered = new_cmd(0, 3000, 7);
+      else
+        offered = cmd_src_q[0];
+      ahb_wait(pending_read);
+      ahb_wait(pending_write);
+      wait_ahb(2);
+      reg_read(REG_STATUS, data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("STATUS %h does not show the core in reset", data));
+      reg_expect_error(REG_FATAL, 1'b0, 3'd2, "core register read in core reset");
+      reg_expect_error(REG_QUEUE_SEG + 12'(4 * 21), 1'b1, 3'd2, "core register write in core reset");
+      reg_expect_error(REG_PDUS, 1'b0, 3'd2, "counter read in core reset");
+      reg_expect(REG_ID, ID_VALUE, "ID in core reset");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      reg_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE in core reset");
+      wait_core(20);
+
+      // an access in the first AHB cycle after the core reset ends
+      release_core_reset();
+      ahb_post(REG_QUEUE_SEG + 12'(4 * 20), 1'b0, 32'h0, 3'd2, first_access);
+      ahb_wait(first_access);
+      tries = 0;
+      while (first_access.resp == RESP_ERROR && tries < 50) begin
+        if (($realtime - core_release_time) > 20.0 * ahb_period_ns)
+          fail("core register access still refused long after the core reset ended");
+        ahb_access(REG_QUEUE_SEG + 12'(4 * 20), 1'b0, 32'h0, 3'd2, first_access);
+        tries++;
+      end
+      if (first_access.resp == RESP_OKAY && first_access.rdata !== 32'h0)
+        fail($sformatf("QUEUE_SEG[20] reads %h after core reset: a write from before the reset came back",
+                       first_access.rdata));
+      ahb_access(REG_FATAL, 1'b0, 32'h0, 3'd2, scrub_access);
+      if (scrub_access.resp != RESP_OKAY || scrub_access.rdata !== 32'h0)
+        fail($sformatf("FATAL read during the scrub: response %0d data %h", scrub_access.resp, scrub_access.rdata));
+      wait_scrub();
+      if (first_access.end_time + 2 * core_period_ns < scrub_end_time ||
+          scrub_access.end_time + 2 * core_period_ns < scrub_end_time)
+        fail("core register access served before the scrub ended");
+      if (!offered.accepted)
+        fail("descriptor offered across the reset not accepted after the scrub");
+      drain(2000, "after core reset");
+      check_registers("after core reset");
+
+      // traffic again after reconfiguration
+      config_conns(0, 6, 65536);
+      queue_config(0, 0, 1, 2, -1, 2);
+      queue_config(1, 3, 4, 5, -1, 3);
+      feed_remaining = 100000;
+      wait_core(1000);
+
+      // AHB reset alone in mid-traffic, in the middle of a core register read
+      $display("rds_tb: AHB reset in mid-traffic at cycle %0d", cyc);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      ahb_post(REG_CHECK_ERRORS, 1'b0, 32'h0, 3'd2, pending_read);
+      while (!pending_read.accepted)
+        @(ahb_ticked);
+      wait_ahb(test_rng.range(0, 2));
+      assert_ahb_reset();
+      wait_ahb(6);
+      ahb_post(REG_QUEUE_PATH, 1'b0, 32'h0, 3'd2, first_access);
+      release_ahb_reset();
+      ahb_wait(first_access);
+      if (first_access.resp != RESP_OKAY || first_access.rdata !== queue_path[0])
+        fail($sformatf("access in the first cycle after AHB reset: response %0d data %h, expected %h",
+                       first_access.resp, first_access.rdata, queue_path[0]));
+      reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after AHB reset");
+      reg_expect(REG_ID, ID_VALUE, "ID after AHB reset");
+
+      // AHB reset in the middle of a core register write, which lands whole or not at all
+      ahb_post(REG_QUEUE_SEG + 12'(4 * 21), 1'b1, 32'h7, 3'd2, pending_write);
+      while (!pending_write.accepted)
+        @(ahb_ticked);
+      wait_ahb(test_rng.range(0, 4));
+      assert_ahb_reset();
+      wait_ahb(4);
+      ahb_post(REG_ID, 1'b0, 32'h0, 3'd2, first_access);
+      release_ahb_reset();
+      ahb_wait(first_access);
+      if (first_access.resp != RESP_OKAY || first_access.rdata !== ID_VALUE)
+        fail($sformatf("ID read in the first cycle after AHB reset: response %0d data %h", first_access.resp,
+                       first_access.rdata));
+      reg_read(REG_QUEUE_SEG + 12'(4 * 21), data);
+      if (data !== 32'h0 && data !== 32'h7)
+        fail($sformatf("QUEUE_SEG[21] reads %h after a write cut by AHB reset", data));
+      queue_seg[21] = data[3:0];
+      check_config_readback("after AHB reset", 32'hFFFF_FFFF);
+      reg_expect(REG_CONN_SELECT, conn_select, "CONN_SELECT after AHB reset");
+
+      feed_remaining = 0;
+      drain(20000, "after AHB reset");
+      check_registers("resets end");
+    endtask
+
+    // ERRORS
+    // Each error goes to connection conn with its own queue, and traffic runs beside it.
+    task automatic error_reads(input int conn, input int queue, input int count, input int length, ref Segment segs [$]);
+      Command cmd;
+      Segment seg;
+      if (!conn_en[conn]) begin
+        wait_abort_idle(50);
+        conn_config(conn, err_conn_window, 1'b1);
+      end
+      hold_conn[conn] = 1'b1;
+      segs.delete();
+      for (int i = 0; i < count; i++) begin
+        cmd = new_cmd(queue, length, test_rng.range(0, 31));
+        wait_accepted(400);
+        for (int offset = 0; offset < length; offset += seg_size_of(queue)) begin
+          wait_segment(cmd, offset, seg);
+          if (seg != null)
+            segs.push_back(seg);
+        end
+      end
+      // the error reads are driven by hand, the traffic beside them by the target
+      foreach (segs[i])
+        untarget(segs[i]);
+      hold_conn[conn] = 1'b0;
+    endtask
+
+    task automatic background(input int count);
+      feed_queues = '{0, 1};
+      feed_len_max = 6000;
+      feed_remaining = count;
+    endtask
+
+    task automatic error_case(input string name, input int conn, input int queue, input fault_e fault);
+      Segment segs [$];
+      Pdu p;
+      int length;
+      $display("rds_tb: error case %s on connection %0d", name, conn);
+      background(6);
+      error_reads(conn, queue, 2, 3000, segs);
+      if (segs.size() == 0)
+        return;
+      void'(send_pdu(segs[0], 0, 700, FAULT_NONE, 1'b0, 0, 0));
+      length = 100 + test_rng.range(0, 60);
+      p = send_pdu(segs[1], 0, length, fault, 1'b0, test_rng.range(0, 3), 0);
+      // a PDU after the error is dropped as a lookup failure, without a second abort
+      void'(send_pdu(segs[0], 700, 64, FAULT_NONE, 1'b0, 0, 0));
+      foreach (segs[i])
+        untarget(segs[i]);
+      wait_pdus_sent(2000);
+      drain(20000, name);
+      check_registers(name);
+    endtask
+
+    task automatic test_errors();
+      Segment segs [$];
+      Segment seg;
+      Pdu p;
+      Command cmd;
+      Command cmds [$];
+      bit [31:0] data;
+      int err_conn;
+      int err_queue;
+      policy_default();
+      config_conns(0, 4, 65536);
+      queue_config(0, 0, 1, -1, -1, 2);
+      queue_config(1, 2, 3, -1, -1, 1);
+      err_conn = 8;
+      err_queue = 4;
+      err_conn_window = 65536;
+      conn_config(err_conn, err_conn_window, 1'b1);
+      queue_config(err_queue, err_conn, -1, -1, -1, 2);
+      pol_sub_ready = 85;
+      pol_hw_ready = 85;
+      pol_cpl_ready = 85;
+
+      // connection ID out of range, dropped and counted without an abort
+      if (num_conn < 128) begin
+        $display("rds_tb: error case connection out of range");
+        background(4);
+        error_reads(err_conn, err_queue, 1, 2048, segs);
+        p = make_pdu(segs[0], 0, 300);
+        p.tuser = test_rng.range(num_conn, 127);
+        p.build(test_rng);
+        pdu_q.push_back(p);
+        foreach (segs[i])
+          send_rest(segs[i], 700);
+        wait_pdus_sent(1000);
+        drain(20000, "connection out of range");
+        check_registers("connection out of range");
+      end
+
+      // framing errors
+      error_case("framing: PDU type", err_conn, err_queue, FAULT_TYPE);
+      error_case("framing: FLAGS", err_conn, err_queue, FAULT_FLAGS);
+      error_case("framing: HLEN", err_conn, err_queue, FAULT_HLEN);
+      error_case("framing: PDO", err_conn, err_queue, FAULT_PDO);
+      error_case("framing: PLEN", err_conn, err_queue, FAULT_PLEN);
+      error_case("framing: DATAL zero", err_conn, err_queue, FAULT_DATAL0);
+      error_case("framing: short", err_conn, err_queue, FAULT_SHORT);
+      error_case("framing: long", err_conn, err_queue, FAULT_LONG);
+      error_case("framing: last tkeep", err_conn, err_queue, FAULT_KEEP_LAST);
+      error_case("framing: middle tkeep", err_conn, err_queue, FAULT_KEEP_MID);
+      error_case("header digest", err_conn, err_queue, FAULT_HDGST);
+
+      // lookup misses by tag, segment index and free slot
+      for (int variant = 0; variant < 3; variant++) begin
+        $display("rds_tb: error case lookup miss %0d", variant);
+        background(4);
+        error_reads(err_conn, err_queue, 1, 4096, segs);
+        p = make_pdu(segs[0], 0, 200);
+        case (variant)
+          0: p.cccid[15:8] = p.cccid[15:8] + 8'd1;
+          1: p.cccid[4:0] = p.cccid[4:0] + 5'd3;
+          default: p.cccid[7:5] = (segs[0].slot == 7) ? 3'd0 : 3'(segs[0].slot + 1);
+        endcase
+        if (variant == 2)
+          for (int s = 0; s < 8; s++)
+            if (entry[err_conn][s] == null)
+              p.cccid[7:5] = s;
+        p.build(test_rng);
+        pdu_q.push_back(p);
+        foreach (segs[i])
+          untarget(segs[i]);
+        wait_pdus_sent(1000);
+        drain(20000, "lookup miss");
+        check_registers("lookup miss");
+      end
+
+      // range failures, with DATAO not equal to the bytes received and past the segment end
+      for (int variant = 0; variant < 2; variant++) begin
+        $display("rds_tb: error case range %0d", variant);
+        background(4);
+        error_reads(err_conn, err_queue, 1, 4096, segs);
+        void'(send_pdu(segs[0], 0, 512, FAULT_NONE, 1'b0, 0, 0));
+        if (variant == 0)
+          void'(send_pdu(segs[0], 600, 100, FAULT_NONE, 1'b0, 0, 0));
+        else
+          void'(send_pdu(segs[0], 512, 1600, FAULT_NONE, 1'b0, 0, 0));
+        foreach (segs[i])
+          untarget(segs[i]);
+        wait_pdus_sent(1000);
+        drain(20000, "range failure");
+        check_registers("range failure");
+      end
+
+      // data digest errors, which leave the connection running
+      $display("rds_tb: error case data digests");
+      pol_ddgst_bad = 15;
+      background(20);
+      drain(30000, "data digest errors");
+      pol_ddgst_bad = 0;
+      check_registers("data digest errors");
+
+      // no enabled member, by member bits, by members past NUM_CONN and by a disabled connection
+      $display("rds_tb: error case no path");
+      reg_write(REG_QUEUE_PATH + 12'(4 * 5), 32'h7F03_2010);
+      reg_write(REG_QUEUE_SEG + 12'(4 * 5), 32'h2);
+      queue_config(7, 20, 21, -1, -1, 1);
+      if (num_conn < 128)
+        queue_config(6, num_conn, 127, -1, -1, 0);
+      cmds.delete();
+      cmds.push_back(new_cmd(5, 1000, 3));
+      cmds.push_back(new_cmd(0, 5000, 9));
+      if (num_conn < 128)
+        cmds.push_back(new_cmd(6, MAX_LENGTH, 0));
+      cmds.push_back(new_cmd(7, 5000, 30));
+      cmds.push_back(new_cmd(1, 3000, 11));
+      // descriptor errors
+      cmds.push_back(new_cmd(0, 0, 1));
+      cmds.push_back(new_cmd(1, MAX_LENGTH + 1, 2));
+      cmds.push_back(new_cmd(0, 4194303, 3));
+      cmds.push_back(new_cmd(1, 700, 4));
+      drain(20000, "no path and descriptor errors");
+      check_registers("no path and descriptor errors");
+
+      // software disable, after which outstanding segments finish and new ones avoid the connection
+      $display("rds_tb: error case software disable");
+      conn_config(11, 65536, 1'b1);
+      conn_config(12, 65536, 1'b1);
+      queue_config(10, 11, 12, -1, -1, 1);
+      feed_queues = '{10};
+      feed_len_max = 8000;
+      feed_remaining = 12;
+      wait_core(300);
+      conn_config(11, 65536, 1'b0);
+      wait_core(400);
+      conn_config(11, 32768, 1'b1);
+      drain(20000, "software disable");
+      check_registers("software disable");
+
+      // AHB abort with eight segments outstanding on one connection
+      $display("rds_tb: error case AHB abort");
+      conn_config(9, 1048576, 1'b1);
+      queue_config(8, 9, -1, -1, -1, 2);
+      target_hold_new = 1'b1;
+      mark_subs();
+      cmds.delete();
+      cmds.push_back(new_cmd(8, 2048 * 3, 5));
+      cmds.push_back(new_cmd(8, 2048, 6));
+      cmds.push_back(new_cmd(8, 2048 * 3 + 100, 7));
+      cmds.push_back(new_cmd(8, 3000, 8));
+      wait_accepted(400);
+      wait_subs(8, 600);
+      cmds.push_back(new_cmd(8, 5000, 9));
+      wait_accepted(400);
+      segs.delete();
+      for (int s = 0; s < 8; s++)
+        if (entry[9][s] != null)
+          segs.push_back(entry[9][s]);
+      foreach (segs[i])
+        untarget(segs[i]);
+      for (int i = 0; i < 3 && i < segs.size(); i++)
+        void'(send_pdu(segs[i], 0, 400 + 100 * i, FAULT_NONE, 1'b0, 0, 0));
+      target_hold_new = 1'b0;
+      wait_pdus_sent(1000);
+      wait_core(40);
+      reg_write(REG_ABORT, 32'd9);
+      reg_read(REG_ABORT, data);
+      if (data[6:0] != abort_last_conn || data[30:7] != 0)
+        fail($sformatf("ABORT reads %h after an abort of connection 9", data));
+      wait_abort_idle(50);
+      reg_expect(REG_ABORT, abort_last_conn, "ABORT once the abort is done");
+      drain(20000, "AHB abort");
+      check_registers("AHB abort");
+
+      // window underflow from a range failure whose DATAL exceeds the outstanding bytes
+      $display("rds_tb: error case window underflow");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      conn_config(10, 65536, 1'b1);
+      queue_config(9, 10, -1, -1, -1, 0);
+      target_hold_new = 1'b1;
+      cmd = new_cmd(9, 512, 12);
+      wait_accepted(400);
+      wait_segment(cmd, 0, seg);
+      untarget(seg);
+      target_hold_new = 1'b0;
+      void'(send_pdu(seg, 0, 1024, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(4000, "window underflow");
+      wait_ahb(16);
+      if (vif.ahb_irq !== 1'b1)
+        fail("ahb_irq low after a window underflow with IRQ_ENABLE set");
+      check_registers("window underflow");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      wait_ahb(16);
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high with IRQ_ENABLE clear");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      wait_ahb(16);
+      if (vif.ahb_irq !== 1'b1)
+        fail("ahb_irq low with FATAL set and IRQ_ENABLE set again");
+
+      // software must reset the core after an underflow
+      core_reset(16);
+      wait_ahb(16);
+      if (vif.ahb_irq !== 1'b0)
+        fail("ahb_irq high after the core reset cleared FATAL");
+      check_registers("after core reset");
+      tag_fill_check();
+      check_registers("errors end");
+    endtask
+
+    // DIRECTED CASES
+    // DR-2, a slot freed by a PDU in the cycle of an allocation on the same connection
+    task automatic test_dr2();
+      Segment busy [$];
+      Segment seg;
+      Command cmd;
+      fresh("dr2");
+      conn_config(0, 1048576, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 0);
+      target_auto = 1'b0;
+      for (int i = 0; i < 7; i++) begin
+        cmd = new_cmd(0, 512, i);
+        wait_accepted(100);
+        wait_segment(cmd, 0, seg);
+        busy.push_back(seg);
+        void'(send_pdu(seg, 0, 508, FAULT_NONE, 1'b0, 0, 0));
+      end
+      wait_pdus_sent(1000);
+      wait_core(20);
+      for (int offset = -6; offset <= 14; offset++) begin
+        Segment oldest;
+        oldest = busy.pop_front();
+        if (offset < 0) begin
+          void'(send_pdu(oldest, 508, 4, FAULT_NONE, 1'b0, 0, 0));
+          wait_core(-offset);
+          cmd = new_cmd(0, 512, offset & 31);
+        end else begin
+          cmd = new_cmd(0, 512, offset & 31);
+          wait_accepted(100);
+          wait_core(offset);
+          void'(send_pdu(oldest, 508, 4, FAULT_NONE, 1'b0, 0, 0));
+        end
+        wait_accepted(100);
+        wait_segment(cmd, 0, seg);
+        busy.push_back(seg);
+        void'(send_pdu(seg, 0, 508, FAULT_NONE, 1'b0, 0, 0));
+        wait_pdus_sent(1000);
+        wait_core(12);
+      end
+      foreach (busy[i])
+        void'(send_pdu(busy[i], 508, 4, FAULT_NONE, 1'b0, 0, 0));
+      drain(4000, "dr2");
+
+      // every slot must be there again, for eight allocations and not a ninth
+      busy.delete();
+      mark_subs();
+      for (int i = 0; i < 9; i++)
+        void'(new_cmd(0, 512, i));
+      wait_subs(8, 200);
+      wait_core(100);
+      for (int s = 0; s < 8; s++)
+        if (entry[0][s] == null)
+          fail($sformatf("dr2: slot %0d of connection 0 not in use with nine reads waiting", s));
+      for (int s = 0; s < 8; s++)
+        if (entry[0][s] != null)
+          send_rest(entry[0][s], 512);
+      mark_subs();
+      wait_pdus_sent(2000);
+      wait_subs(1, 200);
+      for (int s = 0; s < 8; s++)
+        if (entry[0][s] != null)
+          send_rest(entry[0][s], 512);
+      drain(4000, "dr2 slots");
+      check_registers("dr2");
+    endtask
+
+    // DR-3, stale command ID and range failure, then the real data, with no underflow
+    task automatic test_dr3();
+      Command cmd;
+      Segment seg;
+      Segment seg2;
+      Pdu p;
+      fresh("dr3");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      conn_config(0, 1048576, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 4);
+      target_auto = 1'b0;
+
+      // stale command ID of 4096 bytes, then the real 8192
+      cmd = new_cmd(0, 8192, 4);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      p = make_pdu(seg, 0, 4096);
+      p.cccid[15:8] = p.cccid[15:8] ^ 8'h5A;
+      p.build(test_rng);
+      pdu_q.push_back(p);
+      void'(send_pdu(seg, 0, 8192, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(4000, "dr3 stale");
+      check_registers("dr3 stale");
+
+      // range failure of 4096 bytes at the wrong offset, then the real data
+      wait_abort_idle(50);
+      conn_config(0, 1048576, 1'b1);
+      cmd = new_cmd(0, 8192, 9);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      void'(send_pdu(seg, 4096, 4096, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(seg, 0, 8192, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(4000, "dr3 range");
+      check_registers("dr3 range");
+
+      // two segments outstanding and a range failure past the segment end, back to back with good data
+      wait_abort_idle(50);
+      conn_config(0, 1048576, 1'b1);
+      cmd = new_cmd(0, 16384, 13);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      wait_segment(cmd, 8192, seg2);
+      void'(send_pdu(seg, 0, 4096, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(seg, 4096, 8192, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(seg2, 0, 8192, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(4000, "dr3 past end");
+      if (fatal)
+        fail("bench: dr3 expected no underflow");
+      check_registers("dr3 past end");
+    endtask
+
+    // DR-6, a reset with the ports ready, then late PDUs after the scrub
+    task automatic test_dr6();
+      Segment late [$];
+      Command offered;
+      int start;
+      fresh("dr6");
+      config_conns(0, 4, 65536);
+      queue_config(0, 0, 1, 2, 3, 2);
+      pol_pdu_min = 32;
+      pol_pdu_max = 600;
+      feed_queues = '{0};
+      feed_len_max = 8000;
+      feed_remaining = 100000;
+      wait_core(600);
+      start = cyc;
+      while (!(vif.cmd_valid === 1'b1 && vif.cmd_ready === 1'b1 && vif.pdu_tvalid === 1'b1 && vif.pdu_tready === 1'b1) &&
+             cyc - start < 2000)
+        @(core_ticked);
+      if (cyc - start >= 2000)
+        fail("dr6: no cycle with both intake ports busy");
+      foreach (tgt_segs[i])
+        if (late.size() < 4 && tgt_segs[i].sent < tgt_segs[i].seglen && tgt_segs[i].conn == 2)
+          late.push_back(tgt_segs[i]);
+      foreach (tgt_segs[i])
+        if (late.size() < 4 && tgt_segs[i].sent < tgt_segs[i].seglen && tgt_segs[i].conn != 2)
+          late.push_back(tgt_segs[i]);
+      feed_remaining = 0;
+      assert_core_reset();
+      pdu_q.delete();
+      target_auto = 1'b0;
+      if (late.size() > 0)
+        void'(send_pdu(late[0], late[0].sent, 48, FAULT_NONE, 1'b0, 0, 0));
+      if (cmd_src_q.size() == 0)
+        offered = new_cmd(0, 3000, 7);
+      else
+        offered = cmd_src_q[0];
+      wait_core(test_rng.range(3, 30));
+      release_core_reset();
+      wait_scrub();
+      wait_core(2);
+      if (!offered.accepted)
+        fail("dr6: descriptor offered in the first cycle after the scrub not accepted");
+      wait_pdus_sent(500);
+      drain(2000, "dr6 after reset");
+      check_registers("dr6 after reset");
+
+      // A late PDU on a re-enabled connection must not match an entry from before the reset.
+      conn_config(2, 65536, 1'b1);
+      if (late.size() > 1 && late[1].conn == 2)
+        void'(send_pdu(late[1], late[1].sent, 40, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(500);
+      wait_core(40);
+      check_registers("dr6 late PDU");
+      target_auto = 1'b1;
+      config_conns(0, 4, 65536);
+      queue_config(0, 0, 1, 2, 3, 2);
+      feed_remaining = 12;
+      drain(20000, "dr6 traffic");
+      check_registers("dr6 end");
+    endtask
+
+    // DR-7, eight segments on one connection and a header digest error
+    task automatic test_dr7();
+      Segment segs [$];
+      Command cmds [$];
+      fresh("dr7");
+      conn_config(5, 1048576, 1'b1);
+      queue_config(1, 5, -1, -1, -1, 3);
+      conn_config(6, 65536, 1'b1);
+      queue_config(2, 6, -1, -1, -1, 2);
+      target_hold_new = 1'b1;
+      mark_subs();
+      cmds.push_back(new_cmd(1, 8192, 1));
+      cmds.push_back(new_cmd(1, 4096, 2));
+      cmds.push_back(new_cmd(1, 12288 - 5, 3));
+      cmds.push_back(new_cmd(1, 8192, 4));
+      wait_accepted(400);
+      wait_subs(8, 400);
+      cmds.push_back(new_cmd(1, 12288, 5));
+      wait_accepted(400);
+      for (int s = 0; s < 8; s++)
+        if (entry[5][s] != null)
+          segs.push_back(entry[5][s]);
+      foreach (segs[i])
+        untarget(segs[i]);
+      target_hold_new = 1'b0;
+      feed_queues = '{2};
+      feed_len_max = 6000;
+      feed_remaining = 6;
+      for (int i = 0; i < 3; i++)
+        void'(send_pdu(segs[i], 0, 1000 + 200 * i, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(segs[5], 0, 300, FAULT_HDGST, 1'b0, 0, 0));
+      wait_pdus_sent(2000);
+      drain(20000, "dr7");
+      check_registers("dr7");
+      tag_fill_check();
+      check_registers("dr7 tags");
+    endtask
+
+    // data digest beat held back 50 cycles
+    task automatic test_late_digest();
+      Command cmd;
+      Segment seg;
+      Segment seg2;
+      fresh("late_digest");
+      conn_config(0, 1048576, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 1);
+      target_auto = 1'b0;
+
+      // digest alone in the last beat, wrong, held back
+      cmd = new_cmd(0, 996, 5);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      void'(send_pdu(seg, 0, 996, FAULT_NONE, 1'b1, 0, 50));
+      wait_pdus_sent(1000);
+      drain(2000, "late wrong digest");
+
+      // the same with a good digest
+      cmd = new_cmd(0, 996, 6);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      void'(send_pdu(seg, 0, 996, FAULT_NONE, 1'b0, 0, 50));
+      wait_pdus_sent(1000);
+      drain(2000, "late good digest");
+
+      // two segments with an early wrong digest, and the last PDU's digest split over two beats and held
+      cmd = new_cmd(0, 1024 + 994, 7);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      wait_segment(cmd, 1024, seg2);
+      void'(send_pdu(seg, 0, 500, FAULT_NONE, 1'b1, 0, 0));
+      void'(send_pdu(seg2, 0, 994, FAULT_NONE, 1'b0, 0, 50));
+      void'(send_pdu(seg, 500, 524, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(2000, "split digest");
+
+      // wrong digest split over two beats, on the read's only PDU, held back
+      cmd = new_cmd(0, 994, 8);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      void'(send_pdu(seg, 0, 994, FAULT_NONE, 1'b1, 0, 50));
+      wait_pdus_sent(1000);
+      drain(2000, "split wrong digest");
+      check_registers("late_digest");
+    endtask
+
+    // AHB abort while PDUs of the connection are in the ingress pipeline
+    task automatic test_abort_inflight();
+      Segment segs [$];
+      Command cmd;
+      Segment seg;
+      fresh("abort_inflight");
+      conn_config(4, 65536, 1'b1);
+      queue_config(3, 4, -1, -1, -1, 2);
+      for (int round = 0; round < 3; round++) begin
+        conn_config(3, 1048576, 1'b1);
+        queue_config(2, 3, -1, -1, -1, 3);
+        target_hold_new = 1'b1;
+        segs.delete();
+        for (int i = 0; i < 4; i++) begin
+          cmd = new_cmd(2, 4096, 8 * i + round);
+          wait_accepted(100);
+          wait_segment(cmd, 0, seg);
+          untarget(seg);
+          segs.push_back(seg);
+        end
+        feed_queues = '{3};
+        feed_len_max = 3000;
+        feed_remaining = 3;
+        // a dense train of short PDUs on connection 3
+        for (int k = 0; k < 14; k++)
+          foreach (segs[i])
+            if (segs[i].sent < segs[i].seglen - 200)
+              void'(send_pdu(segs[i], segs[i].sent, test_rng.range(16, 200), FAULT_NONE, 1'b0, 0, 0));
+        // more reads for connection 3, so that an issue choice meets the abort
+        wait_core(test_rng.range(10, 40));
+        for (int i = 0; i < 3; i++)
+          void'(new_cmd(2, 4096, 5 * i + round));
+        wait_core(test_rng.range(0, 20));
+        reg_write(REG_ABORT, 32'd3);
+        wait_pdus_sent(4000);
+        wait_abort_idle(50);
+        release_holds();
+        drain(20000, "abort in the pipeline");
+        check_registers("abort in the pipeline");
+      end
+    endtask
+
+    // a repeated PDU: DATAO 0 and DATAL 4096 twice on an 8192-byte segment
+    task automatic test_repeat_pdu();
+      Command cmd;
+      Segment seg;
+      fresh("repeat_pdu");
+      conn_config(0, 1048576, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 4);
+      target_auto = 1'b0;
+      cmd = new_cmd(0, 8192, 21);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      void'(send_pdu(seg, 0, 4096, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(seg, 0, 4096, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(4000, "repeated PDU");
+      if (cmd.lost == 0)
+        fail("bench: repeated PDU expected to lose bytes");
+      check_registers("repeated PDU");
+    endtask
+
+    // an AHB access in the first cycle after ahb_hresetn rises, with traffic running
+    task automatic test_ahb_post_reset();
+      AhbReq first;
+      bit [31:0] data;
+      bit [31:0] value;
+      bit [11:0] addr;
+      fresh("ahb_post_reset");
+      config_conns(0, 2, 65536);
+      queue_config(0, 0, 1, -1, -1, 2);
+      feed_queues = '{0};
+      feed_len_max = 6000;
+      feed_remaining = 100000;
+      for (int round = 0; round < 8; round++) begin
+        if (round % 3 == 1)
+          reg_write(REG_IRQ_ENABLE, 32'h1);
+        wait_ahb(test_rng.range(0, 5));
+        assert_ahb_reset();
+        wait_ahb(test_rng.range(1, 5));
+        value = test_rng.next();
+        case (round % 4)
+          0: begin
+            addr = REG_QUEUE_SEG + 12'(4 * (8 + round));
+            value = value & 32'hF;
+            ahb_post(addr, 1'b1, value, 3'd2, first);
+          end
+          1: begin
+            addr = REG_QUEUE_PATH + 12'(4 * (8 + round));
+            ahb_post(addr, 1'b1, value, 3'd2, first);
+          end
+          2: begin
+            addr = REG_ID;
+            value = ID_VALUE;
+            ahb_post(addr, 1'b0, 32'h0, 3'd2, first);
+          end
+          default: begin
+            addr = REG_QUEUE_PATH;
+            value = queue_path[0];
+            ahb_post(addr, 1'b0, 32'h0, 3'd2, first);
+          end
+        endcase
+        release_ahb_reset();
+        ahb_wait(first);
+        if (first.resp != RESP_OKAY)
+          fail($sformatf("access to %h in the first cycle after AHB reset got response %0d", addr, first.resp));
+        if (first.write)
+          reg_read(addr, data);
+        else
+          data = first.rdata;
+        if (data !== value)
+          fail($sformatf("access to %h in the first cycle after AHB reset: %h, expected %h", addr, data, value));
+        reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after AHB reset");
+      end
+      feed_remaining = 0;
+      drain(20000, "ahb_post_reset");
+      check_registers("ahb_post_reset");
+    endtask
+
+    // DISPATCH
+    function automatic real test_watchdog_ns(string name);
+      case (name)
+        "workload": return 30000.0;
+        "b2b": return 20000.0;
+        "backpressure": return 60000.0;
+        "resets": return 40000.0;
+        "errors": return 120000.0;
+        "directed": return 80000.0;
+        default: return 40000.0;
+      endcase
+    endfunction
+
+    task automatic run_one(input string name);
+      case (name)
+        "workload": test_workload();
+        "b2b": test_b2b();
+        "backpressure": test_backpressure();
+        "resets": test_resets();
+        "errors": test_errors();
+        "dr2": test_dr2();
+        "dr3": test_dr3();
+        "dr6": test_dr6();
+        "dr7": test_dr7();
+        "late_digest": test_late_digest();
+        "abort_inflight": test_abort_inflight();
+        "repeat_pdu": test_repeat_pdu();
+        "ahb_post_reset": test_ahb_post_reset();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    task automatic run_test(input string name);
+      string names [$];
+      fork
+        feeder();
+      join_none
+      if (name == "directed")
+        names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "ahb_post_reset"};
+      else begin
+        int first;
+        first = 0;
+        for (int i = 0; i <= name.len(); i++)
+          if (i == name.len() || name[i] == ",") begin
+            names.push_back(name.substr(first, i - 1));
+            first = i + 1;
+          end
+      end
+      foreach (names[i])
+        run_one(names[i]);
+    endtask
