@@ -132,10 +132,11 @@ module rds_regs_ahb #(
 
     // REQUEST
     // The request flop ignores the AHB reset, so a request already raised completes in the core and its
-    // acknowledge is seen to fall before the next one. Address and data carry no reset.
+    // acknowledge is seen to fall before the next one. Address and data carry no reset. A data phase that
+    // the AHB reset cuts raises nothing, because its write data never arrived.
     logic raise;
 
-    assign raise = (state == CORE_START) & ~core_in_reset & ~req & ~ack_sync;
+    assign raise = (state == CORE_START) & ahb_rst_n & ~core_in_reset & ~req & ~ack_sync;
 
     always_ff @(posedge ahb_hclk) begin
         if (!core_rst_ahb_n) begin
