@@ -25,7 +25,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Instances whose cells may be SLVT: the window loops, the CRC cones, the aligner and the address
 # and range checks. Clock buffers and clock gates are allowed wherever they stand.
-export SLVT_INSTANCES = u_conn_state.* u_crc32c_header.* u_crc32c_data.* u_aligner.* u_lookup.*
+export SLVT_INSTANCES = u_conn_state.* u_pdu_ingress.u_crc32c_header.* u_pdu_ingress.u_crc32c_data.* u_aligner.* u_lookup.*
 
 # FLOORPLAN
 # OUTLINE_UM (die width and height in um) freezes the outline; empty, it follows from the netlist.
@@ -48,7 +48,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sizing.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vt_policy.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/sizing.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/vt_policy.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sizing.tcl
 export SKIP_VT_SWAP = 1
 export SKIP_CRIT_VT_SWAP = 1
+
+# CLOCK TREE
+# SLVT buffers on the tree, with skew bounded so that the tree builder does not spend it on timing.
+# The tree's nets get no non-default rule, since such rules can stop repair_timing behind the tree
+# (ODB-0445). Clock trunks are routed on M5 to M7, as flow/layer_rc.tcl estimates them.
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -max_skew 30 -apply_ndr none
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# Timing repair behind the tree runs in POST_CTS_TCL, once the SDC is read again. SDC_FILE is unset
+# by then, so the SDC is passed as RDS_SDC_FILE. Hold is repaired to 10 ps at SS and FF.
+export SKIP_CTS_REPAIR_TIMING = 1
+export RDS_SDC_FILE = $(PROJECT_DIR)/constraints/rds.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# Repair on global-route parasitics changes cells, so the threshold-voltage policy follows it.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vt_policy.tcl

@@ -15,7 +15,11 @@ BUMP_PITCH ?= 19.44
 BUMP_PAD ?= 16
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
     sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl vt_policy.tcl sizing.tcl report_timing.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl constraints.tcl clock_report.tcl)
+GRT_SCRIPTS = $(addprefix flow/,vt_policy.tcl report_timing.tcl)
+VIEW_SCRIPTS = $(addprefix flow/,views.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)
+VIEWS_DIR ?= build/views
 
 # Cells that layout may not use: the platform's weak cells, clock gates beyond those of the RTL,
 # DFFHQx4 (no scan twin), negative-edge flops, latches and the slow FAx1.
@@ -28,13 +32,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = STAGE_DB=$(1).odb STAGE_DEF=$(1).def $(OPENROAD_EXE) -threads $(THREADS) -exit flow/write_def.tcl > $(1).def.log 2>&1
 STAGE_TIMING = STAGE_DB=$(1).odb TIMING_CORNER=$(2) TIMING_REPORT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-    SDC_FILE=constraints/rds.sdc SIGNOFF_MODE=func $(OPENROAD_EXE) -threads $(THREADS) -exit flow/report_timing.tcl > $(3).log 2>&1
+    TIMING_PARASITICS=$(or $(4),placement) $(if $(5),CLOCK_REPORT=$(5)) SDC_FILE=constraints/rds.sdc SIGNOFF_MODE=func \
+    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/report_timing.tcl > $(3).log 2>&1
 STAGE_SOURCES = STAGE_DB=$(1).odb POWER_SOURCES=$(2) BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
     $(OPENROAD_EXE) -threads $(THREADS) -exit flow/power_sources.tcl > $(2).log 2>&1
 STAGE_IMAGE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=$(1).def STAGE_IMAGE=$(2) \
     IMAGE_POWER=$(3) openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(2).log 2>&1
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts grt route final views
 
 # NETLIST AND CONSTRAINTS
 # A new netlist or SDC restarts the flow from its first stage.
@@ -64,9 +69,92 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2
 place: $(FLOW_RESULTS)/3_place.def
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(PLACE_SCRIPTS)
-	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_REPORTS)/3_place_timing_*
 	$(ORFS) place
 	$(call STAGE_DEF,$(FLOW_RESULTS)/3_place)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/3_place,SS,$(FLOW_REPORTS)/3_place_timing_ss.txt)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/3_place,FF,$(FLOW_REPORTS)/3_place_timing_ff.txt)
 	$(call STAGE_IMAGE,$(FLOW_RESULTS)/3_place,$(FLOW_WORK)/place.png,false)
+
+# CLOCK TREE
+# SRAM clock pins off the net, tree, SRAMs onto the register tree, SDC again, setup and hold repair.
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def $(CTS_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_REPORTS)/4_cts_timing_* $(FLOW_REPORTS)/4_cts_clock_*
+	$(ORFS) cts
+	$(call STAGE_DEF,$(FLOW_RESULTS)/4_cts)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/4_cts,SS,$(FLOW_REPORTS)/4_cts_timing_ss.txt,placement,$(FLOW_REPORTS)/4_cts_clock_ss.txt)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/4_cts,FF,$(FLOW_REPORTS)/4_cts_timing_ff.txt,placement,$(FLOW_REPORTS)/4_cts_clock_ff.txt)
+	$(call STAGE_IMAGE,$(FLOW_RESULTS)/4_cts,$(FLOW_WORK)/cts.png,false)
+
+# GLOBAL ROUTE
+# Global route with repair on its parasitics. Detailed routing starts only from a global route
+# without overflow. The router writes its congestion report only where gcell edges are over
+# capacity, so the reports of an earlier run are removed first.
+grt: $(FLOW_RESULTS)/5_1_grt.def
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt-failed.odb $(FLOW_REPORTS)/congestion*.rpt \
+	    $(FLOW_REPORTS)/5_1_grt_timing_* $(FLOW_REPORTS)/5_1_grt_clock_*
+	$(ORFS) grt
+	$(call STAGE_DEF,$(FLOW_RESULTS)/5_1_grt)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_1_grt,SS,$(FLOW_REPORTS)/5_1_grt_timing_ss.txt,global_routing,$(FLOW_REPORTS)/5_1_grt_clock_ss.txt)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_1_grt,FF,$(FLOW_REPORTS)/5_1_grt_timing_ff.txt,global_routing,$(FLOW_REPORTS)/5_1_grt_clock_ff.txt)
+	$(call STAGE_IMAGE,$(FLOW_RESULTS)/5_1_grt,$(FLOW_WORK)/grt.png,false)
+	@test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "grt: no global route"; exit 1; }
+	@edges=$$(cat $(FLOW_REPORTS)/congestion_post_recover_power.rpt 2>/dev/null | grep -c "violation type"); \
+	    echo "grt: $$edges congested places in the global route"; test $$edges -eq 0 || { rm -f $@; exit 1; }
+
+# DETAILED ROUTE
+# Detailed routing and filler cells, timed per corner on extracted parasitics. The router's own
+# violation report must exist and list nothing.
+route: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_1_grt.def
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_route_timing_* \
+	    $(FLOW_REPORTS)/5_route_clock_*
+	$(ORFS) route
+	$(call STAGE_DEF,$(FLOW_RESULTS)/5_route)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_route,SS,$(FLOW_REPORTS)/5_route_timing_ss.txt,extraction,$(FLOW_REPORTS)/5_route_clock_ss.txt)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_route,FF,$(FLOW_REPORTS)/5_route_timing_ff.txt,extraction,$(FLOW_REPORTS)/5_route_clock_ff.txt)
+	$(call STAGE_IMAGE,$(FLOW_RESULTS)/5_route,$(FLOW_WORK)/route.png,false)
+	@test -f $(FLOW_REPORTS)/5_route_drc.rpt || { echo "route: no violation report from the router"; exit 1; }
+	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_route_drc.rpt); \
+	    echo "route: $$count router violations"; test $$count -eq 0 || { rm -f $@; exit 1; }
+
+# FINAL
+# Final database, DEF for sign-off, netlist and SPEF, and the GDS merged by KLayout with the
+# platform's layer map. The SRAMs have no layout, so their cells stay empty in the GDS.
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_timing_* \
+	    $(FLOW_REPORTS)/6_final_clock_*
+	$(ORFS) finish
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/6_final,SS,$(FLOW_REPORTS)/6_final_timing_ss.txt,extraction,$(FLOW_REPORTS)/6_final_clock_ss.txt)
+	$(call STAGE_TIMING,$(FLOW_RESULTS)/6_final,FF,$(FLOW_REPORTS)/6_final_timing_ff.txt,extraction,$(FLOW_REPORTS)/6_final_clock_ff.txt)
+	$(call STAGE_IMAGE,$(FLOW_RESULTS)/6_final,$(FLOW_WORK)/final.png,false)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, final netlist and SDC, and a Liberty view and SPEF for each corner, each corner
+# written in a session of its own from the SDC without its driving cells.
+views: $(VIEWS_DIR)/rds.lef
+
+$(VIEWS_DIR)/rds.lef: $(FLOW_RESULTS)/6_final.gds constraints/rds.sdc $(VIEW_SCRIPTS)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v "^ *set_driving_cell" constraints/rds.sdc > $(FLOW_WORK)/views.sdc
+	@cmp -s constraints/rds.sdc $(FLOW_WORK)/views.sdc && { echo "views: the SDC has no set_driving_cell line"; exit 1; } || true
+	for corner in SS FF; do \
+	    STAGE_DB=$(FLOW_RESULTS)/6_final.odb TIMING_CORNER=$$corner VIEW_SDC=$(FLOW_WORK)/views.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	    DESIGN_NAME=rds PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/rds.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/rds.v
+	cp constraints/rds.sdc $(VIEWS_DIR)/rds.sdc
+	STAGE_DB=$(FLOW_RESULTS)/6_final.odb VIEW_LEF=$@ $(OPENROAD_EXE) -threads $(THREADS) -exit flow/abstract.tcl > $(FLOW_WORK)/views_lef.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/views_lef.log; exit 1; }
+	ls -l $(VIEWS_DIR)

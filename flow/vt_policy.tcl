@@ -95,7 +95,11 @@ set promoted 0
 set margin [expr {[info exists ::env(VT_PROMOTE_SLACK)] ? $::env(VT_PROMOTE_SLACK) : 0}]
 set ceiling [expr {[info exists ::env(VT_SLVT_SHARE)] ? $::env(VT_SLVT_SHARE) : 30}]
 if {[vt_placed]} {
-    estimate_parasitics -placement
+    if {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
     lassign [vt_cells] cells slvt
     set room [expr {int($cells * $ceiling / 100.0) - $slvt}]
     set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \

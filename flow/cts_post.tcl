@@ -1,0 +1,28 @@
+set flow_dir [file dirname [info script]]
+
+# SRAM CLOCKS
+source $flow_dir/sram_clocks.tcl
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
+source $flow_dir/constraints.tcl
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing_helper -setup
+detailed_placement
+
+# HOLD REPAIR
+# Both corners are loaded, so hold is repaired at SS and FF in one pass, to HOLD_SLACK_MARGIN.
+estimate_parasitics -placement
+repair_timing_helper -hold
+detailed_placement
+
+# THRESHOLD VOLTAGES
+source $flow_dir/vt_policy.tcl
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
