@@ -7,12 +7,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 include tools/tools.mk
+include tools/xcheck.mk
 include flow/flow.mk
 include formal/model.mk
 
 .PHONY: all test ci model-test bench early signoff clean
 
-all: place
+all: final views
 
 # UNIT TESTS OF THE REFERENCE MODEL
 model-test:
@@ -24,3 +25,63 @@ bench:
 
 clean:
 	rm -rf build/*
+
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each *-test target feeds its check a bad input
+# and passes only when the check fails on it.
+CHECK_DIR ?= build/checks
+CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+TREE_DEF ?= $(FLOW_RESULTS)/4_cts.def
+TREE_PARASITICS ?= placement
+SCAN_DEF ?= $(FLOW_RESULTS)/4_cts.def
+SCAN_CHAINS ?= $(FLOW_REPORTS)/3_scan_chains.txt
+TREE_RUN = CLOCK_DEF=$(TREE_DEF) CLOCK_PARASITICS=$(TREE_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
+    SDC_FILE=constraints/rds.sdc SIGNOFF_MODE=func CLOCK_CORNER=$(1) $(2) \
+    $(OPENROAD_EXE) -threads $(THREADS) -exit scripts/clock_tree.tcl
+
+.PHONY: checks checks-test floorplan-check floorplan-check-test slvt-share slvt-share-test \
+    clock-tree clock-tree-test scan-shift scan-shift-test
+
+checks: floorplan-check slvt-share clock-tree scan-shift xcheck xcheck-netlist
+checks-test: floorplan-check-test slvt-share-test clock-tree-test scan-shift-test xcheck-test
+
+floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
+
+floorplan-check-test:
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST) \
+	    --test $(CHECK_DIR)/floorplan
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --def $(CHECK_DEF)
+
+slvt-share-test:
+	$(PYTHON) scripts/slvt_share.py --netlist tests/cases/slvt_over_limit.v; test $$? -eq 1
+
+clock-tree:
+	mkdir -p $(CHECK_DIR)
+	$(call TREE_RUN,FF) > $(CHECK_DIR)/clock_tree_ff.log 2>&1; status=$$?; \
+	    grep -v "^\[\|^read \|^wrote " $(CHECK_DIR)/clock_tree_ff.log; test $$status -eq 0
+	$(call TREE_RUN,SS) > $(CHECK_DIR)/clock_tree_ss.log 2>&1; status=$$?; \
+	    grep -v "^\[\|^read \|^wrote " $(CHECK_DIR)/clock_tree_ss.log; test $$status -eq 0
+
+clock-tree-test:
+	mkdir -p $(CHECK_DIR)
+	$(call TREE_RUN,SS,CLOCK_TEST=$(CHECK_DIR)/clock_tree) > $(CHECK_DIR)/clock_tree_test.log 2>&1; \
+	    status=$$?; grep -v "^\[\|^read \|^wrote " $(CHECK_DIR)/clock_tree_test.log; test $$status -eq 0
+
+# The netlist is written from the layout each time, so that it never lags the DEF.
+SCAN_NETLIST = NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(1)/rds.v PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(OPENROAD_EXE) -exit scripts/write_netlist.tcl > $(1)/rds.v.log 2>&1 || { tail -5 $(1)/rds.v.log; exit 1; }
+
+scan-shift:
+	mkdir -p $(CHECK_DIR)/scan
+	$(call SCAN_NETLIST,$(CHECK_DIR)/scan)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DIR)/scan/rds.v --chain-report $(SCAN_CHAINS) \
+	    --work $(CHECK_DIR)/scan --threads $(THREADS)
+
+scan-shift-test:
+	mkdir -p $(CHECK_DIR)/scan_test
+	$(call SCAN_NETLIST,$(CHECK_DIR)/scan_test)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DIR)/scan_test/rds.v --work $(CHECK_DIR)/scan_test \
+	    --threads $(THREADS) --test

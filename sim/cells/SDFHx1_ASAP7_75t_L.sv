@@ -1,0 +1,14 @@
+// Simulation model of the kit's scan flop: SI is stored while SE is high, D otherwise, and QN is its inverse.
+module SDFHx1_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic D,
+    input  logic SE,
+    input  logic SI,
+    output logic QN
+);
+
+    always_ff @(posedge CLK) begin
+        QN <= ~(SE ? SI : D);
+    end
+
+endmodule
