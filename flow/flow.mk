@@ -14,7 +14,7 @@ THREADS ?= 8
 BUMP_PITCH ?= 19.44
 BUMP_PAD ?= 16
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
-    sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl)
+    sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl net_groups.tcl fastroute.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
 CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl constraints.tcl clock_report.tcl)
 GRT_SCRIPTS = $(addprefix flow/,vt_policy.tcl report_timing.tcl)
@@ -54,13 +54,16 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: constraints/rds.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # FLOORPLAN
-# Outline, pins, scan swap, macros, taps and power grid, with the grid's feed points for sign-off.
+# Outline, pins, scan swap, macros, taps and power grid, with the grid's feed points for sign-off
+# and the nets between unit groups that the plan is drawn from.
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	$(ORFS) floorplan
 	$(call STAGE_DEF,$(FLOW_RESULTS)/2_floorplan)
+	STAGE_DB=$(FLOW_RESULTS)/2_floorplan.odb NET_GROUPS=$(FLOW_REPORTS)/2_net_groups.txt \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/net_groups.tcl > $(FLOW_REPORTS)/2_net_groups.log 2>&1
 	$(call STAGE_SOURCES,$(FLOW_RESULTS)/2_floorplan,$(FLOW_WORK)/power_sources.toml)
 	$(call STAGE_IMAGE,$(FLOW_RESULTS)/2_floorplan,$(FLOW_WORK)/floorplan.png,true)
 

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MACRO GRID
 # The macros' supply pins are horizontal M4 bars across their width. The staging block draws most
 # of the block's current, so M5 straps at 1.08 um reach each bar about eight times.
-define_pdn_grid -name macros -macro -default -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+define_pdn_grid -name macros -macro -default -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.27
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

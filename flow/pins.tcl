@@ -56,34 +56,34 @@ proc place_edge {edge names from to layers} {
     }
 }
 
-set plan [plan::columns]
+set plan [plan::bands]
 lassign [dict get $plan core] core_x core_y core_width core_height
-set core_top [expr {$core_y + $core_height}]
+lassign [dict get $plan middle] middle_bottom middle_top north_y
 set die_width [plan::um [[[ord::get_db_block] getDieArea] xMax]]
-set counter_column [expr {2 * [lindex [plan::master_size fakeregfile_128x64] 1]}]
 
-# WEST: PDU stream, control in the middle of the data bytes
+# WEST: PDU stream between the macro rows, control in the middle of the data bytes
 set west [concat [byte_lanes pdu_tdata pdu_tkeep 0 15] \
     pdu_tvalid pdu_tready pdu_tlast [pins_of pdu_tuser*] \
     [byte_lanes pdu_tdata pdu_tkeep 16 31]]
-place_edge west $west [expr {$core_y + 2}] [expr {$core_top - 2}] {M4 M6}
+place_edge west $west [expr {$middle_bottom + 2}] [expr {$middle_top - 2}] {M4 M6}
 
-# NORTH: command intake over the intake logic and the address RAM, sub-commands over the issue
-set conn_width [expr {[dict get $plan staging] - [dict get $plan conn]}]
-set split [expr {[dict get $plan conn] + 0.3 * $conn_width}]
-place_edge north [concat cmd_valid cmd_ready [pins_of cmd_data*]] [dict get $plan subcmd] $split {M5 M7}
-place_edge north [concat sub_valid sub_ready [pins_of sub_data*]] $split [expr {[dict get $plan staging] - 2}] {M5 M7}
+# NORTH: command intake over the address RAM and the sub-command table, sub-commands east of it
+# over the issue logic. Both cross the north row on M5 and M7.
+lassign [dict get $plan head] head_from head_to
+set sub_to [expr {$head_to + 0.6 * ($head_to - $head_from)}]
+place_edge north [concat cmd_valid cmd_ready [pins_of cmd_data*]] [expr {$head_from + 2}] $head_to {M5 M7}
+place_edge north [concat sub_valid sub_ready [pins_of sub_data*]] $head_to $sub_to {M5 M7}
 
-# EAST: completions and host writes below the counter RAM column
+# EAST: completions and host writes between the macro rows
 set east [concat cpl_valid cpl_ready [pins_of cpl_data*] hw_valid hw_ready [pins_of hw_addr*] \
     [byte_lanes hw_data hw_strb 0 31]]
-place_edge east $east [expr {$core_y + 2}] [expr {$core_top - $counter_column - 3}] {M4 M6}
+place_edge east $east [expr {$middle_bottom + 2}] [expr {$north_y - 2}] {M4 M6}
 
-# SOUTH: AHB below the register block, with its clock and reset at the ends
+# SOUTH: AHB west of the middle below the register block, with its clock and reset at the ends
 set ahb [concat ahb_hclk ahb_hresetn ahb_hsel ahb_hready ahb_hreadyout ahb_hresp ahb_irq ahb_hwrite \
     [pins_of ahb_htrans*] [pins_of ahb_hsize*] [pins_of ahb_haddr*] [pins_of ahb_hwdata*] [pins_of ahb_hrdata*]]
-set ahb_from [expr {[dict get $plan conn] + 1}]
-set ahb_to [expr {[dict get $plan staging] - 1}]
+set ahb_from [expr {$core_x + 0.25 * $core_width}]
+set ahb_to [expr {$core_x + 0.45 * $core_width}]
 place_edge south $ahb $ahb_from $ahb_to {M5}
 
 # The core clock enters at the middle of the south edge.

@@ -1,20 +1,18 @@
-# Column plan of the core, west to east: ingress, sub-command pair, connection state, four staging
-# pairs, drain with the counter RAM column at the east edge. The width left beside the macro
-# columns goes to the three logic columns in proportion to the cell area of their units, so the
-# plan follows the netlist. The pin script makes the plan and keeps it in the database, where the
-# macro script reads it back.
+# Band plan of the core. The macros stand in two rows along the north and south edges, in
+# face-to-face pairs that share a pin channel and back to back between pairs, so that the middle of
+# the core stays free for the logic and the west to east datapath. The north row holds the parent
+# address RAM and the sub-command table at its west end, above the lookup and the intake, then
+# staging. The south row holds staging and, at its east end, the two counter RAMs beside the drain.
+# Each staging lane (one 64-bit slice of all eight banks) takes a stretch of columns of its own
+# across both rows, so that its write bus and its 8 to 1 read select stay local. The pin script
+# makes the plan and keeps it in the database, where the macro script reads it back.
 
 namespace eval plan {
-    variable channel 12.0               ;# shared logic channel of a face-to-face macro pair
-    variable pa_gap 12.0                ;# logic between the sub-command pair and the address RAM
-    variable least 10.0                 ;# narrowest logic column
-
-    # Logic columns, their budgets in um where no unit is found, and the units they hold.
-    variable columns {
-        ingress {35.0 {u_pdu_ingress.* u_crc32c_header.* u_crc32c_data.* u_aligner.*}}
-        conn    {40.0 {u_conn_state.* u_issue.* u_regs.* u_conn_abort.*}}
-        drain   {17.6 {u_drain.*}}
-    }
+    variable least_channel 4.0          ;# narrowest pin channel of a face-to-face pair
+    variable back_gap 0.054             ;# between the backs of neighbouring pairs
+    variable staging_pairs 16           ;# 32 staging macros
+    variable site 0.054
+    variable row_grid 2.16              ;# rows and M4 tracks, so the macro pins sit on tracks
 }
 
 proc plan::um {dbu} {
@@ -29,41 +27,132 @@ proc plan::master_size {name} {
     return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# Cell area of each logic column, with plain flops counted at the size of their scan twins so that
-# the plan is the same before and after the scan swap.
-proc plan::column_areas {} {
-    variable columns
-    set db [ord::get_db]
-    set areas {}
-    dict for {column entry} $columns {
-        dict set areas $column 0.0
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} [$master getName] -> drive vt]} {
-            set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-        }
-        set name [string map {\\ ""} [$inst getName]]
-        dict for {column entry} $columns {
-            foreach pattern [lindex $entry 1] {
-                if {[string match $pattern $name]} {
-                    dict set areas $column [expr {[dict get $areas $column] + [um [$master getWidth]] * [um [$master getHeight]]}]
-                    break
+proc plan::snap {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Lowest y at or above the given one (um) at which the M4 signal pins of the master lie on M4
+# tracks, upright or mirrored about the x axis.
+proc plan::on_track {y master_name mirrored} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    lassign [$grid getGridPatternY 0] origin count pitch
+    set master [[ord::get_db] findMaster $master_name]
+    set pin ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set pin [expr {([$box yMin] + [$box yMax]) / 2}]
                 }
             }
         }
+        if {$pin ne ""} break
     }
-    return $areas
+    if {$pin eq ""} {
+        error "plan: $master_name has no M4 signal pin"
+    }
+    if {$mirrored} {
+        set pin [expr {[$master getHeight] - $pin}]
+    }
+    set start [expr {round($y * $dbu)}]
+    set offset [expr {($start + $pin - $origin) % $pitch}]
+    set shift [expr {$offset ? $pitch - $offset : 0}]
+    return [expr {double($start + $shift) / $dbu}]
 }
 
-proc plan::columns {} {
-    variable columns
-    variable channel
-    variable least
+# Left edge (um) of a macro whose M4 pins face west, moved left by less than one M5 pitch so that
+# its pins stand midway between two M5 tracks. With a track inside a pin, the router drops its
+# via there and the via's M4 end comes too close to the macro's supply bars (some 300 spacing
+# faults a macro).
+proc plan::west_pins_off_track {x master_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count pitch
+    set width ""
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set width [expr {[$box xMax] - [$box xMin]}]
+            }
+        }
+        break
+    }
+    set left [expr {round($x * $dbu)}]
+    set target [expr {($pitch - $width) / 2}]
+    set shift [expr {(($left - $origin) % $pitch - $target + $pitch) % $pitch}]
+    return [expr {double($left - $shift) / $dbu}]
+}
+
+# Instances of a master whose name fits the pattern, with the index words of the name.
+proc plan::macros_of {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [string map {\\ ""} [$inst getName]]
+        set words [regexp -inline $pattern $name]
+        if {[llength $words]} {
+            lappend found [list [$inst getName] {*}[lrange $words 1 end]]
+        }
+    }
+    return $found
+}
+
+# Sub-command macros in index order. The table holds NUM_CONN x 8 entries of 128 a macro, so the
+# count follows the netlist's NUM_CONN and must run from 0 without a gap.
+proc plan::subcmd_macros {} {
+    set found [lsort -integer -index 1 [macros_of fakeregfile_128x64 {u_subcmd_table\.g_ram\[(\d+)\]\.u_sram\.u_macro$}]]
+    set count [llength $found]
+    if {$count < 1 || $count > 8 || [lindex $found end 1] != $count - 1} {
+        error "plan: sub-command macros [lmap entry $found {lindex $entry 1}] do not make a table of 1 to 8 macros"
+    }
+    return [lmap entry $found {lindex $entry 0}]
+}
+
+# Lay a row of macros from x along the row, in face-to-face pairs with a channel between them.
+# Each item is {name width}. A lone last macro faces west across a channel of its own. The backs
+# of neighbouring pairs keep a site apart, since the macros' M1 to M3 obstructions may not touch.
+# Returns the slots {name x facing} and the channels {x0 x1}.
+proc plan::lay_row {items x channel} {
+    variable back_gap
+    set slots {}
+    set channels {}
+    for {set index 0} {$index < [llength $items]} {incr index 2} {
+        lassign [lindex $items $index] left left_width
+        if {$index + 1 < [llength $items]} {
+            lassign [lindex $items [expr {$index + 1}]] right right_width
+            lappend slots [list $left $x east]
+            set x [expr {$x + $left_width}]
+            lappend channels [list $x [expr {$x + $channel}]]
+            set x [expr {$x + $channel}]
+            lappend slots [list $right $x west]
+            set x [expr {$x + $right_width + $back_gap}]
+        } else {
+            lappend channels [list $x [expr {$x + $channel}]]
+            set x [expr {$x + $channel}]
+            lappend slots [list $left $x west]
+            set x [expr {$x + $left_width}]
+        }
+    }
+    return [list $slots $channels $x]
+}
+
+proc plan::row_width {items} {
+    return [tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 1}]]
+}
+
+proc plan::bands {} {
+    variable back_gap
+    variable least_channel
+    variable staging_pairs
+    variable site
+    variable row_grid
 
     set block [ord::get_db_block]
-    set kept [odb::dbStringProperty_find $block floorplan_columns]
+    set kept [odb::dbStringProperty_find $block floorplan_bands]
     if {$kept ne "NULL"} {
         return [$kept getValue]
     }
@@ -73,42 +162,126 @@ proc plan::columns {} {
     set y0 [um [$core yMin]]
     set width [expr {[um [$core xMax]] - $x0}]
     set height [expr {[um [$core yMax]] - $y0}]
+    set top [expr {$y0 + $height}]
     lassign [master_size fakeregfile_128x64] rf_width rf_height
-    set pair [expr {2 * $rf_width + $channel}]
-    set free [expr {$width - 5 * $pair - $rf_width}]
+    lassign [master_size fakeram_256x64] pa_width pa_height
 
-    set areas [column_areas]
-    set total [tcl::mathop::+ {*}[dict values $areas]]
-    set weights {}
-    dict for {column entry} $columns {
-        dict set weights $column [expr {$total > 0 ? [dict get $areas $column] : [lindex $entry 0]}]
+    # Macros stand on the site grid, so each takes its width rounded up to whole sites.
+    set rf_width [expr {ceil($rf_width / $site - 1e-9) * $site}]
+    set pa_width [expr {ceil($pa_width / $site - 1e-9) * $site}]
+
+    # MACROS
+    set subcmd [subcmd_macros]
+    set address [macros_of fakeram_256x64 {u_parent_table\.u_addr_ram\.u_macro$}]
+    set counters [concat \
+        [macros_of fakeregfile_128x64 {u_parent_table\.u_(count)_ram\.u_macro$}] \
+        [macros_of fakeregfile_128x64 {u_parent_table\.u_(expect)_ram\.u_macro$}]]
+    if {[llength $address] != 1 || [llength $counters] != 2} {
+        error "plan: parent table has [llength $address] address and [llength $counters] counter macros, 1 and 2 expected"
     }
-    set sum [tcl::mathop::+ {*}[dict values $weights]]
-    set widths {}
-    dict for {column weight} $weights {
-        dict set widths $column [expr {max($least, $free * $weight / $sum)}]
+    set staging [macros_of fakeregfile_128x64 {u_staging\.g_bank\[(\d+)\]\.g_lane\[(\d+)\]\.u_sram\.u_macro$}]
+    if {[llength $staging] != 2 * $staging_pairs} {
+        error "plan: [llength $staging] staging macros found, [expr {2 * $staging_pairs}] expected"
     }
-    set over [expr {[tcl::mathop::+ {*}[dict values $widths]] - $free}]
-    if {$over > 1e-6} {
-        error [format "plan: the core is %.1f um too narrow for the logic columns" $over]
+
+    # STAGING PAIRS PER ROW
+    # The north row starts with the address RAM and the sub-command table. The staging pairs are
+    # shared out so that the narrower of the two rows' channels is as wide as it can be.
+    set head [concat [list [list [lindex $address 0 0] $pa_width]] [lmap name $subcmd {list $name $rf_width}]]
+    set head_channels [expr {([llength $head] + 1) / 2}]
+    set best -1
+    for {set north 0} {$north <= $staging_pairs} {incr north} {
+        set south [expr {$staging_pairs - $north}]
+        set north_channel [expr {($width - [row_width $head] - 2 * $north * $rf_width
+            - ($head_channels + $north) * $back_gap) / ($head_channels + $north)}]
+        set south_channel [expr {($width - 2 * ($south + 1) * $rf_width - ($south + 1) * $back_gap) / ($south + 1)}]
+        set channel [expr {min($north_channel, $south_channel)}]
+        if {$channel > $best} {
+            set best $channel
+            set north_pairs $north
+            set channels [list $north_channel $south_channel]
+        }
+    }
+    if {$best < $least_channel} {
+        error [format "plan: the core is too narrow for the macro rows, channels of %.2f um" $best]
+    }
+    lassign $channels north_channel south_channel
+    set north_channel [snap $north_channel $site]
+    set south_channel [snap $south_channel $site]
+
+    # LANES
+    # Staging slots are dealt out west to east over both rows, eight to a lane, banks in order.
+    set south_pairs [expr {$staging_pairs - $north_pairs}]
+    set north_items [concat $head [lrepeat [expr {2 * $north_pairs}] [list staging $rf_width]]]
+    set south_items [concat [lrepeat [expr {2 * $south_pairs}] [list staging $rf_width]] \
+        [lmap entry $counters {list [lindex $entry 0] $rf_width}]]
+    lassign [lay_row $north_items $x0 $north_channel] north_slots north_gaps north_end
+    lassign [lay_row $south_items $x0 $south_channel] south_slots south_gaps south_end
+
+    set staging_slots {}
+    foreach row {north south} {
+        foreach slot [set ${row}_slots] {
+            if {[lindex $slot 0] eq "staging"} {
+                lappend staging_slots [list $row {*}[lrange $slot 1 end]]
+            }
+        }
+    }
+    set staging_slots [lsort -real -index 1 $staging_slots]
+    set by_lane {}
+    foreach entry $staging {
+        lassign $entry name bank lane
+        dict lappend by_lane $lane [list $name $bank]
+    }
+    set next 0
+    set placed {}
+    foreach lane [lsort -integer [dict keys $by_lane]] {
+        foreach entry [lsort -integer -index 1 [dict get $by_lane $lane]] {
+            lassign [lindex $staging_slots $next] row x facing
+            lappend placed [list [lindex $entry 0] $row $x $facing]
+            incr next
+        }
+    }
+
+    # SLOTS
+    # North row flush with the top of the core in R0 and MY, read pins at the bottom facing the
+    # middle. South row flush with the bottom in MX and R180, read pins at the top.
+    set north_y [snap [expr {$top - $rf_height}] $row_grid]
+    set pa_y [snap [expr {$top - $pa_height}] $row_grid]
+    set south_y [on_track [expr {ceil($y0 / $row_grid - 1e-9) * $row_grid}] fakeregfile_128x64 1]
+    set orient {north,east MY north,west R0 south,east R180 south,west MX}
+    set slots {}
+    foreach row {north south} {
+        foreach slot [set ${row}_slots] {
+            lassign $slot name x facing
+            if {$name eq "staging"} continue
+            lappend placed [list $name $row $x $facing]
+        }
+    }
+    foreach entry $placed {
+        lassign $entry name row x facing
+        set y [expr {$row eq "south" ? $south_y : ($name eq [lindex $address 0 0] ? $pa_y : $north_y)}]
+        set master [expr {$name eq [lindex $address 0 0] ? "fakeram_256x64" : "fakeregfile_128x64"}]
+        if {$facing eq "west"} {
+            set x [west_pins_off_track $x $master]
+        }
+        lappend slots [list $name [format %.3f $x] $y [dict get $orient $row,$facing]]
     }
 
     dict set plan core [list $x0 $y0 $width $height]
-    dict set plan pair $pair
-    dict set plan widths $widths
-    dict set plan areas $areas
-    dict set plan subcmd [expr {$x0 + [dict get $widths ingress]}]
-    dict set plan conn [expr {[dict get $plan subcmd] + $pair}]
-    dict set plan staging [expr {[dict get $plan conn] + [dict get $widths conn]}]
-    dict set plan drain [expr {[dict get $plan staging] + 4 * $pair}]
-    odb::dbStringProperty_create $block floorplan_columns $plan
+    dict set plan slots $slots
+    dict set plan middle [list [expr {$south_y + $rf_height}] [expr {min($north_y, $pa_y)}] $north_y]
+    dict set plan head [list $x0 [lindex $north_gaps [expr {$head_channels - 1}] 1]]
+    odb::dbStringProperty_create $block floorplan_bands $plan
 
-    set report [open $::env(REPORTS_DIR)/2_columns.txt w]
-    puts $report [format "%-8s %10s %9s %9s" column "area um2" "width um" "density"]
-    dict for {column column_width} $widths {
-        set area [dict get $areas $column]
-        puts $report [format "%-8s %10.1f %9.2f %8.0f%%" $column $area $column_width [expr {100 * $area / ($column_width * $height)}]]
-    }
+    set report [open $::env(REPORTS_DIR)/2_bands.txt w]
+    puts $report [format "%-8s %6s %13s %11s %9s" row pairs "channel (um)" "width (um)" "free (um)"]
+    puts $report [format "%-8s %6d %13.2f %11.2f %9.2f" north [expr {$head_channels + $north_pairs}] $north_channel \
+        [expr {$north_end - $x0}] [expr {$x0 + $width - $north_end}]]
+    puts $report [format "%-8s %6d %13.2f %11.2f %9.2f" south [expr {$south_pairs + 1}] $south_channel \
+        [expr {$south_end - $x0}] [expr {$x0 + $width - $south_end}]]
+    lassign [dict get $plan middle] middle_bottom middle_top
+    puts $report [format "middle %.2f to %.2f um, %.2f um high (%.2f beside the address RAM)" \
+        $middle_bottom $north_y [expr {$north_y - $middle_bottom}] [expr {$middle_top - $middle_bottom}]]
     close $report
     return $plan
 }
