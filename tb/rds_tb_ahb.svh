@@ -25,11 +25,11 @@
     endfunction
 
     function automatic void ahb_drive_idle();
-      vif.ahb_hsel = ahb_rng.chance(50);
-      vif.ahb_htrans = 2'b00;
-      vif.ahb_haddr = 12'(ahb_rng.next());
-      vif.ahb_hwrite = ahb_rng.chance(50);
-      vif.ahb_hsize = 3'(ahb_rng.next());
+      ahb_in.ahb_hsel = ahb_rng.chance(50);
+      ahb_in.ahb_htrans = 2'b00;
+      ahb_in.ahb_haddr = 12'(ahb_rng.next());
+      ahb_in.ahb_hwrite = ahb_rng.chance(50);
+      ahb_in.ahb_hsize = 3'(ahb_rng.next());
     endfunction
 
     function automatic void ahb_abandon(AhbReq req);
@@ -53,7 +53,7 @@
       bit other_ready;
       bit [31:0] noise;
       ahb_cyc++;
-      if (vif.ahb_hresetn !== 1'b1) begin
+      if (ahb_hresetn !== 1'b1) begin
         if (!ahb_in_reset) begin
           ahb_in_reset = 1'b1;
           ahb_reset_ticks = 0;
@@ -70,7 +70,7 @@
         if (ahb_checking && ahb_reset_ticks > 1 && vif.ahb_hreadyout !== 1'b0)
           fail("ahb_hreadyout not low during AHB reset");
         ahb_drive_idle();
-        vif.ahb_hready = 1'b1;
+        ahb_in.ahb_hready = 1'b1;
         irq_check();
         return;
       end
@@ -88,9 +88,9 @@
       // write data belongs to the data phase now in progress
       noise = ahb_rng.next();
       if (dp_req != null && dp_req.write)
-        vif.ahb_hwdata = dp_req.wdata;
+        ahb_in.ahb_hwdata = dp_req.wdata;
       else
-        vif.ahb_hwdata = noise;
+        ahb_in.ahb_hwdata = noise;
 
       if (dp_req != null) begin
         if (vif.ahb_hresp === 1'b1) begin
@@ -140,21 +140,21 @@
         end
       end
       if (ap_req != null) begin
-        vif.ahb_hsel = 1'b1;
-        vif.ahb_htrans = 2'b10;
-        vif.ahb_haddr = ap_req.addr;
-        vif.ahb_hwrite = ap_req.write;
-        vif.ahb_hsize = ap_req.size;
+        ahb_in.ahb_hsel = 1'b1;
+        ahb_in.ahb_htrans = 2'b10;
+        ahb_in.ahb_haddr = ap_req.addr;
+        ahb_in.ahb_hwrite = ap_req.write;
+        ahb_in.ahb_hsize = ap_req.size;
       end else if (ap_other) begin
-        vif.ahb_hsel = 1'b0;
-        vif.ahb_htrans = 2'b10;
-        vif.ahb_haddr = 12'(ahb_rng.next());
-        vif.ahb_hwrite = ahb_rng.chance(50);
-        vif.ahb_hsize = 3'd2;
+        ahb_in.ahb_hsel = 1'b0;
+        ahb_in.ahb_htrans = 2'b10;
+        ahb_in.ahb_haddr = 12'(ahb_rng.next());
+        ahb_in.ahb_hwrite = ahb_rng.chance(50);
+        ahb_in.ahb_hsize = 3'd2;
       end else begin
         ahb_drive_idle();
       end
-      vif.ahb_hready = bus_ready;
+      ahb_in.ahb_hready = bus_ready;
       if (verbose > 2)
         $display("%0.3f ns: AHB tick ready %b resp %b dp %s other %b ap %s bus_ready %b queue %0d", $realtime, ready_out,
                  resp_out, dp_req == null ? "-" : $sformatf("%h", dp_req.addr), dp_other,

@@ -1,5 +1,9 @@
   class Bench;
     virtual rds_tb_if vif;
+    CoreInputs core_in;
+    AhbInputs ahb_in;
+    logic core_rst_n = 1'b1;
+    logic ahb_hresetn = 1'b1;
 
     // RUN CONTROL
     string test_name = "workload";
@@ -17,9 +21,19 @@
 
     event core_ticked;
     event ahb_ticked;
+    event resets_changed;
 
     function new(virtual rds_tb_if bus);
       vif = bus;
+      core_in = new;
+      ahb_in = new;
+    endfunction
+
+    // The module applies the reset levels as soon as this event fires.
+    function void drive_resets(logic core_level, logic ahb_level);
+      core_rst_n = core_level;
+      ahb_hresetn = ahb_level;
+      ->resets_changed;
     endfunction
 
     function void fail(string message);

@@ -242,9 +242,9 @@
     // the next edge, and inputs driven here are taken at that edge.
     function automatic void core_tick();
       cyc++;
-      vif.scan_in = 16'(core_rng.next());
+      core_in.scan_in = 16'(core_rng.next());
 
-      if (vif.core_rst_n !== 1'b1) begin
+      if (core_rst_n !== 1'b1) begin
         core_reset_tick();
         snapshot();
         return;
@@ -299,9 +299,9 @@
         void'(cmd_src_q.pop_front());
         cmd_fire_last = 1'b0;
       end
-      vif.cmd_valid = (cmd_src_q.size() > 0);
-      if (vif.cmd_valid)
-        vif.cmd_data = head_descriptor();
+      core_in.cmd_valid = (cmd_src_q.size() > 0);
+      if (core_in.cmd_valid)
+        core_in.cmd_data = head_descriptor();
       if (pdu_fire_last) begin
         cur_beat++;
         beat_presented = 1'b0;
@@ -313,10 +313,10 @@
       if (cur_pdu != null && cur_beat > 0) begin
         cur_pdu = null;
         beat_presented = 1'b0;
-        vif.pdu_tvalid = 1'b0;
+        core_in.pdu_tvalid = 1'b0;
       end
       if (beat_presented)
-        vif.pdu_tvalid = 1'b1;
+        core_in.pdu_tvalid = 1'b1;
     endfunction
 
     function automatic void scrub_tick();
@@ -324,8 +324,11 @@
       if (vif.cmd_ready === 1'b1 || vif.pdu_tready === 1'b1) begin
         if (!(vif.cmd_ready === 1'b1 && vif.pdu_tready === 1'b1))
           fail($sformatf("cmd_ready %b and pdu_tready %b do not rise together after the scrub", vif.cmd_ready, vif.pdu_tready));
-        if (scrub_ticks - 1 < 128)
-          fail($sformatf("scrub ended after %0d cycles, fewer than 128", scrub_ticks - 1));
+        // The reset synchronizer releases on the second edge after core_rst_n rises, and the scrub's 128
+        // cycles follow it.
+        if (scrub_ticks - 1 < 2 + 128)
+          fail($sformatf("scrub ended %0d cycles after core_rst_n rose, before the release edge and 128 cycles",
+                         scrub_ticks - 1));
         scrub_active = 1'b0;
         scrub_end_time = $realtime;
         note($sformatf("scrub ended after %0d cycles", scrub_ticks - 1));
@@ -350,9 +353,9 @@
     endfunction
 
     function automatic void draw_sink_readies();
-      vif.sub_ready = sink_draw(sub_stall, pol_sub_ready, pol_sub_burst);
-      vif.hw_ready = sink_draw(hw_stall, pol_hw_ready, pol_hw_burst);
-      vif.cpl_ready = sink_draw(cpl_stall, pol_cpl_ready, pol_cpl_burst);
+      core_in.sub_ready = sink_draw(sub_stall, pol_sub_ready, pol_sub_burst);
+      core_in.hw_ready = sink_draw(hw_stall, pol_hw_ready, pol_hw_burst);
+      core_in.cpl_ready = sink_draw(cpl_stall, pol_cpl_ready, pol_cpl_burst);
     endfunction
 
     // SUB-COMMAND CHECKS
@@ -368,7 +371,7 @@
           fail($sformatf("sub_data unknown while sub_valid: %h", vif.sub_data));
         if (!sub_held)
           sub_new(vif.sub_data);
-        if (vif.sub_ready) begin
+        if (core_in.sub_ready) begin
           sub_transfer();
           sub_held = 1'b0;
         end else begin
@@ -680,7 +683,7 @@
           fail($sformatf("hw_addr or hw_strb unknown while hw_valid: %h %h", vif.hw_addr, vif.hw_strb));
         if (!hw_held)
           hw_new();
-        if (vif.hw_ready) begin
+        if (core_in.hw_ready) begin
           hw_transfer();
           hw_held = 1'b0;
         end else begin
@@ -871,7 +874,7 @@
           fail($sformatf("cpl_data unknown while cpl_valid: %h", vif.cpl_data));
         if (!cpl_held)
           cpl_new(vif.cpl_data);
-        if (vif.cpl_ready) begin
+        if (core_in.cpl_ready) begin
           cpl_transfer();
           cpl_held = 1'b0;
         end else begin
@@ -988,17 +991,17 @@
       // Noise is drawn every cycle, so that the random sequence does not depend on how the
       // simulator evaluates the branches below.
       noise = core_rng.wide();
-      if (vif.cmd_valid !== 1'b1 && cmd_gap > 0) begin
+      if (core_in.cmd_valid !== 1'b1 && cmd_gap > 0) begin
         cmd_gap--;
-        vif.cmd_valid = 1'b0;
+        core_in.cmd_valid = 1'b0;
       end else begin
-        vif.cmd_valid = (cmd_src_q.size() > 0);
+        core_in.cmd_valid = (cmd_src_q.size() > 0);
       end
-      if (vif.cmd_valid)
-        vif.cmd_data = head_descriptor();
+      if (core_in.cmd_valid)
+        core_in.cmd_data = head_descriptor();
       else
-        vif.cmd_data = noise[127:0];
-      cmd_fire_last = vif.cmd_valid && vif.cmd_ready === 1'b1;
+        core_in.cmd_data = noise[127:0];
+      cmd_fire_last = core_in.cmd_valid && vif.cmd_ready === 1'b1;
       if (cmd_fire_last)
         cmd_accepted(cmd_src_q[0]);
     endfunction
@@ -1120,20 +1123,20 @@
       noise = core_rng.wide();
       extra = core_rng.next();
       if (beat_presented) begin
-        vif.pdu_tvalid = 1'b1;
-        vif.pdu_tdata = beat_word();
-        vif.pdu_tkeep = cur_pdu.beat_keep[cur_beat];
-        vif.pdu_tlast = cur_pdu.beat_last[cur_beat];
+        core_in.pdu_tvalid = 1'b1;
+        core_in.pdu_tdata = beat_word();
+        core_in.pdu_tkeep = cur_pdu.beat_keep[cur_beat];
+        core_in.pdu_tlast = cur_pdu.beat_last[cur_beat];
         if (cur_beat == 0)
-          vif.pdu_tuser = 7'(cur_pdu.tuser);
+          core_in.pdu_tuser = 7'(cur_pdu.tuser);
         else
-          vif.pdu_tuser = extra[6:0];
+          core_in.pdu_tuser = extra[6:0];
       end else begin
-        vif.pdu_tvalid = 1'b0;
-        vif.pdu_tdata = noise;
-        vif.pdu_tkeep = noise[31:0];
-        vif.pdu_tlast = extra[7];
-        vif.pdu_tuser = extra[6:0];
+        core_in.pdu_tvalid = 1'b0;
+        core_in.pdu_tdata = noise;
+        core_in.pdu_tkeep = noise[31:0];
+        core_in.pdu_tlast = extra[7];
+        core_in.pdu_tuser = extra[6:0];
       end
       pdu_fire_last = beat_presented && vif.pdu_tready === 1'b1;
       if (pdu_fire_last) begin

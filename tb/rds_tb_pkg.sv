@@ -381,6 +381,32 @@ package rds_tb_pkg;
     int wait_cycles;
   endclass
 
+  // INPUT VALUES
+  // A tick chooses these, and the module puts them on the ports once the tick returns.
+  class CoreInputs;
+    logic cmd_valid = 1'b0;
+    logic [127:0] cmd_data = '0;
+    logic sub_ready = 1'b0;
+    logic pdu_tvalid = 1'b0;
+    logic [255:0] pdu_tdata = '0;
+    logic [31:0] pdu_tkeep = '0;
+    logic pdu_tlast = 1'b0;
+    logic [6:0] pdu_tuser = '0;
+    logic hw_ready = 1'b0;
+    logic cpl_ready = 1'b0;
+    logic [15:0] scan_in = '0;
+  endclass
+
+  class AhbInputs;
+    logic ahb_hsel = 1'b0;
+    logic [11:0] ahb_haddr = '0;
+    logic [1:0] ahb_htrans = '0;
+    logic ahb_hwrite = 1'b0;
+    logic [2:0] ahb_hsize = 3'd2;
+    logic [31:0] ahb_hwdata = '0;
+    logic ahb_hready = 1'b1;
+  endclass
+
 `include "rds_tb_bench.svh"
 
 endpackage

@@ -160,7 +160,7 @@
       if (cur_pdu != null)
         return 1'b0;
       return feed_remaining == 0 && cmd_src_q.size() == 0 && live_count == 0 && firm_lines() == 0 &&
-             pdu_q.size() == 0 && vif.cmd_valid !== 1'b1 && !core_in_reset && !scrub_active;
+             pdu_q.size() == 0 && core_in.cmd_valid !== 1'b1 && !core_in_reset && !scrub_active;
     endfunction
 
     // Loops that wait on an event avoid break, which the simulator mishandles there.
@@ -228,7 +228,7 @@
       @(posedge vif.core_clk);
       delay = test_rng.range(5, 140) / 1000.0;
       #(delay);
-      vif.core_rst_n = 1'b0;
+      drive_resets(1'b0, ahb_hresetn);
       #0.001;
       if (core_checking && {vif.cmd_ready, vif.pdu_tready, vif.sub_valid, vif.hw_valid, vif.cpl_valid} !== 5'b0)
         fail($sformatf("ports still active right after core_rst_n fell: cmd_ready %b pdu_tready %b sub_valid %b hw_valid %b cpl_valid %b",
@@ -240,7 +240,7 @@
       @(posedge vif.core_clk);
       delay = test_rng.range(5, 140) / 1000.0;
       #(delay);
-      vif.core_rst_n = 1'b1;
+      drive_resets(1'b1, ahb_hresetn);
       core_release_time = $realtime;
       note($sformatf("core_rst_n rises at %0.3f ns", $realtime));
     endtask
@@ -250,7 +250,7 @@
       @(posedge vif.ahb_hclk);
       delay = test_rng.range(20, 450) / 1000.0;
       #(delay);
-      vif.ahb_hresetn = 1'b0;
+      drive_resets(core_rst_n, 1'b0);
     endtask
 
     task automatic release_ahb_reset();
@@ -258,7 +258,7 @@
       @(posedge vif.ahb_hclk);
       delay = test_rng.range(20, 450) / 1000.0;
       #(delay);
-      vif.ahb_hresetn = 1'b1;
+      drive_resets(core_rst_n, 1'b1);
       note($sformatf("ahb_hresetn rises at %0.3f ns", $realtime));
     endtask
 
@@ -272,8 +272,7 @@
     task automatic power_on_reset();
       bit [31:0] data;
       #0.1;
-      vif.core_rst_n = 1'b0;
-      vif.ahb_hresetn = 1'b0;
+      drive_resets(1'b0, 1'b0);
       wait_core(3);
       core_checking = 1'b1;
       wait_ahb(3);
@@ -1110,7 +1109,7 @@
       feed_remaining = 100000;
       wait_core(600);
       start = cyc;
-      while (!(vif.cmd_valid === 1'b1 && vif.cmd_ready === 1'b1 && vif.pdu_tvalid === 1'b1 && vif.pdu_tready === 1'b1) &&
+      while (!(core_in.cmd_valid === 1'b1 && vif.cmd_ready === 1'b1 && core_in.pdu_tvalid === 1'b1 && vif.pdu_tready === 1'b1) &&
              cyc - start < 2000)
         @(core_ticked);
       if (cyc - start >= 2000)
@@ -1360,6 +1359,221 @@
       check_registers("ahb_post_reset");
     endtask
 
+    // AHB accesses in each of the first four cycles after ahb_hresetn rises, with traffic running
+    task automatic test_ahb_reset_exit();
+      AhbReq pending_read;
+      AhbReq first;
+      bit [31:0] data;
+      bit [31:0] value;
+      bit [11:0] addr;
+      fresh("ahb_reset_exit");
+      config_conns(0, 2, 65536);
+      queue_config(0, 0, 1, -1, -1, 2);
+      feed_queues = '{0};
+      feed_len_max = 6000;
+      feed_remaining = 100000;
+
+      // Other masters stay off the bus, so that each address phase lands in the cycle chosen.
+      pol_ahb_noise = 0;
+      for (int round = 0; round < 8; round++) begin
+        assert_ahb_reset();
+        wait_ahb(test_rng.range(1, 3));
+        release_ahb_reset();
+        wait_ahb(round % 4);
+        if (round < 4) begin
+          addr = REG_ID;
+          value = ID_VALUE;
+          ahb_post(addr, 1'b0, 32'h0, 3'd2, first);
+        end else begin
+          addr = REG_QUEUE_SEG + 12'(4 * (8 + round));
+          value = test_rng.next() & 32'hF;
+          ahb_post(addr, 1'b1, value, 3'd2, first);
+        end
+        ahb_wait(first);
+        if (first.resp != RESP_OKAY)
+          fail($sformatf("access to %h in cycle %0d after AHB reset got response %0d", addr, round % 4 + 1, first.resp));
+        if (first.write)
+          reg_read(addr, data);
+        else
+          data = first.rdata;
+        if (data !== value)
+          fail($sformatf("access to %h in cycle %0d after AHB reset: %h, expected %h", addr, round % 4 + 1, data, value));
+      end
+
+      // another slave's data phase holds hready low over the edge at which this slave leaves reset
+      assert_ahb_reset();
+      wait_ahb(2);
+      release_ahb_reset();
+      pol_ahb_noise = 100;
+      pol_other_ready = 0;
+      wait_ahb(3);
+      pol_ahb_noise = 0;
+      pol_other_ready = 60;
+      reg_expect(REG_ID, ID_VALUE, "ID after wait states over the AHB reset exit");
+
+      // A reset just after a core read raised its request, and a core read in the first cycle after it,
+      // which must wait for the old acknowledge to fall.
+      ahb_post(REG_QUEUE_PATH, 1'b0, 32'h0, 3'd2, pending_read);
+      while (!pending_read.accepted)
+        @(ahb_ticked);
+      wait_ahb(1);
+      assert_ahb_reset();
+      wait_ahb(1);
+      ahb_post(REG_QUEUE_PATH, 1'b0, 32'h0, 3'd2, first);
+      release_ahb_reset();
+      ahb_wait(first);
+      if (first.resp != RESP_OKAY || first.rdata !== queue_path[0])
+        fail($sformatf("core read right after an AHB reset that cut one: response %0d data %h, expected %h",
+                       first.resp, first.rdata, queue_path[0]));
+
+      pol_ahb_noise = 10;
+      feed_remaining = 0;
+      drain(20000, "ahb_reset_exit");
+      check_registers("ahb_reset_exit");
+    endtask
+
+    // CONNECTION SWEEP
+    // Every connection is read through each issue read port. Then each in turn fills its window exactly
+    // while the data are held, takes a stream of small PDUs whose debits meet its credits, and loses its
+    // connection to a header digest error with PDUs of its segments behind it. Windows differ between
+    // neighbours and in their low bits, and every connection is enabled before the first abort, so a
+    // window, count or abort that reaches the wrong row shows. At the end no queue may issue on an
+    // aborted connection.
+    task automatic test_connections();
+      int window [MAXC];
+      Segment segs [$];
+      Segment hit;
+      int member [4];
+      int groups;
+      bit wide_segment;
+      int first_len;
+      fresh("connections");
+      pol_delay_max = 4;
+      for (int c = 0; c < num_conn; c++) begin
+        window[c] = 512 * (2 + (c + seed) % 6) + 1 + (97 * c + 31 * seed) % 511;
+        conn_config(c, window[c], 1'b1);
+      end
+
+      // Four held segments go to the four members in member order, and each group of four connections
+      // turns through the members, so that every connection is read through every issue read port.
+      for (int first = 0; first + 3 < num_conn; first += 4)
+        for (int turn = 0; turn < 4; turn++) begin
+          for (int m = 0; m < 4; m++)
+            member[m] = first + (m + turn) % 4;
+          queue_config(0, member[0], member[1], member[2], member[3], 0);
+          target_hold_new = 1'b1;
+          mark_subs();
+          void'(new_cmd(0, 2048, first + turn));
+          wait_accepted(100);
+          wait_subs(4, 200);
+          wait_core(8);
+          release_holds();
+          drain(4000, "read ports");
+        end
+      check_registers("read ports");
+
+      for (int c = 0; c < num_conn; c++) begin
+        for (int m = 0; m < 4; m++)
+          member[m] = (m == c % 4) ? c : -1;
+        queue_config(0, member[0], member[1], member[2], member[3], 0);
+
+        // A read of exactly the window fits whole, and a read of one byte behind it must wait for room. A
+        // configuration write to another connection meanwhile leaves this one's count alone.
+        target_hold_new = 1'b1;
+        mark_subs();
+        void'(new_cmd(0, window[c], c));
+        void'(new_cmd(0, 1, c + 1));
+        wait_accepted(100);
+        wait_subs((window[c] + 511) / 512, 200);
+        conn_config((c + 1) % num_conn, window[(c + 1) % num_conn], 1'b1);
+        release_holds();
+        drain(4000, "connection window");
+
+        // Small PDUs of two and three beats debit the connection while the issue credits it.
+        pol_pdu_min = 1;
+        pol_pdu_max = 48;
+        pol_tiny = 0;
+        pol_delay_max = 0;
+        target_hold_new = 1'b1;
+        mark_subs();
+        void'(new_cmd(0, 512, c + 2));
+        wait_accepted(100);
+        wait_subs(1, 200);
+        release_holds();
+        void'(new_cmd(0, 2048, c + 3));
+        drain(4000, "connection stream");
+        policy_default();
+        pol_delay_max = 4;
+
+        // Header digest error, then PDUs that the abort must drop. On one connection of each sub-command
+        // table macro the segment is 16 KiB and has received over 8 KiB when the abort retires it.
+        wide_segment = (c % 16 == 5);
+        first_len = wide_segment ? 10920 : 100;
+        if (wide_segment)
+          queue_config(0, member[0], member[1], member[2], member[3], 5);
+        target_hold_new = 1'b1;
+        mark_subs();
+        void'(new_cmd(0, wide_segment ? 16384 + 512 : window[c] - window[c] % 512, c + 7));
+        wait_accepted(100);
+        wait_subs(wide_segment ? 1 : window[c] / 512, 200);
+        segs.delete();
+        for (int s = 0; s < 8; s++)
+          if (entry[c][s] != null)
+            segs.push_back(entry[c][s]);
+        foreach (segs[i])
+          untarget(segs[i]);
+        target_hold_new = 1'b0;
+        // Every PDU behind the error starts at the bytes that its segment has received, so that it
+        // would be placed if the connection still took headers.
+        if (segs.size() > 0) begin
+          hit = segs[segs.size() > 1 ? 1 : 0];
+          void'(send_pdu(segs[0], 0, first_len, FAULT_NONE, 1'b0, 0, 0));
+          void'(send_pdu(hit, (hit == segs[0]) ? first_len : 0, 100, FAULT_HDGST, 1'b0, 0, 0));
+          for (int i = 0; i < 8; i++)
+            void'(send_pdu(segs[i % segs.size()], (i % segs.size() == 0) ? first_len : 0, 4, FAULT_NONE, 1'b0, 0, 0));
+        end
+        wait_pdus_sent(2000);
+        drain(4000, "connection abort");
+        if (c % 16 == 15)
+          check_registers($sformatf("connections to %0d", c));
+      end
+
+      // Connection 0 carries data again, which confirms the last abort. Groups of aborted connections
+      // then have no path.
+      conn_config(0, 65536, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 1);
+      void'(new_cmd(0, 3000, 1));
+      drain(4000, "connection 0 again");
+      groups = 0;
+      for (int q = 1; q < QUEUES && 4 * q - 3 < num_conn; q++) begin
+        for (int m = 0; m < 4; m++)
+          member[m] = (4 * q - 3 + m < num_conn) ? 4 * q - 3 + m : -1;
+        queue_config(q, member[0], member[1], member[2], member[3], 0);
+        groups++;
+      end
+
+      // Completions are held back long enough for the completion queue to fill, so that a descriptor
+      // error and a read with no path each wait for room in it.
+      pol_cpl_ready = 0;
+      for (int q = 1; q <= groups / 2; q++) begin
+        void'(new_cmd(q, 600, q));
+        if (q >= 7 && q <= 10)
+          void'(new_cmd(q, 0, q));
+      end
+      wait_core(200);
+      pol_cpl_ready = 100;
+      wait_core(60);
+      pol_cpl_ready = 0;
+      for (int i = 0; i < 8; i++)
+        void'(new_cmd(1, (i % 2 == 0) ? 0 : MAX_LENGTH + 1, i));
+      for (int q = groups / 2 + 1; q <= groups; q++)
+        void'(new_cmd(q, 600, q));
+      wait_core(200);
+      pol_cpl_ready = 100;
+      drain(4000, "no path after aborts");
+      check_registers("connections end");
+    endtask
+
     // DISPATCH
     function automatic real test_watchdog_ns(string name);
       case (name)
@@ -1368,7 +1582,8 @@
         "backpressure": return 60000.0;
         "resets": return 40000.0;
         "errors": return 120000.0;
-        "directed": return 80000.0;
+        "connections": return 150000.0;
+        "directed": return 200000.0;
         default: return 40000.0;
       endcase
     endfunction
@@ -1388,6 +1603,8 @@
         "abort_inflight": test_abort_inflight();
         "repeat_pdu": test_repeat_pdu();
         "ahb_post_reset": test_ahb_post_reset();
+        "ahb_reset_exit": test_ahb_reset_exit();
+        "connections": test_connections();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -1398,7 +1615,8 @@
         feeder();
       join_none
       if (name == "directed")
-        names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "ahb_post_reset"};
+        names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "ahb_post_reset",
+                 "ahb_reset_exit", "connections"};
       else begin
         int first;
         first = 0;
