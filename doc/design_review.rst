@@ -3,7 +3,8 @@ Bordeaux-RDS design review
 
 The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each
 finding is a concrete case worked through the plan that fails. The plan was fixed for each finding, and
-*Bordeaux-RDS specification* carries the fix. Testbench runs are named as ``+test=NAME`` selects them, and physical
+*Bordeaux-RDS specification* carries the fix. Changes to the architecture that layout forced are listed in the
+same form under Architecture changes. Testbench runs are named as ``+test=NAME`` selects them, and physical
 items by the run record that covers them.
 
 Plan review
@@ -91,10 +92,9 @@ Plan review
      - A staging column is 134.4 um high and a counter RAM 33.6 um, 168 um in a core of about 163 um. Rotating the
        RAM is ruled out by its horizontal M4 supply pins
      - medium
-     - The two counter RAMs stack in a separate column east of the staging banks at the north, with the drain and
-       the east pins below. Staging pairs face each other across shared channels, and the column budget is
-       derived in the specification
-     - floorplan run and the floorplan check
+     - No macro stands above another. In the band floorplan (AC-1) the two counter RAMs are the last pair of the
+       south macro row, at the south-east corner beside the drain, and the east pins lie between the two rows
+     - run R04 and the floorplan check
    * - DR-10
      - From the middle of the south edge to the farthest corner is about 285 um. With RVT clock buffers and gates
        the path takes about 446 ps, over the 380 ps cap, and with SLVT about 307 ps
@@ -162,3 +162,26 @@ Second review
      - Open until the ECO is timed. The specification states the fallback rule. Issue credits to the underflowed
        connection are held one more cycle, and the clear has priority over configuration writes
      - placement timing run of the ECO variant, which decides whether the fallback is used
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AC-1
+     - The plan's column floorplan makes each macro stack a wall across nearly the whole core height (the
+       sub-command pair with the address RAM 154.8 of 159.8 um, each staging column 134.4 um). Above the macros'
+       M1 to M4 only M6 runs west to east, and 2,600 to 3,200 nets cross each wall. Global route overflows with
+       21,729 tracks over, 16,553 of them on M6, and fails
+     - high
+     - The band floorplan. The macros stand in two rows of face-to-face pairs along the north and south edges,
+       and the middle of the core carries the logic and the west-to-east datapath. Global route has no overflow
+       and detailed routing no violation
+     - runs R03 and R04, and the floorplan check

@@ -3,8 +3,9 @@ Bordeaux-RDS integration notes
 
 The chip has one Bordeaux-RDS for each of its two 400GbE ports. Each instance sits between the queue engine and
 the capsule builder at its north edge, the TCP offload engine at its west edge, the host DMA engine at its east
-edge, and the AHB fabric, clocks and test at its south edge. It is delivered as one hardened block on ASAP7, in two
-revisions, the base revision and the ECO revision, which differs only in its handling of a window underflow.
+edge, and the AHB fabric, clocks and test at its south edge. It is delivered as one hardened block on ASAP7 with
+80 connection contexts (``NUM_CONN``) and 40 SRAM macros, in two revisions, the base revision and the ECO
+revision, which differs only in its handling of a window underflow.
 
 The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
 figures below are in *Bordeaux-RDS specification*. Until the outline is fixed at RTL freeze, sizes and delays are
@@ -54,17 +55,22 @@ a domain lasts until the second clock edge after its pin rises, so the clock mus
 In test mode (``test_mode`` high) the reset pins drive the block's flops directly. In functional mode
 ``test_mode`` and ``scan_en`` must be held low.
 
-Pin edges
----------
+Outline and pin edges
+---------------------
 
-Each interface has its pins on one edge, next to the neighbour it connects to. The pin counts and spans are in
+The die is 239.76 x 159.84 um (run R04), a 1.5 to 1 rectangle derived in *Bordeaux-RDS specification*,
+Floorplan. **The outline is fixed at RTL freeze.** Until then it follows the netlist's cell area.
+
+Each interface has its pins on one edge, next to the neighbour it connects to. The SRAM macros stand in two rows
+along the north and south edges, so the west and east pins lie between the rows. The pin counts and spans are in
 *Bordeaux-RDS specification*, Floorplan.
 
-- West: the PDU stream, on M4 and M6, along nearly the whole edge.
-- North: command intake and sub-commands, on M5 and M7, between about 37 and 104 um from the west end of the die.
-- East: completions and host writes, on M4 and M6, in the part of the edge below the counter RAMs.
-- South: AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` on M5 between about 67 and 105 um, ``core_clk``,
-  ``core_rst_n``, ``scan_en`` and ``test_mode`` on M5 at the middle, and the scan ports on M7 spread along the edge.
+- West: the PDU stream, on M4 and M6, between about 38 and 112 um from the south end of the die.
+- North: command intake and sub-commands, on M5 and M7, between about 4 and 111 um from the west end of the die.
+- East: completions and host writes, on M4 and M6, between about 38 and 121 um from the south end of the die.
+- South: AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` on M5 between about 61 and 108 um from the west end,
+  ``core_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode`` on M5 at the middle, and the scan ports on M7 spread
+  along the edge.
 
 Pins are spread evenly along their stretch, on alternating layers where two are named. Signals inside use M2 to
 M7. The supply pins are the M9 straps over the
@@ -129,14 +135,15 @@ What the integrator provides
   partner's first cell. Other drivers or loads must be timed again with the views.
 - The clock at the south pin with the neighbours' latency matched, as under Clocks.
 - The two resets, asynchronous and glitch free, each with its clock running for the release.
-- Supply on the M9 straps. The block's static drop, about 9 mV of the 14 mV limit by the estimate, is measured
+- Supply on the M9 straps. The block's static drop, about 4 mV of the 14 mV limit by the estimate, is measured
   from those pins. The chip's drop down to them comes on top and must fit in the chip's share of the supply
-  budget. The estimate draws 265 mW at TT, 379 mA per rail at 0.7 V, of which the 41 SRAM macros take 205 mW.
+  budget. The estimate draws 267 mW at TT, 381 mA per rail at 0.7 V, of which the 40 SRAM macros take 200 mW.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
-  ``test_mode`` high and both clocks at 10 ns. A core chain holds about 790 flops.
+  ``test_mode`` high and both clocks at 10 ns. Chains 0 to 14 hold 1,059 or 1,060 flops and chain 15 holds 108,
+  so a load takes 1,060 shift cycles, about 10.6 us.
 
 Hand-off views
 --------------
@@ -151,7 +158,7 @@ The Makefile builds the views from a clean checkout, for both revisions.
    * - GDS
      - the routed block with the kit's cells merged
    * - LEF
-     - abstract with the outline, signal pins on M4 and M5, supply pins on M9 and obstructions
+     - abstract with the outline, signal pins on M4 to M7, supply pins on M9 and obstructions
    * - Liberty
      - timing model at SS, TT and FF, one corner for each view, written from the constraints without the port
        driving cells, so that the chip's drivers are timed
@@ -169,7 +176,7 @@ Known limits
 
 - In the base revision a window underflow is fatal. The block keeps running, but software must reset the core.
   The ECO revision saturates the count at zero and reports the connection in ``UNDERFLOW_INFO``.
-- The floorplan and the 41 macros hold for ``NUM_CONN`` = 96 only. Another value changes the sub-command macro
+- The floorplan and the 40 macros hold for ``NUM_CONN`` = 80 only. Another value changes the sub-command macro
   count and the outline.
 - The block expects header and data digests on each PDU, no padding, HLEN 24 and PDO 28. It does not check the
   reserved header bytes.

@@ -22,7 +22,7 @@ Parameters
      - Value
      - Meaning
    * - ``NUM_CONN``
-     - 96 (a multiple of 16 from 16 to 128)
+     - 80 (a multiple of 16 from 16 to 128)
      - connection contexts
    * - queues
      - 32

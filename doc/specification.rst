@@ -8,13 +8,14 @@ host memory through a 32 KB staging buffer. The data path moves one 256-bit beat
 (640 ps, 1.5625 GHz). Software reaches the block over AHB-Lite on ``ahb_hclk`` (2.0 ns), which is asynchronous
 to the core.
 
-The block is one flat level on ASAP7, with about 85,000 placed cells and 41 SRAM macros. A flat level keeps the
-whole clock tree in one run, which we need to hold insertion delay to 380 ps and skew to 60 ps. What is seen at
-the ports and registers is given in *Bordeaux-RDS interface* and is not repeated here. This document gives the
-structure behind it, its timing and its physical plan.
+The block is one flat level on ASAP7. ``NUM_CONN`` is 80, the size at which trial placement came nearest
+85,000 placed cells (84,916 in run R02, against 92,305 at 96 in run R01), and the block then has 40 SRAM macros.
+A flat level keeps the whole clock tree in one run, which we need to hold insertion delay to 380 ps and skew to
+60 ps. What is seen at the ports and registers is given in *Bordeaux-RDS interface* and is not repeated here.
+This document gives the structure behind it, its timing and its physical plan.
 
-Sizes, delays and power below are derived from the ASAP7 kit and are estimates until trial synthesis and the
-layout runs replace them. Figures that involve the SRAM macros rest on their typical-only timing models.
+Sizes, delays and power below are derived from the ASAP7 kit and are estimates, except where a figure names the
+run that measured it. Figures that involve the SRAM macros rest on their typical-only timing models.
 
 Data flow
 ---------
@@ -50,14 +51,15 @@ Units
      - sub-command table and parent address reads, entry and range checks, entry update with a one-deep
        bypass, debit request, host address
    * - ``rds_conn_state``
-     - ``NUM_CONN`` connection rows in flops: outstanding bytes (24), window (24), enable, eight slot bits.
+     - ``NUM_CONN`` connection rows in flops: outstanding bytes (24), window (24), enable, eight slot bits,
+       57 flops a row and 4,560 in all at 80 rows.
        One debit read-modify-write port, one credit read-modify-write port, four issue read ports, a
        configuration write port, slot set and clear enables, abort disable and clear
    * - ``rds_conn_abort``
      - abort queue, disable, drain wait, walk of a connection's eight entries, lost-byte updates
    * - ``rds_subcmd_table``
-     - six macros, read ports for the lookup and the abort, one write port shared by the lookup, the abort and
-       the issue, the scrub after reset
+     - ``NUM_CONN`` x 8 / 128 macros (five at 80). Read port A for the lookup, and read port B for the abort's
+       walk, below the lookup. One write port shared by the lookup, the abort and the issue, the scrub after reset
    * - ``rds_cmd_intake``
      - descriptor queue, parent tag allocation, parent address and expected-count writes, ``DESC`` check
    * - ``rds_issue``
@@ -102,7 +104,7 @@ models of its own with the LEF's pins.
      - ``u_staging.g_bank[B].g_lane[L].u_sram.u_macro``
    * - sub-command table
      - fakeregfile_128x64
-     - 6
+     - 5
      - macro M holds connections 16M to 16M+15, row {conn[3:0], slot[2:0]}
      - ``u_subcmd_table.g_ram[M].u_sram.u_macro``
    * - parent host addresses
@@ -123,7 +125,8 @@ models of its own with the LEF's pins.
      - ``u_parent_table.u_count_ram.u_macro``
 
 The staging size is 32 macros of 128 x 64 bits, 32 KB, and 1024 lines. The sub-command table needs
-``NUM_CONN`` x 8 / 128 macros, so the count of 41 macros holds at ``NUM_CONN`` = 96 only.
+``NUM_CONN`` x 8 / 128 macros, 80 x 8 / 128 = 5, so the block has 40 macros: 32 staging, 5 sub-command, the
+parent address RAM and the 2 counter RAMs. The 41 macros of the first plan held at ``NUM_CONN`` = 96 only.
 
 .. list-table:: Sub-command table entry
    :header-rows: 1
@@ -153,7 +156,8 @@ Ingress pipeline
 ----------------
 
 A header beat is accepted into the input register at edge 0. After acceptance a beat does not stall. The
-sub-command table write port gives the lookup priority, the parent address read goes ahead of a command's write,
+lookup reads the sub-command table through read port A, which goes ahead of the abort's read port B, and the
+table's write port also gives the lookup priority. The parent address read goes ahead of a command's write,
 and staging takes one beat a cycle. The only bypass is the one-deep bypass of an entry's received count.
 
 .. list-table::
@@ -167,8 +171,8 @@ and staging takes one beat a cycle. The only bypass is the one-deep bypass of an
    * - 2
      - macro read data valid after this edge
    * - 3
-     - entry check (enable, valid, parent tag, ``SEGLO``) and range check. Entry update (received count), and
-       the slot clear request when the segment is complete
+     - entry check (no abort waiting or running on the connection, valid, parent tag, ``SEGLO``) and range
+       check. Entry update (received count), and the slot clear request when the segment is complete
    * - 4
      - debit request (one-hot row and complemented DATAL) for a header that passed the lookup. Host address and
        rotation amount
@@ -183,7 +187,8 @@ the limit of 7.
 
 The read in cycle 2 is the tightest step of the pipeline. The kit's Liberty of fakeregfile_128x64 gives 218 ps
 from clock to read data, and 240 ps with the 10% derate that our constraints put on typical-only views. That
-leaves 640 - 240 - 20 = 380 ps, less the flop's setup, for the 6:1 macro select and the entry and range compares.
+leaves 640 - 240 - 20 = 380 ps, less the flop's setup, for the entry and range compares beside each macro and
+the 5:1 select of their one-bit results.
 The write at edge 6 needs 50 ps of setup at the macro (55 ps derated), which leaves 565 ps for the write bus to
 reach all eight banks.
 
@@ -199,8 +204,8 @@ Window loops
 
 The outstanding bytes of a connection are changed by two read-modify-write loops of the same depth. The debit
 loop subtracts DATAL for a header that passed the lookup, and the credit loop adds the length of an issued
-segment. Each loop reads one row through a 96 to 1 one-hot AND-OR mux, adds or subtracts 24 bits, fans the result
-out to the 96 rows and writes it into the selected row through a next-state select. The one-hot row select and
+segment. Each loop reads one row through an 80 to 1 one-hot AND-OR mux, adds or subtracts 24 bits, fans the result
+out to the 80 rows and writes it into the selected row through a next-state select. The one-hot row select and
 the complemented DATAL (or the segment length) are registered one edge earlier, the adders sit at the centre of
 the counter array, and both loop cones use SLVT cells. A debit and a credit on the same connection in one cycle
 are decided by a compare of the registered connection numbers. The debit is written and the credit waits one
@@ -214,6 +219,9 @@ of the SLVT inverters and buffers, interpolated at each stage's input slew and l
 capacitances from the same Liberty plus the wire. Wire delay is the Elmore delay of the stage's wire, using the
 kit's RC setup: 32.3 ohm/um and 0.173 fF/um for signal wires, 19.3 ohm/um and 0.172 fF/um on M5, and
 11.9 ohm/um and 0.176 fF/um on M6. The wire lengths assume a counter array of about 60 by 60 um.
+
+The table was drawn for 96 rows. At 80 rows the read tree keeps its depth, because the last NAND4 still takes
+four groups of up to 24 rows, and the array shrinks to about 55 by 55 um, so the estimate stands as a bound.
 
 .. list-table:: Debit loop at SS, SLVT
    :header-rows: 1
@@ -301,7 +309,8 @@ kit's RC setup: 32.3 ohm/um and 0.173 fF/um for signal wires, 19.3 ohm/um and 0.
 
 The credit loop has the same depth with an adder in place of the subtractor, so it gets the same estimate. At
 +68 ps both loops sit 2 ps under the 70 ps reserve, which is inside the accuracy of this estimate. The loops
-need the SLVT cone, since LVT misses by 50 ps.
+need the SLVT cone, since LVT misses by 50 ps. The first routed layout falls far short of the estimate, with
+-10.1 ps on the credit loop and +9.7 ps on the debit loop at SS (run R04), and the loops go back to the RTL.
 
 The ECO clamps the debit result at zero with the subtractor's borrow. The borrow drives 24 AND2 gates through a
 buffer, and the AND2 sits between the sum and the fan-out. In series, the buffer (BUFx6f, 24 loads and 15 um)
@@ -379,16 +388,20 @@ A window underflow sets ``FATAL`` bit 0 and the count wraps. In the base revisio
 
 An abort, from an error or from a write of ``ABORT``, runs in four steps:
 
-1. The connection is disabled. The disable has priority over a configuration write in the same cycle. Later
-   headers of the connection fail the lookup on a disabled connection and start no further abort.
-2. The abort waits at least 6 cycles after the disable, so that all headers whose entry check saw the connection
-   enabled have written their entry updates and debits, and until no issue choice is in flight.
-3. It reads the eight entries through the table's second read port in cycles without a header. Each valid
-   entry's remaining bytes go to its parent's count with ``LOST``, and the entry is cleared through the write
-   port, below the lookup's priority.
+1. From the request on, the lookup refuses the connection's headers and the issue no longer picks it. A
+   request that a refused header raises is merged with the waiting one. When the abort starts, it clears the
+   connection's enable, with priority over a configuration write in the same cycle.
+2. The abort waits at least 6 cycles after the disable, so that every header that passed its entry check before
+   the request has written its entry update and debit, and until no issue choice is in flight.
+3. It reads the eight entries through read port B of the table. Read port A of the lookup goes first, so the walk
+   reads in cycles without a header. Each valid entry's remaining bytes go to its parent's count with ``LOST``,
+   and the entry is cleared through the write port, below the lookup's priority.
 4. It sets the outstanding bytes to zero and clears all eight slot bits.
 
-The wait of step 2 is what keeps a byte from being counted both as placed and as lost. One abort runs at a time.
+The wait of step 2 is what keeps a byte from being counted both as placed and as lost. The lookup tests the
+abort, not the enable, so the segments outstanding on a connection that software disables still complete, and a
+late PDU after an abort or a core reset misses the cleared entries and is dropped without a further abort, since
+its connection is disabled. One abort runs at a time.
 Requests are queued, and a request for a connection that is already waiting or aborting is merged.
 
 Staging and drain
@@ -452,8 +465,9 @@ its data phase until then. Without that capture the access would be lost and sti
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
 one clock domain and do not end on a synchronizer's first stage. The reset synchronizers and the SRAM macros are
-outside the chains. With about 12,000 flops, of which about 150 are in the AHB domain, each core chain holds about
-790 flops, and a load takes about 7.9 us at the 100 MHz shift clock.
+outside the chains. Of the 16,000 scan flops, 108 are in the AHB domain and make up chain 15. The other 15,892 are
+shared out so that chains 0 to 14 hold 1,059 or 1,060 flops each. A load takes 1,060 shift cycles, about 10.6 us
+at the 100 MHz shift clock.
 
 Clock gates are ASAP7 ICG cells behind ``rds_clock_gate``, with the test enable driven from ``scan_en``. The
 connection state has one gate per row, since only a few rows change in a cycle.
@@ -469,8 +483,8 @@ cells, 27,200 of 85,000, and a project script counts the share on each layout.
 
    * - Cone
      - Cells
-   * - both window loops: 2,304 counter flops, their next-state selects, two read trees, adders and fan-out
-     - 7,900
+   * - both window loops: 1,920 counter flops, their next-state selects, two read trees, adders and fan-out
+     - 6,600
    * - header and data CRC32C
      - 7,500
    * - aligner
@@ -480,111 +494,128 @@ cells, 27,200 of 85,000, and a project script counts the share on each layout.
    * - clock tree buffers and gates
      - 400
    * - total
-     - 17,900 (21%)
+     - 16,600 (20%)
 
-That leaves about 9,000 cells for timing repair before the limit.
+That leaves about 10,600 cells for timing repair before the limit. The loop figure scales the first estimate
+(7,900 cells at 96 rows) to 80 rows. The first routed layout has 3.7% SLVT (run R04).
 
 Floorplan
 ---------
 
-The outline is a 1.5 to 1 die at 62% starting utilization of cells and macros over the core, fixed at RTL
-freeze. The core sits 2.16 um (8 rows) inside the die on all sides. With die height h, margin m = 2.16 um and the
-cell and macro areas from the netlist:
+The outline is a 1.5 to 1 die at 62% starting utilization of cells and macros over the core. The core sits
+2.16 um (8 rows) inside the die on all sides. With die height h, margin m = 2.16 um and the cell and macro areas
+from the netlist:
 
    (1.5 h - 2 m) (h - 2 m) = (A_cells + A_macros) / 0.62
 
 and h is rounded up to a step of 1.08 um (4 rows and 30 sites). The macro area follows from the kit's LEF sizes,
 8.36 x 33.6 um (280.9 um2) for fakeregfile_128x64 and 16.72 x 42.0 um (702.2 um2) for fakeram_256x64, so
-40 x 280.9 + 702.2 = 11,938 um2. With our cell estimate of 12,500 um2 the core needs 24,438 / 0.62 = 39,416 um2,
-which gives h = 165.7 um, rounded to 166.32 um. The die is 249.48 x 166.32 um and the core 245.16 x 162.00 um
-(600 rows of the kit's 0.27 um site height), at 61.5% after the rounding.
+39 x 280.9 + 702.2 = 11,657 um2. The netlist of run R04 fills its core to 61.5%, which puts its cells at about
+10,860 um2, against our first estimate of 12,500 um2. The core then needs 22,517 / 0.62 = 36,318 um2, which gives
+h = 159.2 um, rounded to 159.84 um. The die is 239.76 x 159.84 um and the core 235.44 x 155.52 um (576 rows of
+the kit's 0.27 um site height).
 
-**This is an estimate. Trial synthesis replaces the cell area, and the outline is recomputed from it before it
-is fixed.**
+**The outline is fixed at RTL freeze, from the frozen netlist's cell area. Until then it follows the netlist, and
+the figures below are those of run R04.**
 
-The columns from west to east follow the data flow. A face-to-face macro pair is 2 x 8.36 + 12.0 = 28.72 um
-wide, and five of them (the sub-command pair and four staging pairs) take 143.6 um. The logic columns share the
-remaining 101.56 um in the ratio 35 to 40 to 26.
+The plan follows the nets between the units. Run R04 counted them in the netlist for each pair of unit groups,
+and the heaviest pairs are these:
 
-.. list-table:: Column budget (estimate)
+.. list-table::
    :header-rows: 1
 
-   * - Column
-     - Contents
-     - Width (um)
-     - Cells (um2, estimate)
-     - Local density
-   * - 1
-     - ingress, CRC, aligner
-     - 35.19
-     - 3,400
-     - 60%
-   * - 2
-     - sub-command pair with the lookup in its channel, parent address RAM at the north
-     - 28.72
-     - 500 in the 1,210 um2 channel
-     - 41%
-   * - 3
-     - connection state, issue, intake, register block at the south
-     - 40.22
-     - 4,500, and 1,000 for the register block
-     - 69%, 84% with the register block
-   * - 4
-     - staging, four face-to-face pairs of bank columns
-     - 114.88
-     - 1,800 in 6,451 um2 of channels
-     - 28%
-   * - 5
-     - counter RAMs at the north-east corner, drain west of and below them
-     - 26.14
-     - 1,300 in 3,673 um2 beside the RAMs
-     - 35%
-   * - total
-     -
-     - 245.16
-     - 12,500
-     -
+   * - Groups
+     - Nets
+   * - connection state and issue
+     - 5,342
+   * - staging macros and drain
+     - 2,049
+   * - staging logic and drain
+     - 1,842
+   * - issue and register block
+     - 1,029
+   * - aligner and staging
+     - 621
 
-Column 3 is the one at risk. The connection state alone has 5,472 flops (57 a row), four issue read ports and two
-read-modify-write ports, and with the register block the column would sit above the 70% at which we expect it to
-route. The budget is therefore redone from the trial netlist's unit areas, at no more than 70% in any logic
-column, taking width from column 5 first. Moving 8 um from column 5 to column 3 brings them to 70% and 55%.
+The connection state and the issue exchange the most nets and sit together. The other heavy pairs are the
+datapath, which runs from the PDU pins at the west through the aligner and staging to the drain and the host
+write pins at the east, and the issue's configuration from the register block. None of them needs to pass a
+macro. The macros therefore stand in two rows along the north and south edges, and the middle of the core is left
+to the logic and the datapath, on every routing layer. The placer is not held to regions, so the pins and the
+macros set where the units go. In R04 the connection-state array lies across the middle of the core.
 
-.. list-table:: Macro stacks
+.. list-table:: Macro rows
    :header-rows: 1
 
-   * - Stack
-     - Height (um)
-     - Left in the 162 um core
-   * - staging bank column, 4 x 33.6, centred
-     - 134.4
-     - strips of about 13 um below and 15 um above, on the 2.16 um macro grid
-   * - sub-command column, 3 x 33.6, 12 um of intake logic, parent address RAM (42.0) at the north edge
-     - 154.8
-     - about 6.5 um below
-   * - counter RAMs, 2 x 33.6, at the north-east corner
-     - 67.2
-     - 94.8 um below for the drain and the east pins
+   * - Row
+     - Pairs, west to east
+     - Pin channel
+     - Orientation
+   * - north, at the top of the core
+     - parent address RAM and sub-command macro 0, sub-command macros 1 and 2, 3 and 4, then 7 staging pairs
+     - 5.89 um
+     - R0 and MY, read pins at the bottom
+   * - south, at the bottom of the core
+     - 9 staging pairs, then the count and expected-count RAMs at the south-east corner beside the drain
+     - 6.75 um
+     - MX and R180, read pins at the top
 
-A counter RAM above a staging column would need 134.4 + 33.6 = 168 um, more than the core's height, and rotating
-it would turn its M4 supply pins vertical. The counter RAMs therefore stand in a separate column
-(*Bordeaux-RDS design review*, DR-9).
+- Each row holds ten face-to-face pairs, whose pins face each other across a shared channel. Neighbouring pairs
+  stand back to back.
+- The address RAM and the sub-command table sit at the north-west above the lookup and the intake, so that the
+  lookup's reads and the intake's address writes stay short.
+- Each staging lane (one 64-bit slice of all eight banks) takes eight staging slots of its own, counted west to
+  east over both rows, with the banks in order. Lane 0 is at the west end and lane 3 at the east end, so a lane's
+  write bus and its 8 to 1 read select stay within about a quarter of the core's width.
+- Macros keep R0, MY, MX or R180, so that their M4 supply bars stay horizontal under the M5 straps. A
+  fakeregfile has its signal pins on M4 at its west edge in R0.
+- Macros have halos of 1 um, and the rows are cut 1 um around them, which leaves 3.89 and 4.75 um of rows in the
+  north and south channels.
 
-- Macros are placed in R0 or MY only, so that their M4 supply bars stay horizontal under the M5 straps.
-- A fakeregfile has its signal pins on M4 at its west edge in R0, so MY faces them east. The staging pairs face
-  each other across a shared channel of 12 um, and the backs of neighbouring pairs touch. Writes enter the
-  staging from the west, and reads leave to the east.
-- The sub-command pair faces across the lookup channel. The parent address RAM faces the intake logic east of
-  it, and the counter RAMs face the drain.
-- Macros have halos of 1 um, and soft blockages close the channel mouths so that the placer does not fill them.
+Macros stand on the site grid, so a fakeregfile takes 8.37 um and the address RAM 16.74 um. With n staging pairs
+in the north row, that row has 3 + n channels and the south row 17 - n. The staging pairs are shared out so that
+the narrower of the two channels is as wide as it can be:
 
-Over the staging banks M1 to M4 are blocked, so the west-to-east traffic runs on M6. Over the 134.4 um bank
-height M6 has 2,100 tracks at its 0.064 um pitch. The power straps take about 13%, leaving about 1,830. The write
-bus (256 data bits and a mask, row and enable for each bank, about 576 wires), the read bus (256) and the bank
-addresses and controls (about 110) need about 950, 52% of what is left.
+   north channel = (235.44 - 16.74 - (5 + 2n) x 8.37 - (3 + n) x 0.054) / (3 + n)
+
+   south channel = (235.44 - (34 - 2n) x 8.37 - (17 - n) x 0.054) / (17 - n)
+
+where 0.054 um is the site between the backs of neighbouring pairs. n = 7 gives 5.91 and 6.75 um, 5.89 and
+6.75 um on the site grid. With n = 6 the south channel would fall to 4.61 um, and with n = 8 the north one to
+3.85 um. The north row is set on the 2.16 um grid below the top of the core and the south row at the lowest
+height at which its mirrored M4 pins lie on M4 tracks. That leaves the middle from y = 35.78 to 123.12 um,
+87.34 um high, and 78.70 um beside the taller address RAM. Across it M4 and M6 give about 3,000 west-to-east
+tracks after the M6 straps, against about 950 wires of the datapath (the write bus with its masks and enables,
+the read bus, and the bank addresses).
+
+The router needed three rules at the macros' pin edges (run R04), because the macros' M4 supply bars start 24 nm
+behind their signal pins:
+
+- A macro whose pins face west (R0 and MX) is moved west by less than one M5 pitch, so that its pins lie midway
+  between two M5 tracks. With a track inside a pin, the router drops its via there and the via's M4 end comes too
+  close to a supply bar.
+- An M5 obstruction 0.1 um wide covers the strip behind each pin edge, from 24 nm inside the macro and over its
+  full height, so that the vias stay in the channel.
+- The backs of neighbouring pairs keep one site apart, because their M1 to M3 obstructions may not touch.
+
+These took the router from 3,420 violations to 139, 27 and none. In global route, M2 and M3 keep a fifth of their
+tracks and M4 to M7 a tenth, and every connection-state and issue cell keeps a free site on each side. That
+cleared the congestion that remained in a band through the connection-state array at y = 77 um (R04).
+
+The first plan stood the macros in columns from west to east: the sub-command pair, four staging pairs and the
+counter RAMs. Each stack was then a wall across nearly the whole core height. In run R03 the sub-command pair
+with the address RAM covered 154.8 of 159.8 um, and each staging column 134.4 um. The macros block M1 to M4, and
+of the layers above them only M6 runs west to east, so the 2,600 to 3,200 nets that crossed each wall had M6
+alone. Global route overflowed by 14,294 tracks, 10,822 of them on M6, and with a later netlist failed with
+21,729 tracks over, 16,553 of them on M6 (R03). Columns repaired with split stacks, channels through them and
+soft blockages still left 5,218 tracks over (R04), which only channels wider than the core allows could fix. The
+bands leave no overflow in global route and no violation in detailed routing (R04). In the bands no macro stands
+above another, so the height conflict of *Bordeaux-RDS design review*, DR-9, does not arise. The change is
+AC-1 there.
 
 Pins are spread evenly along the stretch of edge in front of the logic that serves them, on alternating layers
-where they are dense. Byte lanes keep each strobe next to its data byte.
+where they are dense. Byte lanes keep each strobe next to its data byte. Positions below are measured from the
+south end of the west and east edges and from the west end of the north and south edges.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -595,38 +626,39 @@ where they are dense. Byte lanes keep each strobe next to its data byte.
      - Stretch and layers
      - Pitch on one layer
    * - west
-     - PDU stream, controls in the middle of the data bytes
+     - PDU stream between the macro rows, controls in the middle of the data bytes
      - 298
-     - 158 um, M4 and M6
-     - 1.06 um
+     - 37.8 to 112.5 um (74.7 um), M4 and M6
+     - 0.50 um
    * - north
-     - command intake over column 2 and the west of column 3, sub-commands over the rest of column 3
+     - command intake over the address RAM and the sub-command table, sub-commands east of it
      - 130 and 98
-     - 40.8 and 26.2 um, M5 and M7
-     - 0.63 and 0.53 um
+     - 4.2 to 70.1 um (66.0 um) and 70.1 to 110.9 um (40.8 um), M5 and M7
+     - 1.02 and 0.83 um
    * - east
-     - completions and host writes, below the counter RAMs
+     - completions and host writes between the macro rows
      - 388
-     - 89.8 um, M4 and M6
-     - 0.46 um
+     - 37.8 to 121.1 um (83.3 um), M4 and M6
+     - 0.43 um
    * - south
-     - AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` under column 3, ``core_clk``, ``core_rst_n``, ``scan_en`` and
+     - AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` at its west end, ``core_clk``, ``core_rst_n``, ``scan_en`` and
        ``test_mode`` at the middle, the scan ports spread along the edge
      - 89, 4 and 32
-     - 38.2 um on M5, 8 um on M5, M7
-     - 0.43 um on M5
+     - 61.0 to 108.1 um (47.1 um) on M5, 115.9 to 123.9 um on M5, M7
+     - 0.53 um on M5
 
-``core_clk`` enters at the middle of the south edge. Each core scan chain has its pins under a strip of the core
-one fifteenth of its width, and chain 15 has its pins under the register block. Signals route on M2 to M7, inside
-the limit of M7.
+The west and east stretches end 2 um inside the middle, and the west one stops below the address RAM. The north
+and south pins cross the macro rows on M5 and M7, above the macros' M1 to M4. ``core_clk`` enters at the middle of
+the south edge. Each core scan chain has its pins under a strip of the core one fifteenth of its width (15.70 um),
+and chain 15 has its pins at the middle of the AHB stretch. Signals route on M2 to M7, inside the limit of M7.
 
 Clock tree
 ----------
 
-The core tree is a balanced tree from the middle of the south edge. The farthest register sits at the north-east
-or north-west corner of the core, 122.6 + 164.2 = 286.7 um from the pin, and the path below covers 286 um of
-wire. Clock buffers and
-clock gates are SLVT. The SRAM clock pins (25 fF each in the kit's Liberty of the macros) hang on leaves of the
+The core tree is a balanced tree from the middle of the south edge. The farthest sink sits near the north-east
+or north-west corner of the core, at most 117.7 + 157.7 = 275.4 um from the pin. The path below was drawn for
+the first outline of 249.48 x 166.32 um and covers 286 um of wire, so it is a bound. Clock buffers and clock
+gates are SLVT. The SRAM clock pins (25 fF each in the kit's Liberty of the macros) hang on leaves of the
 register tree, not on a separate macro tree, so that the macros are clocked within the same skew as the flops.
 
 The delays are from the kit's SS Liberty of the SLVT and LVT inverters and buffers and of the sequential cells
@@ -716,6 +748,10 @@ would give 325 ps (55 ps margin) and RVT 408 ps, over the cap. We keep SLVT beca
 levels and detours that the tree builder adds and the heavier macro leaves (*Bordeaux-RDS design review*,
 DR-10). The clock slew at the flops is 32 ps at SS and 27 ps at TT, against the limit of 60 ps at TT.
 
+At ``NUM_CONN`` = 80 the core tree reaches about 15,900 flops and 79 SRAM clock pins over a shorter path, which
+needs about a third more leaves at the same depth. The first routed layout has 272.9 ps of insertion delay and
+42.0 ps of skew at SS (run R04).
+
 A clock gate is itself a leaf driver and must be sized for its flops. In the kit's TT Liberty of the SLVT
 sequential cells, ICGx2 passes the 60 ps slew limit at about 32 flops and ICGx4 at about 64. A connection row has 57
 flops, so its gate must be ICGx4 or larger, and the estimate above uses ICGx8DC.
@@ -743,7 +779,7 @@ flops, so its gate must be ICGx4 or larger, and the estimate above uses ICGx8DC.
 Registers on port paths must also lie within 30 ps of the mean clock arrival, since the port budgets count from
 that mean. They sit on leaves of levels 6 to 8 near the pins, which the tree builder balances to the mean.
 
-The AHB tree is small, about 150 registers at the south of column 3, and has no insertion cap.
+The AHB tree is small, about 110 registers near the AHB pins (chain 15 holds 108), and has no insertion cap.
 
 Power grid
 ----------
@@ -756,14 +792,14 @@ Power is estimated at TT, the corner of the sign-off power check, with 5 mW assu
    * - Part
      - Power (mW)
      - Basis
-   * - 41 SRAM macros
-     - 205
+   * - 40 SRAM macros
+     - 200
      - 5 mW each, from the specification's limits
    * - clock
-     - 14
-     - about 6,800 flops clocked in a cycle (the connection rows are mostly gated), each 0.59 fJ of internal
-       clock energy from the kit's TT Liberty of the LVT scan flop plus 0.49 fF of clock pin at 0.7 V, and about
-       4 pF of tree wire
+     - 21
+     - about 11,500 flops clocked in a cycle (16,000 less the 4,560 connection-state flops, which are mostly
+       gated), each 0.59 fJ of internal clock energy from the kit's TT Liberty of the LVT scan flop plus 0.49 fF
+       of clock pin at 0.7 V, about 4 pF of tree wire, and the tree's buffers and gates
    * - data path and control
      - 25
      - activity assumed from the workload, with half the data bits toggling in a cycle
@@ -774,15 +810,16 @@ Power is estimated at TT, the corner of the sign-off power check, with 5 mW assu
      - 20
      -
    * - total
-     - 265
-     - 379 mA per rail at 0.7 V, 9.5 uA/um2 over the core
+     - 267
+     - 381 mA per rail at 0.7 V, 10.4 uA/um2 over the core
 
 The macros dominate. Over one fakeregfile_128x64 the draw is 7.14 mA on 280.9 um2, 25.4 uA/um2. Logic averages
-3.1 uA/um2 over its 27,800 um2, and we take twice that, 6.2 uA/um2, for the dense SLVT cones.
+3.8 uA/um2 over its 24,960 um2, and we take twice that, 7.7 uA/um2, for the dense SLVT cones.
 
 The limit is 2% of 0.7 V, 14 mV, on each rail. The grid is a mesh from the M9 block pins down to the cell rails
-and the macros' M4 bars. M7 carries straps only to pass the current between M6 and M8. Widths and pitches are
-per net (a VDD and a VSS strap in each pitch).
+and the macros' M4 bars. M7 carries straps only to pass the current between M6 and M8. The macros have a grid of
+their own, M5 straps at 1.08 um with vias down to their M4 bars, which covers the four orientations of the two
+macro rows (R0, MY, MX and R180). Widths and pitches are per net (a VDD and a VSS strap in each pitch).
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +837,8 @@ per net (a VDD and a VSS strap in each pitch).
    * - M5
      - vertical
      - 0.12
-     - 5.4, and 2.16 over the macros
-     - 4%, 11% over the macros
+     - 5.4, and 1.08 over the macros
+     - 4%, 22% over the macros
    * - M6
      - horizontal
      - 0.288
@@ -810,8 +847,8 @@ per net (a VDD and a VSS strap in each pitch).
    * - M7
      - vertical
      - 0.288
-     - 10.8
-     - 5%
+     - 5.4
+     - 11%
    * - M8
      - horizontal
      - 1.6
@@ -869,56 +906,57 @@ V8, 42 for V7, 8 for V6, 4 for V5, and 2 for V4 and for the stack from M5 down t
 The block is fed over its M9 pins, so M9 adds no drop inside the block. Each strap between two feeding straps is a
 line loaded by current density J over its band b (its pitch) and fed at both ends a span s apart, whose largest
 drop is J b r s^2 / 8, with r its resistance per um. A via array at a crossing carries the current of one pitch
-by one pitch. We use the macro density (25.4 uA/um2) along the whole macro path, which overstates the drop in the
-staging channels.
+by one pitch. We use the macro density (25.4 uA/um2) along the whole path over a macro row, which overstates the
+drop in the pin channels.
 
 .. list-table:: Static drop on one rail (estimate)
    :header-rows: 1
 
    * - Step
-     - Over a staging macro (mV)
+     - Over a macro row (mV)
      - In dense logic (mV)
    * - M8 between M9 straps (band 6.48, span 6.48)
      - 0.18
-     - 0.04
+     - 0.05
    * - V8 and V7 at the M9 and M8, and M8 and M7 crossings
-     - 0.42
-     - 0.10
-   * - M7 between M8 straps (band 10.8, span 6.48)
-     - 2.01
-     - 0.49
-   * - V6 at the M7 and M6 crossing, 1.5 mA over the macros
-     - 1.52
-     - 0.37
-   * - M6 between M7 straps (band 5.4, span 10.8)
-     - 2.64
-     - 0.64
+     - 0.24
+     - 0.07
+   * - M7 between M8 straps (band 5.4, span 6.48)
+     - 1.00
+     - 0.30
+   * - V6 at the M7 and M6 crossing, 0.74 mA over the macros
+     - 0.76
+     - 0.23
+   * - M6 between M7 straps (band 5.4, span 5.4)
+     - 0.66
+     - 0.20
    * - V5 at the M6 and M5 crossing
-     - 0.87
-     - 0.53
-   * - M5 between M6 straps (band 2.16 over macros and 5.4 over logic, span 5.4)
-     - 0.77
-     - 0.47
+     - 0.44
+     - 0.66
+   * - M5 between M6 straps (band 1.08 over macros and 5.4 over logic, span 5.4)
+     - 0.39
+     - 0.59
    * - V4 to the macro's M4 bars (0.768 um apart)
-     - 0.25
+     - 0.12
      -
    * - V2 to V4 stack from M5 to the rail
      -
-     - 0.42
+     - 0.52
    * - M1 and M2 rails (band 0.54, span 5.4)
      -
-     - 0.34
+     - 0.42
    * - total, against 14
-     - 8.7
-     - 3.4
+     - 3.8
+     - 3.0
 
-The staging banks set the grid, with 5.3 mV of margin. M6 between the M7 straps and M7 between the M8 straps are
-the largest steps. Halving the M7 pitch would cut the M6 step to a quarter, at the cost of another 5% of M7.
+The macro rows set the grid, with 10.2 mV of margin. The M7 straps at the 5.4 um pitch of M6 cut the M6 step to a
+quarter and the M7 step to half of what a 10.8 um pitch gives, at the cost of another 5% of M7. In dense logic
+the M5 straps and the vias below them are the largest steps.
 
 **These are estimates. The layout's IR analysis at the workload's power replaces them.** It feeds the grid over the
 block pins on their highest layer. The platform's RC setup gives M8 and M9 no resistance, so the flow's drop
 analysis takes those two layers from the extraction rules. The chip's drop down to the M9 pins comes on top of this
-block's 2% and is the chip's budget.
+block's 2% and is the chip's budget. No IR analysis has been run on a layout yet (run R04).
 
 Port budgets
 ------------
@@ -1072,12 +1110,14 @@ Two Murphi models check the protocol before its RTL, each at the smallest size a
   completed parent's bytes were written once or counted lost or not issued, and success means every byte was
   written with good digests), order (a completion follows its parent's last host write) and freedom from
   deadlock, including a path group with no enabled member.
-- The pipeline model covers the ingress pipeline cycle by cycle, edges 0 to 6, with the sub-command entries, the
+- The pipeline model covers the ingress pipeline cycle by cycle, edges 0 to 4, with the sub-command entries, the
   outstanding counts, the slot bits and the abort, and only the stalls and bypasses stated above: the one-deep
-  received-count bypass and the credit that waits one cycle behind a debit. It checks that the next header sees
-  the previous header's update, that no slot set or clear is lost, that no byte debits before its checks, that
-  no byte is counted both placed and lost across an abort, that on a connection without a range failure or abort
-  the outstanding count equals the remaining bytes of its valid entries, and freedom from deadlock.
+  received-count bypass and the credit that waits one cycle behind a debit. It leaves out the rotation and the
+  staging writes, which hold no protocol state. It checks that the next header sees the previous
+  header's update, that no slot set or clear is lost, that no byte debits before its checks, that no byte is
+  counted both placed and lost across an abort, and that on a connection without a range failure or abort the
+  outstanding count equals the remaining bytes of its valid entries. Deadlock is checked by the protocol model
+  only.
 
 Each counterexample becomes a directed testbench run. ``make model`` runs both models outside CI.
 

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is a layout run that decided something. Slacks are at SS for setup and at the stated corner for
+hold, in ps, from the flow's own timing reports (one corner a session, the committed SDC). Area is standard
+cell area without taps, fill and macros. A dash means the stage was not reached or the figure not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - R01
+     - 2fe8954
+     - placement, no repair
+     - -490
+     - -38,743
+     - -9.4 (FF)
+     - -
+     - -
+     - 92,305
+     - trial netlist at ``NUM_CONN`` 96
+   * - R02
+     - de98883 with ``NUM_CONN`` 80
+     - placement, no repair
+     - -86.6
+     - -14,158
+     - +7.2 (SS)
+     - -
+     - -
+     - 84,916
+     - :doc:`r02-num-conn`
+   * - R03
+     - c582853
+     - global route, failed
+     - -123.7
+     - -47,037
+     - -0.4 (FF)
+     - 14,294 tracks (10,822 on M6)
+     - -
+     - 103,768
+     - :doc:`r03-macro-walls`
