@@ -9,9 +9,10 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include tools/xcheck.mk
 include flow/flow.mk
+include tools/eqcheck.mk
 include formal/model.mk
 
-.PHONY: all test ci model-test bench early signoff clean
+.PHONY: all ci model-test bench signoff clean
 
 all: final views
 
@@ -43,7 +44,8 @@ TREE_RUN = CLOCK_DEF=$(TREE_DEF) CLOCK_PARASITICS=$(TREE_PARASITICS) PLATFORM_DI
     clock-tree clock-tree-test scan-shift scan-shift-test
 
 checks: floorplan-check slvt-share clock-tree scan-shift xcheck xcheck-netlist
-checks-test: floorplan-check-test slvt-share-test clock-tree-test scan-shift-test xcheck-test
+checks-test: floorplan-check-test slvt-share-test clock-tree-test scan-shift-test xcheck-test flow-check-test \
+    equiv-test
 
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
@@ -85,3 +87,38 @@ scan-shift-test:
 	$(call SCAN_NETLIST,$(CHECK_DIR)/scan_test)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DIR)/scan_test/rds.v --work $(CHECK_DIR)/scan_test \
 	    --threads $(THREADS) --test
+
+# CONTINUOUS INTEGRATION
+# Every step runs, also after one has failed, and the flow goes as far as it can. The target fails at
+# the end if any step failed. Each step's output is kept in build/ci as well.
+CI_DIR ?= build/ci
+CI_FUNCTION = lock,design,bench,mutants,coverage
+CI_STEP = start=$$SECONDS; echo "== $(1)"; { $(2); } 2>&1 | tee $(CI_DIR)/$(1).log; status=$${PIPESTATUS[0]}; \
+    printf '%-16s %-4s %5d s\n' $(1) $$(test $$status -eq 0 && echo pass || echo FAIL) $$((SECONDS - start)) \
+    >> $(CI_DIR)/summary.txt
+
+# The early run takes the placed DEF of this flow, or the synthesized netlist where placement failed.
+CI_EARLY = placed=$(FLOW_RESULTS)/3_place.def; test $$placed -nt $(FLOW_RESULTS)/1_2_yosys.v || placed=$(SYNTH_NETLIST); \
+    $(SIGNOFF) run signoff/rds.toml -j $(THREADS) --early $$placed --out build/signoff/ci-early
+
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@date +%s > $(CI_DIR)/start
+	@$(call CI_STEP,model-test,$(PYTHON) -m pytest -q tests)
+	@$(call CI_STEP,function,$(SIGNOFF) run signoff/rds.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-function)
+	@$(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan place cts grt route)
+	@$(call CI_STEP,flow-check,$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK))
+	@$(call CI_STEP,floorplan-check,$(MAKE) --no-print-directory floorplan-check)
+	@$(call CI_STEP,early,$(CI_EARLY))
+	@$(call CI_STEP,equiv,$(MAKE) --no-print-directory equiv)
+	@echo "== summary"; cat $(CI_DIR)/summary.txt; echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
+	    ! grep -q FAIL $(CI_DIR)/summary.txt
+
+# FLOW REPORTS
+.PHONY: flow-check flow-check-test
+flow-check:
+	$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK)
+
+flow-check-test:
+	$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK) --test $(CHECK_DIR)/flow_test
