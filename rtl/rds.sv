@@ -120,6 +120,8 @@ module rds #(
     logic [9:0]  tbl_rd_b_entry;
     logic        tbl_rd_b_grant;
     logic [63:0] tbl_rd_data;
+    logic [(NUM_CONN+15)/16-1:0][63:0] tbl_rd_macro_data;
+    logic [(NUM_CONN+15)/16-1:0]       tbl_rd_select;
     logic        tbl_wr_a_valid;
     logic [9:0]  tbl_wr_a_entry;
     logic [63:0] tbl_wr_a_data;
@@ -134,6 +136,8 @@ module rds #(
 
     // CONNECTION STATE PORTS
     logic [NUM_CONN-1:0] conn_enable;
+    logic [NUM_CONN-1:0] debit_next_row;
+    logic [6:0]          debit_next_conn;
     logic                debit_valid;
     logic [NUM_CONN-1:0] debit_row;
     logic [23:0]         debit_amount_n;
@@ -143,13 +147,18 @@ module rds #(
     logic [6:0]          slot_clr_conn;
     logic [2:0]          slot_clr_slot;
     logic [3:0][6:0]     issue_rd_conn;
+    logic [3:0][NUM_CONN-1:0] issue_rd_row;
+    logic                issue_rd_load;
     logic [3:0][23:0]    issue_rd_outstanding;
     logic [3:0][23:0]    issue_rd_window;
     logic [3:0]          issue_rd_enable;
     logic [3:0][7:0]     issue_rd_slots;
+    logic                credit_load;
+    logic [3:0]          credit_load_port;
     logic                credit_valid;
     logic [NUM_CONN-1:0] credit_row;
-    logic [23:0]         credit_amount;
+    logic [6:0]          credit_conn;
+    logic [17:0]         credit_amount;
     logic [2:0]          credit_slot;
     logic                credit_accept;
     logic                cfg_valid;
@@ -365,6 +374,8 @@ module rds #(
         .tbl_rd_a_valid      (tbl_rd_a_valid),
         .tbl_rd_a_entry      (tbl_rd_a_entry),
         .tbl_rd_data         (tbl_rd_data),
+        .tbl_rd_macro_data   (tbl_rd_macro_data),
+        .tbl_rd_select       (tbl_rd_select),
         .tbl_wr_a_valid      (tbl_wr_a_valid),
         .tbl_wr_a_entry      (tbl_wr_a_entry),
         .tbl_wr_a_data       (tbl_wr_a_data),
@@ -377,6 +388,8 @@ module rds #(
         .err_abort_conn      (err_abort_conn),
         .conn_enable         (conn_enable),
         .conn_accept         (conn_accept),
+        .debit_next_row      (debit_next_row),
+        .debit_next_conn     (debit_next_conn),
         .debit_valid         (debit_valid),
         .debit_row           (debit_row),
         .debit_amount_n      (debit_amount_n),
@@ -539,6 +552,8 @@ module rds #(
         .tbl_rd_b_entry (tbl_rd_b_entry),
         .tbl_rd_b_grant (tbl_rd_b_grant),
         .tbl_rd_data    (tbl_rd_data),
+        .tbl_rd_macro_data (tbl_rd_macro_data),
+        .tbl_rd_select  (tbl_rd_select),
         .tbl_wr_a_valid (tbl_wr_a_valid),
         .tbl_wr_a_entry (tbl_wr_a_entry),
         .tbl_wr_a_data  (tbl_wr_a_data),
@@ -563,6 +578,8 @@ module rds #(
         .scan_en              (scan_en),
         .conn_enable          (conn_enable),
         .conn_accept          (conn_accept),
+        .debit_next_row       (debit_next_row),
+        .debit_next_conn      (debit_next_conn),
         .debit_valid          (debit_valid),
         .debit_row            (debit_row),
         .debit_amount_n       (debit_amount_n),
@@ -573,12 +590,17 @@ module rds #(
         .slot_clr_conn        (slot_clr_conn),
         .slot_clr_slot        (slot_clr_slot),
         .issue_rd_conn        (issue_rd_conn),
+        .issue_rd_row         (issue_rd_row),
+        .issue_rd_load        (issue_rd_load),
         .issue_rd_outstanding (issue_rd_outstanding),
         .issue_rd_window      (issue_rd_window),
         .issue_rd_enable      (issue_rd_enable),
         .issue_rd_slots       (issue_rd_slots),
+        .credit_load          (credit_load),
+        .credit_load_port     (credit_load_port),
         .credit_valid         (credit_valid),
         .credit_row           (credit_row),
+        .credit_conn          (credit_conn),
         .credit_amount        (credit_amount),
         .credit_slot          (credit_slot),
         .credit_accept        (credit_accept),
@@ -596,6 +618,7 @@ module rds #(
     rds_cmd_intake u_cmd_intake (
         .clk            (core_clk),
         .rst_n          (core_rst_n_sync),
+        .scan_en        (scan_en),
         .cmd_valid      (cmd_valid),
         .cmd_ready_q    (cmd_ready_q),
         .cmd_data       (cmd_data),
@@ -626,6 +649,7 @@ module rds #(
     ) u_issue (
         .clk                  (core_clk),
         .rst_n                (core_rst_n_sync),
+        .scan_en              (scan_en),
         .desc_valid           (desc_valid),
         .desc_tag             (desc_tag),
         .desc_length          (desc_length),
@@ -636,12 +660,17 @@ module rds #(
         .desc_pop             (desc_pop),
         .queue_path           (queue_path),
         .issue_rd_conn        (issue_rd_conn),
+        .issue_rd_row         (issue_rd_row),
+        .issue_rd_load        (issue_rd_load),
         .issue_rd_outstanding (issue_rd_outstanding),
         .issue_rd_window      (issue_rd_window),
         .issue_rd_enable      (issue_rd_enable),
         .issue_rd_slots       (issue_rd_slots),
+        .credit_load          (credit_load),
+        .credit_load_port     (credit_load_port),
         .credit_valid         (credit_valid),
         .credit_row           (credit_row),
+        .credit_conn          (credit_conn),
         .credit_amount        (credit_amount),
         .credit_slot          (credit_slot),
         .credit_accept        (credit_accept),

@@ -2,6 +2,7 @@
 module rds_cmd_intake (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // COMMAND PORT
     input  logic             cmd_valid,
@@ -46,8 +47,14 @@ module rds_cmd_intake (
     assign accept = cmd_valid & cmd_ready_q;
 
     // TAG ALLOCATION
-    // One free tag is held in reserve outside the bitmap, so an accepted command takes it at once
+    // One free tag is held in reserve outside the bitmap, so an accepted command takes it at once. The
+    // tag that a refill moves into the reserve is cleared from the bitmap one edge later, and is masked
+    // out of it until then. That keeps cmd_valid, which arrives late, off the 256 bitmap flops.
     logic [255:0] free_tags;
+    logic [255:0] free_now;
+    logic         taken_pending;    // the reserve was loaded at the last edge, so its tag is still set in free_tags
+    logic [15:0]  taken_group;      // one-hot group and position of the reserve tag
+    logic [15:0]  taken_index;
     logic         reserve_valid;
     logic [7:0]   reserve_tag;
     logic         refill;
@@ -67,9 +74,17 @@ module rds_cmd_intake (
         end
     endfunction
 
+    logic taken_masked;
+
+    assign taken_masked = taken_pending & reserve_valid;
+
+    for (genvar t = 0; t < 256; t++) begin : g_tag
+        assign free_now[t] = free_tags[t] & ~(taken_masked & taken_group[t / 16] & taken_index[t % 16]);
+    end
+
     for (genvar g = 0; g < 16; g++) begin : g_group
-        assign group_any[g] = |free_tags[16*g +: 16];
-        assign group_low[g] = lowest_set(free_tags[16*g +: 16]);
+        assign group_any[g] = |free_now[16*g +: 16];
+        assign group_low[g] = lowest_set(free_now[16*g +: 16]);
     end
 
     assign first_group        = lowest_set(group_any);
@@ -81,21 +96,66 @@ module rds_cmd_intake (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free_tags     <= '1;
+            taken_pending <= 1'b0;
+        end else begin
+            for (int t = 0; t < 256; t++) begin
+                free_tags[t] <= free_now[t] | (tag_free_valid & (tag_free_tag == 8'(t)));
+            end
+            taken_pending <= refill;
+        end
+    end
+
+    // The reserve loads through a clock gate, so that cmd_valid reaches one enable instead of a hold
+    // mux in front of each of its flops
+    logic reserve_clk;
+
+    rds_clock_gate u_reserve_gate (
+        .clk         (clk),
+        .enable      (refill | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reserve_clk)
+    );
+
+    always_ff @(posedge reserve_clk) begin
+        if (!rst_n) begin
             reserve_valid <= 1'b0;
             reserve_tag   <= '0;
         end else begin
-            for (int t = 0; t < 256; t++) begin
-                if (tag_free_valid && tag_free_tag == 8'(t)) begin
-                    free_tags[t] <= 1'b1;
-                end else if (refill && first_any && first_tag == 8'(t)) begin
-                    free_tags[t] <= 1'b0;
-                end
-            end
-            if (refill) begin
-                reserve_valid <= first_any;
-                reserve_tag   <= first_tag;
+            reserve_valid <= first_any;
+            reserve_tag   <= first_tag;
+        end
+    end
+
+    // The one-hot copies follow the lowest free tag in every cycle, since they matter only while
+    // taken_pending is set, and so stay off the refill. They are found one-hot beside the binary
+    // encoder, which spares them its encode and a decode.
+    function automatic logic [15:0] lowest_one_hot(input logic [15:0] bits);
+        logic [15:0] below;    // below[i]: a bit under i is set
+
+        below = {bits[14:0], 1'b0};
+        for (int d = 1; d < 16; d = d * 2) begin
+            for (int i = 15; i >= d; i--) begin
+                below[i] = below[i] | below[i - d];
             end
         end
+        return bits & ~below;
+    endfunction
+
+    logic [15:0] first_group_one_hot;
+    logic [15:0] first_index_one_hot;
+
+    always_comb begin
+        first_group_one_hot = lowest_one_hot(group_any);
+        first_index_one_hot = '0;
+        for (int g = 0; g < 16; g++) begin
+            first_index_one_hot = first_index_one_hot
+                                  | (lowest_one_hot(free_now[16*g +: 16]) & {16{first_group_one_hot[g]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        taken_group <= first_group_one_hot;
+        taken_index <= first_index_one_hot;
     end
 
     // INPUT REGISTER
@@ -116,8 +176,10 @@ module rds_cmd_intake (
         end
     end
 
+    // The command registers load whenever the port is ready, whether or not a command comes, since
+    // nothing reads them unless in_valid is set. This keeps cmd_valid off their enables.
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (cmd_ready_q) begin
             in_haddr  <= cmd_data[63:0];
             in_length <= cmd_data[85:64];
             in_queue  <= cmd_data[90:86];

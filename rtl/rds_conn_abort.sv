@@ -203,6 +203,38 @@ module rds_conn_abort #(
         end
     end
 
+    // The remaining bytes are subtracted through a Kogge-Stone prefix network written out here, so that
+    // synthesis keeps its depth instead of trading it for a ripple carry. Returns the carry out above
+    // the sum.
+    function automatic logic [18:0] prefix_add(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+        logic [17:0] generate_bits;
+        logic [17:0] propagate_bits;
+        logic [17:0] half_sum;
+        logic [17:0] sum;
+
+        half_sum         = a ^ b;
+        generate_bits    = a & b;
+        propagate_bits   = half_sum;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+        for (int d = 1; d < 18; d = d * 2) begin
+            for (int i = 17; i >= d; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - d]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i - d];
+            end
+        end
+        sum[0] = half_sum[0] ^ carry_in;
+        for (int i = 1; i < 18; i++) begin
+            sum[i] = half_sum[i] ^ generate_bits[i - 1];
+        end
+        return {generate_bits[17], sum};
+    endfunction
+
+    // verilator lint_off UNUSEDSIGNAL
+    logic [18:0] remaining_bytes;    // the carry out is always set, as the received count never exceeds the length
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign remaining_bytes = prefix_add(entry_seglen, ~entry_received, 1'b1);
+
     // The entry is registered straight from the macro, and its remaining bytes a cycle later
     always_ff @(posedge clk) begin
         if (state == CAPTURE) begin
@@ -212,7 +244,7 @@ module rds_conn_abort #(
             entry_received <= tbl_rd_data[60:43];
         end
         if (state == MEASURE) begin
-            entry_bytes <= entry_seglen - entry_received;
+            entry_bytes <= remaining_bytes[17:0];
         end
     end
 

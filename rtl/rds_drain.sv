@@ -228,7 +228,7 @@ module rds_drain #(
     // OUTPUT QUEUE
     // A line goes straight to the output register when the queue is empty and the register is
     // free, else into the queue. The entry at the write pointer is written with every line, and
-    // the pointer moves only for a line that stays, which keeps hw_ready off the clock gates.
+    // the pointer moves only for a line that stays, which keeps hw_ready off the entries' clock gates.
     localparam int ENTRY_BITS = 256 + 59 + 32 + 1 + DESC_BITS;
 
     logic [ENTRY_BITS-1:0]      incoming;
@@ -289,10 +289,19 @@ module rds_drain #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (out_load) begin
-            {hw_data, out_addr, hw_strb, out_last, out_desc} <= queue_empty ? incoming : queue_head;
-        end
+    // The output register loads through a clock gate, so hw_ready reaches the gate's enable and a
+    // few flops instead of the enables of all 353 output bits.
+    logic out_clk;
+
+    rds_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        {hw_data, out_addr, hw_strb, out_last, out_desc} <= queue_empty ? incoming : queue_head;
     end
 
     assign hw_addr = {out_addr, 5'd0};
@@ -472,19 +481,46 @@ module rds_drain #(
     end
 
     // STAGE A: ADD
+    // The count adds through a Kogge-Stone prefix network written out here, so that synthesis keeps its
+    // depth instead of trading it for a ripple carry. Returns the carry out above the sum.
+    function automatic logic [22:0] prefix_add(input logic [21:0] a, input logic [21:0] b, input logic carry_in);
+        logic [21:0] generate_bits;
+        logic [21:0] propagate_bits;
+        logic [21:0] half_sum;
+        logic [21:0] sum;
+
+        half_sum         = a ^ b;
+        generate_bits    = a & b;
+        propagate_bits   = half_sum;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+        for (int d = 1; d < 22; d = d * 2) begin
+            for (int i = 21; i >= d; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - d]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i - d];
+            end
+        end
+        sum[0] = half_sum[0] ^ carry_in;
+        for (int i = 1; i < 22; i++) begin
+            sum[i] = half_sum[i] ^ generate_bits[i - 1];
+        end
+        return {generate_bits[21], sum};
+    endfunction
+
     logic [25:0] base_value;
-    logic [21:0] sum;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [22:0] sum;          // a count never carries out of 22 bits
+    // verilator lint_on UNUSEDSIGNAL
 
     assign base_value = ({c_status, c_sum} & {26{a_select[0]}})
                       | (h1_value & {26{a_select[1]}})
                       | (h2_value & {26{a_select[2]}})
                       | (a_count & {26{a_select[3]}});
 
-    assign sum = base_value[21:0] + a_bytes;
+    assign sum = prefix_add(base_value[21:0], a_bytes, 1'b0);
 
     always_ff @(posedge clk) begin
         c_tag    <= a_tag;
-        c_sum    <= sum;
+        c_sum    <= sum[21:0];
         c_status <= base_value[25:22] | a_status;
         c_expect <= a_expect;
     end

@@ -4,6 +4,7 @@ module rds_issue #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
 
     // DESCRIPTOR FROM INTAKE
     input  logic                desc_valid,
@@ -19,13 +20,18 @@ module rds_issue #(
 
     // CONNECTION STATE
     output logic [3:0][6:0]     issue_rd_conn,
+    output logic [3:0][NUM_CONN-1:0] issue_rd_row, // one-hot member connections
+    output logic                issue_rd_load,
     input  logic [3:0][23:0]    issue_rd_outstanding,
     input  logic [3:0][23:0]    issue_rd_window,
     input  logic [3:0]          issue_rd_enable,
     input  logic [3:0][7:0]     issue_rd_slots,
+    output logic                credit_load,
+    output logic [3:0]          credit_load_port,
     output logic                credit_valid,
     output logic [NUM_CONN-1:0] credit_row,
-    output logic [23:0]         credit_amount,
+    output logic [6:0]          credit_conn,
+    output logic [17:0]         credit_amount,
     output logic [2:0]          credit_slot,
     input  logic                credit_accept,
 
@@ -83,12 +89,34 @@ module rds_issue #(
     assign seg_size = 18'd512 << cmd_shift;
 
     // MEMBERS
-    logic [3:0][6:0] member_conn;
-    logic [3:0]      member_on;
-    logic [31:0]     path;
+    logic [3:0][6:0]          member_conn;
+    logic [3:0][NUM_CONN-1:0] member_row;
+    logic [3:0]               member_on;
+    logic [31:0]              path;
 
     assign path          = queue_path[cmd_queue];
     assign issue_rd_conn = member_conn;
+    assign issue_rd_row  = member_row;
+    assign issue_rd_load = state == READ;
+
+    // The one-hot members drive the row selects of the four read ports, so they load through a
+    // clock gate instead of a hold mux each
+    logic member_clk;
+
+    rds_clock_gate u_member_gate (
+        .clk         (clk),
+        .enable      (state == SEGMENT),
+        .test_enable (scan_en),
+        .gated_clk   (member_clk)
+    );
+
+    always_ff @(posedge member_clk) begin
+        for (int m = 0; m < 4; m++) begin
+            for (int r = 0; r < NUM_CONN; r++) begin
+                member_row[m][r] <= path[8*m +: 7] == 7'(r);
+            end
+        end
+    end
 
     // READ REGISTERS
     logic [3:0][23:0] rd_outstanding;
@@ -116,27 +144,81 @@ module rds_issue #(
         end
     endfunction
 
-    for (genvar m = 0; m < 4; m++) begin : g_member
-        logic [24:0] after_credit;
+    // Sums and compares go through a Kogge-Stone prefix network written out here, so that synthesis
+    // keeps its depth instead of trading it for a ripple carry. Returns the carry out above the sum.
+    function automatic logic [26:0] prefix_add(input logic [25:0] a, input logic [25:0] b, input logic carry_in);
+        logic [25:0] generate_bits;
+        logic [25:0] propagate_bits;
+        logic [25:0] half_sum;
+        logic [25:0] sum;
 
-        assign after_credit   = {1'b0, rd_outstanding[m]} + {7'd0, seg_len};
-        assign room[m]        = (rd_outstanding[m] == 24'd0) | (after_credit <= {1'b0, rd_window[m]});
+        half_sum         = a ^ b;
+        generate_bits    = a & b;
+        propagate_bits   = half_sum;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+        for (int d = 1; d < 26; d = d * 2) begin
+            for (int i = 25; i >= d; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - d]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i - d];
+            end
+        end
+        sum[0] = half_sum[0] ^ carry_in;
+        for (int i = 1; i < 26; i++) begin
+            sum[i] = half_sum[i] ^ generate_bits[i - 1];
+        end
+        return {generate_bits[25], sum};
+    endfunction
+
+    // a <= b, as the carry out of b - a
+    function automatic logic at_most(input logic [23:0] a, input logic [23:0] b);
+        // verilator lint_off UNUSEDSIGNAL
+        logic [26:0] difference;
+        // verilator lint_on UNUSEDSIGNAL
+
+        difference = prefix_add({2'b0, b}, {2'b0, ~a}, 1'b1);
+        return difference[24];
+    endfunction
+
+    // outstanding + length <= window, as the sign of window - outstanding - length. The three terms
+    // are reduced to two by one carry-save level, so the check takes a single carry chain.
+    function automatic logic fits(input logic [23:0] outstanding, input logic [17:0] length, input logic [23:0] window);
+        logic [25:0] window_term;
+        logic [25:0] outstanding_term;
+        logic [25:0] length_term;
+        logic [25:0] save_sum;
+        // verilator lint_off UNUSEDSIGNAL
+        logic [25:0] save_carry;    // the top carry falls outside the 26-bit difference
+        logic [26:0] difference;
+        // verilator lint_on UNUSEDSIGNAL
+
+        window_term      = {2'b0, window};
+        outstanding_term = ~{2'b0, outstanding};
+        length_term      = ~{8'b0, length};
+        save_sum         = window_term ^ outstanding_term ^ length_term;
+        save_carry       = (window_term & outstanding_term) | (window_term & length_term)
+                           | (outstanding_term & length_term);
+
+        // The two complements each need a 1 added: one enters below the shifted carries, one as carry in
+        difference = prefix_add(save_sum, {save_carry[24:0], 1'b1}, 1'b1);
+        return ~difference[25];
+    endfunction
+
+    for (genvar m = 0; m < 4; m++) begin : g_member
+        assign room[m]        = (rd_outstanding[m] == 24'd0) | fits(rd_outstanding[m], seg_len, rd_window[m]);
         assign has_slot[m]    = ~&rd_slots[m];
         assign lowest_free[m] = lowest_clear(rd_slots[m]);
 
         for (genvar j = 0; j < 4; j++) begin : g_versus
             if (j < m) begin : g_lower
-                assign beats_next[m][j] = rd_outstanding[m] < rd_outstanding[j];
+                assign beats_next[m][j] = ~at_most(rd_outstanding[j], rd_outstanding[m]);
             end else begin : g_higher
-                assign beats_next[m][j] = rd_outstanding[m] <= rd_outstanding[j];
+                assign beats_next[m][j] = at_most(rd_outstanding[m], rd_outstanding[j]);
             end
         end
     end
 
     // PICK
-    // verilator lint_off UNUSEDSIGNAL
-    logic [3:0] winner;              // member 0 is the encode's zero
-    // verilator lint_on UNUSEDSIGNAL
+    logic [3:0] winner;
     logic [1:0] winner_index;
     logic       any_enabled;
     logic       any_eligible;
@@ -173,12 +255,15 @@ module rds_issue #(
     assign table_left  = table_pending & ~tbl_wr_c_grant;
     assign send_load   = (state == SEND) & (~sub_valid_q | sub_ready);
 
-    assign credit_valid   = credit_pending;
-    assign credit_amount  = {6'd0, seg_len};
-    assign credit_slot    = pick_slot;
-    assign tbl_wr_c_valid = table_pending;
-    assign tbl_wr_c_entry = {pick_conn, pick_slot};
-    assign tbl_wr_c_data  = {3'd0, 18'd0, seg_len, cmd_shift, index, cmd_tag, 1'b1};
+    assign credit_load      = state == PICK;
+    assign credit_load_port = winner;
+    assign credit_valid     = credit_pending;
+    assign credit_conn      = pick_conn;
+    assign credit_amount    = seg_len;
+    assign credit_slot      = pick_slot;
+    assign tbl_wr_c_valid   = table_pending;
+    assign tbl_wr_c_entry   = {pick_conn, pick_slot};
+    assign tbl_wr_c_data    = {3'd0, 18'd0, seg_len, cmd_shift, index, cmd_tag, 1'b1};
 
     // PARENT UPDATE
     assign issue_upd_valid  = (state == DESC) | (state == NOPATH);

@@ -16,7 +16,11 @@ module rds_lookup #(
     // SUB-COMMAND TABLE
     output logic                tbl_rd_a_valid,
     output logic [9:0]          tbl_rd_a_entry,
-    input  logic [63:0]         tbl_rd_data,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [63:0]         tbl_rd_data,       // the checks take the macros' data one by one
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic [(NUM_CONN+15)/16-1:0][63:0] tbl_rd_macro_data,
+    input  logic [(NUM_CONN+15)/16-1:0]       tbl_rd_select,
     output logic                tbl_wr_a_valid,
     output logic [9:0]          tbl_wr_a_entry,
     output logic [63:0]         tbl_wr_a_data,
@@ -35,6 +39,8 @@ module rds_lookup #(
     // CONNECTION STATE
     input  logic [NUM_CONN-1:0] conn_enable,       // software enable, cleared by an abort
     input  logic [NUM_CONN-1:0] conn_accept,       // enabled, with no abort waiting or running
+    output logic [NUM_CONN-1:0] debit_next_row,    // one-hot row of the debit registered at the next edge
+    output logic [6:0]          debit_next_conn,
     output logic                debit_valid,
     output logic [NUM_CONN-1:0] debit_row,
     output logic [23:0]         debit_amount_n,
@@ -75,6 +81,41 @@ module rds_lookup #(
             end
         end
         return offset;
+    endfunction
+
+    // The range compare goes through a Kogge-Stone prefix network written out here, so that synthesis
+    // keeps its depth instead of trading it for a ripple carry. Returns the carry out above the sum.
+    function automatic logic [18:0] prefix_add(input logic [17:0] a, input logic [17:0] b, input logic carry_in);
+        logic [17:0] generate_bits;
+        logic [17:0] propagate_bits;
+        logic [17:0] half_sum;
+        logic [17:0] sum;
+
+        half_sum         = a ^ b;
+        generate_bits    = a & b;
+        propagate_bits   = half_sum;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+        for (int d = 1; d < 18; d = d * 2) begin
+            for (int i = 17; i >= d; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - d]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i - d];
+            end
+        end
+        sum[0] = half_sum[0] ^ carry_in;
+        for (int i = 1; i < 18; i++) begin
+            sum[i] = half_sum[i] ^ generate_bits[i - 1];
+        end
+        return {generate_bits[17], sum};
+    endfunction
+
+    // a <= b, as the carry out of b - a
+    function automatic logic at_most(input logic [17:0] a, input logic [17:0] b);
+        // verilator lint_off UNUSEDSIGNAL
+        logic [18:0] difference;
+        // verilator lint_on UNUSEDSIGNAL
+
+        difference = prefix_add(b, ~a, 1'b1);
+        return difference[18];
     endfunction
 
     // STAGE 1: READ REQUESTS
@@ -230,11 +271,31 @@ module rds_lookup #(
     logic complete2;
     logic place2;
 
-    assign macro_hit2      = tbl_rd_data[0] & (tbl_rd_data[8:1] == s2_ptag) & (tbl_rd_data[13:9] == s2_seglo);
-    assign macro_range2    = ~s2_datao_big & (s2_datao == tbl_rd_data[60:43]) & ~s2_data_end_big & (s2_data_end <= tbl_rd_data[42:25]);
-    assign macro_complete2 = s2_data_end == tbl_rd_data[42:25];
+    // Each macro's data is checked beside the macro, and the one-hot read select picks among the
+    // one-bit results, which keeps the wide select of the read data off these paths
+    localparam int NUM_MACROS = (NUM_CONN + 15) / 16;
 
-    assign bypass_range2    = ~s2_datao_big & (s2_datao == s2_bypass_received) & ~s2_data_end_big & (s2_data_end <= s2_bypass_fields[41:24]);
+    logic [NUM_MACROS-1:0] macro_hits;
+    logic [NUM_MACROS-1:0] macro_ranges;
+    logic [NUM_MACROS-1:0] macro_completes;
+
+    for (genvar m = 0; m < NUM_MACROS; m++) begin : g_macro_check
+        // verilator lint_off UNUSEDSIGNAL
+        logic [63:0] entry;
+        // verilator lint_on UNUSEDSIGNAL
+
+        assign entry              = tbl_rd_macro_data[m];
+        assign macro_hits[m]      = entry[0] & (entry[8:1] == s2_ptag) & (entry[13:9] == s2_seglo);
+        assign macro_ranges[m]    = (s2_datao == entry[60:43]) & at_most(s2_data_end, entry[42:25]);
+        assign macro_completes[m] = s2_data_end == entry[42:25];
+    end
+
+    assign macro_hit2      = |(macro_hits & tbl_rd_select);
+    assign macro_range2    = ~s2_datao_big & ~s2_data_end_big & |(macro_ranges & tbl_rd_select);
+    assign macro_complete2 = |(macro_completes & tbl_rd_select);
+
+    assign bypass_range2    = ~s2_datao_big & (s2_datao == s2_bypass_received) & ~s2_data_end_big
+                              & at_most(s2_data_end, s2_bypass_fields[41:24]);
     assign bypass_complete2 = s2_data_end == s2_bypass_fields[41:24];
 
     assign hit2      = s2_accepting & ~blocked2 & (s2_bypass ? s2_bypass_hit : macro_hit2);
@@ -270,6 +331,13 @@ module rds_lookup #(
         slot_clr_slot  <= s2_slot;
     end
 
+    // STAGE 2: ROW OF THE DEBIT
+    logic [NUM_CONN-1:0] row2;
+
+    for (genvar c = 0; c < NUM_CONN; c++) begin : g_row
+        assign row2[c] = s2_conn == 7'(c);
+    end
+
     // STAGE 3 REGISTERS
     logic        s3_debit;
     logic [6:0]  s3_conn;
@@ -277,10 +345,10 @@ module rds_lookup #(
     logic        s3_excess;
     logic [16:0] s3_base_low;       // host line of the parent's buffer, low bits
     logic [41:0] s3_base_high;
-    logic [41:0] s3_base_high_inc;
     logic [21:9] s3_segment;
     logic [17:5] s3_datao;
     logic        s3_low_carry;
+    logic [NUM_CONN-1:0] s3_row;    // s3_conn one-hot, for the connection state's read
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -299,33 +367,34 @@ module rds_lookup #(
             lk_rot           <= first_sum2[4:0] + 5'd4;
             s3_low_carry     <= first_sum2[5];
             s3_conn          <= s2_conn;
+            s3_row           <= row2;
             s3_datal         <= s2_datal;
             s3_excess        <= s2_excess;
             s3_base_low      <= pa_rd_data[21:5];
             s3_base_high     <= pa_rd_data[63:22];
-            s3_base_high_inc <= pa_rd_data[63:22] + 42'd1;
             s3_segment       <= segment2;
             s3_datao         <= s2_datao[17:5];
         end
     end
 
-    // STAGE 3: HOST ADDRESS AND DEBIT ROW
+    // STAGE 3: HOST ADDRESS
     // DATAO is below the segment size for a placed PDU, so OR-ing it into the segment offset
     // replaces an adder. Only the line address is kept, and the five low bits, summed in stage 2,
     // enter as a carry. The offset is below 2^22 bytes, so the upper 42 bits of the line address
-    // are the base or its increment, both formed in stage 2, and the carry of a 17-bit add picks one.
-    logic [21:5]         offset3;
-    logic [17:0]         low_line3;
-    logic [58:0]         host_line3;
-    logic [NUM_CONN-1:0] row3;
+    // are the base or its increment, and the carry of a 17-bit add picks one.
+    logic [21:5] offset3;
+    logic [17:0] low_line3;
+    logic [41:0] base_high_inc3;
+    logic [58:0] host_line3;
 
-    assign offset3    = {s3_segment, 4'd0} | {4'd0, s3_datao};
-    assign low_line3  = {1'b0, s3_base_low} + {1'b0, offset3} + {17'd0, s3_low_carry};
-    assign host_line3 = {low_line3[17] ? s3_base_high_inc : s3_base_high, low_line3[16:0]};
+    assign offset3        = {s3_segment, 4'd0} | {4'd0, s3_datao};
+    assign low_line3      = {1'b0, s3_base_low} + {1'b0, offset3} + {17'd0, s3_low_carry};
+    assign base_high_inc3 = s3_base_high + 42'd1;
+    assign host_line3     = {low_line3[17] ? base_high_inc3 : s3_base_high, low_line3[16:0]};
 
-    for (genvar c = 0; c < NUM_CONN; c++) begin : g_row
-        assign row3[c] = s3_conn == 7'(c);
-    end
+    // The connection state reads the row's count a cycle ahead of the debit
+    assign debit_next_row  = s3_row;
+    assign debit_next_conn = s3_conn;
 
     // STAGE 4: WINDOW DEBIT
     // Placed PDUs and range failures debit, and both had an entry hit on an accepting connection.
@@ -336,7 +405,7 @@ module rds_lookup #(
             debit_row   <= '0;
         end else begin
             debit_valid <= s3_debit;
-            debit_row   <= s3_debit ? row3 : '0;
+            debit_row   <= s3_debit ? s3_row : '0;
         end
     end
 

@@ -103,6 +103,20 @@ module rds_regs_core #(
     end
 
     // COUNTERS
+    // The increment takes the carries from a prefix AND of the lower bits, written out so that synthesis
+    // keeps five levels instead of a ripple chain
+    function automatic logic [31:0] increment(input logic [31:0] value);
+        logic [31:0] all_ones;    // all_ones[i]: bits i to 0 are set
+
+        all_ones = value;
+        for (int d = 1; d < 32; d = d * 2) begin
+            for (int i = 31; i >= d; i--) begin
+                all_ones[i] = all_ones[i] & all_ones[i - d];
+            end
+        end
+        return value ^ {all_ones[30:0], 1'b1};
+    endfunction
+
     logic [31:0] hdgst_errors;
     logic [31:0] ddgst_errors;
     logic [31:0] frame_errors;
@@ -120,22 +134,22 @@ module rds_regs_core #(
             pdus         <= '0;
         end else begin
             if (ev_hdgst_error) begin
-                hdgst_errors <= hdgst_errors + 32'd1;
+                hdgst_errors <= increment(hdgst_errors);
             end
             if (ev_ddgst_error) begin
-                ddgst_errors <= ddgst_errors + 32'd1;
+                ddgst_errors <= increment(ddgst_errors);
             end
             if (ev_frame_error) begin
-                frame_errors <= frame_errors + 32'd1;
+                frame_errors <= increment(frame_errors);
             end
             if (ev_check_error) begin
-                check_errors <= check_errors + 32'd1;
+                check_errors <= increment(check_errors);
             end
             if (abort_done) begin
-                aborts <= aborts + 32'd1;
+                aborts <= increment(aborts);
             end
             if (ev_pdu_placed) begin
-                pdus <= pdus + 32'd1;
+                pdus <= increment(pdus);
             end
         end
     end
@@ -214,10 +228,13 @@ module rds_regs_core #(
         endcase
     end
 
+    // The AHB side takes ack_rdata only for a read and only once the acknowledge has crossed, and the
+    // register holds while the acknowledge is up. It therefore loads in every cycle of a request before
+    // the acknowledge, which keeps the scrub and the write flag out of its enable.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ack_rdata <= '0;
-        end else if (serve && !req_write) begin
+        end else if (req_sync && !ack) begin
             ack_rdata <= read_data;
         end
     end

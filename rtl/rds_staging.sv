@@ -98,32 +98,41 @@ module rds_staging #(
     assign low_plus1      = low_q + 11'd1;
     assign low_plus2      = low_q + 11'd2;
 
+    // The frontier after the beat is formed for both outcomes of line_high, which comes last from the
+    // aligner's mask reduction and only selects.
+    logic [10:0] written_high;
+    logic [10:0] written_low;
+
     always_comb begin
         if (!beat_first) begin
             low3         = low_q[9:0];
             low_next     = low_plus1;
-            written_next = (line_high & ~beat_cut) ? low_plus2 : low_plus1;
+            written_high = beat_cut ? low_plus1 : low_plus2;
+            written_low  = low_plus1;
         end else if (line_back) begin
             low3         = frontier_less1;
             low_next     = frontier;
-            written_next = line_high ? frontier_plus1 : frontier;
+            written_high = frontier_plus1;
+            written_low  = frontier;
         end else begin
             low3         = frontier[9:0];
             low_next     = frontier_plus1;
-            written_next = line_high ? frontier_plus2 : frontier_plus1;
+            written_high = frontier_plus2;
+            written_low  = frontier_plus1;
         end
     end
 
+    assign written_next  = line_high ? written_high : written_low;
     assign frontier_next = beat_write ? written_next : frontier;
 
     // The lower line is complete once its beat is written, the upper one only at the PDU's end.
+    logic [10:0] done_line;
+
+    assign done_line = beat_line_end ? written_next : low_next;
+
     always_comb begin
-        if (!beat_write) begin
-            done_next = done_s4;
-        end else if (beat_line_end) begin
-            done_next = frontier_next;
-        end else if (line_low) begin
-            done_next = low_next;
+        if (beat_write && (beat_line_end || line_low)) begin
+            done_next = done_line;
         end else begin
             done_next = done_s4;
         end

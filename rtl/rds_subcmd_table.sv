@@ -13,6 +13,8 @@ module rds_subcmd_table #(
     input  logic [9:0]  tbl_rd_b_entry,
     output logic        tbl_rd_b_grant,
     output logic [63:0] tbl_rd_data,
+    output logic [(NUM_CONN+15)/16-1:0][63:0] tbl_rd_macro_data,   // every macro's read data, for checks
+    output logic [(NUM_CONN+15)/16-1:0]       tbl_rd_select,       // one-hot macro of the last read
 
     // WRITE PORTS
     input  logic        tbl_wr_a_valid,
@@ -49,9 +51,9 @@ module rds_subcmd_table #(
     end
 
     // READ ARBITRATION
-    logic       read_valid;
-    logic [9:0] read_entry;
-    logic [2:0] read_macro_q;
+    logic                  read_valid;
+    logic [9:0]            read_entry;
+    logic [NUM_MACROS-1:0] read_select_q;    // one-hot macro of the last read
 
     assign tbl_rd_b_grant = tbl_rd_b_valid & ~tbl_rd_a_valid & ~scrub_busy;
     assign read_valid     = tbl_rd_a_valid | tbl_rd_b_grant;
@@ -59,9 +61,11 @@ module rds_subcmd_table #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_macro_q <= '0;
+            read_select_q <= NUM_MACROS'(1);
         end else if (read_valid) begin
-            read_macro_q <= read_entry[9:7];
+            for (int m = 0; m < NUM_MACROS; m++) begin
+                read_select_q[m] <= read_entry[9:7] == 3'(m);
+            end
         end
     end
 
@@ -128,12 +132,16 @@ module rds_subcmd_table #(
     end
 
     // READ DATA
+    for (genvar m = 0; m < NUM_MACROS; m++) begin : g_read_data
+        assign tbl_rd_macro_data[m] = macro_rdata[m];
+    end
+
+    assign tbl_rd_select = read_select_q;
+
     always_comb begin
         tbl_rd_data = '0;
         for (int m = 0; m < NUM_MACROS; m++) begin
-            if (read_macro_q == 3'(m)) begin
-                tbl_rd_data = macro_rdata[m];
-            end
+            tbl_rd_data = tbl_rd_data | (macro_rdata[m] & {64{read_select_q[m]}});
         end
     end
 
