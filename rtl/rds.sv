@@ -1,6 +1,6 @@
 // Bordeaux-RDS top: multipath NVMe/TCP read splitter for one 400GbE port.
 module rds #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     // CLOCKS AND RESETS
     input  logic         core_clk,

@@ -1,6 +1,6 @@
 // Connection abort: merges requests, disables the connection, retires its eight entries and clears its state.
 module rds_conn_abort #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Connection contexts in flops: outstanding bytes, window, enable and slot bits, one clock gate per row.
 module rds_conn_state #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -1,6 +1,6 @@
 // Issue: cuts each command into segments, picks a connection of its path group and sends the sub-command.
 module rds_issue #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -1,6 +1,6 @@
 // Sub-command lookup of a PDU header: entry and range checks, entry update, window debit and host address.
 module rds_lookup #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic                clk,
     input  logic                rst_n,

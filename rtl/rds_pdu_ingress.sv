@@ -1,6 +1,6 @@
 // PDU stream intake: input slice, framing, header checks and the beat pipeline up to the placement decision.
 module rds_pdu_ingress #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -1,6 +1,6 @@
 // Register block: AHB-Lite slave, core registers and the request and acknowledge crossing between them.
 module rds_regs #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     // AHB DOMAIN
     input  logic              ahb_hclk,

@@ -1,6 +1,6 @@
 // AHB-Lite slave with the AHB-domain registers and the request side of the core crossing.
 module rds_regs_ahb #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic        ahb_hclk,
     input  logic        ahb_rst_n,

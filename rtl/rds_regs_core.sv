@@ -1,6 +1,6 @@
 // Core-domain registers: status, counters, connection configuration and the queue tables.
 module rds_regs_core #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic              clk,
     input  logic              rst_n,

@@ -1,6 +1,6 @@
 // Sub-command table in register-file macros, 16 connections of 8 slots per macro, with its reset scrub.
 module rds_subcmd_table #(
-    parameter int NUM_CONN = 96
+    parameter int NUM_CONN = 80
 ) (
     input  logic        clk,
     input  logic        rst_n,
