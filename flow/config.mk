@@ -26,6 +26,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Instances whose cells may be SLVT: the window loops, the CRC cones, the aligner and the address
 # and range checks. Clock buffers and clock gates are allowed wherever they stand.
 export SLVT_INSTANCES = u_conn_state.* u_pdu_ingress.u_crc32c_header.* u_pdu_ingress.u_crc32c_data.* u_aligner.* u_lookup.*
+# Cells of the allowed units on paths with less than 80 ps go to SLVT, so that both window loops keep the
+# 70 ps that the ECO's clamp needs, not only the 0 ps at which repair stops.
+export VT_PROMOTE_SLACK = 80
 
 # FLOORPLAN
 # OUTLINE_UM (die width and height in um) freezes the outline; empty, it follows from the netlist.

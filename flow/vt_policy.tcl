@@ -103,7 +103,7 @@ if {[vt_placed]} {
     lassign [vt_cells] cells slvt
     set room [expr {int($cells * $ceiling / 100.0) - $slvt}]
     set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-        -slack_max [sta::time_ui_sta $margin] -sort_by_slack]
+        -slack_max $margin -sort_by_slack]
     set seen {}
     foreach path_end $ends {
         foreach pin [[$path_end path] pins] {
