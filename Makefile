@@ -122,3 +122,9 @@ flow-check:
 
 flow-check-test:
 	$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK) --test $(CHECK_DIR)/flow_test
+
+# SUPPLY FEED POINTS
+# Sign-off's drop analysis feeds the grid at the bumps; the floorplan stage writes their points.
+.PHONY: power-sources
+power-sources:
+	cp $(FLOW_WORK)/power_sources.toml signoff/rds_power.toml

@@ -211,8 +211,19 @@ the counter array, and both loop cones use SLVT cells. A debit and a credit on t
 are decided by a compare of the registered connection numbers. The debit is written and the credit waits one
 cycle. The compare ends in selects and clock gate enables, off both loops.
 
+In the RTL as built, each loop's 80 to 1 read happens one edge earlier than the write. The debit's row is
+registered one-hot at stage 3 and its count into ``debit_current``. The issue keeps ``member_count``, a copy of the
+outstanding bytes of each of the four members, loaded when it reads the path group, and loads ``credit_current``
+from it when it picks. Every write that lands on a row in the edge at which its copy is taken, a debit, a credit or
+an abort's clear, is forwarded into the copy with the rows' own priority, so the copy always equals the row when it
+is used. The loop that closes in one cycle is then the register, the shared adder (a prefix network), the fan-out
+and the row select. This replaced the plan's read of the row inside the loop, which missed placed timing by 46 ps.
+The restructuring was proved cycle-exact by comparing every port at every clock edge over all bench runs, and the
+copies were checked against their rows at every use in a simulation with assertions.
+
 Both loops must close with at least 70 ps of setup slack at SS, placed and routed. The reserve pays for the ECO's
-clamp (*Bordeaux-RDS design review*, DR-5 and DR-8).
+clamp (*Bordeaux-RDS design review*, DR-5 and DR-8). Cells of the loops' units on paths with less than 80 ps of
+slack are moved to SLVT after each repair, since repair alone stops at zero slack.
 
 We estimate the loop from the kit's SS Liberty (0.63 V, 100 C) of the SLVT sequential, simple, AO and OA cells and
 of the SLVT inverters and buffers, interpolated at each stage's input slew and load. Loads are the receivers' pin

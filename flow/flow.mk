@@ -106,8 +106,7 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_1_grt,FF,$(FLOW_REPORTS)/5_1_grt_timing_ff.txt,global_routing,$(FLOW_REPORTS)/5_1_grt_clock_ff.txt)
 	$(call STAGE_IMAGE,$(FLOW_RESULTS)/5_1_grt,$(FLOW_WORK)/grt.png,false)
 	@test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "grt: no global route"; exit 1; }
-	@edges=$$(cat $(FLOW_REPORTS)/congestion_post_recover_power.rpt 2>/dev/null | grep -c "violation type"); \
-	    echo "grt: $$edges congested places in the global route"; test $$edges -eq 0 || { rm -f $@; exit 1; }
+	@$(GRT_GATE) $(FLOW_LOGS)/5_1_grt.log $(FLOW_REPORTS)/congestion_post_recover_power.rpt || { rm -f $@; exit 1; }
 
 # DETAILED ROUTE
 # Detailed routing and filler cells, timed per corner on extracted parasitics. The router's own
