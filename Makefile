@@ -128,3 +128,17 @@ flow-check-test:
 .PHONY: power-sources
 power-sources:
 	cp $(FLOW_WORK)/power_sources.toml signoff/rds_power.toml
+
+# LAYOUT PICTURE
+# The README's picture, scaled down from the final stage's picture of the flow.
+.PHONY: picture
+picture:
+	convert $(FLOW_WORK)/final.png -resize 800x -strip -colors 128 doc/images/rds_layout.png
+
+# WINDOW LOOPS
+# Setup slack of both window loops at SS on the final layout, with its extracted parasitics.
+.PHONY: loop-slack
+loop-slack:
+	STAGE_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_CORNER=SS SDC_FILE=constraints/rds.sdc \
+	    SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_EXE) -threads $(THREADS) -exit scripts/loop_slack.tcl \
+	    | grep "^loop slack"; test $${PIPESTATUS[0]} -eq 0
