@@ -24,6 +24,13 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/rds.toml --only lock,design,bench
 
+# SIGN-OFF
+# The whole layout, the sign-off command on it, then the project's own checks on the final layout.
+signoff: final views
+	$(SIGNOFF) run signoff/rds.toml -j $(THREADS)
+	$(MAKE) --no-print-directory checks flow-check loop-slack CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+	    TREE_DEF=$(FLOW_RESULTS)/6_final.def TREE_PARASITICS=$(FLOW_RESULTS)/6_final.spef SCAN_DEF=$(FLOW_RESULTS)/6_final.def
+
 clean:
 	rm -rf build/*
 

@@ -58,8 +58,8 @@ In test mode (``test_mode`` high) the reset pins drive the block's flops directl
 Outline and pin edges
 ---------------------
 
-The die is 239.76 x 159.84 um (run R04), a 1.5 to 1 rectangle derived in *Bordeaux-RDS specification*,
-Floorplan. **The outline is fixed at RTL freeze.** Until then it follows the netlist's cell area.
+The die is 241.38 x 160.92 um (run R05), a 1.5 to 1 rectangle derived in *Bordeaux-RDS specification*,
+Floorplan. The outline is fixed with the RTL freeze at commit 77bd5c8.
 
 Each interface has its pins on one edge, next to the neighbour it connects to. The SRAM macros stand in two rows
 along the north and south edges, so the west and east pins lie between the rows. The pin counts and spans are in

@@ -521,13 +521,13 @@ from the netlist:
 
 and h is rounded up to a step of 1.08 um (4 rows and 30 sites). The macro area follows from the kit's LEF sizes,
 8.36 x 33.6 um (280.9 um2) for fakeregfile_128x64 and 16.72 x 42.0 um (702.2 um2) for fakeram_256x64, so
-39 x 280.9 + 702.2 = 11,657 um2. The netlist of run R04 fills its core to 61.5%, which puts its cells at about
-10,860 um2, against our first estimate of 12,500 um2. The core then needs 22,517 / 0.62 = 36,318 um2, which gives
-h = 159.2 um, rounded to 159.84 um. The die is 239.76 x 159.84 um and the core 235.44 x 155.52 um (576 rows of
-the kit's 0.27 um site height).
+39 x 280.9 + 702.2 = 11,657 um2. The frozen netlist (commit 77bd5c8, run R05) has 11,060 um2 of cells, against
+our first estimate of 12,500 um2. The core then needs 22,717 / 0.62 = 36,641 um2, which gives h = 159.9 um,
+rounded to 160.92 um. The die is 241.38 x 160.92 um and the core 237.06 x 156.60 um (580 rows of the kit's
+0.27 um site height), at 61.2% after the rounding.
 
-**The outline is fixed at RTL freeze, from the frozen netlist's cell area. Until then it follows the netlist, and
-the figures below are those of run R04.**
+**This outline is fixed with the RTL freeze.** The flow still derives it from the netlist, and gives exactly
+these figures for the frozen netlist.
 
 The plan follows the nets between the units. Run R04 counted them in the netlist for each pair of unit groups,
 and the heaviest pairs are these:
@@ -564,11 +564,11 @@ macros set where the units go. In R04 the connection-state array lies across the
      - Orientation
    * - north, at the top of the core
      - parent address RAM and sub-command macro 0, sub-command macros 1 and 2, 3 and 4, then 7 staging pairs
-     - 5.89 um
+     - 6.05 um
      - R0 and MY, read pins at the bottom
    * - south, at the bottom of the core
      - 9 staging pairs, then the count and expected-count RAMs at the south-east corner beside the drain
-     - 6.75 um
+     - 6.91 um
      - MX and R180, read pins at the top
 
 - Each row holds ten face-to-face pairs, whose pins face each other across a shared channel. Neighbouring pairs
@@ -580,20 +580,20 @@ macros set where the units go. In R04 the connection-state array lies across the
   write bus and its 8 to 1 read select stay within about a quarter of the core's width.
 - Macros keep R0, MY, MX or R180, so that their M4 supply bars stay horizontal under the M5 straps. A
   fakeregfile has its signal pins on M4 at its west edge in R0.
-- Macros have halos of 1 um, and the rows are cut 1 um around them, which leaves 3.89 and 4.75 um of rows in the
+- Macros have halos of 1 um, and the rows are cut 1 um around them, which leaves 4.05 and 4.91 um of rows in the
   north and south channels.
 
 Macros stand on the site grid, so a fakeregfile takes 8.37 um and the address RAM 16.74 um. With n staging pairs
 in the north row, that row has 3 + n channels and the south row 17 - n. The staging pairs are shared out so that
 the narrower of the two channels is as wide as it can be:
 
-   north channel = (235.44 - 16.74 - (5 + 2n) x 8.37 - (3 + n) x 0.054) / (3 + n)
+   north channel = (237.06 - 16.74 - (5 + 2n) x 8.37 - (3 + n) x 0.054) / (3 + n)
 
-   south channel = (235.44 - (34 - 2n) x 8.37 - (17 - n) x 0.054) / (17 - n)
+   south channel = (237.06 - (34 - 2n) x 8.37 - (17 - n) x 0.054) / (17 - n)
 
-where 0.054 um is the site between the backs of neighbouring pairs. n = 7 gives 5.91 and 6.75 um, 5.89 and
-6.75 um on the site grid. With n = 6 the south channel would fall to 4.61 um, and with n = 8 the north one to
-3.85 um. The north row is set on the 2.16 um grid below the top of the core and the south row at the lowest
+where 0.054 um is the site between the backs of neighbouring pairs. n = 7 gives 6.08 and 6.91 um, 6.05 and
+6.91 um on the site grid (run R05). With n = 6 the south channel would fall to about 4.8 um, and with n = 8 the
+north one to about 4.0 um. The north row is set on the 2.16 um grid below the top of the core and the south row at the lowest
 height at which its mirrored M4 pins lie on M4 tracks. That leaves the middle from y = 35.78 to 123.12 um,
 87.34 um high, and 78.70 um beside the taller address RAM. Across it M4 and M6 give about 3,000 west-to-east
 tracks after the M6 straps, against about 950 wires of the datapath (the write bus with its masks and enables,

@@ -1,4 +1,4 @@
-# Rows are cut one um around the macros, so the 5.89 and 6.75 um macro channels keep 3.89 and 4.75 um of rows. Every row piece
+# Rows are cut one um around the macros, so the macro channels of about 6 and 7 um keep about 4 and 5 um of rows. Every row piece
 # gets a tap at each end, and taps at most 25 um apart inside, within sign-off's 30 um.
 tapcell \
     -distance 25 \

@@ -48,3 +48,23 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - -
      - 103,768
      - :doc:`r03-macro-walls`
+   * - R04
+     - 9bd176d with ``NUM_CONN`` 80
+     - GDS and views
+     - -10.05
+     - -86.4
+     - +2.41 (FF)
+     - 0
+     - 0
+     - 94,673
+     - :doc:`r04-band-floorplan`
+   * - R05
+     - aeebada
+     - GDS and views, whole sign-off S1
+     - +9.03 (flow), +12.7 (sign-off)
+     - 0
+     - -1.31 (flow, FF), -0.8 (sign-off, FF)
+     - 0
+     - 0
+     - 92,616
+     - :doc:`r05-first-signoff`
