@@ -137,6 +137,21 @@
         fail($sformatf("%0d commands still not accepted after %0d cycles (%0d live)", cmd_src_q.size(), limit, live_count));
     endtask
 
+    task automatic wait_completed(ref Command cmds [$], input int limit, input string where);
+      int start;
+      int open;
+      start = cyc;
+      do begin
+        @(core_ticked);
+        open = 0;
+        foreach (cmds[i])
+          if (!cmds[i].completed)
+            open++;
+      end while (open > 0 && cyc - start < limit);
+      if (open > 0)
+        fail($sformatf("%s: %0d reads not complete after %0d cycles", where, open, limit));
+    endtask
+
     function automatic void dump_state();
       int shown;
       $display("  state: %0d live, %0d issuing, %0d queued commands, %0d host lines expected, %0d target segments, %0d PDUs queued",
@@ -1240,11 +1255,12 @@
       check_registers("late_digest");
     endtask
 
-    // AHB abort while PDUs of the connection are in the ingress pipeline
+    // AHB abort while PDUs of the connection are in the ingress pipeline, then aborts raised by a repeated PDU
     task automatic test_abort_inflight();
       Segment segs [$];
       Command cmd;
       Segment seg;
+      Segment other;
       fresh("abort_inflight");
       conn_config(4, 65536, 1'b1);
       queue_config(3, 4, -1, -1, -1, 2);
@@ -1280,6 +1296,55 @@
         drain(20000, "abort in the pipeline");
         check_registers("abort in the pipeline");
       end
+
+      // A repeat that fails the DATAO check between two good PDUs of one slot. The third header comes
+      // after the one that raises the abort, so it is dropped and the rest of its segment counts as lost.
+      // The PDUs are 4 KiB and 8 KiB first, then two beats long, so that the headers are two cycles apart,
+      // with the third moved back one cycle at a time.
+      wait_abort_idle(50);
+      conn_config(3, 1048576, 1'b1);
+      queue_config(5, 3, -1, -1, -1, 4);
+      target_hold_new = 1'b1;
+      cmd = new_cmd(5, 16384, 3);
+      wait_accepted(100);
+      wait_segment(cmd, 0, seg);
+      untarget(seg);
+      wait_segment(cmd, 8192, other);
+      untarget(other);
+      target_hold_new = 1'b0;
+      void'(send_pdu(seg, 0, 4096, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(seg, 0, 8192, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(seg, 4096, 4096, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(2000);
+      drain(4000, "repeat between good PDUs");
+      if (cmd.placed != 4096 || cmd.lost != 12288)
+        fail($sformatf("bench: repeat between good PDUs placed %0d and lost %0d, expected 4096 and 12288", cmd.placed, cmd.lost));
+      check_registers("repeat between good PDUs");
+
+      queue_config(6, 3, -1, -1, -1, 0);
+      for (int gap = 0; gap < 8; gap++) begin
+        wait_abort_idle(50);
+        conn_config(3, 1048576, 1'b1);
+        target_hold_new = 1'b1;
+        segs.delete();
+        cmd = new_cmd(6, 1024 + 16, gap);
+        wait_accepted(100);
+        for (int offset = 0; offset <= 1024; offset += 512) begin
+          wait_segment(cmd, offset, seg);
+          untarget(seg);
+          segs.push_back(seg);
+        end
+        target_hold_new = 1'b0;
+        void'(send_pdu(segs[2], 0, 8, FAULT_NONE, 1'b0, 0, 0));
+        void'(send_pdu(segs[2], 0, 16, FAULT_NONE, 1'b0, 0, 0));
+        void'(send_pdu(segs[2], 8, 8, FAULT_NONE, 1'b0, gap, 0));
+        wait_pdus_sent(200);
+        drain(2000, "repeat between two-beat PDUs");
+        if (cmd.placed != 8 || cmd.lost != 1032)
+          fail($sformatf("bench: repeat with the next header %0d cycles behind placed %0d and lost %0d, expected 8 and 1032",
+                         gap + 2, cmd.placed, cmd.lost));
+      end
+      check_registers("repeat between two-beat PDUs");
     endtask
 
     // a repeated PDU: DATAO 0 and DATAL 4096 twice on an 8192-byte segment
@@ -1300,6 +1365,244 @@
       if (cmd.lost == 0)
         fail("bench: repeated PDU expected to lose bytes");
       check_registers("repeated PDU");
+    endtask
+
+    // A read whose path group has no enabled member, with a read of another group offered right behind it.
+    // The first ends with NOPATH and no sub-command or host write, and the second goes ahead.
+    task automatic test_empty_group();
+      Command blocked [$];
+      Command behind [$];
+      Command held;
+      Segment seg;
+      fresh("empty_group");
+      config_conns(0, 3, 65536);
+      queue_config(0, 0, -1, -1, -1, 1);
+      queue_config(1, 1, -1, -1, -1, 1);
+      queue_config(2, 1, 2, -1, -1, 0);
+      queue_config(3, 1, -1, -1, -1, 0);
+
+      // ABORT of an idle connection, then a read on it
+      reg_write(REG_ABORT, 32'd1);
+      wait_abort_idle(50);
+      blocked.push_back(new_cmd(1, 3000, 5));
+      behind.push_back(new_cmd(0, 3000, 6));
+      drain(4000, "read after ABORT");
+
+      // header digest error on one member and a software disable of the other
+      conn_config(1, 65536, 1'b1);
+      conn_config(2, 65536, 1'b0);
+      target_hold_new = 1'b1;
+      held = new_cmd(1, 1024, 7);
+      wait_accepted(100);
+      wait_segment(held, 0, seg);
+      untarget(seg);
+      target_hold_new = 1'b0;
+      void'(send_pdu(seg, 0, 100, FAULT_HDGST, 1'b0, 0, 0));
+      wait_pdus_sent(200);
+      blocked.push_back(new_cmd(2, 5000, 8));
+      behind.push_back(new_cmd(0, 2000, 9));
+      drain(4000, "read after a header digest error");
+
+      // ABORT while the read waits at the head for room, with the other read queued behind it
+      wait_abort_idle(50);
+      conn_config(1, 4096, 1'b1);
+      target_hold_new = 1'b1;
+      mark_subs();
+      held = new_cmd(3, 4096, 10);
+      wait_accepted(100);
+      wait_subs(8, 200);
+      blocked.push_back(new_cmd(3, 700, 11));
+      behind.push_back(new_cmd(0, 1500, 12));
+      wait_accepted(100);
+      wait_core(60);
+      if (behind[2].segments != 0)
+        fail("empty_group: a read went ahead of the read waiting at the head");
+      reg_write(REG_ABORT, 32'd1);
+      release_holds();
+      drain(4000, "ABORT under a waiting read");
+
+      foreach (blocked[i])
+        if (!blocked[i].completed || !blocked[i].nopath || blocked[i].segments != 0 || blocked[i].written != 0)
+          fail($sformatf("empty_group: read %0d on an empty group completed %0d, NOPATH %0d, %0d segments, %0d bytes written",
+                         i, blocked[i].completed, blocked[i].nopath, blocked[i].segments, blocked[i].written));
+      foreach (behind[i])
+        if (!behind[i].completed || !plain(behind[i]) || behind[i].written != behind[i].length)
+          fail($sformatf("empty_group: read %0d behind the empty group completed %0d with %0d of %0d bytes written",
+                         i, behind[i].completed, behind[i].written, behind[i].length));
+      check_registers("empty_group");
+    endtask
+
+    // Enables the connection with a window of 4096 bytes, which it must take whole in eight segments of
+    // 512, and no ninth. This shows that its outstanding bytes are zero and all its slots free. The queue
+    // holds the connection alone, with 512-byte segments.
+    task automatic window_free(input int conn, input int queue, input string where);
+      wait_abort_idle(50);
+      conn_config(conn, 4096, 1'b1);
+      target_hold_new = 1'b1;
+      mark_subs();
+      void'(new_cmd(queue, 4096, test_rng.range(0, 31)));
+      wait_accepted(100);
+      wait_subs(8, 200);
+      void'(new_cmd(queue, 1, test_rng.range(0, 31)));
+      wait_core(40);
+      if (stat_subs != sub_mark + 8)
+        fail($sformatf("%s: %0d sub-commands on connection %0d for a window of eight segments", where, stat_subs - sub_mark, conn));
+      release_holds();
+      drain(2000, {where, " window"});
+    endtask
+
+    // ABORT, or a header digest error, of the only eligible member of a group while its reads are being
+    // issued. The request is moved one cycle at a time over the issue's choices, so that some land between
+    // a choice's read of the connection and its writes. Every parent must complete with its bytes placed,
+    // lost or not issued, and the connection must then take exactly its window in eight segments.
+    task automatic test_abort_issue();
+      Pdu p;
+      AhbReq req;
+      int conn;
+      int queue;
+      int busy [2];
+      conn = 6;
+      queue = 4;
+      busy = '{0, 0};
+      fresh("abort_issue");
+      queue_config(queue, conn, -1, -1, -1, 0);
+      pol_pdu_min = 32;
+      pol_pdu_max = 32;
+      pol_tiny = 0;
+      pol_delay_max = 0;
+      for (int round = 0; round < 36; round++) begin
+        bit by_header;
+        int delay;
+        by_header = round >= 24;
+        delay = by_header ? round - 24 : round;
+
+        window_free(conn, queue, "abort_issue");
+
+        // short reads, issued one after another, and the abort
+        mark_subs();
+        for (int i = 0; i < 16; i++)
+          void'(new_cmd(queue, test_rng.range(1, 32), i + round));
+        wait_subs(1, 200);
+        wait_core(delay);
+        if (by_header) begin
+          // any command ID will do, since a header digest error aborts before the lookup
+          p = new;
+          p.tuser = conn;
+          p.cccid = 16'(test_rng.next());
+          p.datal = 8;
+          p.fault = FAULT_HDGST;
+          p.build(test_rng);
+          pdu_q.push_front(p);
+          while (p.arrival == 0)
+            @(core_ticked);
+          mark_subs();
+        end else begin
+          ahb_post(REG_ABORT, 1'b1, conn, 3'd2, req);
+          while (!req.accepted)
+            @(ahb_ticked);
+          mark_subs();
+          ahb_wait(req);
+          if (req.resp != RESP_OKAY)
+            fail($sformatf("abort_issue: ABORT write got response %0d", req.resp));
+        end
+        wait_pdus_sent(200);
+        drain(4000, "abort_issue");
+        if (stat_subs > sub_mark)
+          busy[by_header]++;
+      end
+      $display("rds_tb: abort_issue: sub-commands issued after the request in %0d of 24 ABORT writes and %0d of 12 header errors",
+               busy[0], busy[1]);
+      if (busy[0] == 0 || busy[1] == 0)
+        fail("bench: abort_issue never met the issue at work");
+      check_registers("abort_issue");
+    endtask
+
+    // A table write by another requester in the edge after a header's entry update, while the next header
+    // of the same slot reads the entry. The writers are the issue's entry write for another connection and
+    // the abort's clears of another connection. The first header is two to four beats long, and the other
+    // write moves one cycle at a time. The second header must find the first one's count and be placed.
+    task automatic test_bypass_write();
+      Command long_read;
+      Command other;
+      Segment seg;
+      Segment other_seg;
+      Segment walked [$];
+      Command retired [$];
+      Pdu p;
+      fresh("bypass_write");
+      conn_config(0, 1048576, 1'b1);
+      conn_config(1, 1048576, 1'b1);
+      conn_config(2, 1048576, 1'b1);
+      queue_config(0, 0, -1, -1, -1, 6);
+      queue_config(1, 1, -1, -1, -1, 0);
+      queue_config(2, 2, -1, -1, -1, 0);
+      target_auto = 1'b0;
+      long_read = new_cmd(0, 32768, 1);
+      wait_accepted(100);
+      wait_segment(long_read, 0, seg);
+
+      // issue's entry write
+      for (int beats = 2; beats <= 4; beats++)
+        for (int offset = -4; offset <= 12; offset++) begin
+          int first_len;
+          first_len = 32 * (beats - 1) - test_rng.range(0, 31);
+          if (offset < 0) begin
+            void'(send_pdu(seg, seg.sent, first_len, FAULT_NONE, 1'b0, 0, 0));
+            void'(send_pdu(seg, seg.sent, test_rng.range(1, 32), FAULT_NONE, 1'b0, 0, 0));
+            wait_core(-offset);
+            other = new_cmd(1, test_rng.range(1, 64), offset & 31);
+          end else begin
+            other = new_cmd(1, test_rng.range(1, 64), offset & 31);
+            wait_core(offset);
+            void'(send_pdu(seg, seg.sent, first_len, FAULT_NONE, 1'b0, 0, 0));
+            void'(send_pdu(seg, seg.sent, test_rng.range(1, 32), FAULT_NONE, 1'b0, 0, 0));
+          end
+          wait_pdus_sent(100);
+          wait_segment(other, 0, other_seg);
+          send_rest(other_seg, 64);
+          wait_pdus_sent(100);
+          wait_core(8);
+        end
+
+      // abort's entry clears, from a walk of eight entries of connection 2 after a header digest error, with
+      // pairs of headers on connection 0 meanwhile
+      for (int beats = 2; beats <= 4; beats++)
+        for (int shift = 0; shift < 6; shift++) begin
+          wait_abort_idle(50);
+          conn_config(2, 1048576, 1'b1);
+          mark_subs();
+          walked.delete();
+          retired.delete();
+          for (int i = 0; i < 8; i++)
+            retired.push_back(new_cmd(2, 512, i));
+          wait_subs(8, 300);
+          for (int s = 0; s < 8; s++)
+            if (entry[2][s] != null)
+              walked.push_back(entry[2][s]);
+          if (walked.size() == 0) begin
+            fail("bypass_write: no entry of connection 2 to walk");
+          end else begin
+            p = make_pdu(walked[0], 0, 8);
+            p.fault = FAULT_HDGST;
+            p.build(test_rng);
+            pdu_q.push_back(p);
+          end
+          wait_core(2 + shift);
+          for (int pair = 0; pair < 8; pair++) begin
+            void'(send_pdu(seg, seg.sent, 32 * (beats - 1) - test_rng.range(0, 31), FAULT_NONE, 1'b0, pair % 3, 0));
+            void'(send_pdu(seg, seg.sent, test_rng.range(1, 32), FAULT_NONE, 1'b0, 0, 0));
+          end
+          wait_pdus_sent(400);
+          wait_completed(retired, 2000, "bypass_write walk");
+        end
+
+      if (seg.sent >= seg.seglen)
+        fail("bench: bypass_write used up its segment");
+      send_rest(seg, 4000);
+      drain(4000, "bypass_write");
+      if (!long_read.completed || !plain(long_read))
+        fail("bypass_write: the read on connection 0 did not complete cleanly");
+      check_registers("bypass_write");
     endtask
 
     // an AHB access in the first cycle after ahb_hresetn rises, with traffic running
@@ -1602,6 +1905,9 @@
         "late_digest": test_late_digest();
         "abort_inflight": test_abort_inflight();
         "repeat_pdu": test_repeat_pdu();
+        "empty_group": test_empty_group();
+        "abort_issue": test_abort_issue();
+        "bypass_write": test_bypass_write();
         "ahb_post_reset": test_ahb_post_reset();
         "ahb_reset_exit": test_ahb_reset_exit();
         "connections": test_connections();
@@ -1615,8 +1921,8 @@
         feeder();
       join_none
       if (name == "directed")
-        names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "ahb_post_reset",
-                 "ahb_reset_exit", "connections"};
+        names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "empty_group",
+                 "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "connections"};
       else begin
         int first;
         first = 0;
