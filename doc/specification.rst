@@ -1112,6 +1112,20 @@ is selected with ``+test=NAME``.
        with unwritten bytes
    * - ``ahb_post_reset``
      - an AHB access in the first cycle after ``ahb_hresetn`` rises is captured and served
+   * - ``ahb_reset_exit``
+     - AHB accesses in each of the first four cycles after an AHB reset, another slave's wait states across the
+       reset's end, and a core read after a reset that cut one
+   * - ``connections``
+     - every connection through every issue read port, each with its own window, a read that fills the window
+       exactly, configuration writes while bytes are outstanding, and a header digest error on each
+   * - ``empty_group``
+     - a read whose path group loses its last enabled member, by ``ABORT``, by an error with a software
+       disable, and while it waits for room; it ends with ``NOPATH`` and the next read goes ahead
+   * - ``abort_issue``
+     - ``ABORT`` writes and header errors moved one cycle at a time around an issue choice on the only member
+   * - ``bypass_write``
+     - PDUs back to back on one slot while another requester writes the sub-command table in the edge after the
+       first one's write-back
 
 Two Murphi models check the protocol before its RTL, each at the smallest size at which requests collide:
 
