@@ -65,4 +65,9 @@ The debit loop also falls 6.2 ps short of the 70 ps that the ECO's clamp needs. 
 registers an edge earlier have 40.7 and 46.9 ps. The flow's promotion to SLVT runs after each repair but not after
 detailed routing, where the loop lost its margin.
 
+Two mutants of the 30 survive, in S1 and again with the directed tests added afterwards. One holds row 61's
+credit enable at 1 in a debit cycle: the row holds a wrong value for one cycle, the repeated credit then writes
+the right one, and no read port reads the row in that cycle. The other holds ``lk_hit`` at 0 in a cycle in which
+nothing reads it. Neither changes a port, so no test can catch them.
+
 All open items stand in ``signoff/pending`` with these figures.
