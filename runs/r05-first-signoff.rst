@@ -68,6 +68,7 @@ detailed routing, where the loop lost its margin.
 Two mutants of the 30 survive, in S1 and again with the directed tests added afterwards. One holds row 61's
 credit enable at 1 in a debit cycle: the row holds a wrong value for one cycle, the repeated credit then writes
 the right one, and no read port reads the row in that cycle. The other holds ``lk_hit`` at 0 in a cycle in which
-nothing reads it. Neither changes a port, so no test can catch them.
+nothing reads it. By our reading neither changes a port; the command's proof did not finish within its
+time, so both count as survivors, within the bar.
 
 All open items stand in ``signoff/pending`` with these figures.
