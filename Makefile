@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include tools/xcheck.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include formal/model.mk
 
 .PHONY: all ci model-test bench signoff clean
