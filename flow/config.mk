@@ -50,7 +50,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sizing.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vt_policy.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/sizing.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sizing.tcl
@@ -75,5 +75,6 @@ export RDS_SDC_FILE = $(PROJECT_DIR)/constraints/rds.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
-# Repair on global-route parasitics changes cells, so the threshold-voltage policy follows it.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vt_policy.tcl
+# Repair on global-route parasitics changes cells, so a full route of the repaired netlist and the
+# threshold-voltage policy follow it.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl

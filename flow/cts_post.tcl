@@ -6,6 +6,7 @@ detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
 source $flow_dir/constraints.tcl
+source $flow_dir/loop_target.tcl
 estimate_parasitics -placement
 
 # SETUP REPAIR

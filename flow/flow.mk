@@ -15,9 +15,9 @@ BUMP_PITCH ?= 19.44
 BUMP_PAD ?= 16
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
     sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl net_groups.tcl fastroute.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
-CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl constraints.tcl clock_report.tcl)
-GRT_SCRIPTS = $(addprefix flow/,vt_policy.tcl report_timing.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl loop_target.tcl global_place_post.tcl spares.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl loop_target.tcl constraints.tcl clock_report.tcl)
+GRT_SCRIPTS = $(addprefix flow/,global_route_post.tcl vt_policy.tcl report_timing.tcl)
 VIEW_SCRIPTS = $(addprefix flow/,views.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)
 VIEWS_DIR ?= build/views
 
@@ -106,24 +106,43 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_1_grt,FF,$(FLOW_REPORTS)/5_1_grt_timing_ff.txt,global_routing,$(FLOW_REPORTS)/5_1_grt_clock_ff.txt)
 	$(call STAGE_IMAGE,$(FLOW_RESULTS)/5_1_grt,$(FLOW_WORK)/grt.png,false)
 	@test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "grt: no global route"; exit 1; }
-	@$(GRT_GATE) $(FLOW_LOGS)/5_1_grt.log $(FLOW_REPORTS)/congestion_post_recover_power.rpt || { rm -f $@; exit 1; }
+	@$(GRT_GATE) $(FLOW_LOGS)/5_1_grt.log $(FLOW_REPORTS)/congestion_final.rpt || { rm -f $@; exit 1; }
 
 # DETAILED ROUTE
-# Detailed routing and filler cells, timed per corner on extracted parasitics. The router's own
-# violation report must exist and list nothing.
+# Detailed routing and filler cells, then the routed ECO stage: the threshold policy and hold repair
+# on extracted parasitics, with incremental routing of the nets that it changes. 5_3_fillcell.odb
+# keeps the routed database before the ECO and 5_route.odb the one after it. Each routing step
+# writes a violation report, which must exist and list nothing.
 route: $(FLOW_RESULTS)/5_route.def
 
-$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_1_grt.def
-	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_route_timing_* \
-	    $(FLOW_REPORTS)/5_route_clock_*
+ECO_HOLD_MARGIN ?= 5
+ROUTE_ECO_SCRIPTS = $(addprefix flow/,route_eco.tcl vt_policy.tcl layer_rc.tcl config.mk)
+# The threshold policy's settings, from the flow's configuration.
+ROUTE_ECO_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk)
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.def
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt
 	$(ORFS) route
+	@test -f $(FLOW_REPORTS)/5_route_drc.rpt || { echo "route: no violation report from the router"; exit 1; }
+	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_route_drc.rpt); \
+	    echo "route: $$count router violations"; test $$count -eq 0 || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_ECO_SCRIPTS)
+	rm -f $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_route_timing_* $(FLOW_REPORTS)/5_route_clock_*
+	mkdir -p $(FLOW_LOGS)
+	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_DB=$(FLOW_RESULTS)/5_route.odb \
+	    ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(ROUTE_ECO_VARS) \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/route_eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	@test -f $(FLOW_REPORTS)/5_4_eco_drc.rpt || { echo "route eco: no violation report from the router"; exit 1; }
+	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_4_eco_drc.rpt); \
+	    echo "route eco: $$count router violations"; test $$count -eq 0 || exit 1
+	@grep "^route eco:" $(FLOW_LOGS)/5_4_eco.log
 	$(call STAGE_DEF,$(FLOW_RESULTS)/5_route)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_route,SS,$(FLOW_REPORTS)/5_route_timing_ss.txt,extraction,$(FLOW_REPORTS)/5_route_clock_ss.txt)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_route,FF,$(FLOW_REPORTS)/5_route_timing_ff.txt,extraction,$(FLOW_REPORTS)/5_route_clock_ff.txt)
 	$(call STAGE_IMAGE,$(FLOW_RESULTS)/5_route,$(FLOW_WORK)/route.png,false)
-	@test -f $(FLOW_REPORTS)/5_route_drc.rpt || { echo "route: no violation report from the router"; exit 1; }
-	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_route_drc.rpt); \
-	    echo "route: $$count router violations"; test $$count -eq 0 || { rm -f $@; exit 1; }
 
 # FINAL
 # Final database, DEF for sign-off, netlist and SPEF, and the GDS merged by KLayout with the

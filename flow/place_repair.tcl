@@ -2,6 +2,7 @@
 # estimate, and the threshold-voltage policy follows each repair. The policy sets SLVT cells that
 # a repair left outside the allowed cones back to LVT, so a second round wins back what that costs.
 set flow_dir [file dirname [info script]]
+source $flow_dir/loop_target.tcl
 source $flow_dir/vt_policy.tcl
 
 # SETUP REPAIR

@@ -95,10 +95,13 @@ set promoted 0
 set margin [expr {[info exists ::env(VT_PROMOTE_SLACK)] ? $::env(VT_PROMOTE_SLACK) : 0}]
 set ceiling [expr {[info exists ::env(VT_SLVT_SHARE)] ? $::env(VT_SLVT_SHARE) : 30}]
 if {[vt_placed]} {
-    if {[grt::have_routes]} {
-        estimate_parasitics -global_routing
-    } else {
-        estimate_parasitics -placement
+    # The routed ECO stage has extracted parasitics in place already.
+    if {![info exists ::vt_keep_parasitics]} {
+        if {[grt::have_routes]} {
+            estimate_parasitics -global_routing
+        } else {
+            estimate_parasitics -placement
+        }
     }
     lassign [vt_cells] cells slvt
     set room [expr {int($cells * $ceiling / 100.0) - $slvt}]

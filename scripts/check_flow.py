@@ -17,7 +17,7 @@ STAGES = [
                           "3_5_place_dp"]),
     ("cts", "4_cts", ["4_1_cts"]),
     ("grt", "5_1_grt", ["5_1_grt"]),
-    ("route", "5_route", ["5_2_route", "5_3_fillcell"]),
+    ("route", "5_route", ["5_2_route", "5_3_fillcell", "5_4_eco"]),
     ("final", "6_final", ["6_1_fill", "6_report"]),
 ]
 FLOORPLAN_LOGS = ["1_synth", "2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapcell", "2_4_floorplan_pdn"]
@@ -211,41 +211,51 @@ def check_later_stage(report, flow, reached):
                     f"{': ' + errors[0] if errors else ''}")
 
 
-def check_congestion(report, flow):
-    """The router writes its congestion report only where gcell edges are over capacity, and the flow
-    goes on to detailed routing only without one."""
-    path = flow.report("congestion_post_recover_power.rpt")
-    if not os.path.isfile(path) or os.path.getmtime(path) < os.path.getmtime(flow.result("4_cts.odb")):
-        report.item("routing", True, "no congestion report from this global route, so no edge is over capacity")
+def check_congestion(report, flow, texts):
+    """The stage ends with a full global route of the repaired netlist. The router writes congestion
+    markers only where gcell edges are over capacity; where it stored none (GRT-1279), the report that it
+    names holds an earlier route's markers. The flow goes on to detailed routing only without markers."""
+    path = flow.report("congestion_final.rpt")
+    log = texts[flow.log("5_1_grt")]
+    last = log.rfind(path)
+    if last < 0:
+        raise CheckError(f"{flow.log('5_1_grt')} writes no congestion report {path}")
+    if "GRT-1279" in log[last:]:
+        report.item("routing", True, "the final global route stored no congestion markers (GRT-1279)")
         return
     places = [line for line in report.read(path, "congestion report").splitlines()
               if line.startswith("violation type")]
     if not places:
         raise CheckError(f"{path}: no 'violation type' line")
-    report.item("routing", False, f"{len(places)} congested places in the global route, where the flow stops")
+    report.item("routing", False, f"{len(places)} congested places in the final global route, where the flow stops")
+
+
+# The route stage routes twice: the detailed route, and the routed ECO's incremental route of the nets
+# that it changed. Each writes a violation report and counts its violations in its log.
+ROUTINGS = [("5_route_drc.rpt", "5_2_route", "5_1_grt.odb"), ("5_4_eco_drc.rpt", "5_4_eco", "5_3_fillcell.odb")]
 
 
 def check_drc(report, flow, texts):
-    path = flow.report("5_route_drc.rpt")
-    text = report.read(path, "router violation report")
-    if os.path.getmtime(path) < os.path.getmtime(flow.result("5_1_grt.odb")):
-        raise CheckError(f"{path} is older than the global route")
-    lines = [line for line in text.splitlines() if line.strip()]
-    violations = [line for line in lines if line.startswith("violation type")]
-    if lines and not violations:
-        raise CheckError(f"{path}: {len(lines)} lines and no 'violation type' line")
-    route_log = texts[flow.log("5_2_route")]
-    counts = ROUTER_VIOLATIONS.findall(route_log)
-    if not counts:
-        raise CheckError(f"{flow.log('5_2_route')}: no final count of router violations")
-    kinds = {}
-    for line in violations:
-        kind = line.split(":", 1)[-1].strip()
-        kinds[kind] = kinds.get(kind, 0) + 1
-    detail = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
-    report.item("drc", not violations and int(counts[-1]) == 0,
-                f"{len(violations)} violations in {os.path.basename(path)}{' (' + detail + ')' if detail else ''}, "
-                f"the router's last count {counts[-1]}")
+    for report_name, log_name, before in ROUTINGS:
+        path = flow.report(report_name)
+        text = report.read(path, "router violation report")
+        if os.path.getmtime(path) < os.path.getmtime(flow.result(before)):
+            raise CheckError(f"{path} is older than {before}")
+        lines = [line for line in text.splitlines() if line.strip()]
+        violations = [line for line in lines if line.startswith("violation type")]
+        if lines and not violations:
+            raise CheckError(f"{path}: {len(lines)} lines and no 'violation type' line")
+        counts = ROUTER_VIOLATIONS.findall(texts[flow.log(log_name)])
+        if not counts:
+            raise CheckError(f"{flow.log(log_name)}: no final count of router violations")
+        kinds = {}
+        for line in violations:
+            kind = line.split(":", 1)[-1].strip()
+            kinds[kind] = kinds.get(kind, 0) + 1
+        detail = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+        report.item("drc", not violations and int(counts[-1]) == 0,
+                    f"{len(violations)} violations in {os.path.basename(path)}{' (' + detail + ')' if detail else ''}, "
+                    f"the router's last count {counts[-1]}")
 
 
 # SESSION ON THE STAGE DATABASE
@@ -463,7 +473,7 @@ def run(args):
     texts = check_logs(report, flow, reached)
     check_later_stage(report, flow, reached)
     if stage == "grt":
-        check_congestion(report, flow)
+        check_congestion(report, flow, texts)
     if stage in ROUTED:
         check_drc(report, flow, texts)
     else:
@@ -502,7 +512,7 @@ def make_bad_copy(source, target):
     rewrite(timing, text)
     append(copy.log("1_synth"), "[WARNING STA-0366] port 'pdu_tvalid_late' not found.\n")
     if stage in ROUTED:
-        append(copy.report("5_route_drc.rpt"),
+        append(copy.report(ROUTINGS[-1][0]),
                "violation type: Short\n\tsrcs: net100 net101\n\tbbox = ( 10.0, 10.0 ) - ( 10.1, 10.1 ) on Layer M3\n")
     return stage
 

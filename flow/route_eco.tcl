@@ -1,0 +1,125 @@
+set flow_dir [file dirname [info script]]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# BOTH CORNERS
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach vt {LVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+read_db $::env(STAGE_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(RDS_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $flow_dir/layer_rc.tcl
+
+proc eco_extract {name} {
+    set spef [file rootname $::env(ECO_DB)]_$name.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {what} {
+    puts "route eco: $what, worst over SS and FF"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -min
+}
+
+eco_extract before
+eco_report before
+
+# FILLER CELLS
+set fill_pattern {^(FILLER|FILLERxp5|DECAP)}
+set fillers 0
+set fill_masters {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp $fill_pattern $master_name]} {
+        regsub {_ASAP7_75t_S?L$} $master_name {} base
+        dict set fill_masters ${base}_ASAP7_75t_L 1
+        dict set fill_masters ${base}_ASAP7_75t_SL 1
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "route eco: $fillers filler cells removed ([join [dict keys $fill_masters] {, }])"
+
+# THRESHOLD VOLTAGES
+set ::vt_keep_parasitics 1
+source $flow_dir/vt_policy.tcl
+eco_report "after the threshold policy"
+
+# HOLD REPAIR
+# Hold buffers go into the gaps of the filler cells while every other cell stays locked, and only the
+# nets on their pins are routed again.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+
+# PLACEMENT OF THE NEW CELLS
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "route eco: [llength $changed] cells added or resized by hold repair"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTING
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(ECO_DRC_REPORT) \
+    -droute_end_iter 64 -verbose 1
+
+# FILLER CELLS AND SUPPLIES
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement -verbose
+
+eco_extract after
+eco_report after
+write_db $::env(ECO_DB)
