@@ -1,6 +1,7 @@
 # Feed points of the supply nets for sign-off's drop analysis: the chip's bumps stand on a square
 # grid of BUMP_PITCH um over the die, VDD and VSS alternating, and each bump feeds the M9 straps of
-# its net that lie under its pad of BUMP_PAD um. Writes the [power] sources to POWER_SOURCES.
+# its net that lie under its square pad of BUMP_PAD um, over the pad's height. Writes the [power]
+# sources to POWER_SOURCES.
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,7 +23,8 @@ proc m9_straps {net_name} {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
                 lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+                    [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
             }
         }
     }
@@ -46,10 +48,15 @@ foreach net_name {VDD VSS} parity {0 1} straps [list $vdd_straps $vss_straps] {
             if {($column + $row) % 2 != $parity} continue
             set bump_x [expr {$x0 + $column * $pitch}]
             set bump_y [expr {$y0 + $row * $pitch}]
+            # The pad lands on each strap of its net that it covers, along the whole of its height, so
+            # the strap is fed at points one strap width apart over that height.
             foreach strap $straps {
-                lassign $strap x bottom top
-                if {abs($x - $bump_x) <= $pad / 2.0 && $bump_y >= $bottom && $bump_y <= $top} {
-                    lappend points [format {["M9", %.3f, %.3f]} $x $bump_y]
+                lassign $strap x bottom top width
+                if {abs($x - $bump_x) > $pad / 2.0} continue
+                set first [expr {max($bump_y - $pad / 2.0, $bottom) + $width / 2.0}]
+                set last [expr {min($bump_y + $pad / 2.0, $top) - $width / 2.0}]
+                for {set y $first} {$y <= $last + 1e-6} {set y [expr {$y + $width}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
                 }
             }
         }
