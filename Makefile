@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include tools/xcheck.mk
 include flow/flow.mk
+include flow/eco.mk
 include tools/equiv.mk
 include formal/model.mk
 

@@ -1,0 +1,304 @@
+set flow_dir [file dirname [info script]]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# BOTH CORNERS
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach vt {LVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+read_db $::env(STAGE_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $flow_dir/layer_rc.tcl
+
+# PATCH COMMANDS
+namespace eval eco {
+    variable created {}
+    variable touched {}
+}
+
+proc eco::find_net {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ ""} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    error "eco: no net $name"
+}
+
+proc eco::find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
+proc eco::touch {net} {
+    variable touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+    }
+}
+
+proc eco::net {name} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "eco: net $name exists"
+    }
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco::cell {name master_name} {
+    variable created
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "eco: cell $name exists"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    lappend created $inst
+}
+
+proc eco::pin {cell pin net_name} {
+    set iterm [[eco::find_inst $cell] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $cell has no pin $pin"
+    }
+    eco::touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    set net [eco::find_net $net_name]
+    $iterm connect $net
+    eco::touch $net
+}
+
+proc eco::move_loads {net_name new_name keep} {
+    set net [eco::find_net $net_name]
+    set new [eco::find_net $new_name]
+    set kept [lmap name $keep {[eco::find_inst $name] getName}]
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $kept} continue
+        $iterm disconnect
+        $iterm connect $new
+        incr moved
+    }
+    foreach bterm [$net getBTerms] {
+        error "eco: $net_name drives port [$bterm getName], which move_loads does not move"
+    }
+    if {!$moved} {
+        error "eco: $net_name has no load to move"
+    }
+    eco::touch $net
+    eco::touch $new
+}
+
+# The new flops take the clock leaf and the scan enable of a register of their unit, and join its
+# scan chain just ahead of it.
+proc eco::join {register_name flop_names} {
+    set register [eco::find_inst $register_name]
+    set clock [[$register findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [$driver getName]]} {
+        error "eco: the clock of $register_name comes from [expr {$driver eq "" ? "no cell" : [$driver getName]}], not a tree buffer"
+    }
+    set enable [[$register findITerm SE] getNet]
+    set chain [[$register findITerm SI] getNet]
+    foreach name $flop_names {
+        set flop [eco::find_inst $name]
+        [$flop findITerm CLK] connect $clock
+        [$flop findITerm SE] connect $enable
+        [$flop findITerm SI] connect $chain
+        eco::touch $chain
+        set chain [[$flop findITerm QN] getNet]
+    }
+    [$register findITerm SI] disconnect
+    [$register findITerm SI] connect $chain
+    eco::touch $clock
+    eco::touch $enable
+    eco::touch $chain
+}
+
+# FILLER CELLS
+set fill_masters {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|FILLERxp5|DECAP)} $master_name]} {
+        regsub {_ASAP7_75t_S?L$} $master_name {} base
+        dict set fill_masters ${base}_ASAP7_75t_L 1
+        dict set fill_masters ${base}_ASAP7_75t_SL 1
+        odb::dbInst_destroy $inst
+    }
+}
+
+# PATCH
+# The gate-level patch of scripts/eco_plan.py. Every base cell stays where it is; the new cells go into
+# the gaps of the filler cells.
+set base_cells {}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+source $::env(ECO_PATCH)
+global_connect
+puts "eco: [llength $eco::created] cells added, [dict size $eco::touched] nets touched"
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the centre of the placed cells that share its nets, base cells first, then
+# new cells placed in an earlier round; detailed placement then makes them legal.
+set unplaced $eco::created
+for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
+    set placed_now {}
+    foreach inst $unplaced {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[[$iterm getMTerm] getName] in {SI SE CLK} || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                if {$round == 0 && ![dict exists $base_cells [$neighbour getName]]} continue
+                lassign [$neighbour getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} {
+            lappend placed_now [list $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+    foreach entry $placed_now {
+        lassign $entry inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced [lmap inst $unplaced {expr {[$inst isPlaced] ? [continue] : $inst}}]
+}
+if {[llength $unplaced]} {
+    error "eco: no place found for [[lindex $unplaced 0] getName] and [expr {[llength $unplaced] - 1}] more"
+}
+
+proc eco_lock_and_place {base_cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+eco_lock_and_place $base_cells
+
+# ROUTING OF THE PATCH
+proc eco_route {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(ECO_DRC_REPORT) \
+        -droute_end_iter 64 -verbose 1
+}
+eco_route $eco::touched
+
+# HOLD REPAIR
+set ::clock_tree_built 1
+read_sdc $::env(RDS_SDC_FILE)
+set_propagated_clock [all_clocks]
+proc eco_extract {name} {
+    set spef [file rootname $::env(ECO_DB)]_$name.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+eco_extract patched
+puts "eco: patched and routed, worst over SS and FF"
+report_worst_slack -max
+report_worst_slack -min
+
+# THRESHOLD VOLTAGES
+# The clamp puts the underflow condition in front of every result bit's fan-out. Cells of the SLVT
+# units on paths under VT_PROMOTE_SLACK go to SLVT; a twin keeps the footprint, so nothing moves.
+set ::vt_keep_parasitics 1
+source $flow_dir/vt_policy.tcl
+puts "eco: after the threshold policy, worst over SS and FF"
+report_worst_slack -max
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        if {![dict exists $before $name]} {
+            lappend eco::created $inst
+        }
+    }
+}
+puts "eco: [llength $changed] cells added or resized by hold repair"
+set frozen {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0} {
+        dict set frozen [$inst getName] 1
+    }
+}
+eco_lock_and_place $frozen
+set hold_nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set hold_nets [$net getName] $net
+        }
+    }
+}
+eco_route $hold_nets
+
+# FILLER CELLS AND SUPPLIES
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement -verbose
+
+eco_extract final
+puts "eco: final, worst over SS and FF"
+report_worst_slack -max
+report_worst_slack -min
+puts "eco: [llength $eco::created] cells added in all"
+write_db $::env(ECO_DB)
