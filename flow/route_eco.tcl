@@ -61,14 +61,33 @@ set ::vt_keep_parasitics 1
 source $flow_dir/vt_policy.tcl
 eco_report "after the threshold policy"
 
-# HOLD REPAIR
-# Hold buffers go into the gaps of the filler cells while every other cell stays locked, and only the
-# nets on their pins are routed again.
+# PORT BUFFERS, SLEW AND HOLD
+# Repair behind the tree can take out an input's port buffer (cmd_valid in run R06), so an input that
+# drives anything but one buffer gets one again. Slew is held under 300 ps, inside sign-off's 320 ps,
+# since hold buffers on long wires to the staging macros broke it. New and resized cells go into the
+# gaps of the filler cells while every other cell stays locked, and only the nets on their pins are
+# routed again.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+        -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+        -location $location -buffer_name port_buffer -net_name port_buffer_net
+    puts "route eco: port buffer on [$bterm getName]"
+}
+set_max_transition 300 [current_design]
+repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 
 # PLACEMENT OF THE NEW CELLS
@@ -79,7 +98,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "route eco: [llength $changed] cells added or resized by hold repair"
+puts "route eco: [llength $changed] cells added or resized by the repairs"
 
 set locked {}
 foreach inst [$block getInsts] {
