@@ -159,9 +159,11 @@ Second review
        credit is lost, the count is one segment low and a later debit flags a false underflow. The clear also
        meets configuration writes on the shared port
      - medium
-     - Open until the ECO is timed. The specification states the fallback rule. Issue credits to the underflowed
+     - Open. The clamp, timed on the routed base of run R06, misses setup by 151 ps, so the ECO takes the
+       fallback, which is not built yet. The specification states its rule. Issue credits to the underflowed
        connection are held one more cycle, and the clear has priority over configuration writes
-     - placement timing run of the ECO variant, which decides whether the fallback is used
+     - the clamp's timing on the routed base (``make eco-layout``, run R06); the pipeline model's ECO
+       configuration
 
 Architecture changes
 --------------------
@@ -185,3 +187,11 @@ Architecture changes
        and the middle of the core carries the logic and the west-to-east datapath. Global route has no overflow
        and detailed routing no violation
      - runs R03 and R04, and the floorplan check
+   * - AC-2
+     - The clamp ECO puts the underflow condition in front of all 24 result bits. The condition arrives after the
+       last sum bit and drives 24 gates, and the low bits' fan-out trees were sized for sums that come up to 200 ps
+       earlier. The loops' 70 ps reserve, measured on the slowest bit, does not cover this: on the routed base the
+       clamp misses by 151 ps at SS while the loops hold 118 and 128 ps
+     - high
+     - The ECO uses the fallback that the specification describes (SR-6), which adds nothing to the loop
+     - run R06, ``make eco-layout``

@@ -135,9 +135,11 @@ What the integrator provides
   partner's first cell. Other drivers or loads must be timed again with the views.
 - The clock at the south pin with the neighbours' latency matched, as under Clocks.
 - The two resets, asynchronous and glitch free, each with its clock running for the release.
-- Supply on the M9 straps. The block's static drop, about 4 mV of the 14 mV limit by the estimate, is measured
-  from those pins. The chip's drop down to them comes on top and must fit in the chip's share of the supply
-  budget. The estimate draws 267 mW at TT, 381 mA per rail at 0.7 V, of which the 40 SRAM macros take 200 mW.
+- Supply on the M9 straps from bumps on a 19.44 um grid, VDD and VSS alternating, with 16 um pads. The block's
+  static drop is measured from those bumps. At the sign-off analysis's macro power (13.5 mW a macro) it reaches
+  2.8% on VDD and 2.4% on VSS at the die-edge ends of the pin channels (run R06), and the block estimate at 5 mW
+  a macro draws 267 mW at TT, 381 mA per rail at 0.7 V. A coarser bump grid sees more drop, which is the chip's
+  to budget.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
@@ -188,5 +190,5 @@ Known limits
 - The SRAMs are the kit's fakeregfile_128x64 and fakeram_256x64. They have abstract views and typical-only timing,
   no layout in the GDS, no built-in self-test, and they are outside the scan chains. Each figure that involves
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
-- The block's drop figure assumes a feed along the full M9 straps. A chip that feeds them at discrete points sees
-  more drop, which is the chip's to budget.
+- The ECO revision is not built. The clamp ECO, timed on the routed base, misses setup by 151 ps, so the ECO
+  takes the fallback of the specification, which clears the row one cycle after the underflow.

@@ -222,8 +222,11 @@ The restructuring was proved cycle-exact by comparing every port at every clock 
 copies were checked against their rows at every use in a simulation with assertions.
 
 Both loops must close with at least 70 ps of setup slack at SS, placed and routed. The reserve pays for the ECO's
-clamp (*Bordeaux-RDS design review*, DR-5 and DR-8). Cells of the loops' units on paths with less than 80 ps of
-slack are moved to SLVT after each repair, since repair alone stops at zero slack.
+clamp (*Bordeaux-RDS design review*, DR-5 and DR-8). Repair alone stops at zero slack, so layout times the paths
+from the count registers to the rows 70 ps short of the period (a constraint of the flow only, which sign-off
+and the views do not read), and cells of the loops' units on paths with less than 80 ps of slack are moved to
+SLVT after each repair and on the routed layout. Run R07 holds 128 ps on the debit loop and 118 ps on the credit
+loop.
 
 We estimate the loop from the kit's SS Liberty (0.63 V, 100 C) of the SLVT sequential, simple, AO and OA cells and
 of the SLVT inverters and buffers, interpolated at each stage's input slew and load. Loads are the receivers' pin
@@ -328,9 +331,10 @@ buffer, and the AND2 sits between the sum and the fan-out. In series, the buffer
 and the AND2x2 cost 62.9 ps in SLVT at SS, 66 ps derated, and 95 ps in RVT. Where the borrow's buffer runs beside
 the sum gate, the added delay falls to about 21 ps. With the serial cost, the ECO loop would keep about +2 ps.
 
-We therefore time the ECO's RTL patch as a variant at trial placement (*Bordeaux-RDS design review*, DR-5). If
-the base holds 70 ps there, the ECO clamps in the loop. Otherwise the ECO uses the fallback described under ECO
-readiness, which puts nothing into the loop.
+We therefore time the ECO's patch on the routed base (*Bordeaux-RDS design review*, DR-5). If the clamp meets
+the clock there, the ECO clamps in the loop. Otherwise the ECO uses the fallback described under ECO readiness,
+which puts nothing into the loop. On the base of run R06 the clamp misses by 151 ps (ECO readiness), so the
+fallback applies.
 
 The eight slot bits of a row are set and clear flops. The issue sets a bit and the ingress clears a bit through
 separate enables, both applied to the current value, so an allocation and a release on one connection in the
@@ -848,8 +852,8 @@ macro rows (R0, MY, MX and R180). Widths and pitches are per net (a VDD and a VS
    * - M5
      - vertical
      - 0.12
-     - 5.4, and 1.08 over the macros
-     - 4%, 22% over the macros
+     - 2.7, and 1.08 over the macros
+     - 7%, 22% over the macros
    * - M6
      - horizontal
      - 0.288
@@ -962,12 +966,20 @@ drop in the pin channels.
 
 The macro rows set the grid, with 10.2 mV of margin. The M7 straps at the 5.4 um pitch of M6 cut the M6 step to a
 quarter and the M7 step to half of what a 10.8 um pitch gives, at the cost of another 5% of M7. In dense logic
-the M5 straps and the vias below them are the largest steps.
+the M5 straps and the vias below them are the largest steps. The stacks from M2 to M5 keep M3 and M4 on their
+tracks at minimum width, since one stands on each rail under each M5 strap.
 
-**These are estimates. The layout's IR analysis at the workload's power replaces them.** It feeds the grid over the
-block pins on their highest layer. The platform's RC setup gives M8 and M9 no resistance, so the flow's drop
-analysis takes those two layers from the extraction rules. The chip's drop down to the M9 pins comes on top of this
-block's 2% and is the chip's budget. No IR analysis has been run on a layout yet (run R04).
+These are estimates, made for 5 mW a macro. The sign-off analysis measures the layout at the workload's power
+and feeds the grid at the chip's bumps: a square grid of 19.44 um over the die, VDD and VSS alternating, each
+bump a 16 um pad that lands on the M9 straps of its net along its whole height. It counts each macro's Liberty
+power, 8.5 mW on average, plus the 5 mW of the specification's limits, 13.5 mW a macro and 538 mW for the 40.
+
+At that power the macros sit at 11 to 16 mV and the drop passes 2% only at the die-edge ends of the pin
+channels, where the SRAM clock buffers stand at the macros' clock pins. Run R05, with M5 at 5.4 um, fed some
+channel rails from one end and dropped 33.6 mV there (4.80%). M5 at 2.7 um reaches both ends of every channel's
+rails and took the worst VDD drop to 19.5 mV (2.78%) in run R06. The remaining excess follows from the macro
+power that the analysis counts, which is 2.7 times what the requirements assume. The chip's drop down to the M9
+pins comes on top of this block's share and is the chip's budget.
 
 Port budgets
 ------------
@@ -1047,14 +1059,26 @@ The base revision prepares it:
   the connection with it.
 - ``UNDERFLOW_INFO`` is reserved and reads zero. Core registers reach the AHB side through one read path, so the
   ECO adds only core-domain flops and read terms.
-- Spare gates are spread near the connection state and the register block, and local density there leaves room
-  for about 200 added cells.
+- 60 spare gates (inverters, buffers, NAND, NOR, AND, OR, XOR, AO22, AOI22 and OA22) stand in three clusters of
+  20, two beside the connection state and one beside the register block, each with a tie cell that holds the
+  inputs low. They are placed after the first full global placement and are dont_touch. There is no spare flop.
 - The window loops keep the reserve that the clamp needs (see Window loops).
 
-The clamp ECO needs about 70 instances: 24 AND2 gates and two buffers for the clamp, 8 flops with their enable
-selects for the flag and connection, about 10 read terms and about 10 hold buffers.
+The clamp ECO is a script on the base's final database (``make eco-layout``). The nets that it needs are found
+in the base netlist by their function, by a bit-parallel simulation from random register values, since only the
+registers keep their names: the underflow condition (borrow or excess) and, for each of the 24 result bits, the
+net where the subtractor makes it. The patch has 94 cells: an OR with the condition on each result bit, whose
+net carries the complement, a buffer for the condition, the 15 flops of ``underflow_conn``, the flag and
+``underflow_info_conn`` with their next-state gates, the address decode, the clear and the read terms. The new
+flops take the clock leaf, scan enable and chain position of a register of their unit that has no enable.
 
-If trial placement shows that the base cannot hold 70 ps, the ECO instead clears the row one cycle after the
+Timed on the routed base of run R06, the clamp misses setup by 151 ps at SS, though the loops hold 118 and 128
+ps there. The condition arrives about 45 ps after the last sum bit and then drives 24 gates, and every result
+bit waits for it. The low bits' fan-out trees, which the base sized for sums that arrive up to 200 ps earlier,
+then lie on the worst paths. The loop reserve measures the slowest bit only, so it does not show this cost.
+By the rule below the ECO therefore uses the fallback, which puts nothing into the loop.
+
+Where the base cannot hold the clamp, the ECO instead clears the row one cycle after the
 underflow through the configuration write port, and its specification states that for one cycle the count reads
 the wrapped value. The issue sees no room on that connection in that cycle, which is safe. The clear can meet a
 credit that waited one cycle behind the underflowing debit. The fallback therefore follows two rules:

@@ -68,3 +68,23 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 92,616
      - :doc:`r05-first-signoff`
+   * - R06
+     - 94c59f6 (flow), 77bd5c8 (RTL)
+     - GDS and views, whole sign-off S2
+     - +11.99 (flow), +16.9 (sign-off)
+     - 0
+     - +5.81 (flow, FF), +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 93,136
+     - :doc:`r06-grid-loops-eco`
+   * - R07
+     - d6b3648 (flow), 77bd5c8 (RTL)
+     - GDS and views, whole sign-off S3
+     - +11.99 (flow), +16.9 (sign-off)
+     - 0
+     - +3.13 (flow, FF), +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 93,224
+     - :doc:`r06-grid-loops-eco`
