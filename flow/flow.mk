@@ -116,6 +116,7 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 route: $(FLOW_RESULTS)/5_route.def
 
 ECO_HOLD_MARGIN ?= 5
+ECO_SKEW_TARGET ?= 57
 ROUTE_ECO_SCRIPTS = $(addprefix flow/,route_eco.tcl vt_policy.tcl layer_rc.tcl config.mk)
 # The threshold policy's settings, from the flow's configuration.
 ROUTE_ECO_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk)
@@ -131,7 +132,7 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_ECO_SCRIPT
 	rm -f $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_route_timing_* $(FLOW_REPORTS)/5_route_clock_*
 	mkdir -p $(FLOW_LOGS)
 	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_DB=$(FLOW_RESULTS)/5_route.odb \
-	    ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
 	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(ROUTE_ECO_VARS) \
 	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/route_eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }

@@ -61,17 +61,83 @@ set ::vt_keep_parasitics 1
 source $flow_dir/vt_policy.tcl
 eco_report "after the threshold policy"
 
+# CHANGES FROM HERE ON
+# Every cell added or resized below is placed and routed again at the end.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# CLOCK SKEW
+# Skew is judged as the spread of the late arrivals at SS over every core_clk sink, and the routed tree
+# of run R07 read 61.2 ps there because one drain leaf of eight flops came 1.8 ps earlier than the rest.
+# A leaf buffer whose earliest sink lies more than ECO_SKEW_TARGET below the latest sink is taken one
+# size down, up to three rounds. Only early leaves change, so the latest arrival stays where it is.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set skew_target $::env(ECO_SKEW_TARGET)
+
+# Flop clock pins and the macros' clock pins, as the clock-tree check counts them
+proc core_clk_sinks {block} {
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} continue
+        if {![$master isBlock] && [$inst findITerm CLK] eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin_name [[$iterm getMTerm] getName]
+            if {![$master isBlock] && $pin_name ne "CLK"} continue
+            set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+            if {$pin eq ""} continue
+            if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} continue
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+set sinks [core_clk_sinks $block]
+for {set round 1} {$round <= 3} {incr round} {
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    set earliest {}
+    foreach pin $sinks {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set leaf [get_cells -of_objects $driver]
+        if {![string match clkbuf_leaf_* [get_full_name $leaf]]} continue
+        set late [get_property $pin arrival_max_rise]
+        set name [get_full_name $leaf]
+        if {![dict exists $earliest $name] || $late < [dict get $earliest $name]} {
+            dict set earliest $name $late
+        }
+    }
+    set resized 0
+    dict for {name late} $earliest {
+        if {$latest - $late <= $skew_target} continue
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        regexp {^(BUFx[0-9]+f?)_(.*)$} $master -> size suffix
+        set index [lsearch -exact $buffer_sizes $size]
+        if {$index < 1} continue
+        set smaller [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index - 1}]]_$suffix]
+        if {$smaller eq "NULL"} continue
+        $inst swapMaster $smaller
+        puts [format "route eco: clock leaf %s %s to %s, earliest sink %.1f ps below the latest" \
+            $name $master [$smaller getName] [expr {$latest - $late}]]
+        incr resized
+    }
+    if {!$resized} break
+}
+set spread [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]] \
+    - [tcl::mathfunc::min {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]}]
+puts [format "route eco: core_clk late arrival spread %.1f ps over %d sinks" $spread [llength $sinks]]
+
 # PORT BUFFERS, SLEW AND HOLD
 # Repair behind the tree can take out an input's port buffer (cmd_valid in run R06), so an input that
 # drives anything but one buffer gets one again. Slew is held under 300 ps, inside sign-off's 320 ps,
 # since hold buffers on long wires to the staging macros broke it. New and resized cells go into the
 # gaps of the filler cells while every other cell stays locked, and only the nets on their pins are
 # routed again.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
