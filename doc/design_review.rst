@@ -195,3 +195,12 @@ Architecture changes
      - high
      - The ECO uses the fallback that the specification describes (SR-6), which adds nothing to the loop
      - run R06, ``make eco-layout``
+   * - AC-3
+     - The fallback clears the underflowed row through the configuration write port, but in the base netlist that
+       port writes only the window and enable bits of a row. The only encoded port that zeroes a row's count is
+       the abort clear, which also clears the row's slot bits while its sub-commands are still in flight. A
+       clear that reaches the count alone needs a gate in each of the 80 rows, which puts the limit of 200 added
+       or moved instances at risk
+     - high
+     - Open. The fallback is redesigned against the base netlist before it is built
+     - reading of the connection state RTL and the base netlist; no run yet

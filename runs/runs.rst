@@ -88,3 +88,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 93,224
      - :doc:`r06-grid-loops-eco`
+   * - R08
+     - b553c32 (flow), 77bd5c8 (RTL)
+     - GDS
+     - +11.99 (flow)
+     - 0
+     - +3.13 (flow, FF)
+     - 0
+     - 0
+     - 93,224
+     - :doc:`r08-clock-skew`

@@ -12,7 +12,8 @@ its testbench and models, the constraints, and the flow that takes it to an ASAP
 ## Targets and results
 
 Figures are from run R07 (RTL of commit 77bd5c8, flow of commit d6b3648) and from the whole sign-off run S3 on
-that layout, unless the row names another run. `runs/runs.rst` has every run.
+that layout, unless the row names another run. Run R08 (flow of commit b553c32) changes only the clock leaves
+of the routed ECO stage; its setup, hold, cell count and loop figures equal R07's. `runs/runs.rst` has every run.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -21,7 +22,7 @@ that layout, unless the row names another run. `runs/runs.rst` has every run.
 | Setup and hold uncertainty | 20 ps and 8 ps | in the SDC, sdc check passes | S3 |
 | Port budgets (PDU 288, command 256, sub-command 256, host write 320, completion 224, AHB 1000 ps) | from the mean clock arrival | met, clocks check passes | S3 |
 | Core clock insertion delay | at most 380 ps | 286.5 ps latest sink, SRAM clock pins included | R07, routed clock report |
-| Core clock skew | at most 60 ps | 57.5 ps routed; **71.0 ps** in the project's check on the tree's database | R07, clock report and `make checks` |
+| Core clock skew | at most 60 ps | 56.9 ps in the project's clock-tree check on the final layout (61.2 ps on R07) | R08, clock-tree check |
 | SLVT share | at most 32% of cells | 8.0% | R07, `make checks` |
 | Starting utilization | 62% | 61.2% (outline rounded to 1.08 um) | R07, floorplan check |
 | Outline | 1.5 to 1 | 241.38 x 160.92 um | R07 |
@@ -54,10 +55,12 @@ Open:
 - Static IR drop: 2.78% on VDD and 2.44% on VSS against 2%, at the die-edge ends of the pin channels. The locked limits add 5 mW to
   each macro's Liberty power, so the analysis counts 13.5 mW a macro where the requirements assume 5 mW; this
   limit misstates the requirement and the item stands in `signoff/pending` with that reason.
-- The project's clock-tree check measures 71.0 ps of skew on the tree's database (placement parasitics), over
-  the 60 ps target; the routed layout's report gives 57.5 ps.
+- The project's clock-tree check on the tree stage's database (placement parasitics, the default of
+  `make checks`) read 71.0 ps of skew in R07. The target is met on the final layout from R08 on (56.9 ps),
+  where the routed ECO stage takes early clock leaves one size down.
 - The ECO: the clamp, timed on the routed base (`make eco-layout`), misses setup by 151 ps, so by the
-  specification the ECO takes the fallback, which is not built yet. No ECO layout revision, sign-off
+  specification the ECO takes the fallback, which is not built yet and must first be redesigned against the
+  base netlist (review case AC-3 in `doc/design_review.rst`). No ECO layout revision, sign-off
   configuration or hand-off exists yet.
 
 ## Building and testing
