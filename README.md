@@ -60,7 +60,7 @@ Open:
   where the routed ECO stage takes early clock leaves one size down.
 - The ECO: the clamp, timed on the routed base (`make eco-layout`), misses setup by 151 ps, so by the
   specification the ECO takes the fallback, which is not built yet and must first be redesigned against the
-  base netlist (review case AC-3 in `doc/design_review.rst`). No ECO layout revision, sign-off
+  base netlist (*Bordeaux-RDS design review*, case AC-3). No ECO layout revision, sign-off
   configuration or hand-off exists yet.
 
 ## Building and testing
