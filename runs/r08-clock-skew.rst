@@ -44,3 +44,8 @@ Seventeen leaves were resized in the first round and none in the next. The flow 
 SLVT share (8.0%) and loop slack (debit 128.2 ps, credit 117.2 ps) pass on R08. The check on the tree's
 own database (``make checks`` at the clock-tree stage, placement parasitics) was not rerun, since this
 stage changes only the routed layout.
+
+A whole sign-off (S5) was started on R08 and stopped at the end of the session, before its last checks
+(mutants, clocks, constraints, exceptions, SDC, goals). Of the checks that had finished, all passed but the
+static IR drop, which read 2.44% on VSS as in S3. S5 is therefore not a complete sign-off record, and
+``runs/signoff.csv`` still holds S3.
