@@ -10,9 +10,8 @@ ir_drop_pct = 2.0                   # static drop per rail
 [routing]
 top_layer = "M7"                    # signals on M1 to M7
 
-[power]
-macro_mw.fakeregfile_128x64 = 5.0   # assumed per SRAM macro
-macro_mw.fakeram_256x64 = 5.0
+# No macro power is added: the macros' own Liberty power (about 8.5 mW a macro at the bench workload)
+# already exceeds the 5 mW per SRAM macro that the specification assumes for the static drop.
 
 [timing]
 max_delay_ns = 0.64                 # crossings and asynchronous inputs, one core clock period
@@ -94,3 +93,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_beats_per_kcycle"   # beats accepted per 1000 cycles, source and sinks never idle
 min = 1000
+
+# OUTLINE, fixed at RTL freeze: 241.38 x 160.92 um (1.5:1) for the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38843
