@@ -30,7 +30,7 @@ bench:
 signoff: final views
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS)
 	$(MAKE) --no-print-directory checks flow-check loop-slack CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
-	    TREE_DEF=$(FLOW_RESULTS)/6_final.def TREE_PARASITICS=$(FLOW_RESULTS)/6_final.spef SCAN_DEF=$(FLOW_RESULTS)/6_final.def
+	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def
 
 clean:
 	rm -rf build/*
@@ -40,11 +40,15 @@ clean:
 # and passes only when the check fails on it.
 CHECK_DIR ?= build/checks
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
-TREE_DEF ?= $(FLOW_RESULTS)/4_cts.def
-TREE_PARASITICS ?= placement
+# The clock tree is judged on the final layout with its extracted parasitics. The tree stage is read from
+# its database (TREE_DB=$(FLOW_RESULTS)/4_cts.odb TREE_PARASITICS=placement), whose estimate prices the
+# clock wires as the flow does; its DEF alone gives higher wire delays on the clock nets.
+TREE_DEF ?= $(FLOW_RESULTS)/6_final.def
+TREE_DB ?=
+TREE_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
 SCAN_DEF ?= $(FLOW_RESULTS)/4_cts.def
 SCAN_CHAINS ?= $(FLOW_REPORTS)/3_scan_chains.txt
-TREE_RUN = CLOCK_DEF=$(TREE_DEF) CLOCK_PARASITICS=$(TREE_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
+TREE_RUN = CLOCK_DEF=$(TREE_DEF) CLOCK_DB=$(TREE_DB) CLOCK_PARASITICS=$(TREE_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
     SDC_FILE=constraints/rds.sdc SIGNOFF_MODE=func CLOCK_CORNER=$(1) $(2) \
     $(OPENROAD_EXE) -threads $(THREADS) -exit scripts/clock_tree.tcl
 
@@ -136,6 +140,20 @@ flow-check-test:
 .PHONY: power-sources
 power-sources:
 	cp $(FLOW_WORK)/power_sources.toml signoff/rds_power.toml
+
+# COARSER BUMP GRID
+# The chip's budget may rest on a coarser bump grid than the feed model of the specification. The drop
+# check of the sign-off command is run once with the feed points of such a grid, for the integration notes.
+IR_GRID_PITCH ?= 40
+IR_GRID_DIR ?= build/ir_grid
+.PHONY: ir-grid
+ir-grid:
+	mkdir -p $(IR_GRID_DIR)
+	STAGE_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=$(IR_GRID_DIR)/rds_power.toml BUMP_PITCH=$(IR_GRID_PITCH) \
+	    BUMP_PAD=$(BUMP_PAD) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/power_sources.tcl > $(IR_GRID_DIR)/sources.log 2>&1
+	sed 's#"signoff/rds_power.toml"#"$(IR_GRID_DIR)/rds_power.toml"#' signoff/rds.toml > $(IR_GRID_DIR)/rds.toml
+	grep -q '"$(IR_GRID_DIR)/rds_power.toml"' $(IR_GRID_DIR)/rds.toml
+	$(SIGNOFF) run $(IR_GRID_DIR)/rds.toml --only ir -j $(THREADS) -D flow=$(FLOW_WORK) --out $(IR_GRID_DIR)/signoff
 
 # LAYOUT PICTURE
 # The README's picture, scaled down from the final stage's picture of the flow.

@@ -9,6 +9,13 @@ source $flow_dir/constraints.tcl
 source $flow_dir/loop_target.tcl
 estimate_parasitics -placement
 
+# CLOCK BALANCE
+# The leaves are balanced to 45 ps at SS, which leaves routing 15 ps of the 60 ps limit.
+source $flow_dir/clock_balance.tcl
+balance_clock_tree $::env(RESULTS_DIR)/clock_balance placement 45 4 "clock balance"
+estimate_parasitics -placement
+source $flow_dir/clamp_target.tcl
+
 # SETUP REPAIR
 repair_timing_helper -setup
 detailed_placement

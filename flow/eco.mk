@@ -56,7 +56,7 @@ $(ECO_RESULTS)/5_route.def: $(FLOW_RESULTS)/6_final.odb $(ECO_DIR)/patch.tcl flo
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_DB=$(ECO_RESULTS)/5_route.odb \
 	    ECO_DRC_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(ROUTE_ECO_VARS) \
+	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(VT_POLICY_VARS) \
 	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/eco_apply.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	@test -f $(ECO_REPORTS)/eco_drc.rpt || { echo "eco: no violation report from the router"; exit 1; }

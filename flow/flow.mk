@@ -15,8 +15,9 @@ BUMP_PITCH ?= 19.44
 BUMP_PAD ?= 16
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
     sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl net_groups.tcl fastroute.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl loop_target.tcl global_place_post.tcl spares.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
-CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl loop_target.tcl constraints.tcl clock_report.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl loop_target.tcl clamp_target.tcl global_place_post.tcl spares.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl loop_target.tcl clamp_target.tcl \
+    constraints.tcl clock_report.tcl)
 GRT_SCRIPTS = $(addprefix flow/,global_route_post.tcl vt_policy.tcl report_timing.tcl)
 VIEW_SCRIPTS = $(addprefix flow/,views.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)
 VIEWS_DIR ?= build/views
@@ -28,6 +29,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
     VERILOG_FILES=$(CURDIR)/$(FLOW_NETLIST) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+    CLAMP_POINTS=$(CURDIR)/$(CLAMP_POINTS) \
     -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
 STAGE_DEF = STAGE_DB=$(1).odb STAGE_DEF=$(1).def $(OPENROAD_EXE) -threads $(THREADS) -exit flow/write_def.tcl > $(1).def.log 2>&1
@@ -53,6 +55,14 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: constraints/rds.sdc
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
+# CLAMP POINTS
+# Driver pins of the debit subtractor's result bits and of the underflow condition, found by function in
+# the synthesized netlist, for the flow's clamp target.
+CLAMP_POINTS = $(FLOW_RESULTS)/clamp_points.tcl
+
+$(CLAMP_POINTS): $(FLOW_RESULTS)/1_2_yosys.v scripts/eco_plan.py scripts/eco_netlist.py
+	$(PYTHON) scripts/eco_plan.py --netlist $< --platform-dir $(PLATFORM_DIR) --points --out $@
+
 # FLOORPLAN
 # Outline, pins, scan swap, macros, taps and power grid, with the grid's feed points for sign-off
 # and the nets between unit groups that the plan is drawn from.
@@ -71,7 +81,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2
 # First global placement and scan stitching, global placement, repair, detailed placement.
 place: $(FLOW_RESULTS)/3_place.def
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(PLACE_SCRIPTS)
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(CLAMP_POINTS) $(PLACE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_REPORTS)/3_place_timing_*
 	$(ORFS) place
 	$(call STAGE_DEF,$(FLOW_RESULTS)/3_place)
@@ -109,17 +119,17 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 	@$(GRT_GATE) $(FLOW_LOGS)/5_1_grt.log $(FLOW_REPORTS)/congestion_final.rpt || { rm -f $@; exit 1; }
 
 # DETAILED ROUTE
-# Detailed routing and filler cells, then the routed ECO stage: the threshold policy and hold repair
-# on extracted parasitics, with incremental routing of the nets that it changes. 5_3_fillcell.odb
-# keeps the routed database before the ECO and 5_route.odb the one after it. Each routing step
+# Detailed routing and filler cells, then post-route repair: the threshold policy, clock leaf balance and
+# hold repair on extracted parasitics, with incremental routing of the nets that it changes.
+# 5_3_fillcell.odb keeps the routed database before the repair and 5_route.odb the one after it. Each routing step
 # writes a violation report, which must exist and list nothing.
 route: $(FLOW_RESULTS)/5_route.def
 
-ECO_HOLD_MARGIN ?= 5
-ECO_SKEW_TARGET ?= 57
-ROUTE_ECO_SCRIPTS = $(addprefix flow/,route_eco.tcl vt_policy.tcl layer_rc.tcl config.mk)
+REPAIR_HOLD_MARGIN ?= 5
+POST_ROUTE_SKEW_TARGET ?= 57
+REPAIR_SCRIPTS = $(addprefix flow/,post_route_repair.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl vt_policy.tcl layer_rc.tcl config.mk)
 # The threshold policy's settings, from the flow's configuration.
-ROUTE_ECO_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk)
+VT_POLICY_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk)
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.def
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt
@@ -128,18 +138,19 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.def
 	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_route_drc.rpt); \
 	    echo "route: $$count router violations"; test $$count -eq 0 || { rm -f $@; exit 1; }
 
-$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_ECO_SCRIPTS)
-	rm -f $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_route_timing_* $(FLOW_REPORTS)/5_route_clock_*
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
+	rm -f $(FLOW_REPORTS)/5_4_repair_drc.rpt $(FLOW_REPORTS)/5_route_timing_* $(FLOW_REPORTS)/5_route_clock_*
 	mkdir -p $(FLOW_LOGS)
-	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_DB=$(FLOW_RESULTS)/5_route.odb \
-	    ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
-	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(ROUTE_ECO_VARS) \
-	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/route_eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
-	@test -f $(FLOW_REPORTS)/5_4_eco_drc.rpt || { echo "route eco: no violation report from the router"; exit 1; }
-	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_4_eco_drc.rpt); \
-	    echo "route eco: $$count router violations"; test $$count -eq 0 || exit 1
-	@grep "^route eco:" $(FLOW_LOGS)/5_4_eco.log
+	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb REPAIR_DB=$(FLOW_RESULTS)/5_route.odb \
+	    REPAIR_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_repair_drc.rpt REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	    POST_ROUTE_SKEW_TARGET=$(POST_ROUTE_SKEW_TARGET) \
+	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(VT_POLICY_VARS) \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/post_route_repair.tcl > $(FLOW_LOGS)/5_4_repair.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_repair.log; exit 1; }
+	@test -f $(FLOW_REPORTS)/5_4_repair_drc.rpt || { echo "post-route repair: no violation report from the router"; exit 1; }
+	@count=$$(grep -c "violation type" $(FLOW_REPORTS)/5_4_repair_drc.rpt); \
+	    echo "post-route repair: $$count router violations"; test $$count -eq 0 || exit 1
+	@grep "^post-route repair:" $(FLOW_LOGS)/5_4_repair.log
 	$(call STAGE_DEF,$(FLOW_RESULTS)/5_route)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_route,SS,$(FLOW_REPORTS)/5_route_timing_ss.txt,extraction,$(FLOW_REPORTS)/5_route_clock_ss.txt)
 	$(call STAGE_TIMING,$(FLOW_RESULTS)/5_route,FF,$(FLOW_REPORTS)/5_route_timing_ff.txt,extraction,$(FLOW_REPORTS)/5_route_clock_ff.txt)

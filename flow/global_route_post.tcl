@@ -9,6 +9,8 @@ proc final_global_route {iterations} {
     if {$category ne "NULL"} {
         odb::dbMarkerCategory_destroy $category
     }
+    # The router writes the report only when it leaves congestion, so an earlier round's report goes first.
+    file delete -force $::env(REPORTS_DIR)/congestion_final.rpt
     global_route -congestion_iterations $iterations -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
     set category [$block findMarkerCategory "Global route"]
     return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]

@@ -3,6 +3,8 @@
 # a repair left outside the allowed cones back to LVT, so a second round wins back what that costs.
 set flow_dir [file dirname [info script]]
 source $flow_dir/loop_target.tcl
+estimate_parasitics -placement
+source $flow_dir/clamp_target.tcl
 source $flow_dir/vt_policy.tcl
 
 # SETUP REPAIR

@@ -21,8 +21,8 @@ read_sdc $::env(RDS_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $flow_dir/layer_rc.tcl
 
-proc eco_extract {name} {
-    set spef [file rootname $::env(ECO_DB)]_$name.spef
+proc repair_extract {name} {
+    set spef [file rootname $::env(REPAIR_DB)]_$name.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     foreach corner {SS FF} {
@@ -30,15 +30,15 @@ proc eco_extract {name} {
     }
 }
 
-proc eco_report {what} {
-    puts "route eco: $what, worst over SS and FF"
+proc repair_report {what} {
+    puts "post-route repair: $what, worst over SS and FF"
     report_worst_slack -max
     report_worst_slack -min
     report_tns -min
 }
 
-eco_extract before
-eco_report before
+repair_extract before
+repair_report before
 
 # FILLER CELLS
 set fill_pattern {^(FILLER|FILLERxp5|DECAP)}
@@ -54,12 +54,12 @@ foreach inst [$block getInsts] {
         incr fillers
     }
 }
-puts "route eco: $fillers filler cells removed ([join [dict keys $fill_masters] {, }])"
+puts "post-route repair: $fillers filler cells removed ([join [dict keys $fill_masters] {, }])"
 
 # THRESHOLD VOLTAGES
 set ::vt_keep_parasitics 1
 source $flow_dir/vt_policy.tcl
-eco_report "after the threshold policy"
+repair_report "after the threshold policy"
 
 # CHANGES FROM HERE ON
 # Every cell added or resized below is placed and routed again at the end.
@@ -70,67 +70,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK SKEW
-# Skew is judged as the spread of the late arrivals at SS over every core_clk sink, and the routed tree
-# of run R07 read 61.2 ps there because one drain leaf of eight flops came 1.8 ps earlier than the rest.
-# A leaf buffer whose earliest sink lies more than ECO_SKEW_TARGET below the latest sink is taken one
-# size down, up to three rounds. Only early leaves change, so the latest arrival stays where it is.
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set skew_target $::env(ECO_SKEW_TARGET)
-
-# Flop clock pins and the macros' clock pins, as the clock-tree check counts them
-proc core_clk_sinks {block} {
-    set sinks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[string match ICG* [$master getName]]} continue
-        if {![$master isBlock] && [$inst findITerm CLK] eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set pin_name [[$iterm getMTerm] getName]
-            if {![$master isBlock] && $pin_name ne "CLK"} continue
-            set pin [get_pins -quiet "[$inst getName]/$pin_name"]
-            if {$pin eq ""} continue
-            if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} continue
-            lappend sinks $pin
-        }
-    }
-    return $sinks
-}
-
-set sinks [core_clk_sinks $block]
-for {set round 1} {$round <= 3} {incr round} {
-    set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
-    set earliest {}
-    foreach pin $sinks {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        set leaf [get_cells -of_objects $driver]
-        if {![string match clkbuf_leaf_* [get_full_name $leaf]]} continue
-        set late [get_property $pin arrival_max_rise]
-        set name [get_full_name $leaf]
-        if {![dict exists $earliest $name] || $late < [dict get $earliest $name]} {
-            dict set earliest $name $late
-        }
-    }
-    set resized 0
-    dict for {name late} $earliest {
-        if {$latest - $late <= $skew_target} continue
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        regexp {^(BUFx[0-9]+f?)_(.*)$} $master -> size suffix
-        set index [lsearch -exact $buffer_sizes $size]
-        if {$index < 1} continue
-        set smaller [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index - 1}]]_$suffix]
-        if {$smaller eq "NULL"} continue
-        $inst swapMaster $smaller
-        puts [format "route eco: clock leaf %s %s to %s, earliest sink %.1f ps below the latest" \
-            $name $master [$smaller getName] [expr {$latest - $late}]]
-        incr resized
-    }
-    if {!$resized} break
-}
-set spread [expr {[tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]] \
-    - [tcl::mathfunc::min {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]}]
-puts [format "route eco: core_clk late arrival spread %.1f ps over %d sinks" $spread [llength $sinks]]
+# The tree stage balances the leaves on placement parasitics. Routing moves the arrivals by a few
+# picoseconds either way, so the leaves are balanced again on the extracted ones, to a target just
+# inside the 60 ps limit.
+source $flow_dir/clock_balance.tcl
+balance_clock_tree [file rootname $::env(REPAIR_DB)]_balance [file rootname $::env(REPAIR_DB)]_before.spef \
+    $::env(POST_ROUTE_SKEW_TARGET) 3 "post-route repair"
 
 # PORT BUFFERS, SLEW AND HOLD
 # Repair behind the tree can take out an input's port buffer (cmd_valid in run R06), so an input that
@@ -150,11 +95,11 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
         -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
         -location $location -buffer_name port_buffer -net_name port_buffer_net
-    puts "route eco: port buffer on [$bterm getName]"
+    puts "post-route repair: port buffer on [$bterm getName]"
 }
 set_max_transition 300 [current_design]
 repair_design
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 
 # PLACEMENT OF THE NEW CELLS
 set changed {}
@@ -164,7 +109,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "route eco: [llength $changed] cells added or resized by the repairs"
+puts "post-route repair: [llength $changed] cells added or resized by the repairs"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -195,9 +140,9 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "route eco: [dict size $touched] nets routed again"
+puts "post-route repair: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(ECO_DRC_REPORT) \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPAIR_DRC_REPORT) \
     -droute_end_iter 64 -verbose 1
 
 # FILLER CELLS AND SUPPLIES
@@ -205,6 +150,6 @@ filler_placement [dict keys $fill_masters]
 global_connect
 check_placement -verbose
 
-eco_extract after
-eco_report after
-write_db $::env(ECO_DB)
+repair_extract after
+repair_report after
+write_db $::env(REPAIR_DB)

@@ -77,6 +77,15 @@ proc vt_cells {} {
     return [list $cells $slvt]
 }
 
+# The cells that make the debit result bits are kept out of repair (clamp_target.tcl), so that they keep
+# their names, but they take the threshold voltage that the policy gives them.
+proc vt_swap {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+
 # DEMOTION
 set demoted 0
 foreach inst [$block getInsts] {
@@ -86,7 +95,7 @@ foreach inst [$block getInsts] {
     if {$twin eq "NULL"} {
         error "vt policy: $name has no LVT twin"
     }
-    $inst swapMaster $twin
+    vt_swap $inst $twin
     incr demoted
 }
 
@@ -95,7 +104,7 @@ set promoted 0
 set margin [expr {[info exists ::env(VT_PROMOTE_SLACK)] ? $::env(VT_PROMOTE_SLACK) : 0}]
 set ceiling [expr {[info exists ::env(VT_SLVT_SHARE)] ? $::env(VT_SLVT_SHARE) : 30}]
 if {[vt_placed]} {
-    # The routed ECO stage has extracted parasitics in place already.
+    # Post-route repair has extracted parasitics in place already.
     if {![info exists ::vt_keep_parasitics]} {
         if {[grt::have_routes]} {
             estimate_parasitics -global_routing
@@ -120,7 +129,7 @@ if {[vt_placed]} {
             if {![string match *_ASAP7_75t_L $name] || ![vt_allowed $inst]} continue
             set twin [$db findMaster [string range $name 0 end-1]SL]
             if {$twin eq "NULL"} continue
-            $inst swapMaster $twin
+            vt_swap $inst $twin
             incr promoted
         }
     }

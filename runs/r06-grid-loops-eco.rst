@@ -1,5 +1,5 @@
-R06 and R07: denser M5 grid, window loop target, routed ECO stage, and the clamp timed on the routed base
-========================================================================================================
+R06 and R07: denser M5 grid, window loop target, post-route repair stage, and the clamp timed on the routed base
+================================================================================================================
 
 Run S1 on R05 left three misses: hold at FF by 0.8 ps, static drop (4.80% VDD, 4.38% VSS) and the record file,
 and the debit loop held 63.8 of its 70 ps. Runs R06 and R07 change the flow, not the RTL (commit 77bd5c8).

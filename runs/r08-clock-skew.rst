@@ -6,7 +6,7 @@ The project's clock-tree check, run on the final layout of R07 with its extracte
 (``clkbuf_leaf_14_u_drain__02290_``, eight sinks at 225.2 to 226.5 ps) to the staging macro of bank 6,
 lane 3 (286.5 ps). Every other leaf started at 227.0 ps or later, so one small leaf set the figure.
 
-The routed ECO stage now takes each leaf buffer whose earliest sink lies more than 57 ps below the latest
+Post-route repair (named the routed ECO stage until run R09) now takes each leaf buffer whose earliest sink lies more than 57 ps below the latest
 sink one size down (BUFx6f to BUFx5, BUFx12f to BUFx12, BUFx4f to BUFx4). The resized buffers join the
 stage's changed cells, so they are legalized and their nets routed again with the hold buffers. The latest
 arrival, at a staging macro, is left as it was. R08 reran only this stage and the ones after it, from the

@@ -17,7 +17,7 @@ STAGES = [
                           "3_5_place_dp"]),
     ("cts", "4_cts", ["4_1_cts"]),
     ("grt", "5_1_grt", ["5_1_grt"]),
-    ("route", "5_route", ["5_2_route", "5_3_fillcell", "5_4_eco"]),
+    ("route", "5_route", ["5_2_route", "5_3_fillcell", "5_4_repair"]),
     ("final", "6_final", ["6_1_fill", "6_report"]),
 ]
 FLOORPLAN_LOGS = ["1_synth", "2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapcell", "2_4_floorplan_pdn"]
@@ -230,9 +230,9 @@ def check_congestion(report, flow, texts):
     report.item("routing", False, f"{len(places)} congested places in the final global route, where the flow stops")
 
 
-# The route stage routes twice: the detailed route, and the routed ECO's incremental route of the nets
+# The route stage routes twice: the detailed route, and post-route repair's incremental route of the nets
 # that it changed. Each writes a violation report and counts its violations in its log.
-ROUTINGS = [("5_route_drc.rpt", "5_2_route", "5_1_grt.odb"), ("5_4_eco_drc.rpt", "5_4_eco", "5_3_fillcell.odb")]
+ROUTINGS = [("5_route_drc.rpt", "5_2_route", "5_1_grt.odb"), ("5_4_repair_drc.rpt", "5_4_repair", "5_3_fillcell.odb")]
 
 
 def check_drc(report, flow, texts):

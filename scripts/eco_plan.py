@@ -159,6 +159,64 @@ class Design:
         return max(found, key=lambda net: (len(self.netlist.loads[net]), net))
 
 
+def subtractor(design, current, amount_n, excess):
+    """Values of debit_current + debit_amount_n + 1, bit by bit with the carry out, and of the underflow
+    condition (borrow or excess), on the simulation's lanes."""
+    value = design.value
+    currents = [value(register) for register in current]
+    amounts = [value(register) for register in amount_n]
+    sums = [0] * (WIDTH + 1)
+    for lane in range(LANES):
+        c = sum(((currents[bit] >> lane) & 1) << bit for bit in range(WIDTH))
+        n = sum(((amounts[bit] >> lane) & 1) << bit for bit in range(WIDTH))
+        total = c + n + 1
+        for bit in range(WIDTH + 1):
+            sums[bit] |= ((total >> bit) & 1) << lane
+    return sums, (~sums[WIDTH] & design.mask) | value(excess)
+
+
+def result_roots(design, sums):
+    """For each result bit, the nets where the subtractor makes it: they carry the bit or its complement
+    and their driver reads neither, so every reader of the result lies behind them."""
+    netlist = design.netlist
+    found = []
+    for bit in range(WIDTH):
+        true_nets = set(design.nets_with(sums[bit]))
+        false_nets = set(design.nets_with(~sums[bit]))
+        roots = []
+        for net in sorted(true_nets | false_nets):
+            cell, _ = netlist.driver[net]
+            master, pins = netlist.cells[cell]
+            inputs = [pins[pin] for pin in netlist.library[master]["inputs"] if pin in pins]
+            if not any(net_in in true_nets or net_in in false_nets for net_in in inputs):
+                roots.append((net, net in false_nets))
+        if not roots:
+            raise PlanError(f"result bit {bit}: no net carries it")
+        found.append(roots)
+    return found
+
+
+def clamp_points(netlist, seed):
+    """Driver pins of the result bits' roots, where the clamp cuts each bit."""
+    design = Design(netlist, seed)
+    current = design.registers(r"u_conn_state\.debit_current\[(\d+)\]\$.*", WIDTH)
+    amount_n = design.registers(r"u_lookup\.debit_amount_n\[(\d+)\]\$.*", WIDTH)
+    excess = design.register(r"u_lookup\.debit_excess\$.*")
+    design.run()
+    sums, _ = subtractor(design, current, amount_n, excess)
+    lines = ["set clamp_bits {"]
+    for bit, roots in enumerate(result_roots(design, sums)):
+        for root, _ in roots:
+            lines.append(f"    {{{bit} {driver_pin(netlist, root)}}}")
+    lines.append("}")
+    return lines
+
+
+def driver_pin(netlist, net):
+    cell, pin = netlist.driver[net]
+    return tcl(f"{cell}/{pin}")
+
+
 def plan(netlist, prefix, seed):
     design = Design(netlist, seed)
     mask = design.mask
@@ -183,19 +241,7 @@ def plan(netlist, prefix, seed):
 
     design.run()
     value = design.value
-
-    # SUBTRACTOR
-    # debit_current + debit_amount_n + 1, lane by lane.
-    currents = [value(register) for register in current]
-    amounts = [value(register) for register in amount_n]
-    sums = [0] * (WIDTH + 1)
-    for lane in range(LANES):
-        c = sum(((currents[bit] >> lane) & 1) << bit for bit in range(WIDTH))
-        n = sum(((amounts[bit] >> lane) & 1) << bit for bit in range(WIDTH))
-        total = c + n + 1
-        for bit in range(WIDTH + 1):
-            sums[bit] |= ((total >> bit) & 1) << lane
-    borrow_or_excess = (~sums[WIDTH] & mask) | value(excess)
+    sums, borrow_or_excess = subtractor(design, current, amount_n, excess)
 
     # CLAMP
     # Each result bit is cut where the subtractor makes it, at the net that carries the bit or its
@@ -207,33 +253,24 @@ def plan(netlist, prefix, seed):
     # and the clamp gates are SLVT.
     _, condition = patch.cell("BUFx12f_ASAP7_75t_SL", {"A": condition})
     condition_n = None
-    for bit in range(WIDTH):
-        true_nets = set(design.nets_with(sums[bit]))
-        false_nets = set(design.nets_with(~sums[bit]))
-        roots = []
-        for net in sorted(true_nets | false_nets):
-            cell, _ = netlist.driver[net]
-            master, pins = netlist.cells[cell]
-            inputs = [pins[pin] for pin in netlist.library[master]["inputs"] if pin in pins]
-            if not any(net_in in true_nets or net_in in false_nets for net_in in inputs):
-                roots.append(net)
-        if not roots:
-            raise PlanError(f"result bit {bit}: no net carries it")
-        for root in roots:
-            if root in false_nets:
+    for bit, roots in enumerate(result_roots(design, sums)):
+        for root, complement in roots:
+            if complement:
                 gate, clamped = patch.cell("OR2x2_ASAP7_75t_SL", {"A": root, "B": condition})
             else:
                 if condition_n is None:
                     _, condition_n = patch.cell("INVx4_ASAP7_75t_SL", {"A": condition})
                 gate, clamped = patch.cell("AND2x2_ASAP7_75t_SL", {"A": root, "B": condition_n})
             patch.move_loads(root, clamped, [gate])
-            notes.append(f"result bit {bit}: {'complement' if root in false_nets else 'value'} on {root}")
+            notes.append(f"result bit {bit}: {'complement' if complement else 'value'} on {root}")
 
     # CONNECTION OF THE UNDERFLOW
     # underflow_conn takes debit_conn in every debit cycle and clears in reset.
     valid = value(debit_valid)
-    valid_net = design.true_output(debit_valid, patch)
-    valid_n_net = design.inverted_output(debit_valid)
+    # debit_valid sits on the credit loop's paths, so its flop output takes one new load: an inverter that
+    # drives the 14 new inputs, and a second for the complement.
+    _, valid_net = patch.cell("INVx2_ASAP7_75t_L", {"A": design.inverted_output(debit_valid)})
+    _, valid_n_net = patch.cell("INVx2_ASAP7_75t_L", {"A": valid_net})
     conn_reset = design.reset_gate(underflow_valid, valid & borrow_or_excess, patch)
     notes.append(f"connection state reset gate {conn_reset}")
     underflow_conn = []
@@ -330,6 +367,17 @@ def plan(netlist, prefix, seed):
     return patch, notes
 
 
+def write_points(netlist, args):
+    points = clamp_points(netlist, seed=1)
+    if clamp_points(netlist, seed=2) != points:
+        raise PlanError("a second simulation with other random values chose other nets")
+    with open(args.out, "w") as handle:
+        handle.write(f"# Generated by scripts/eco_plan.py --points from {args.netlist}.\n")
+        handle.write("\n".join(points) + "\n")
+    print(f"eco plan: clamp points of {WIDTH} result bits written to {args.out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the base's final netlist")
@@ -337,6 +385,8 @@ def main():
                                                                   "platforms", "asap7"))
     parser.add_argument("--prefix", default="eco_underflow", help="names of the new cells and nets")
     parser.add_argument("--out", required=True, help="Tcl patch for flow/eco_apply.tcl")
+    parser.add_argument("--points", action="store_true",
+                        help="write only the clamp's driver pins, for the base flow's clamp target")
     args = parser.parse_args()
 
     library_dir = os.path.join(args.platform_dir, "lib", "NLDM")
@@ -351,6 +401,8 @@ def main():
         return 2
     try:
         netlist = eco_netlist.Netlist(args.netlist, eco_netlist.read_liberty(paths))
+        if args.points:
+            return write_points(netlist, args)
         patch, notes = plan(netlist, args.prefix, seed=1)
         # A net is chosen by its values on random draws; other draws must choose the same nets.
         again, _ = plan(netlist, args.prefix, seed=2)
