@@ -4,8 +4,8 @@ Bordeaux-RDS design review
 The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each
 finding is a concrete case worked through the plan that fails. The plan was fixed for each finding, and
 *Bordeaux-RDS specification* carries the fix. Changes to the architecture that layout forced are listed in the
-same form under Architecture changes. Testbench runs are named as ``+test=NAME`` selects them, and physical
-items by the run record that covers them.
+same form under Architecture changes, and the cases found after the RTL freeze under Changes after RTL freeze.
+Testbench runs are named as ``+test=NAME`` selects them, and physical items by the run record that covers them.
 
 Plan review
 -----------
@@ -204,3 +204,28 @@ Architecture changes
      - high
      - Open. The fallback is redesigned against the base netlist before it is built
      - reading of the connection state RTL and the base netlist; no run yet
+
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - A single-slave fabric, or a decoder whose data-phase select register resets to this slave, passes
+       ``ahb_hreadyout`` to the master during the AHB reset. The slave held it low while ``ahb_hresetn`` was low
+       and until its synchronizer released, so the first transfer after reset stalls behind a slave that was
+       never addressed, and a protocol monitor flags the reset value
+     - medium
+     - RTL change after the freeze, made for this case. ``ahb_hreadyout`` is high in reset, and a phase captured
+       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The hold counts
+       only once the synchronizer's first stage has seen the pin high, so neither a phase from before the reset
+       or from power-up nor one held through a second reset by a looped ``ahb_hready`` reaches the port
+     - ``ahb_reset_ready``, the reset value checked at every AHB edge in all runs, and the four-state reset
+       check

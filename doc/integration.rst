@@ -49,8 +49,10 @@ a domain lasts until the second clock edge after its pin rises, so the clock mus
   dropped.
 - While the core is in reset, core-register accesses end with an ERROR response. Software sees the reset in
   ``STATUS`` bit 0 and must configure the connections and path groups again.
-- An AHB reset alone leaves the traffic running. It clears ``IRQ_ENABLE`` and holds ``ahb_hreadyout`` low while it
-  lasts.
+- An AHB reset alone leaves the traffic running and clears ``IRQ_ENABLE``. The slave drives ``ahb_hreadyout``
+  high from the moment ``ahb_hresetn`` falls, as AHB-Lite requires, so a fabric whose data-phase select resets
+  to this slave is not stalled by it. An access in the first cycle after the release is held in wait states
+  until the slave's internal reset has ended, and is then served.
 
 In test mode (``test_mode`` high) the reset pins drive the block's flops directly. In functional mode
 ``test_mode`` and ``scan_en`` must be held low.
@@ -185,8 +187,6 @@ Known limits
 - A late framing error and a data digest error are seen after some of the PDU's data have been written to host
   memory. The parent completes with ``LOST`` or ``DDGST``, and the buffer must be treated as invalid.
 - One connection abort runs at a time. Further requests wait and are merged by connection.
-- ``ahb_hreadyout`` is low while ``ahb_hresetn`` is low. AHB-Lite expects a slave to hold ``HREADYOUT`` high in
-  reset, so a fabric that routes this slave's ``ahb_hreadyout`` during reset sees a wait state.
 - The SRAMs are the kit's fakeregfile_128x64 and fakeram_256x64. They have abstract views and typical-only timing,
   no layout in the GDS, no built-in self-test, and they are outside the scan chains. Each figure that involves
   them is an estimate, and the chip must replace them with real macros of the same pins and size.

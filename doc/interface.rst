@@ -544,11 +544,18 @@ An AHB access to a core register while the core is in reset ends at once with an
 request. An access that waits for the scrub to end is held in wait states and then served. ``STATUS`` bit 0 is
 set while ``core_rst_n`` is low and until its release has reached the AHB clock domain.
 
-An AHB reset alone leaves the traffic running, clears ``IRQ_ENABLE`` and the slave's own state, and holds
-``ahb_hreadyout`` low while it lasts. A core register write that was already requested completes in the core.
-After either reset no new request is raised until the acknowledge of the last one has fallen. An address phase
-that the master presents in the first cycle after ``ahb_hresetn`` rises is captured and served once the slave's
-internal reset ends, with ``ahb_hreadyout`` low in its data phase until then.
+An AHB reset alone leaves the traffic running and clears ``IRQ_ENABLE`` and the slave's own state. While
+``ahb_hresetn`` is low, ``ahb_hreadyout`` is high at every ``ahb_hclk`` edge, whatever ``ahb_hready`` does, and
+``ahb_hresp`` is OKAY from the second edge on. A data phase that the reset cuts is never served after it. A core
+register write that was already requested completes in the core, so a write cut by an AHB reset lands whole or not
+at all. After either reset no new request is raised until the acknowledge of the last one has fallen.
+
+An address phase that the master presents in the first cycle after ``ahb_hresetn`` rises is captured and served
+once the slave's internal reset ends, with ``ahb_hreadyout`` low in its data phase until then. The internal reset
+ends inside that data phase, so the transfer has at least one wait state. When another slave holds
+``ahb_hready`` low across the release, the address phase is taken at the first edge with ``ahb_hready`` high, as
+at any other time. Outside its own data phases the slave keeps ``ahb_hreadyout`` high, from the first cycle after
+the release on.
 
 Where requests meet
 -------------------

@@ -470,12 +470,26 @@ A core reset alone does the following:
 - The core-in-reset flag sets at once in the AHB domain. While it is set, an access to a core register ends with
   an ERROR response and raises no request. An access during the scrub waits in wait states.
 
-An AHB reset alone leaves the traffic running. It clears ``IRQ_ENABLE`` and the slave's own state and holds
-``ahb_hreadyout`` low. A core write that was already requested completes in the core. After either reset no new
-request is raised until the acknowledge of the last one has fallen. The slave's address-phase registers lie
-outside the synchronized AHB reset, so an address phase presented in the first cycle after ``ahb_hresetn`` rises
-is captured while the internal reset is still releasing, and is served when it ends, with ``ahb_hreadyout`` low in
-its data phase until then. Without that capture the access would be lost and still answered OKAY.
+An AHB reset alone leaves the traffic running. It clears ``IRQ_ENABLE`` and the slave's own state. A core write
+that was already requested completes in the core. After either reset no new request is raised until the
+acknowledge of the last one has fallen.
+
+AHB-Lite expects a slave to drive ``HREADYOUT`` high in reset, because a fabric whose data-phase select resets to
+this slave passes its ``ahb_hreadyout`` to the master. The slave therefore drives ``ahb_hreadyout`` high as soon as
+``ahb_hresetn`` falls, since the synchronizer's asynchronous clear selects the reset value at once. The slave's
+address-phase registers lie outside the synchronized AHB reset, so an address phase presented in the first cycle
+after ``ahb_hresetn`` rises is captured while the internal reset is still releasing, and is served when it ends,
+with ``ahb_hreadyout`` low in its data phase until then. Without that capture the access would be lost and still
+answered OKAY.
+
+A captured phase is held only once the synchronizer's first stage has seen the pin high, which it does from the
+first edge after ``ahb_hresetn`` rises until the pin falls again. The first stage is brought out of
+``rds_reset_sync`` as ``pin_seen`` for this. Two kinds of phase are kept off the port by it:
+
+- a phase left from before the reset, or an unknown one from power-up
+- a phase held through a second reset by a fabric that returns ``ahb_hreadyout`` as ``ahb_hready``. With the
+  reset value taken from that phase, ``ahb_hready`` would stay low through the reset, and the stale transfer would
+  be served after it with whatever write data the bus then carried.
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
@@ -1139,6 +1153,11 @@ is selected with ``+test=NAME``.
    * - ``ahb_reset_exit``
      - AHB accesses in each of the first four cycles after an AHB reset, another slave's wait states across the
        reset's end, and a core read after a reset that cut one
+   * - ``ahb_reset_ready``
+     - an access in the first cycle after an AHB reset with ``ahb_hready`` looped from ``ahb_hreadyout``, and with
+       another slave's wait states at the reset's last edges and its first edges after, and a second reset in
+       the held data phase of a core write. The access is served with the right data, the cut write lands whole
+       or not at all, and nothing of it is served after the second reset
    * - ``connections``
      - every connection through every issue read port, each with its own window, a read that fills the window
        exactly, configuration writes while bytes are outstanding, and a header digest error on each
@@ -1173,6 +1192,7 @@ Each counterexample becomes a directed testbench run. ``make model`` runs both m
 **Model results: see the run records.**
 
 Project scripts cover what the sign-off command does not measure: a scan shift simulation through every chain,
-a four-state simulation in which no control output is unknown after reset, the SLVT share, the clock tree's
+a four-state simulation in which no control output is unknown after reset and ``ahb_hreadyout`` is high in and
+right after each reset, the SLVT share, the clock tree's
 insertion delay and skew, and a floorplan check of utilization, keep-outs, pin edges, macro orientation, scan
 chains and routing layers.

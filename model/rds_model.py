@@ -241,6 +241,8 @@ class RdsModel:
         self.auto_issue = auto_issue
         self.irq_enable = 0
         self.in_reset = False
+        self.ahb_in_reset = False
+        self.ahb_phase = None
 
         self.events = []
         self.sub_commands = []
@@ -280,8 +282,24 @@ class RdsModel:
         self.assert_core_reset()
         self.release_core_reset()
 
-    def ahb_reset(self):
+    # A core write whose request rose before the AHB reset completes in the core, with the data that the
+    # request took. Any other data phase that the reset cuts is dropped and never served.
+    def assert_ahb_reset(self, requested_data=None):
+        self.ahb_in_reset = True
         self.irq_enable = 0
+        phase, self.ahb_phase = self.ahb_phase, None
+        if phase is None or requested_data is None or self.in_reset:
+            return
+        address, write, size = phase
+        if write and self._word_address(address, size) not in AHB_REGISTERS:
+            self.write(address, requested_data, size)
+
+    def release_ahb_reset(self):
+        self.ahb_in_reset = False
+
+    def ahb_reset(self, requested_data=None):
+        self.assert_ahb_reset(requested_data)
+        self.release_ahb_reset()
 
     @property
     def irq(self):
@@ -736,6 +754,34 @@ class RdsModel:
         elif REG_QUEUE_SEG <= address < REG_QUEUE_SEG + 4 * NUM_QUEUES:
             self.queue_seg[(address - REG_QUEUE_SEG) // 4] = value & 0xF
         self._after_event()
+
+    # AHB TRANSFERS
+    # A transfer is taken in its address phase and served in its data phase. The slave shows ahb_hreadyout
+    # low only while it holds a data phase, and high all through an AHB reset. An address phase in the first
+    # cycle after the reset is taken like any other.
+    @property
+    def ahb_hreadyout(self):
+        return self.ahb_in_reset or self.ahb_phase is None
+
+    def ahb_address(self, address, write=False, size=2):
+        """Offer an address phase. Returns whether the slave took a transfer."""
+        if self.ahb_phase is not None:
+            raise RuntimeError("an address phase was taken while a data phase is held")
+        if self.ahb_in_reset:
+            return False
+        self.ahb_phase = (address, write, size)
+        return True
+
+    def ahb_data(self, wdata=0):
+        """Serve the held data phase. Returns the read data, None for a write, or raises AhbError."""
+        if self.ahb_phase is None:
+            raise RuntimeError("no transfer is in its data phase")
+        address, write, size = self.ahb_phase
+        self.ahb_phase = None
+        if write:
+            self.write(address, wdata, size)
+            return None
+        return self.read(address, size)
 
     # CONFIGURATION HELPERS
     def configure_connection(self, conn, window, enable=True):

@@ -63,20 +63,23 @@ module rds #(
     // RESETS
     logic core_rst_n_sync;
     logic ahb_rst_n_sync;
+    logic ahb_pin_seen;
     logic core_rst_ahb_n;
 
     rds_reset_sync u_core_reset (
         .clk       (core_clk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_n_sync)
+        .rst_n     (core_rst_n_sync),
+        .pin_seen  ()
     );
 
     rds_reset_sync u_ahb_reset (
         .clk       (ahb_hclk),
         .arst_n    (ahb_hresetn),
         .test_mode (test_mode),
-        .rst_n     (ahb_rst_n_sync)
+        .rst_n     (ahb_rst_n_sync),
+        .pin_seen  (ahb_pin_seen)
     );
 
     // The core ports are gated by a synchronizer of their own, which keeps the gates off the core reset tree
@@ -86,7 +89,8 @@ module rds #(
         .clk       (core_clk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_port_rst_n)
+        .rst_n     (core_port_rst_n),
+        .pin_seen  ()
     );
 
     // Core reset seen from the AHB domain, the core-in-reset flag
@@ -94,7 +98,8 @@ module rds #(
         .clk       (ahb_hclk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_ahb_n)
+        .rst_n     (core_rst_ahb_n),
+        .pin_seen  ()
     );
 
     // SCAN
@@ -107,7 +112,6 @@ module rds #(
     logic sub_valid_q;
     logic hw_valid_q;
     logic cpl_valid_q;
-    logic ahb_hreadyout_q;
 
     // SCRUB
     logic       scrub_busy;
@@ -753,6 +757,7 @@ module rds #(
     ) u_regs (
         .ahb_hclk        (ahb_hclk),
         .ahb_rst_n       (ahb_rst_n_sync),
+        .ahb_pin_seen    (ahb_pin_seen),
         .core_rst_ahb_n  (core_rst_ahb_n),
         .ahb_hsel        (ahb_hsel),
         .ahb_haddr       (ahb_haddr),
@@ -761,7 +766,7 @@ module rds #(
         .ahb_hsize       (ahb_hsize),
         .ahb_hwdata      (ahb_hwdata),
         .ahb_hready      (ahb_hready),
-        .ahb_hreadyout_q (ahb_hreadyout_q),
+        .ahb_hreadyout   (ahb_hreadyout),
         .ahb_hrdata      (ahb_hrdata),
         .ahb_hresp       (ahb_hresp),
         .ahb_irq         (ahb_irq),
@@ -797,6 +802,5 @@ module rds #(
     assign sub_valid     = sub_valid_q & core_port_rst_n;
     assign hw_valid      = hw_valid_q & core_port_rst_n;
     assign cpl_valid     = cpl_valid_q & core_port_rst_n;
-    assign ahb_hreadyout = ahb_hreadyout_q & ahb_rst_n_sync;
 
 endmodule

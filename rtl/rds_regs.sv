@@ -5,6 +5,7 @@ module rds_regs #(
     // AHB DOMAIN
     input  logic              ahb_hclk,
     input  logic              ahb_rst_n,
+    input  logic              ahb_pin_seen,
     input  logic              core_rst_ahb_n,
     input  logic              ahb_hsel,
     input  logic [11:0]       ahb_haddr,
@@ -13,7 +14,7 @@ module rds_regs #(
     input  logic [2:0]        ahb_hsize,
     input  logic [31:0]       ahb_hwdata,
     input  logic              ahb_hready,
-    output logic              ahb_hreadyout_q,
+    output logic              ahb_hreadyout,
     output logic [31:0]       ahb_hrdata,
     output logic              ahb_hresp,
     output logic              ahb_irq,
@@ -90,6 +91,7 @@ module rds_regs #(
     ) u_ahb (
         .ahb_hclk        (ahb_hclk),
         .ahb_rst_n       (ahb_rst_n),
+        .ahb_pin_seen    (ahb_pin_seen),
         .core_rst_ahb_n  (core_rst_ahb_n),
         .ahb_hsel        (ahb_hsel),
         .ahb_haddr       (ahb_haddr),
@@ -98,7 +100,7 @@ module rds_regs #(
         .ahb_hsize       (ahb_hsize),
         .ahb_hwdata      (ahb_hwdata),
         .ahb_hready      (ahb_hready),
-        .ahb_hreadyout_q (ahb_hreadyout_q),
+        .ahb_hreadyout   (ahb_hreadyout),
         .ahb_hrdata      (ahb_hrdata),
         .ahb_hresp       (ahb_hresp),
         .ahb_irq         (ahb_irq),

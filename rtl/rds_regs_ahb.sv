@@ -4,6 +4,7 @@ module rds_regs_ahb #(
 ) (
     input  logic        ahb_hclk,
     input  logic        ahb_rst_n,
+    input  logic        ahb_pin_seen,
     input  logic        core_rst_ahb_n,      // low while the core is in reset
 
     // AHB-LITE
@@ -16,7 +17,7 @@ module rds_regs_ahb #(
     input  logic [2:0]  ahb_hsize,
     input  logic [31:0] ahb_hwdata,
     input  logic        ahb_hready,
-    output logic        ahb_hreadyout_q,
+    output logic        ahb_hreadyout,
     output logic [31:0] ahb_hrdata,
     output logic        ahb_hresp,
     output logic        ahb_irq,
@@ -50,8 +51,8 @@ module rds_regs_ahb #(
 
     // DATA PHASE REGISTERS
     // These capture at every edge with hready high, also during reset, so that an address phase in the first
-    // cycle after the reset pin rises is kept until the slave's own reset ends. A phase captured before the reset
-    // is dropped at the first reset edge that finds hready low, and one captured during the reset is kept.
+    // cycle after the reset pin rises is kept until the slave's own reset ends. A reset edge that finds hready
+    // low keeps only a phase captured during the reset after the pin rose.
     logic        phase_valid;
     logic        phase_fresh;
     logic [11:0] phase_addr;
@@ -63,8 +64,7 @@ module rds_regs_ahb #(
             phase_valid <= ahb_hsel & ahb_htrans[1];
             phase_fresh <= ~ahb_rst_n;
         end else if (!ahb_rst_n) begin
-            phase_valid <= phase_valid & phase_fresh;
-            phase_fresh <= 1'b0;
+            phase_valid <= phase_valid & phase_fresh & ahb_pin_seen;
         end
     end
 
@@ -155,6 +155,17 @@ module rds_regs_ahb #(
             req_wdata <= ahb_hwdata;
         end
     end
+
+    // READY OUTPUT
+    // High through the reset, as AHB-Lite requires, except in the data phase of a transfer captured after the
+    // reset pin rose, which is held until the slave serves it. Qualifying with the pin keeps a phase left from
+    // before the reset, or from power-up, off the port, and stops a fabric that returns hreadyout as hready
+    // from holding such a phase.
+    logic ahb_hreadyout_q;
+    logic reset_ready;
+
+    assign reset_ready   = ~(phase_valid & phase_fresh & ahb_pin_seen);
+    assign ahb_hreadyout = (ahb_rst_n && state != RESET_EXIT) ? ahb_hreadyout_q : reset_ready;
 
     // STATE MACHINE
     always_ff @(posedge ahb_hclk) begin

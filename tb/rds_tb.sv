@@ -44,7 +44,9 @@ module rds_tb;
   logic ahb_hwrite = 1'b0;
   logic [2:0] ahb_hsize = 3'd2;
   logic [31:0] ahb_hwdata = '0;
-  logic ahb_hready = 1'b1;
+  logic ahb_hready;
+  logic ahb_hready_driven = 1'b1;
+  logic ahb_hready_looped = 1'b0;
   logic ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic ahb_hresp;
@@ -97,6 +99,9 @@ module rds_tb;
     .scan_out      (scan_out)
   );
 
+  // A single-slave fabric returns the slave's hreadyout as hready without a register.
+  assign ahb_hready = ahb_hready_looped ? ahb_hreadyout : ahb_hready_driven;
+
   // OBSERVED COPIES
   rds_tb_if bus ();
 
@@ -142,10 +147,12 @@ module rds_tb;
     ahb_hwrite = bench.ahb_in.ahb_hwrite;
     ahb_hsize = bench.ahb_in.ahb_hsize;
     ahb_hwdata = bench.ahb_in.ahb_hwdata;
-    ahb_hready = bench.ahb_in.ahb_hready;
+    ahb_hready_driven = bench.ahb_in.ahb_hready;
+    ahb_hready_looped = bench.ahb_in.ready_from_slave;
   endfunction
 
-  // Each clock samples and drives the ports a quarter period after its rising edge.
+  // Each clock samples and drives the ports a quarter period after its rising edge. The AHB outputs are also
+  // judged just before each rising edge of ahb_hclk, as the fabric samples them.
   initial begin : run
     real core_half;
     real core_quarter;
@@ -169,7 +176,9 @@ module rds_tb;
       begin
         #(bench.ahb_phase_ns);
         forever begin
-          #(ahb_half) ahb_hclk = 1'b1;
+          #(ahb_half);
+          bench.ahb_edge(ahb_hready);
+          ahb_hclk = 1'b1;
           #(ahb_quarter);
           bench.ahb_tick();
           apply_ahb_inputs();

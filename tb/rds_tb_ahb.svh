@@ -16,7 +16,9 @@
     bit irq_reported = 1'b0;
     int pol_ahb_noise = 10;
     int pol_other_ready = 60;
+    int ahb_hold_ticks = 0;       // ticks of hready held low by another slave, across a reset's end
     int stat_ahb = 0;
+    int stat_ahb_reset_edges = 0;
 
     function automatic void ahb_init();
       ahb_q.delete();
@@ -44,6 +46,24 @@
         conn_abort_pend[req.wdata[6:0]] = 1'b0;
     endfunction
 
+    // AHB EDGE
+    // Runs just before each rising edge of ahb_hclk, with the values that the edge samples. In reset the slave
+    // must show ready at every edge, and OKAY from the second edge on, because a registered ERROR response
+    // still shows until the first edge clears it.
+    function automatic void ahb_edge(logic hready_seen);
+      if (!ahb_checking)
+        return;
+      if (ahb_hresetn !== 1'b1) begin
+        stat_ahb_reset_edges++;
+        if (vif.ahb_hreadyout !== 1'b1)
+          fail($sformatf("ahb_hreadyout %b at an edge in AHB reset", vif.ahb_hreadyout));
+        if (ahb_reset_ticks > 1 && vif.ahb_hresp !== 1'b0)
+          fail($sformatf("ahb_hresp %b at an edge in AHB reset", vif.ahb_hresp));
+      end else if (hready_seen !== ahb_in.ahb_hready) begin
+        fail($sformatf("hready %b at the edge, where the bench drove %b", hready_seen, ahb_in.ahb_hready));
+      end
+    endfunction
+
     // AHB TICK
     // Runs a quarter period after each rising edge of ahb_hclk, like the core tick.
     function automatic void ahb_tick();
@@ -67,16 +87,22 @@
           dp_err1 = 1'b0;
         end
         ahb_reset_ticks++;
-        if (ahb_checking && ahb_reset_ticks > 1 && vif.ahb_hreadyout !== 1'b0)
-          fail("ahb_hreadyout not low during AHB reset");
+        if (ahb_checking && vif.ahb_hreadyout !== 1'b1)
+          fail("ahb_hreadyout not high during AHB reset");
         ahb_drive_idle();
+        ahb_in.ahb_hwdata = RESET_HWDATA;
         ahb_in.ahb_hready = 1'b1;
+        if (ahb_hold_ticks > 0) begin
+          ahb_in.ahb_hready = 1'b0;
+          ahb_hold_ticks--;
+        end
         irq_check();
         return;
       end
       if (ahb_in_reset) begin
         ahb_in_reset = 1'b0;
         ahb_since_release = 0;
+        dp_other = ahb_hold_ticks > 0;
       end
       ahb_since_release++;
 
@@ -111,7 +137,7 @@
           fail($sformatf("AHB access to %h never ends", dp_req.addr));
           ready_out = 1'b1;
         end
-      end else if (!dp_other && ahb_checking && ahb_since_release > 8) begin
+      end else if (ahb_checking) begin
         if (vif.ahb_hreadyout !== 1'b1)
           fail("ahb_hreadyout low with no transfer in its data phase");
         if (vif.ahb_hresp !== 1'b0)
@@ -120,6 +146,10 @@
 
       // bus ready is this slave's during its data phase and another slave's otherwise
       other_ready = ahb_rng.chance(pol_other_ready);
+      if (ahb_hold_ticks > 0) begin
+        other_ready = 1'b0;
+        ahb_hold_ticks--;
+      end
       if (dp_req != null)
         bus_ready = ready_out;
       else if (dp_other)

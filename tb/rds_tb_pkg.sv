@@ -39,6 +39,10 @@ package rds_tb_pkg;
   localparam int RESP_ERROR = 1;
   localparam int RESP_RESET = 2;
 
+  // Write data that the master in reset leaves on the bus, which a write served from a stale data phase after
+  // the reset would carry into its register
+  localparam bit [31:0] RESET_HWDATA = 32'hC3A5_5A3C;
+
   typedef enum int {
     FAULT_NONE,
     FAULT_TYPE,
@@ -405,6 +409,7 @@ package rds_tb_pkg;
     logic [2:0] ahb_hsize = 3'd2;
     logic [31:0] ahb_hwdata = '0;
     logic ahb_hready = 1'b1;
+    bit ready_from_slave = 1'b0;    // hready is the slave's own hreadyout, as in a single-slave fabric
   endclass
 
 `include "rds_tb_bench.svh"

@@ -1735,6 +1735,154 @@
       check_registers("ahb_reset_exit");
     endtask
 
+    // AHB READY ACROSS RESET
+    // One access in the first cycle after ahb_hresetn rises. Another slave holds hready low at the last
+    // hold_in_reset edges of the reset and the first hold_after edges after it. A looped fabric returns
+    // ahb_hreadyout as hready throughout.
+    task automatic ahb_first_access(input bit looped, input int hold_in_reset, input int hold_after,
+                                    input bit [11:0] addr, input bit write, input bit [31:0] value, output AhbReq first);
+      int edges;
+      ahb_in.ready_from_slave = looped;
+      assert_ahb_reset();
+      edges = stat_ahb_reset_edges;
+      wait_ahb(2);
+      ahb_hold_ticks = hold_in_reset + hold_after;
+      wait_ahb(hold_in_reset);
+      ahb_post(addr, write, value, 3'd2, first);
+      release_ahb_reset();
+      ahb_wait(first);
+      if (stat_ahb_reset_edges - edges < 2 + hold_in_reset)
+        fail($sformatf("bench: the reset value was judged at only %0d edges", stat_ahb_reset_edges - edges));
+    endtask
+
+    task automatic check_first_access(input AhbReq first, input bit [31:0] value, input bit held, input string where);
+      bit [31:0] data;
+      if (first.resp != RESP_OKAY) begin
+        fail($sformatf("%s: access to %h in the first cycle after AHB reset got response %0d", where, first.addr,
+                       first.resp));
+        return;
+      end
+      // The internal reset ends at the second edge after the pin rises, inside the data phase.
+      if (held && first.wait_cycles < 1)
+        fail($sformatf("%s: access to %h ended before the slave's reset did", where, first.addr));
+      if (first.write)
+        reg_read(first.addr, data);
+      else
+        data = first.rdata;
+      if (data !== value)
+        fail($sformatf("%s: access to %h in the first cycle after AHB reset: %h, expected %h", where, first.addr,
+                       data, value));
+    endtask
+
+    task automatic test_ahb_reset_ready();
+      AhbReq first;
+      AhbReq cut;
+      bit [31:0] value;
+      bit [31:0] previous;
+      bit [11:0] addr;
+      int hold_in_reset;
+      int hold_after;
+      int edges;
+      fresh("ahb_reset_ready");
+      config_conns(0, 2, 65536);
+      queue_config(0, 0, 1, -1, -1, 2);
+      feed_queues = '{0};
+      feed_len_max = 6000;
+      feed_remaining = 100000;
+      pol_ahb_noise = 0;
+      pol_other_ready = 100;
+
+      // single-slave fabric
+      for (int round = 0; round < 4; round++) begin
+        value = test_rng.next();
+        case (round)
+          0: begin
+            addr = REG_QUEUE_SEG + 12'(4 * 24);
+            value = value & 32'h7;
+            ahb_first_access(1'b1, 0, 0, addr, 1'b1, value, first);
+          end
+          1: begin
+            addr = REG_ID;
+            value = ID_VALUE;
+            ahb_first_access(1'b1, 0, 0, addr, 1'b0, 32'h0, first);
+          end
+          2: begin
+            addr = REG_QUEUE_PATH + 12'(4 * 25);
+            ahb_first_access(1'b1, 0, 0, addr, 1'b1, value, first);
+          end
+          default: begin
+            addr = REG_QUEUE_PATH;
+            value = queue_path[0];
+            ahb_first_access(1'b1, 0, 0, addr, 1'b0, 32'h0, first);
+          end
+        endcase
+        check_first_access(first, value, 1'b1, "looped hready");
+      end
+      ahb_in.ready_from_slave = 1'b0;
+
+      // another slave's wait states across the reset's end, ending at each of the first four edges after it
+      for (int round = 0; round < 4; round++) begin
+        hold_in_reset = 1 + round % 2;
+        hold_after = round;
+        if (round % 2 == 0) begin
+          ahb_first_access(1'b0, hold_in_reset, hold_after, REG_ID, 1'b0, 32'h0, first);
+          check_first_access(first, ID_VALUE, hold_after == 0, "hready held low");
+        end else begin
+          addr = REG_QUEUE_PATH + 12'(4 * (26 + round));
+          value = test_rng.next();
+          ahb_first_access(1'b0, hold_in_reset, hold_after, addr, 1'b1, value, first);
+          check_first_access(first, value, hold_after == 0, "hready held low");
+        end
+      end
+
+      // Reset again in the held data phase of a core write, before and after its request rises, with a looped
+      // fabric or with hready held low by another slave over the second reset. The write lands whole or not at
+      // all, and nothing of it comes back after the second reset.
+      for (int round = 0; round < 6; round++) begin
+        bit looped;
+        looped = round % 2 == 0;
+        addr = REG_QUEUE_PATH + 12'(4 * (12 + round));
+        previous = queue_path[12 + round];
+        value = ~previous;
+        ahb_in.ready_from_slave = looped;
+        assert_ahb_reset();
+        wait_ahb(2);
+        ahb_post(addr, 1'b1, value, 3'd2, cut);
+        release_ahb_reset();
+        while (!cut.accepted)
+          @(ahb_ticked);
+        wait_ahb(2 * (round / 2));
+        if (cut.done)
+          fail("bench: the write ended before the reset meant to cut it");
+        if (!looped)
+          ahb_hold_ticks = 5;
+        assert_ahb_reset();
+        edges = stat_ahb_reset_edges;
+        wait_ahb(3);
+        if (cut.resp != RESP_RESET)
+          fail($sformatf("bench: the write to %h was not cut by the reset", addr));
+        ahb_post(addr, 1'b0, 32'h0, 3'd2, first);
+        release_ahb_reset();
+        ahb_wait(first);
+        if (stat_ahb_reset_edges - edges < 3)
+          fail($sformatf("bench: the reset value was judged at only %0d edges", stat_ahb_reset_edges - edges));
+        if (first.resp != RESP_OKAY || (first.rdata !== previous && first.rdata !== value))
+          fail($sformatf("read of %h after a reset that cut its write: response %0d data %h, expected %h or %h",
+                         addr, first.resp, first.rdata, previous, value));
+        queue_path[12 + round] = first.rdata;
+        wait_ahb(4);
+        reg_expect(addr, first.rdata, "QUEUE_PATH some cycles after a reset that cut its write");
+      end
+      ahb_in.ready_from_slave = 1'b0;
+
+      pol_ahb_noise = 10;
+      pol_other_ready = 60;
+      feed_remaining = 0;
+      drain(20000, "ahb_reset_ready");
+      check_config_readback("ahb_reset_ready", 32'hFFFF_FFFF);
+      check_registers("ahb_reset_ready");
+    endtask
+
     // CONNECTION SWEEP
     // Every connection is read through each issue read port. Then each in turn fills its window exactly
     // while the data are held, takes a stream of small PDUs whose debits meet its credits, and loses its
@@ -1910,6 +2058,7 @@
         "bypass_write": test_bypass_write();
         "ahb_post_reset": test_ahb_post_reset();
         "ahb_reset_exit": test_ahb_reset_exit();
+        "ahb_reset_ready": test_ahb_reset_ready();
         "connections": test_connections();
         default: fail($sformatf("unknown test %s", name));
       endcase
@@ -1922,7 +2071,7 @@
       join_none
       if (name == "directed")
         names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "empty_group",
-                 "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "connections"};
+                 "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "ahb_reset_ready", "connections"};
       else begin
         int first;
         first = 0;

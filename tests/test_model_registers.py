@@ -4,6 +4,7 @@ from model.pdu import build_pdu, split_beats
 from model.rds_model import (
     CAUSE_FRAMING,
     CAUSE_LOOKUP,
+    ID_VALUE,
     REG_ABORT,
     REG_ABORTS,
     REG_CHECK_ERRORS,
@@ -227,3 +228,60 @@ def test_ahb_reset_alone_leaves_traffic():
     assert model.read(REG_IRQ_ENABLE) == 0
     assert model.read(REG_HDGST_ERRORS) == 1
     assert deliver(model, subs[2]).placed
+
+
+# AHB READY AND RESET
+def test_ahb_hreadyout_high_in_reset_over_a_held_data_phase():
+    model = RdsModel(num_conn=16)
+    assert model.ahb_hreadyout
+    assert model.ahb_address(REG_QUEUE_SEG + 4 * 5, write=True)
+    assert not model.ahb_hreadyout
+    model.assert_ahb_reset()
+    assert model.ahb_hreadyout
+    assert not model.ahb_address(REG_QUEUE_SEG + 4 * 5, write=True)
+    assert model.ahb_hreadyout
+    model.release_ahb_reset()
+    assert model.ahb_hreadyout
+    # the cut write is not served after the reset
+    with pytest.raises(RuntimeError):
+        model.ahb_data(0xC)
+    assert model.read(REG_QUEUE_SEG + 4 * 5) == 0
+
+
+def test_ahb_access_in_first_cycle_after_reset_is_served():
+    model = RdsModel(num_conn=16)
+    model.write(REG_IRQ_ENABLE, 1)
+    model.assert_ahb_reset()
+    model.release_ahb_reset()
+    assert model.read(REG_IRQ_ENABLE) == 0
+    assert model.ahb_address(REG_QUEUE_SEG + 4 * 7, write=True)
+    assert not model.ahb_hreadyout
+    assert model.ahb_data(3) is None
+    assert model.ahb_hreadyout
+    assert model.ahb_address(REG_ID)
+    assert model.ahb_data() == ID_VALUE
+    assert model.read(REG_QUEUE_SEG + 4 * 7) == 3
+
+
+def test_ahb_reset_completes_a_requested_core_write_once():
+    model = RdsModel(num_conn=16)
+    assert model.ahb_address(REG_QUEUE_PATH + 4 * 2, write=True)
+    model.ahb_reset(requested_data=0x8180)
+    assert model.ahb_hreadyout
+    assert model.read(REG_QUEUE_PATH + 4 * 2) == 0x8180
+    with pytest.raises(RuntimeError):
+        model.ahb_data(0x8180)
+
+    # a write whose request had not risen leaves nothing behind
+    assert model.ahb_address(REG_QUEUE_PATH + 4 * 3, write=True)
+    model.ahb_reset()
+    assert model.read(REG_QUEUE_PATH + 4 * 3) == 0
+
+
+def test_ahb_core_register_in_core_reset_ends_with_error():
+    model = RdsModel(num_conn=16)
+    model.assert_core_reset()
+    assert model.ahb_address(REG_PDUS)
+    with pytest.raises(AhbError):
+        model.ahb_data()
+    assert model.ahb_hreadyout

@@ -9,6 +9,9 @@ module xcheck_tb;
     localparam int IDLE_CYCLES = 400;         // core cycles of idle time after the release
     localparam int TAIL_CYCLES = 400;         // core cycles after the traffic
     localparam int WAIT_LIMIT = 2000;         // cycles any handshake may take
+    localparam int UNKNOWN_BUS_CYCLES = 4;    // AHB cycles into a reset with the master's outputs unknown
+    localparam int AHB_RESET_CYCLES = 8;      // AHB cycles of the AHB reset alone
+    localparam int READY_AFTER_CYCLES = 8;    // idle AHB cycles after the release in which ahb_hreadyout is judged
 
     // PORTS
     logic         core_clk = 1'b0;
@@ -40,12 +43,14 @@ module xcheck_tb;
     logic         cpl_valid;
     logic         cpl_ready = 1'b1;
     logic [31:0]  cpl_data;
-    logic         ahb_hsel = 1'b0;
-    logic [11:0]  ahb_haddr = '0;
-    logic [1:0]   ahb_htrans = '0;
-    logic         ahb_hwrite = 1'b0;
-    logic [2:0]   ahb_hsize = 3'd2;
-    logic [31:0]  ahb_hwdata = '0;
+    // The master's outputs start unknown, so the slave's address-phase registers hold unknown values
+    // through the first edges of the reset.
+    logic         ahb_hsel = 1'bx;
+    logic [11:0]  ahb_haddr = 'x;
+    logic [1:0]   ahb_htrans = 'x;
+    logic         ahb_hwrite = 1'bx;
+    logic [2:0]   ahb_hsize = 'x;
+    logic [31:0]  ahb_hwdata = 'x;
     logic         ahb_hready;
     logic         ahb_hreadyout;
     logic [31:0]  ahb_hrdata;
@@ -69,6 +74,7 @@ module xcheck_tb;
     int core_samples = 0;
     int ahb_samples = 0;
     int unknown = 0;
+    int faults = 0;
     int cpl_seen = 0;
     int sub_seen = 0;
 
@@ -98,6 +104,36 @@ module xcheck_tb;
             judge("ahb_hresp", ahb_hresp);
             judge("ahb_irq", ahb_irq);
             ahb_samples++;
+        end
+    end
+
+    // AHB-Lite wants ahb_hreadyout high in reset, so it is judged from the first AHB edge of each reset, and
+    // in the idle cycles right after the release.
+    bit ahb_edge_seen = 1'b0;
+    bit ahb_busy = 1'b0;
+    int ready_after = 0;
+    int ready_samples = 0;
+    int not_ready = 0;
+
+    always @(posedge ahb_hclk) begin
+        ahb_edge_seen <= 1'b1;
+    end
+
+    always @(negedge ahb_hclk) begin
+        if (ahb_edge_seen && (ahb_hresetn === 1'b0 || (ready_after > 0 && !ahb_busy))) begin
+            if (ahb_hreadyout !== 1'b1) begin
+                not_ready++;
+                if (not_ready <= 20) begin
+                    $error("xcheck: ahb_hreadyout is %b %s at %0t ps", ahb_hreadyout,
+                           ahb_hresetn === 1'b0 ? "in AHB reset" : "right after AHB reset", $time);
+                end
+            end
+            ready_samples++;
+        end
+        if (ahb_hresetn === 1'b0) begin
+            ready_after = READY_AFTER_CYCLES;
+        end else if (ready_after > 0) begin
+            ready_after--;
         end
     end
 
@@ -136,6 +172,7 @@ module xcheck_tb;
             waited++;
         end while (ahb_hreadyout !== 1'b1 && waited < WAIT_LIMIT);
         if (waited >= WAIT_LIMIT) begin
+            faults++;
             $error("xcheck: AHB access to 0x%03h never ended", address);
         end
         read_data = ahb_hrdata;
@@ -172,6 +209,7 @@ module xcheck_tb;
             waited++;
         end while (cmd_ready !== 1'b1 && waited < WAIT_LIMIT);
         if (waited >= WAIT_LIMIT) begin
+            faults++;
             $error("xcheck: command never accepted");
         end
         #0.05;
@@ -203,6 +241,7 @@ module xcheck_tb;
                 waited++;
             end while (pdu_tready !== 1'b1 && waited < WAIT_LIMIT);
             if (waited >= WAIT_LIMIT) begin
+                faults++;
                 $error("xcheck: PDU beat %0d never accepted", index);
             end
             beat = {8{32'h5a5a_0000 + index}};
@@ -212,8 +251,32 @@ module xcheck_tb;
         pdu_tlast = 1'b0;
     endtask
 
+    task automatic ahb_bus_idle();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_haddr = '0;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        ahb_hwdata = '0;
+    endtask
+
+    task automatic ahb_bus_unknown();
+        ahb_hsel = 1'bx;
+        ahb_htrans = 'x;
+        ahb_haddr = 'x;
+        ahb_hwrite = 1'bx;
+        ahb_hsize = 'x;
+        ahb_hwdata = 'x;
+    endtask
+
     // SEQUENCE
     initial begin
+        logic [31:0] data;
+        logic response;
+        int waited;
+        repeat (UNKNOWN_BUS_CYCLES) @(posedge ahb_hclk);
+        #0.1;
+        ahb_bus_idle();
         repeat (ACTED_CYCLES) @(posedge core_clk);
         judging = 1'b1;
         repeat (RESET_CYCLES - ACTED_CYCLES) @(posedge core_clk);
@@ -238,11 +301,49 @@ module xcheck_tb;
         ahb_read(12'h008);
         ahb_read(12'h01c);
         ahb_read(12'h020);
+
+        // AHB reset alone with the master's outputs unknown at first, and an ID read in the first cycle after it
+        @(posedge ahb_hclk);
+        #0.5;
+        ahb_hresetn = 1'b0;
+        ahb_bus_unknown();
+        repeat (UNKNOWN_BUS_CYCLES) @(posedge ahb_hclk);
+        #0.1;
+        ahb_bus_idle();
+        repeat (AHB_RESET_CYCLES - UNKNOWN_BUS_CYCLES) @(posedge ahb_hclk);
+        #0.5;
+        ahb_hresetn = 1'b1;
+        ahb_busy = 1'b1;
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = 12'h000;
+        @(posedge ahb_hclk);
+        #0.1;
+        ahb_bus_idle();
+        waited = 0;
+        do begin
+            @(posedge ahb_hclk);
+            waited++;
+        end while (ahb_hreadyout !== 1'b1 && waited < WAIT_LIMIT);
+        data = ahb_hrdata;
+        response = ahb_hresp;
+        ahb_busy = 1'b0;
+        $display("xcheck: AHB read 0x000 = 0x%08h, response %b, in the first cycle after AHB reset, %0d wait cycles",
+                 data, response, waited - 1);
+        // The slave's own reset ends at the second edge after the pin rises, inside this data phase.
+        if (data !== 32'h5244_5301 || response !== 1'b0 || waited < 2) begin
+            faults++;
+            $error("xcheck: ID read in the first cycle after AHB reset gave 0x%08h, response %b, after %0d wait cycles",
+                   data, response, waited - 1);
+        end
         repeat (TAIL_CYCLES) @(posedge core_clk);
 
         $display("xcheck: %0d core and %0d AHB samples, %0d sub-commands and %0d completions seen, %0d unknown",
                  core_samples, ahb_samples, sub_seen, cpl_seen, unknown);
-        if (unknown != 0 || core_samples < IDLE_CYCLES || ahb_samples < 100) begin
+        $display("xcheck: ahb_hreadyout judged high in and right after reset at %0d AHB edges, %0d not high",
+                 ready_samples, not_ready);
+        if (unknown != 0 || not_ready != 0 || faults != 0 || core_samples < IDLE_CYCLES || ahb_samples < 100
+            || ready_samples < 2 * AHB_RESET_CYCLES) begin
             $error("xcheck: FAIL");
         end else begin
             $display("xcheck: PASS");
