@@ -27,8 +27,9 @@ bench:
 
 # SIGN-OFF
 # The whole layout, the sign-off command on it, then the project's own checks on the final layout.
+SIGNOFF_FLAGS ?=
 signoff: final views
-	$(SIGNOFF) run signoff/rds.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks flow-check loop-slack CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
 	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def
 

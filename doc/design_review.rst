@@ -224,8 +224,51 @@ Changes after RTL freeze
        never addressed, and a protocol monitor flags the reset value
      - medium
      - RTL change after the freeze, made for this case. ``ahb_hreadyout`` is high in reset, and a phase captured
-       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The hold counts
-       only once the synchronizer's first stage has seen the pin high, so neither a phase from before the reset
-       or from power-up nor one held through a second reset by a looped ``ahb_hready`` reaches the port
+       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The pin forces
+       the port high directly, since a synchronizer's first stage may feed no logic. Open: a phase captured in
+       a reset's two-cycle tail survives a second reset that starts in that tail while another slave holds
+       ``HREADY`` low, which AHB-Lite rules out (``ahb_reset_ready`` fails on it, listed as pending)
      - ``ahb_reset_ready``, the reset value checked at every AHB edge in all runs, and the four-state reset
        check
+   * - CR-2
+     - The clamp of the underflow ECO gates all 24 debit result bits with the underflow condition, which comes
+       about 45 ps after the last sum bit. The base had built the low bits' fan-out to 80 rows and four count
+       copies for sums that come up to 290 ps earlier, so the clamp applied to the routed base missed setup by
+       151 ps (run R06), although the loop's reserve, measured on the slowest bit, was 128 ps
+     - high
+     - The flow times the paths through each result bit as if the bit arrived with the condition, inside the
+       loop target (flow only; sign-off reads the committed SDC). The cells that make the bits are found by
+       function in the synthesized netlist and kept out of repair. The clamp patch takes ``debit_valid``
+       through an inverter of its own
+     - ``make eco-layout`` on each base run: +6.15 ps with 98 cells on R10, and the figure of the sign-off
+       run in the README; loop-slack script
+   * - CR-3
+     - Core clock skew met 60 ps only through a post-route resize of early leaves (56.9 ps, R08), and read
+       71.0 ps at the tree stage. The staging macros' clock pins were the latest sinks, because each hangs
+       from its feed net through a buffer that drives two 25 fF pins and comes out 10 to 15 ps later than a
+       flop leaf
+     - medium
+     - The tree stage balances the flop leaves against the macros before repair, in a session of its own that
+       times the tree as the clock-tree check does, and post-route repair does so again. The check judges
+       the final layout by default and reads the tree stage from its database
+     - clock-tree check on every run (R11: 47.9 ps at the tree stage, 54.7 ps final), and the run record of
+       R09 and R10
+   * - CR-4
+     - The drop was measured from bumps on a 19.44 um grid with 16 um pads, which nearly covers the die and is
+       finer than a usual flip-chip pitch, and the requirements give no bump pitch
+     - low
+     - The specification states the feed model on which the 2% target is judged. The integration notes give
+       the drop on a 40 um grid from one run of the drop check with that grid's feed points (``make
+       ir-grid``)
+     - sign-off drop check; ``make ir-grid``
+   * - CR-5
+     - The base's post-route repair stage was called the routed ECO stage in the README, the runs and the
+       Makefile, next to the underflow ECO
+     - low
+     - Renamed post-route repair in the flow, its logs and reports, the flow check and the documents
+     - flow check on every run
+   * - CR-6
+     - CI last passed at commit cc98fde, and the post-route stage changed in commit b553c32 without a CI run
+     - medium
+     - CI runs at the commit that closes this review
+     - ``.ci/run`` in a fresh clone

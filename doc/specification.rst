@@ -475,21 +475,20 @@ that was already requested completes in the core. After either reset no new requ
 acknowledge of the last one has fallen.
 
 AHB-Lite expects a slave to drive ``HREADYOUT`` high in reset, because a fabric whose data-phase select resets to
-this slave passes its ``ahb_hreadyout`` to the master. The slave therefore drives ``ahb_hreadyout`` high as soon as
-``ahb_hresetn`` falls, since the synchronizer's asynchronous clear selects the reset value at once. The slave's
-address-phase registers lie outside the synchronized AHB reset, so an address phase presented in the first cycle
-after ``ahb_hresetn`` rises is captured while the internal reset is still releasing, and is served when it ends,
-with ``ahb_hreadyout`` low in its data phase until then. Without that capture the access would be lost and still
-answered OKAY.
+this slave passes its ``ahb_hreadyout`` to the master. The reset pin therefore forces ``ahb_hreadyout`` high
+directly while it is low. The slave's address-phase registers lie outside the synchronized AHB reset, so an
+address phase presented in the first cycle after ``ahb_hresetn`` rises is captured while the internal reset is
+still releasing, and is served when it ends, with ``ahb_hreadyout`` low in its data phase until then. Without
+that capture the access would be lost and still answered OKAY.
 
-A captured phase is held only once the synchronizer's first stage has seen the pin high, which it does from the
-first edge after ``ahb_hresetn`` rises until the pin falls again. The first stage is brought out of
-``rds_reset_sync`` as ``pin_seen`` for this. Two kinds of phase are kept off the port by it:
-
-- a phase left from before the reset, or an unknown one from power-up
-- a phase held through a second reset by a fabric that returns ``ahb_hreadyout`` as ``ahb_hready``. With the
-  reset value taken from that phase, ``ahb_hready`` would stay low through the reset, and the stale transfer would
-  be served after it with whatever write data the bus then carried.
+The pin acts on the port alone and on no flop, because the first stage of a reset synchronizer may feed nothing
+but the second, and the pin's release is asynchronous to ``ahb_hclk``. While the pin is low the fabric's
+``ahb_hready`` is high, since every slave drives its ready high in reset, so each reset edge takes the idle bus
+into the phase registers and no phase from before the reset or from power-up survives to the release. A reset
+edge that finds ``ahb_hready`` low keeps only a phase captured during the reset, and drops one that the reset cut
+in service. One case is left, which AHB-Lite rules out: a phase captured in the two-cycle tail of a reset
+survives a second reset that starts inside that tail if another slave holds ``HREADY`` low through it, and it
+is then held and served after the second reset.
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
