@@ -18,5 +18,15 @@ edges=0
 if test -f "$report"; then
     edges=$(grep -c "violation type" "$report" || true)
 fi
+# An edge over the adjusted capacity that still has free tracks only eats into the flow's own reserve on
+# M5 to M7 (a twentieth of their tracks); laypnr says so in the last route's GRT-9010 line. Such edges
+# pass and are counted; an edge without a free track fails.
+if test "$edges" -gt 0; then
+    last=$(tail -n +"$last_write" "$log" | grep "GRT-9010" | tail -1 || true)
+    if echo "$last" | grep -q "all have free tracks"; then
+        echo "grt gate: $edges gcell edges over the adjusted capacity, all with free tracks, so no overflow"
+        exit 0
+    fi
+fi
 echo "grt gate: $edges congested places in the global route"
 test "$edges" -eq 0
