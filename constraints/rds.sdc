@@ -150,11 +150,13 @@ set resets [get_ports {core_rst_n ahb_hresetn}]
 set_max_delay 640 -ignore_clock_latency -from $resets ;# asynchronous input bound
 set_false_path -hold -from $resets                    ;# asynchronous input
 
-# The AHB reset pin sets ahb_hreadyout high directly and through its synchronizer. The fabric is in the
-# same reset and samples nothing while the pin is low, and at the pin's rise the port stays high, since no
-# transfer is held then, so the pin has no budget against the port's 1.0 ns. The testbench checks the
-# port high at every edge in reset and in the first cycles after it.
-set_false_path -from [get_ports ahb_hresetn] -to [get_ports ahb_hreadyout] ;# reset pin to the AHB ready port
+# The AHB reset sets ahb_hreadyout high through both synchronizer stages at once. The fabric is in the
+# same reset and samples nothing until it ends, so that edge has no budget against the port's 1.0 ns.
+# The release is timed from the synchronizer's clock.
+set ahb_release [get_cells -quiet -of_objects [get_pins -quiet {u_ahb_reset.stage1*/RESETN u_ahb_reset.stage2*/RESETN}]]
+if {[llength $ahb_release]} {
+    set_disable_timing -from RESETN -to QN $ahb_release ;# reset assertion at the AHB port
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -224,10 +224,11 @@ Changes after RTL freeze
        never addressed, and a protocol monitor flags the reset value
      - medium
      - RTL change after the freeze, made for this case. ``ahb_hreadyout`` is high in reset, and a phase captured
-       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The pin forces
-       the port high directly, since a synchronizer's first stage may feed no logic. Open: a phase captured in
-       a reset's two-cycle tail survives a second reset that starts in that tail while another slave holds
-       ``HREADY`` low, which AHB-Lite rules out (``ahb_reset_ready`` fails on it, listed as pending)
+       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The hold counts
+       only once the synchronizer's first stage has seen the pin high, so neither a phase from before the reset
+       or from power-up nor one held through a second reset by a looped ``ahb_hready`` reaches the port. Open:
+       sign-off's crossing check rejects the first stage feeding logic (S6), which is listed as pending. Letting
+       the pin force the port high instead failed a bench case of ``ahb_reset_ready`` (commit 5288a90)
      - ``ahb_reset_ready``, the reset value checked at every AHB edge in all runs, and the four-state reset
        check
    * - CR-2

@@ -475,20 +475,27 @@ that was already requested completes in the core. After either reset no new requ
 acknowledge of the last one has fallen.
 
 AHB-Lite expects a slave to drive ``HREADYOUT`` high in reset, because a fabric whose data-phase select resets to
-this slave passes its ``ahb_hreadyout`` to the master. The reset pin therefore forces ``ahb_hreadyout`` high
-directly while it is low. The slave's address-phase registers lie outside the synchronized AHB reset, so an
-address phase presented in the first cycle after ``ahb_hresetn`` rises is captured while the internal reset is
-still releasing, and is served when it ends, with ``ahb_hreadyout`` low in its data phase until then. Without
-that capture the access would be lost and still answered OKAY.
+this slave passes its ``ahb_hreadyout`` to the master. The slave therefore drives ``ahb_hreadyout`` high as soon as
+``ahb_hresetn`` falls, since the synchronizer's asynchronous clear selects the reset value at once. The slave's
+address-phase registers lie outside the synchronized AHB reset, so an address phase presented in the first cycle
+after ``ahb_hresetn`` rises is captured while the internal reset is still releasing, and is served when it ends,
+with ``ahb_hreadyout`` low in its data phase until then. Without that capture the access would be lost and still
+answered OKAY.
 
-The pin acts on the port alone and on no flop, because the first stage of a reset synchronizer may feed nothing
-but the second, and the pin's release is asynchronous to ``ahb_hclk``. While the pin is low the fabric's
-``ahb_hready`` is high, since every slave drives its ready high in reset, so each reset edge takes the idle bus
-into the phase registers and no phase from before the reset or from power-up survives to the release. A reset
-edge that finds ``ahb_hready`` low keeps only a phase captured during the reset, and drops one that the reset cut
-in service. One case is left, which AHB-Lite rules out: a phase captured in the two-cycle tail of a reset
-survives a second reset that starts inside that tail if another slave holds ``HREADY`` low through it, and it
-is then held and served after the second reset.
+A captured phase is held only once the synchronizer's first stage has seen the pin high, which it does from the
+first edge after ``ahb_hresetn`` rises until the pin falls again. The first stage is brought out of
+``rds_reset_sync`` as ``pin_seen`` for this. Two kinds of phase are kept off the port by it:
+
+- a phase left from before the reset, or an unknown one from power-up
+- a phase held through a second reset by a fabric that returns ``ahb_hreadyout`` as ``ahb_hready``. With the
+  reset value taken from that phase, ``ahb_hready`` would stay low through the reset, and the stale transfer would
+  be served after it with whatever write data the bus then carried.
+
+The first stage feeds logic here, which a reset synchronizer should not do: the pin's release is asynchronous to
+``ahb_hclk``, so the first stage can go metastable when the pin rises near an edge, and sign-off's crossing check
+rejects it. Without it the slave cannot tell the reset's two-cycle tail from the reset itself in the cycle that
+it needs to, so we keep it and list the crossing as open. A reset that ``ahb_hresetn`` releases synchronously to
+``ahb_hclk``, as AHB-Lite systems usually do, never makes the first stage metastable.
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
@@ -982,17 +989,21 @@ quarter and the M7 step to half of what a 10.8 um pitch gives, at the cost of an
 the M5 straps and the vias below them are the largest steps. The stacks from M2 to M5 keep M3 and M4 on their
 tracks at minimum width, since one stands on each rail under each M5 strap.
 
-These are estimates, made for 5 mW a macro. The sign-off analysis measures the layout at the workload's power
-and feeds the grid at the chip's bumps: a square grid of 19.44 um over the die, VDD and VSS alternating, each
-bump a 16 um pad that lands on the M9 straps of its net along its whole height. It counts each macro's Liberty
-power, 8.5 mW on average, plus the 5 mW of the specification's limits, 13.5 mW a macro and 538 mW for the 40.
+These are estimates, made for 5 mW a macro.
 
-At that power the macros sit at 11 to 16 mV and the drop passes 2% only at the die-edge ends of the pin
-channels, where the SRAM clock buffers stand at the macros' clock pins. Run R05, with M5 at 5.4 um, fed some
-channel rails from one end and dropped 33.6 mV there (4.80%). M5 at 2.7 um reaches both ends of every channel's
-rails and took the worst VDD drop to 19.5 mV (2.78%) in run R06. The remaining excess follows from the macro
-power that the analysis counts, which is 2.7 times what the requirements assume. The chip's drop down to the M9
-pins comes on top of this block's share and is the chip's budget.
+The 2% target is judged on the feed model of the sign-off analysis, which measures the layout at the workload's
+power and feeds the grid at the chip's bumps: a square grid of 19.44 um over the die, VDD and VSS alternating,
+each bump a 16 um pad that lands on the M9 straps of its net along its whole height. The requirements give no
+bump pitch. We chose three M9 strap pitches (6.48 um), which is finer than a usual flip-chip bump pitch. The
+analysis counts each macro at its own Liberty power, 8.5 mW on average and 340 mW for the 40, against the 5 mW
+a macro that the requirements assume.
+
+The drop passes 2% only at the die-edge ends of the pin channels, where the SRAM clock buffers stand at the
+macros' clock pins. Run R05, with M5 at 5.4 um, fed some channel rails from one end and dropped 33.6 mV there
+(4.80%, with 13.5 mW a macro). M5 at 2.7 um reaches both ends of every channel's rails. At the macros' own power
+the worst drop is 2.33% on VDD and 2.10% on VSS (sign-off S6 on run R11), which stays open. A coarser bump grid
+sees more drop, which the integration notes give for the chip's budget. The chip's drop down to the M9 pins
+comes on top of this block's share.
 
 Port budgets
 ------------

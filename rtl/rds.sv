@@ -63,20 +63,23 @@ module rds #(
     // RESETS
     logic core_rst_n_sync;
     logic ahb_rst_n_sync;
+    logic ahb_pin_seen;
     logic core_rst_ahb_n;
 
     rds_reset_sync u_core_reset (
         .clk       (core_clk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_n_sync)
+        .rst_n     (core_rst_n_sync),
+        .pin_seen  ()
     );
 
     rds_reset_sync u_ahb_reset (
         .clk       (ahb_hclk),
         .arst_n    (ahb_hresetn),
         .test_mode (test_mode),
-        .rst_n     (ahb_rst_n_sync)
+        .rst_n     (ahb_rst_n_sync),
+        .pin_seen  (ahb_pin_seen)
     );
 
     // The core ports are gated by a synchronizer of their own, which keeps the gates off the core reset tree
@@ -86,7 +89,8 @@ module rds #(
         .clk       (core_clk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_port_rst_n)
+        .rst_n     (core_port_rst_n),
+        .pin_seen  ()
     );
 
     // Core reset seen from the AHB domain, the core-in-reset flag
@@ -94,7 +98,8 @@ module rds #(
         .clk       (ahb_hclk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_ahb_n)
+        .rst_n     (core_rst_ahb_n),
+        .pin_seen  ()
     );
 
     // SCAN
@@ -751,8 +756,8 @@ module rds #(
         .NUM_CONN (NUM_CONN)
     ) u_regs (
         .ahb_hclk        (ahb_hclk),
-        .ahb_hresetn     (ahb_hresetn),
         .ahb_rst_n       (ahb_rst_n_sync),
+        .ahb_pin_seen    (ahb_pin_seen),
         .core_rst_ahb_n  (core_rst_ahb_n),
         .ahb_hsel        (ahb_hsel),
         .ahb_haddr       (ahb_haddr),

@@ -3,8 +3,8 @@ module rds_regs_ahb #(
     parameter int NUM_CONN = 80
 ) (
     input  logic        ahb_hclk,
-    input  logic        ahb_hresetn,         // the pin, for the ready output alone
     input  logic        ahb_rst_n,
+    input  logic        ahb_pin_seen,
     input  logic        core_rst_ahb_n,      // low while the core is in reset
 
     // AHB-LITE
@@ -52,7 +52,7 @@ module rds_regs_ahb #(
     // DATA PHASE REGISTERS
     // These capture at every edge with hready high, also during reset, so that an address phase in the first
     // cycle after the reset pin rises is kept until the slave's own reset ends. A reset edge that finds hready
-    // low keeps only a phase captured during this reset, and drops one that a new reset cut in service.
+    // low keeps only a phase captured during the reset after the pin rose.
     logic        phase_valid;
     logic        phase_fresh;
     logic [11:0] phase_addr;
@@ -64,7 +64,7 @@ module rds_regs_ahb #(
             phase_valid <= ahb_hsel & ahb_htrans[1];
             phase_fresh <= ~ahb_rst_n;
         end else if (!ahb_rst_n) begin
-            phase_valid <= phase_valid & phase_fresh & (state == RESET_EXIT);
+            phase_valid <= phase_valid & phase_fresh & ahb_pin_seen;
         end
     end
 
@@ -157,16 +157,15 @@ module rds_regs_ahb #(
     end
 
     // READY OUTPUT
-    // High while the reset pin is low, as AHB-Lite requires. The pin acts on the port directly, because the
-    // synchronizer's first stage may not feed logic, and the fabric is in the same reset and samples nothing
-    // then. Once the pin has risen, the data phase of a transfer captured before the slave's own reset ends
-    // is held until the slave serves it. A phase captured while the pin was low is an idle one, since
-    // HREADY is high in reset and the masters issue nothing.
+    // High through the reset, as AHB-Lite requires, except in the data phase of a transfer captured after the
+    // reset pin rose, which is held until the slave serves it. Qualifying with the pin keeps a phase left from
+    // before the reset, or from power-up, off the port, and stops a fabric that returns hreadyout as hready
+    // from holding such a phase.
     logic ahb_hreadyout_q;
     logic reset_ready;
 
-    assign reset_ready   = ~(phase_valid & phase_fresh);
-    assign ahb_hreadyout = ~ahb_hresetn | ((!ahb_rst_n || state == RESET_EXIT) ? reset_ready : ahb_hreadyout_q);
+    assign reset_ready   = ~(phase_valid & phase_fresh & ahb_pin_seen);
+    assign ahb_hreadyout = (ahb_rst_n && state != RESET_EXIT) ? ahb_hreadyout_q : reset_ready;
 
     // STATE MACHINE
     always_ff @(posedge ahb_hclk) begin
