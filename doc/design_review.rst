@@ -241,8 +241,8 @@ Changes after RTL freeze
        loop target (flow only; sign-off reads the committed SDC). The cells that make the bits are found by
        function in the synthesized netlist and kept out of repair. The clamp patch takes ``debit_valid``
        through an inverter of its own
-     - ``make eco-layout`` on each base run: +6.15 ps with 98 cells on R10, and the figure of the sign-off
-       run in the README; loop-slack script
+     - ``make eco-layout`` on each base run: +6.15 ps with 98 cells on R10, +1.19 ps with 103 cells on R12
+       (the release run); loop-slack script (debit loop 88.7 ps with the clamp in place)
    * - CR-3
      - Core clock skew met 60 ps only through a post-route resize of early leaves (56.9 ps, R08), and read
        71.0 ps at the tree stage. The staging macros' clock pins were the latest sinks, because each hangs
@@ -252,8 +252,8 @@ Changes after RTL freeze
      - The tree stage balances the flop leaves against the macros before repair, in a session of its own that
        times the tree as the clock-tree check does, and post-route repair does so again. The check judges
        the final layout by default and reads the tree stage from its database
-     - clock-tree check on every run (R11: 47.9 ps at the tree stage, 54.7 ps final), and the run record of
-       R09 and R10
+     - clock-tree check on every run (R11 and R12: 47.9 ps at the tree stage, 54.7 ps final), and the run
+       record of R09 and R10
    * - CR-4
      - The drop was measured from bumps on a 19.44 um grid with 16 um pads, which nearly covers the die and is
        finer than a usual flip-chip pitch, and the requirements give no bump pitch
@@ -271,5 +271,5 @@ Changes after RTL freeze
    * - CR-6
      - CI last passed at commit cc98fde, and the post-route stage changed in commit b553c32 without a CI run
      - medium
-     - CI runs at the commit that closes this review
-     - ``.ci/run`` in a fresh clone
+     - CI is run in a fresh clone on the commits that carry these fixes
+     - ``.ci/run`` in a fresh clone at commit ff65e3e: passed in 1979 s on four threads

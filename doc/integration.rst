@@ -137,11 +137,15 @@ What the integrator provides
   partner's first cell. Other drivers or loads must be timed again with the views.
 - The clock at the south pin with the neighbours' latency matched, as under Clocks.
 - The two resets, asynchronous and glitch free, each with its clock running for the release.
-- Supply on the M9 straps from bumps on a 19.44 um grid, VDD and VSS alternating, with 16 um pads. The block's
-  static drop is measured from those bumps. At the sign-off analysis's macro power (13.5 mW a macro) it reaches
-  2.8% on VDD and 2.4% on VSS at the die-edge ends of the pin channels (run R06), and the block estimate at 5 mW
-  a macro draws 267 mW at TT, 381 mA per rail at 0.7 V. A coarser bump grid sees more drop, which is the chip's
-  to budget.
+- Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
+  19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power (8.5 mW on
+  average). On that model the drop reaches 2.33% on VDD and 2.10% on VSS at the die-edge ends of the pin
+  channels (sign-off S6 on run R11), over the 2% target. The block estimate at 5 mW a macro draws 267 mW at TT,
+  381 mA per rail at 0.7 V.
+- For the chip's budget, the same layout fed from bumps on a 40 um grid with 16 um pads drops 5.13% (35.9 mV) on
+  VDD and 4.31% (30.2 mV) on VSS, at SRAM clock buffers by the south edge (``make ir-grid``, one run of the
+  sign-off command's drop check on run R11). A coarser grid drops more, and the chip's own drop down to the M9
+  pins comes on top.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
@@ -190,5 +194,9 @@ Known limits
 - The SRAMs are the kit's fakeregfile_128x64 and fakeram_256x64. They have abstract views and typical-only timing,
   no layout in the GDS, no built-in self-test, and they are outside the scan chains. Each figure that involves
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
-- The ECO revision is not built. The clamp ECO, timed on the routed base, misses setup by 151 ps, so the ECO
-  takes the fallback of the specification, which clears the row one cycle after the underflow.
+- The ECO revision is not built. The clamp, timed on the routed base of run R12, meets setup by 1.19 ps with
+  103 added cells, so the ECO will take the clamp that the requirements describe.
+- The first stage of the AHB reset synchronizer also feeds the ready logic, so that ``ahb_hreadyout`` is high in
+  reset and an access in the first cycle after it is still held. If ``ahb_hresetn`` rises close to an
+  ``ahb_hclk`` edge, that stage can go metastable. Releasing ``ahb_hresetn`` synchronously to ``ahb_hclk``
+  avoids it.

@@ -333,8 +333,9 @@ the sum gate, the added delay falls to about 21 ps. With the serial cost, the EC
 
 We therefore time the ECO's patch on the routed base (*Bordeaux-RDS design review*, DR-5). If the clamp meets
 the clock there, the ECO clamps in the loop. Otherwise the ECO uses the fallback described under ECO readiness,
-which puts nothing into the loop. On the base of run R06 the clamp misses by 151 ps (ECO readiness), so the
-fallback applies.
+which puts nothing into the loop. On the base of run R06 the clamp missed by 151 ps. Since run R10 the flow
+prepares the base for it (ECO readiness), and on the base of run R12 the clamp meets the clock, so the ECO
+clamps.
 
 The eight slot bits of a row are set and clear flops. The issue sets a bit and the ingress clears a bit through
 separate enables, both applied to the current value, so an allocation and a release on one connection in the
@@ -1091,21 +1092,30 @@ The base revision prepares it:
 The clamp ECO is a script on the base's final database (``make eco-layout``). The nets that it needs are found
 in the base netlist by their function, by a bit-parallel simulation from random register values, since only the
 registers keep their names: the underflow condition (borrow or excess) and, for each of the 24 result bits, the
-net where the subtractor makes it. The patch has 94 cells: an OR with the condition on each result bit, whose
+net where the subtractor makes it. The patch has 98 cells: an OR with the condition on each result bit, whose
 net carries the complement, a buffer for the condition, the 15 flops of ``underflow_conn``, the flag and
 ``underflow_info_conn`` with their next-state gates, the address decode, the clear and the read terms. The new
 flops take the clock leaf, scan enable and chain position of a register of their unit that has no enable.
 
-Timed on the routed base of run R06, the clamp misses setup by 151 ps at SS, though the loops hold 118 and 128
+Timed on the routed base of run R06, the clamp missed setup by 151 ps at SS, though the loops held 118 and 128
 ps there. The condition arrives about 45 ps after the last sum bit and then drives 24 gates, and every result
-bit waits for it. The low bits' fan-out trees, which the base sized for sums that arrive up to 200 ps earlier,
-then lie on the worst paths. The loop reserve measures the slowest bit only, so it does not show this cost.
-By the rule below the ECO therefore uses the fallback, which puts nothing into the loop.
+bit waits for it. The low bits' fan-out trees, which the base had sized for sums that arrive up to 290 ps
+earlier, then lay on the worst paths. The loop reserve measures the slowest bit only, so it did not show this
+cost.
 
-Where the base cannot hold the clamp, the ECO instead clears the row one cycle after the
-underflow through the configuration write port, and its specification states that for one cycle the count reads
+The flow therefore times the paths through each result bit to the count registers as if the bit arrived with the
+condition: a maximum delay of 570 ps less the bit's lead on the condition, read at the underflow register, on the
+paths from the count and amount registers through the cell that makes the bit. The flow finds those cells by
+function in the synthesized netlist and keeps them out of repair, so that they keep their names. Like the loop
+target, this constraint is the flow's own, and sign-off reads the committed SDC. The patch drives its new inputs
+from ``debit_valid`` through an inverter of its own, since that flop already drives the credit loop's paths.
+On the base of run R12 the clamp meets setup by 1.19 ps with 103 cells, 98 of the patch and 5 of hold repair, and
+the debit loop keeps 88.7 ps with it in place.
+
+Had the base not held the clamp, the ECO would instead have cleared the row one cycle after the
+underflow through the configuration write port, and its specification would state that for one cycle the count reads
 the wrapped value. The issue sees no room on that connection in that cycle, which is safe. The clear can meet a
-credit that waited one cycle behind the underflowing debit. The fallback therefore follows two rules:
+credit that waited one cycle behind the underflowing debit. The fallback would therefore follow two rules:
 
 - Issue credits to the underflowed connection are held one more cycle, so that they apply after the clear, to
   zero.

@@ -98,3 +98,43 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 93,224
      - :doc:`r08-clock-skew`
+   * - R09
+     - 2ef7199 (flow), first version of the CR-1 RTL change (not committed)
+     - global route, failed (congestion gate)
+     - -
+     - -
+     - -
+     - 3 gcell edges, one track each
+     - -
+     - 93,377
+     - :doc:`r09-clamp-ready-base`
+   * - R10
+     - c221f0e (flow, tree balance in the flow's session), bbc8525 (RTL)
+     - GDS and views; clamp timed with ``make eco-layout``
+     - +17.38 (flow)
+     - 0
+     - +6.12 (flow, FF)
+     - 0
+     - 0
+     - 94,050
+     - :doc:`r09-clamp-ready-base`
+   * - R11
+     - c221f0e (flow), bbc8525 (RTL)
+     - GDS and views, whole sign-off S6
+     - +9.87 (flow), +17.2 (sign-off)
+     - 0
+     - +1.31 (flow, FF), +1.95 (sign-off, FF)
+     - 0
+     - 0
+     - 94,587
+     - :doc:`r11-release-base`
+   * - R12
+     - ff65e3e, ``make signoff`` from a clean checkout (release run)
+     - GDS and views, whole sign-off S7, project checks, clamp timed
+     - +9.87 (flow), +17.2 (sign-off)
+     - 0
+     - +1.31 (flow, FF), +1.95 (sign-off, FF)
+     - 0
+     - 0
+     - 94,587
+     - :doc:`r11-release-base`

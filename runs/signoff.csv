@@ -2,16 +2,16 @@ name,figure,value
 rds,bench_beats_per_kcycle,1000
 rds,bench_measure_end_ns,3850
 rds,bench_measure_start_ns,1229
-rds,cell_area_um2,14055.1
+rds,cell_area_um2,14155.8
 rds,core_area_um2,37123.6
 rds,die_area_um2,38842.9
-rds,excepted_endpoints,5122
+rds,excepted_endpoints,5120
 rds,exceptions,13
-rds,hold_slack_ns,0.002751
+rds,hold_slack_ns,0.001952
 rds,max_delays_ns,0.64
 rds,period_ns,0.64
-rds,power_mw,585.803
-rds,setup_slack_ns,0.016854
-rds,synth_cells,74247
-rds,timed_endpoints,78027
-rds,wire_length_um,959537
+rds,power_mw,385.396
+rds,setup_slack_ns,0.017212
+rds,synth_cells,74248
+rds,timed_endpoints,78026
+rds,wire_length_um,981969

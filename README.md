@@ -7,61 +7,69 @@ come back (digests, window, sub-command lookup, data offset) and writes their pa
 through a 32 KB staging buffer, one 256-bit beat per cycle at 1.5625 GHz. This repository holds the RTL,
 its testbench and models, the constraints, and the flow that takes it to an ASAP7 layout.
 
-![Routed layout of run R07: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
+![Routed layout of run R12: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
 ## Targets and results
 
-Figures are from run R07 (RTL of commit 77bd5c8, flow of commit d6b3648) and from the whole sign-off run S3 on
-that layout, unless the row names another run. Run R08 (flow of commit b553c32) changes only the clock leaves
-of the routed ECO stage; its setup, hold, cell count and loop figures equal R07's. `runs/runs.rst` has every run.
+Figures are from the release run of the base: `make signoff` from a clean checkout of commit ff65e3e, which
+built layout run R12 and ran the whole sign-off S7 on it (`runs/r11-release-base.rst`), unless the row names
+another source. The project's own checks ran on the same final layout. `runs/runs.rst` has every run.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock | 640 ps (1.5625 GHz) | setup WNS +16.9 ps at SS | S3 |
-| Hold at SS and FF | at least 0 | +19.4 ps at SS, +10.6 at TT, +2.8 at FF | S3 |
-| Setup and hold uncertainty | 20 ps and 8 ps | in the SDC, sdc check passes | S3 |
-| Port budgets (PDU 288, command 256, sub-command 256, host write 320, completion 224, AHB 1000 ps) | from the mean clock arrival | met, clocks check passes | S3 |
-| Core clock insertion delay | at most 380 ps | 286.5 ps latest sink, SRAM clock pins included | R07, routed clock report |
-| Core clock skew | at most 60 ps | 56.9 ps in the project's clock-tree check on the final layout (61.2 ps on R07) | R08, clock-tree check |
-| SLVT share | at most 32% of cells | 8.0% | R07, `make checks` |
-| Starting utilization | 62% | 61.2% (outline rounded to 1.08 um) | R07, floorplan check |
-| Outline | 1.5 to 1 | 241.38 x 160.92 um | R07 |
-| Static IR drop | at most 2% per rail | **2.78% VDD, 2.44% VSS** at 13.5 mW a macro | S3 |
-| Throughput | 1000 beats per 1000 cycles | 1000 | S3, bench workload |
-| Window loops | at least 70 ps at SS, routed | debit 128.2 ps, credit 117.8 ps | R07, `make loop-slack` |
-| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS pass | S3 |
-| Placed cells | about 85,000 | 93,224 (84,916 at trial placement) | R07, R02 |
+| Core clock | 640 ps (1.5625 GHz) | setup WNS +17.2 ps at SS | S7 |
+| Hold at SS and FF | at least 0 | +22.3 ps at SS, +13.9 at TT, +1.95 at FF | S7 |
+| Setup and hold uncertainty | 20 ps and 8 ps | in the SDC, sdc check passes | S7 |
+| Port budgets (PDU 288, command 256, sub-command 256, host write 320, completion 224, AHB 1000 ps) | from the mean clock arrival | met, clocks check passes | S7 |
+| Core clock insertion delay | at most 380 ps | 274.0 ps, SRAM clock pins included | R12, clock-tree check, final layout |
+| Core clock skew | at most 60 ps | 54.7 ps on the final layout, 47.9 ps at the tree stage | R12, clock-tree check |
+| SLVT share | at most 32% of cells | 10.3% | R12, `make checks` |
+| Starting utilization | 62% | 61.21% (outline rounded to 1.08 um) | R12, floorplan check |
+| Outline | 1.5 to 1, at most 38,843 um2 | 241.38 x 160.92 um, 38,842.9 um2 | S7, goals |
+| Static IR drop | at most 2% per rail | **2.33% VDD, 2.10% VSS**, each macro at its own Liberty power | S7 |
+| Clock-domain crossings | every crossing synchronized | **the AHB reset synchronizer's first stage feeds the ready logic** | S7 |
+| Throughput | 1000 beats per 1000 cycles | 1000 | S7, bench workload |
+| Window loops | at least 70 ps at SS, routed | debit 191.2 ps, credit 117.3 ps; debit 88.7 ps with the clamp in place | R12, loop-slack script |
+| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS pass | S7 |
+| Placed cells | about 85,000 | 94,587 (84,916 at trial placement) | S7, R02 |
 | SRAM macros | 41 at 96 connections | 40 at `NUM_CONN` = 80 | R02 |
-| Spare gates | near the connection state and the register block | 60 in three clusters | R07 |
-| Coverage and mutants | 90%; 85% and 70% | 99.3% lines, 99.3% branches; 29 of 30, 20 of 20 | S3 |
-| ECO (underflow clamp) | meets timing on the routed base, at most 200 cells | **misses setup by 151 ps** with 96 cells | R06, `make eco-layout` |
+| Coverage and mutants | 90%; 85% and 70% | 99.3% lines, 99.3% branches; 28 of 30 (2 survivors, see Open), control 20 of 20 | S7 |
+| ECO clamp on the routed base | meets setup and hold, at most 200 cells | meets: setup +1.19 ps and hold +6.26 ps, worst over SS and FF, 103 cells (98 of the patch, 5 of hold repair) | R12, `make eco-layout` |
 
 ## Status
 
-**Not signed off.** The whole sign-off run S3 on R07 ends OPEN: 27 checks pass and only the static IR drop fails, which stands in `signoff/pending` with its reason. The record file `runs/signoff.csv` was written by S3.
+**Not signed off.** The release run's sign-off S7 ends OPEN, with 26 checks passing and two open, the drop and
+one crossing, which stand in `signoff/pending` with their figures. The run took 58 minutes on eight threads,
+layout included, and every project check passed on its final layout: floorplan check, SLVT share, clock-tree
+check, scan shift through all 16 chains, four-state reset check on RTL and netlist, flow check and loop slack.
+It wrote `runs/signoff.csv` (`SIGNOFF_FLAGS=--record`), so its record check compared nothing. CI passed at
+commit ff65e3e in 1979 s on four threads.
 
-Closed:
+Closed in this revision:
 
-- RTL, testbench, reference model and Murphi models, with the review cases covered by the tests, models and
-  runs that `doc/design_review.rst` names; the RTL is frozen at commit 77bd5c8, and the outline with it.
-- Layout at full size from committed files: 40 macros, 16 scan chains, 60 spare gates, no routing overflow or
-  router violation, GDS and the hand-off views (`make views`).
-- Hold at FF, the debit loop's reserve and the electrical items, by the routed ECO stage and the flow's loop
-  target (run R07).
-- In S3: lock, placement, size, structure, grid, design, bench, coverage, mutants, equivalence, RTL against the final netlist, crossings, macros, electrical, slack in both modes at SS, TT and FF, corners, parasitics, power, routing, gate-level simulation, DRC, LVS, clocks, constraints, exceptions, SDC and the throughput goal.
+- AHB ready in reset (*Bordeaux-RDS design review*, case CR-1): `ahb_hreadyout` is high while `ahb_hresetn` is
+  low, and an access in the first cycle after reset is still held until served. The testbench checks the port
+  at every edge in reset.
+- The base is ready for the underflow clamp (CR-2): the flow times each debit result bit as if it arrived with
+  the underflow condition, and the clamp patch meets setup on the routed base.
+- Clock balance (CR-3): the tree stage balances the flop leaves against the SRAM clock pins and meets the skew
+  target on its own; the clock-tree check judges the final layout by default.
+- Feed model of the drop (CR-4) in the specification, with the drop on a 40 um bump grid in the integration
+  notes. Post-route repair is named as such (CR-5).
 
 Open:
 
-- Static IR drop: 2.78% on VDD and 2.44% on VSS against 2%, at the die-edge ends of the pin channels. The locked limits add 5 mW to
-  each macro's Liberty power, so the analysis counts 13.5 mW a macro where the requirements assume 5 mW; this
-  limit misstates the requirement and the item stands in `signoff/pending` with that reason.
-- The project's clock-tree check on the tree stage's database (placement parasitics, the default of
-  `make checks`) read 71.0 ps of skew in R07. The target is met on the final layout from R08 on (56.9 ps),
-  where the routed ECO stage takes early clock leaves one size down.
-- The ECO: the clamp, timed on the routed base (`make eco-layout`), misses setup by 151 ps, so by the
-  specification the ECO takes the fallback, which is not built yet and must first be redesigned against the
-  base netlist (*Bordeaux-RDS design review*, case AC-3). No ECO layout revision, sign-off
-  configuration or hand-off exists yet.
+- Static IR drop: 2.33% on VDD and 2.10% on VSS against 2%, at the SRAM clock buffers at the die-edge ends of
+  the pin channels, with each macro at its own Liberty power (8.5 mW on average, where the requirements assume
+  5 mW). No further fix was tried in this revision.
+- Crossings: the CR-1 fix qualifies the held access with the AHB reset synchronizer's first stage, which can go
+  metastable when `ahb_hresetn` rises near an `ahb_hclk` edge, and sign-off rejects it. A version that let the
+  pin drive the port directly passed the crossing check but failed a bench case (commit 5288a90). A system that
+  releases `ahb_hresetn` synchronously to `ahb_hclk` never makes the stage metastable.
+- Two mutants survive (`rds_lookup.sv` line 362, `rds_conn_state.sv` line 267). Both were traced through every
+  bench run without changing any port, so no test can catch them.
+- The underflow ECO revision (level `rds_eco`), its sign-off configuration and the hand-off of both revisions
+  are not built yet. The clamp patch has only been timed on the base.
 
 ## Building and testing
 
@@ -78,6 +86,8 @@ checks on the placed layout, and an equivalence check of the flow's last netlist
 | `make model`, `make model-cex` | the Murphi models, and the counterexample of each fix (outside CI) |
 | `make signoff` | the layout from a clean checkout to GDS and views, the whole sign-off, then the project's checks |
 | `make eco-plan eco-layout eco-final eco-equiv` | the underflow ECO on the base's final database, into `build/flow_eco` |
+| `make ir-grid` | the drop check of the sign-off command with the feed points of a 40 um bump grid |
+| `make loop-slack`, `make clock-tree` | window loop slack and clock skew and insertion delay on the final layout |
 
 The project needs the installed `signoff` command, which is its sign-off: only its `SIGNOFF PASS` counts
 as signed off. Synthesis, place and route, simulation and equivalence use the installed tools that
