@@ -26,12 +26,18 @@ bench:
 	$(SIGNOFF) run signoff/rds.toml --only lock,design,bench
 
 # SIGN-OFF
-# The whole layout, the sign-off command on it, then the project's own checks on the final layout.
+# Both revisions: the base's layout and views, then the ECO's on the base's final database. The sign-off
+# command and the project's own checks run on each final layout. Every step runs, also after one has
+# failed, and the target fails at the end if any did.
 SIGNOFF_FLAGS ?=
-signoff: final views
-	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff: final views eco-final eco-views
+	status=0; \
+	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks flow-check loop-slack CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
-	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def
+	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
+	$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	test $$status -eq 0
 
 clean:
 	rm -rf build/*
@@ -92,7 +98,7 @@ SCAN_NETLIST = NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(1)/rds.v PLATFORM_DIR=$(PLA
 scan-shift:
 	mkdir -p $(CHECK_DIR)/scan
 	$(call SCAN_NETLIST,$(CHECK_DIR)/scan)
-	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DIR)/scan/rds.v --chain-report $(SCAN_CHAINS) \
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DIR)/scan/rds.v $(if $(SCAN_CHAINS),--chain-report $(SCAN_CHAINS)) \
 	    --work $(CHECK_DIR)/scan --threads $(THREADS)
 
 scan-shift-test:
@@ -103,29 +109,50 @@ scan-shift-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the flow goes as far as it can. The target fails at
-# the end if any step failed. Each step's output is kept in build/ci as well.
+# the end if any step failed. Three lanes run side by side: the base's function and early checks, the
+# ECO's, and the flow of the base through routing followed by the ECO's layout stage and equivalence.
+# Each step's output is kept in build/ci, and printed at the end where the step failed.
 CI_DIR ?= build/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
-CI_STEP = start=$$SECONDS; echo "== $(1)"; { $(2); } 2>&1 | tee $(CI_DIR)/$(1).log; status=$${PIPESTATUS[0]}; \
+CI_STEP = start=$$SECONDS; echo "== $(1) started"; { $(2); } > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
     printf '%-16s %-4s %5d s\n' $(1) $$(test $$status -eq 0 && echo pass || echo FAIL) $$((SECONDS - start)) \
-    >> $(CI_DIR)/summary.txt
+    | tee -a $(CI_DIR)/summary.txt
 
-# The early run takes the placed DEF of this flow, or the synthesized netlist where placement failed.
-CI_EARLY = placed=$(FLOW_RESULTS)/3_place.def; test $$placed -nt $(FLOW_RESULTS)/1_2_yosys.v || placed=$(SYNTH_NETLIST); \
+# The early run takes the placed DEF of this flow, or the synthesized netlist where placement failed. The
+# base's lane waits for the flow lane's placement or its end.
+CI_EARLY = while [ ! -f $(CI_DIR)/placed ] && [ ! -f $(CI_DIR)/flow.done ]; do sleep 10; done; \
+    placed=$(FLOW_RESULTS)/3_place.def; test $$placed -nt $(FLOW_RESULTS)/1_2_yosys.v || placed=$(SYNTH_NETLIST); \
     $(SIGNOFF) run signoff/rds.toml -j $(THREADS) --early $$placed --out build/signoff/ci-early
+
+# The ECO's early run takes its synthesized netlist, since its layout comes last in the flow lane.
+CI_ECO_EARLY = $(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) --early $(ECO_NETLIST) --out build/signoff/ci-eco-early
+
+CI_BASE_LANE = $(call CI_STEP,model-test,$(PYTHON) -m pytest -q tests); \
+    $(call CI_STEP,function,$(SIGNOFF) run signoff/rds.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-function); \
+    $(call CI_STEP,early,$(CI_EARLY))
+
+CI_ECO_LANE = $(call CI_STEP,eco-synth,$(MAKE) --no-print-directory eco-rtl eco-synth); \
+    $(call CI_STEP,eco-function,$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-eco-function); \
+    $(call CI_STEP,eco-early,$(CI_ECO_EARLY))
+
+CI_FLOW_LANE = $(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan place && touch $(CI_DIR)/placed \
+        && $(MAKE) --no-print-directory cts grt route); touch $(CI_DIR)/flow.done; \
+    $(call CI_STEP,flow-check,$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK)); \
+    $(call CI_STEP,floorplan-check,$(MAKE) --no-print-directory floorplan-check); \
+    $(call CI_STEP,equiv,$(MAKE) --no-print-directory equiv); \
+    $(call CI_STEP,eco-layout,$(MAKE) --no-print-directory final eco-layout); \
+    $(call CI_STEP,eco-equiv,while [ ! -f $(CI_DIR)/eco-synth.log ] || ! grep -q "^eco-synth " $(CI_DIR)/summary.txt; \
+        do sleep 10; done; $(MAKE) --no-print-directory eco-equiv-route)
 
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
-	@$(call CI_STEP,model-test,$(PYTHON) -m pytest -q tests)
-	@$(call CI_STEP,function,$(SIGNOFF) run signoff/rds.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-function)
-	@$(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan place cts grt route)
-	@$(call CI_STEP,flow-check,$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK))
-	@$(call CI_STEP,floorplan-check,$(MAKE) --no-print-directory floorplan-check)
-	@$(call CI_STEP,early,$(CI_EARLY))
-	@$(call CI_STEP,equiv,$(MAKE) --no-print-directory equiv)
+	@{ $(CI_BASE_LANE); } & { $(CI_ECO_LANE); } & { $(CI_FLOW_LANE); } & wait
 	@echo "== summary"; cat $(CI_DIR)/summary.txt; echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
+	    for step in $$(awk '$$2 == "FAIL" {print $$1}' $(CI_DIR)/summary.txt); do \
+	        echo "== $$step (last lines)"; tail -30 $(CI_DIR)/$$step.log; done; \
+	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 12 || { echo "ci: not every step reported"; exit 1; }; \
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
 
 # FLOW REPORTS

@@ -14,7 +14,8 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_NETLIST = $(ECO_DIR)/synth/rds.v
 ECO_HOLD_MARGIN ?= 5
 
-.PHONY: eco-rtl eco-synth eco-plan eco-layout eco-final eco-views eco-equiv
+.PHONY: eco-rtl eco-synth eco-plan eco-layout eco-final eco-views eco-equiv eco-equiv-route eco-disturbance eco-disturbance-test \
+    eco-checks
 
 # RTL AND TESTBENCH
 # Copies of rtl/ and tb/ with the patches applied, and a design description that names them.
@@ -27,14 +28,19 @@ $(ECO_DIR)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO_RTL_PATC
 	cp -r tb $(ECO_DIR)/tb
 	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $(ECO_TB_PATCH)
-	sed -e 's#"rtl/#"$(ECO_DIR)/rtl/#' -e 's#"tb/#"$(ECO_DIR)/tb/#' -e 's#"tb"#"$(ECO_DIR)/tb"#' design.json > $@
+	sed -e 's#"rtl/#"$(ECO_DIR)/rtl/#' -e 's#"tb/#"$(ECO_DIR)/tb/#' -e 's#"tb"#"$(ECO_DIR)/tb"#' \
+	    -e 's#^\( *\)"+test=directed +seed=10"$$#&,\n\1"+test=underflow +seed=11"#' design.json > $@
+	grep -q '"+test=underflow +seed=11"' $@
 
 # SYNTHESIS
 # The patched RTL, synthesized as the base was. Its netlist is the reference for equivalence.
 eco-synth: $(ECO_NETLIST)
 
+# The inner make builds the same file by the synthesis rule, so this rule stays out of it.
+ifneq ($(SYNTH_NETLIST),$(ECO_NETLIST))
 $(ECO_NETLIST): $(ECO_DIR)/design.json tools/synth.tcl $(SYNTH_SDC)
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$@
+endif
 
 # GATE-LEVEL PATCH
 eco-plan: $(ECO_DIR)/patch.tcl
@@ -63,6 +69,9 @@ $(ECO_RESULTS)/5_route.def: $(FLOW_RESULTS)/6_final.odb $(ECO_DIR)/patch.tcl flo
 	@count=$$(grep -c "violation type" $(ECO_REPORTS)/eco_drc.rpt); \
 	    echo "eco: $$count router violations"; test $$count -eq 0 || exit 1
 	@grep "^eco:" $(ECO_LOGS)/eco.log
+	@awk '/^eco: final/ {final = 1; next} final && /^worst slack (max|min)/ {count++; if ($$4 + 0 < 0) negative = 1} \
+	    END {exit !(count == 2 && !negative)}' $(ECO_LOGS)/eco.log \
+	    || { echo "eco: negative slack at the end, or no final slack in the log"; exit 1; }
 	$(call STAGE_DEF,$(ECO_RESULTS)/5_route)
 
 eco-final: $(ECO_RESULTS)/6_final.gds
@@ -77,7 +86,35 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) VIEWS_DIR=build/views_eco
 
 # EQUIVALENCE
-# The ECO's final netlist against the patched RTL, with the hints of its synthesis.
+# The ECO's final netlist against the patched RTL, with the hints of its synthesis. CI proves the netlist
+# of the routed ECO database, ahead of the final stage.
 eco-equiv: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
-	    EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_DIR=$(ECO_DIR)/equiv
+	    SYNTH_NETLIST=$(ECO_NETLIST) EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_DIR=$(ECO_DIR)/equiv
+
+eco-equiv-route: $(ECO_RESULTS)/5_route.def $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv FLOW_WORK=$(ECO_WORK) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
+	    SYNTH_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO_DIR)/equiv_route EQUIV_NETLIST=$(ECO_DIR)/equiv_route/5_route.v
+
+# DISTURBANCE
+# Instances added, moved, resized and removed against the base's final layout, within the limit of 200.
+eco-disturbance: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/eco_disturbance.py --base $(FLOW_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	    --list $(ECO_REPORTS)/disturbance.txt
+
+eco-disturbance-test: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/eco_disturbance.py --base $(FLOW_RESULTS)/6_final.def --test $(CHECK_DIR)/disturbance
+
+# PROJECT CHECKS ON THE ECO
+# The base's checks on the ECO's final layout, netlist and patched RTL. The scan chains are traced in the
+# ECO's netlist, since the flow's chain report predates the new flops.
+ECO_CHECK_DIR ?= build/checks_eco
+eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory eco-disturbance || status=1; \
+	$(MAKE) --no-print-directory checks loop-slack FLOW_WORK=$(ECO_WORK) CHECK_DIR=$(ECO_CHECK_DIR) \
+	    CHECK_DEF=$(ECO_RESULTS)/6_final.def SCAN_DEF=$(ECO_RESULTS)/6_final.def SCAN_CHAINS= \
+	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(ECO_NETLIST) \
+	    XCHECK_DIR=$(ECO_CHECK_DIR)/xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	test $$status -eq 0

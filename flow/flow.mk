@@ -19,7 +19,7 @@ PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl loop_target.tcl clamp_target.t
 CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl loop_target.tcl clamp_target.tcl \
     constraints.tcl clock_report.tcl)
 GRT_SCRIPTS = $(addprefix flow/,global_route_post.tcl vt_policy.tcl report_timing.tcl)
-VIEW_SCRIPTS = $(addprefix flow/,views.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)
+VIEW_SCRIPTS = $(addprefix flow/,views.tcl views_timing.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)
 VIEWS_DIR ?= build/views
 
 # Cells that layout may not use: the platform's weak cells, clock gates beyond those of the RTL,
@@ -170,24 +170,45 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
 	$(call STAGE_IMAGE,$(FLOW_RESULTS)/6_final,$(FLOW_WORK)/final.png,false)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, final netlist and SDC, and a Liberty view and SPEF for each corner, each corner
-# written in a session of its own from the SDC without its driving cells.
+# GDS, abstract LEF and final netlist; a Liberty view, SPEF and timing report in each mode for each
+# corner, each corner in sessions of its own; and the constraints of each mode as applied to the final
+# layout, with the port budgets resolved, so that they read without the project's scripts. The Liberty
+# views are written from the SDC without its driving cells. The corners run side by side.
+VIEW_CORNERS = SS TT FF
+VIEW_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+VIEW_RUN = STAGE_DB=$(FLOW_RESULTS)/6_final.odb TIMING_CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR)
+
 views: $(VIEWS_DIR)/rds.lef
 
 $(VIEWS_DIR)/rds.lef: $(FLOW_RESULTS)/6_final.gds constraints/rds.sdc $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/timing
 	grep -v "^ *set_driving_cell" constraints/rds.sdc > $(FLOW_WORK)/views.sdc
 	@cmp -s constraints/rds.sdc $(FLOW_WORK)/views.sdc && { echo "views: the SDC has no set_driving_cell line"; exit 1; } || true
-	for corner in SS FF; do \
-	    STAGE_DB=$(FLOW_RESULTS)/6_final.odb TIMING_CORNER=$$corner VIEW_SDC=$(FLOW_WORK)/views.sdc VIEWS_DIR=$(VIEWS_DIR) \
-	    DESIGN_NAME=rds PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func \
-	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_WORK)/views_$$corner.log; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    { $(call VIEW_RUN,$$corner) VIEW_SDC=$(FLOW_WORK)/views.sdc VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=rds SIGNOFF_MODE=func \
+	        $(OPENROAD_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
+	      && for mode in func shift; do \
+	        $(call VIEW_RUN,$$corner) VIEW_SPEF=$(VIEWS_DIR)/rds_$$lower.spef SDC_FILE=constraints/rds.sdc SIGNOFF_MODE=$$mode \
+	        TIMING_REPORT=$(VIEWS_DIR)/timing/rds_$${mode}_$$lower.txt \
+	        HANDOFF_SDC=$$(test $$corner = SS && echo $(VIEWS_DIR)/rds_$$mode.sdc) \
+	        $(OPENROAD_EXE) -threads $(VIEW_THREADS) -exit flow/views_timing.tcl > $(FLOW_WORK)/views_$${mode}_$$corner.log 2>&1 \
+	        || exit 1; done; } & \
+	done; \
+	status=0; for corner in $(VIEW_CORNERS); do wait -n || status=1; done; \
+	test $$status -eq 0 || { tail -5 $(FLOW_WORK)/views_*.log; exit 1; }
+	for mode in func shift; do \
+	    test -s $(VIEWS_DIR)/rds_$$mode.sdc || { echo "views: no constraints for mode $$mode"; exit 1; }; \
+	    ! grep -n "^ *source \|/opt/\|env(" $(VIEWS_DIR)/rds_$$mode.sdc || { echo "views: rds_$$mode.sdc reads outside files"; exit 1; }; \
+	    for corner in $(VIEW_CORNERS); do \
+	        grep -q "^worst slack max" $(VIEWS_DIR)/timing/rds_$${mode}_$$(echo $$corner | tr A-Z a-z).txt \
+	        || { echo "views: no timing report for $$mode at $$corner"; exit 1; }; \
+	    done; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/rds.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/rds.v
-	cp constraints/rds.sdc $(VIEWS_DIR)/rds.sdc
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb VIEW_LEF=$@ $(OPENROAD_EXE) -threads $(THREADS) -exit flow/abstract.tcl > $(FLOW_WORK)/views_lef.log 2>&1 \
 	    || { tail -20 $(FLOW_WORK)/views_lef.log; exit 1; }
+	grep -H "^worst slack" $(VIEWS_DIR)/timing/*.txt
 	ls -l $(VIEWS_DIR)
