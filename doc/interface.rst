@@ -341,11 +341,50 @@ The block does not check the reserved bytes 10, 11 and 20 to 23, or FLAGS bits 2
 Window underflow
 ----------------
 
-A debit larger than the connection's outstanding bytes is a window underflow. It can only follow a range
-failure, because a placed PDU never exceeds its segment. The outstanding count wraps modulo 2^24, ``FATAL``
-bit 0 is set and ``ahb_irq`` rises if enabled. Underflow is fatal: the block goes on running, but the
-connection's window count is no longer trusted and software must reset the core. Register ``UNDERFLOW_INFO`` is
-reserved for a later revision and reads zero.
+A debit larger than the connection's outstanding bytes is a window underflow, and a debit of 2^24 bytes or more
+always is one. An underflow can only follow a range failure, because a placed PDU never exceeds its segment. In
+both revisions of the block it sets ``FATAL`` bit 0, and ``ahb_irq`` rises if enabled. ``FATAL`` is cleared only
+by a core reset.
+
+The revisions differ in the count and in ``UNDERFLOW_INFO``:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base revision
+     - Underflow ECO
+   * - outstanding bytes after the underflowing debit
+     - the difference modulo 2^24
+     - zero
+   * - ``UNDERFLOW_INFO``
+     - reads zero, and writes are ignored
+     - flag and connection of the first underflow, as below
+   * - after an underflow
+     - fatal. The block goes on running, but the connection's window count is no longer trusted and software must
+       reset the core
+     - the block goes on running, and the connection can be enabled again once its abort has ended, without a
+       core reset
+
+The range failure that causes an underflow also aborts the connection. From then on the connection's headers are
+dropped as lookup failures and the issue does not pick it, and the abort sets the count to zero once any issue
+choice in flight has written its credit. No issue choice or debit reads the count in between, so at the ports and
+registers the two revisions differ only in ``UNDERFLOW_INFO``.
+
+In the underflow ECO, ``UNDERFLOW_INFO`` works as follows:
+
+- An underflow sets bit 31. If bit 31 was clear, bits 6:0 take the connection of that underflow. If it was set,
+  bits 6:0 are left, so they keep the first underflow since bit 31 was last cleared.
+- A write with bit 31 set clears bit 31 and leaves bits 6:0. A write with bit 31 clear changes nothing, and bits
+  30:0 of a write are ignored. Software cannot set the flag.
+- An underflow in the same core cycle as the write that clears bit 31 acts as if the clear came first, so bit 31
+  is set again and bits 6:0 hold the connection of that underflow. Because the write reaches the core through the
+  register crossing, software cannot tell which core cycle it lands in. A clear that races an underflow therefore
+  ends as if the two had happened in one order or the other. With bit 31 set before the clear, the register ends
+  either with bit 31 clear and the old connection, or with bit 31 set and the new one. With bit 31 clear before,
+  bits 6:0 end with the new connection in either case.
+- Clearing the flag leaves ``FATAL``, ``STATUS`` bit 1 and ``ahb_irq`` as they are.
+- The reset value is zero. A core reset clears bit 31 and bits 6:0, and an AHB reset alone leaves them.
 
 Host writes
 -----------
@@ -453,9 +492,10 @@ states, which takes about eight ``ahb_hclk`` cycles.
      - [0] window underflow. Cleared only by a core reset
    * - 0x014
      - ``UNDERFLOW_INFO``
-     - RO
+     - RO in the base, RW in the underflow ECO
      - core
-     - reserved for a later revision, reads zero
+     - base: reads zero. Underflow ECO: [6:0] connection of the first underflow since bit 31 was last cleared,
+       [31] underflow flag, cleared by writing 1 to it. Reset value zero. See Window underflow
    * - 0x018
      - ``ABORT``
      - RW
@@ -581,6 +621,8 @@ Where requests meet
        never also counted as lost. Later headers are dropped
    * - ``CONN_CONFIG`` write and PDU or issue on the same connection
      - the window and enable are written, the outstanding bytes and slots are untouched
+   * - clear of ``UNDERFLOW_INFO`` bit 31 and a window underflow in one core cycle (underflow ECO)
+     - the clear goes first, so bit 31 is set with the underflow's connection
    * - AHB access during a core reset or during an AHB reset
      - see Resets
    * - completions of parents that finish in the same cycle

@@ -66,6 +66,13 @@ COUNTER_REGISTERS = {
     REG_PDUS: "pdus",
 }
 
+# REVISIONS
+# The base treats an underflow as fatal and lets the count wrap. The underflow ECO stops the count at zero
+# and reports the first underflowing connection in UNDERFLOW_INFO.
+REVISION_BASE = "base"
+REVISION_ECO = "eco"
+REVISIONS = (REVISION_BASE, REVISION_ECO)
+
 # ERR_INFO CAUSES
 CAUSE_NONE = 0
 CAUSE_CONNECTION = 1
@@ -98,7 +105,9 @@ CAUSE_RANGE = 5
 #   header after the request is dropped.
 # - The room check adds in full precision. A count that wrapped after an underflow
 #   lasts only until the abort that the range failure requested has ended, and the
-#   connection is disabled all that time.
+#   connection is disabled all that time. The ECO's count stops at zero instead.
+# - In the ECO, an underflow and a clear of UNDERFLOW_INFO in the same core cycle are
+#   the clear followed by the underflow, so the flag is set with the new connection.
 # - Host addresses wrap modulo 2^64, and host write bytes outside the strobes are zero.
 # - An abort runs as soon as it is requested, unless an issue choice is in flight,
 #   in which case it runs right after the choice is written.
@@ -233,10 +242,13 @@ class Counters:
 
 
 class RdsModel:
-    def __init__(self, num_conn=96, descriptor_depth=None, auto_issue=False):
+    def __init__(self, num_conn=96, descriptor_depth=None, auto_issue=False, revision=REVISION_BASE):
         if num_conn % 16 or not 16 <= num_conn <= 128:
             raise ValueError("NUM_CONN must be a multiple of 16 from 16 to 128")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
         self.num_conn = num_conn
+        self.revision = revision
         self.descriptor_depth = descriptor_depth
         self.auto_issue = auto_issue
         self.irq_enable = 0
@@ -263,6 +275,8 @@ class RdsModel:
         self.queue_seg = [0] * NUM_QUEUES
         self.counters = Counters()
         self.fatal = 0
+        self.underflow_flag = False
+        self.underflow_conn = 0
         self.err_info = 0
         self.abort_last = 0
         self.conn_select = 0
@@ -563,8 +577,10 @@ class RdsModel:
 
         # range
         if header.datao != entry.received or header.datao + header.datal > entry.seglen:
+            state = self.connections[conn]
+            before = state.outstanding
             result.underflow = self._debit(conn, header.datal)
-            self.connections[conn].range_debits += header.datal
+            state.range_debits += (before - state.outstanding) & WINDOW_MASK
             self._drop(result, CAUSE_RANGE, "check_errors")
             self._error_abort(result)
             return
@@ -644,7 +660,13 @@ class RdsModel:
         underflow = amount > state.outstanding
         if underflow:
             self.fatal |= 1
-        state.outstanding = (state.outstanding - amount) & WINDOW_MASK
+        if underflow and self.revision == REVISION_ECO:
+            state.outstanding = 0
+            if not self.underflow_flag:
+                self.underflow_conn = conn
+            self.underflow_flag = True
+        else:
+            state.outstanding = (state.outstanding - amount) & WINDOW_MASK
         return underflow
 
     # PARENTS
@@ -718,6 +740,10 @@ class RdsModel:
             return self.irq_enable
         if address == REG_FATAL:
             return self.fatal
+        if address == REG_UNDERFLOW_INFO:
+            if self.revision == REVISION_BASE:
+                return 0
+            return int(self.underflow_flag) << 31 | self.underflow_conn
         if address == REG_ABORT:
             return self.abort_last | int(self.abort_busy) << 31
         if address == REG_ERR_INFO:
@@ -737,6 +763,9 @@ class RdsModel:
         value &= 0xFFFFFFFF
         if address == REG_IRQ_ENABLE:
             self.irq_enable = value & 1
+        elif address == REG_UNDERFLOW_INFO:
+            if value >> 31 & 1:
+                self.underflow_flag = False
         elif address == REG_ABORT:
             conn = value & 0x7F
             if conn < self.num_conn or not ABORT_WRITE_OUT_OF_RANGE_IGNORED:
@@ -822,10 +851,10 @@ class RdsModel:
 
 
 # SELFTEST
-def _selftest():
+def _selftest(revision=REVISION_BASE):
     from model.workload import Target
 
-    model = RdsModel(num_conn=16)
+    model = RdsModel(num_conn=16, revision=revision)
     for conn in range(4):
         model.configure_connection(conn, window=16384)
     model.configure_queue(0, [0, 1, 2, 3], segshift=2)
@@ -881,9 +910,11 @@ def _selftest():
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.rds_model")
     parser.add_argument("--selftest", action="store_true", help="run a short scenario and print a summary")
+    parser.add_argument("--revision", choices=REVISIONS, default=REVISION_BASE,
+                        help="base, or the underflow ECO")
     arguments = parser.parse_args(argv)
     if arguments.selftest:
-        return _selftest()
+        return _selftest(arguments.revision)
     parser.print_help()
     return 2
 
