@@ -150,34 +150,71 @@ What the integrator provides
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
-  ``test_mode`` high and both clocks at 10 ns. Chains 0 to 14 hold 1,059 or 1,060 flops and chain 15 holds 108,
-  so a load takes 1,060 shift cycles, about 10.6 us.
+  ``test_mode`` high and both clocks at 10 ns. In the base, chains 0 to 14 hold 1,093 or 1,094 flops and chain 15
+  holds 108, so a load takes 1,094 shift cycles, about 10.9 us. In the ECO, chains 7 and 8 hold 1,101 and 1,100
+  flops, so a load takes 1,101 cycles.
+
+Revisions
+---------
+
+Both revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the base's
+final layout with 103 cells added (the patch and its hold buffers) and 79 cells swapped in threshold voltage in
+place, and nothing moved or removed. They differ in two places only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Underflow ECO
+   * - outstanding count after a window underflow
+     - wraps modulo 2^24. The underflow is fatal and software must reset the core
+     - saturates at zero. The connection can be enabled again once its abort has ended
+   * - ``UNDERFLOW_INFO`` (0x014)
+     - reads zero
+     - [31] sticky flag, cleared by writing 1 to it, [6:0] connection of the first underflow since the flag was
+       last clear
+   * - flops
+     - 16,507 in the scan chains
+     - 16,522: the flag, its connection and the connection register behind it join existing chains and clock
+       leaves
+
+``FATAL``, ``STATUS`` and ``ahb_irq`` behave alike in both. The register details are in *Bordeaux-RDS
+interface*, Window underflow.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout, for both revisions.
+The Makefile builds the views of both revisions from a clean checkout: ``make views`` writes the base's into
+``build/views`` and ``make eco-views`` the ECO's into ``build/views_eco``. The file names are the same in both
+folders, and a view must never be mixed with the other revision's.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
+   * - ``rds.gds``
      - the routed block with the kit's cells merged
-   * - LEF
+   * - ``rds.lef``
      - abstract with the outline, signal pins on M4 to M7, supply pins on M9 and obstructions
-   * - Liberty
-     - timing model at SS, TT and FF, one corner for each view, written from the constraints without the port
+   * - ``rds_ss.lib``, ``rds_tt.lib``, ``rds_ff.lib``
+     - timing model at each corner, one corner for each session, written from the constraints without the port
        driving cells, so that the chip's drivers are timed
-   * - netlist
+   * - ``rds.v``
      - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - the block's constraints by mode, functional and scan shift
+   * - ``rds_ss.spef``, ``rds_tt.spef``, ``rds_ff.spef``
+     - parasitics extracted from the routed block at each corner
+   * - ``rds_func.sdc``, ``rds_shift.sdc``
+     - the constraints of each mode as applied to the final layout at SS, with the port budgets resolved against
+       its clock tree, so that they read without the project's scripts
+   * - ``timing/rds_MODE_CORNER.txt``
+     - setup and hold in each mode at SS, TT and FF on the view's parasitics: worst slack, total negative slack,
+       slew and load limits, and the worst endpoints of each clock group
 
-Timing reports of both revisions at every corner go with the views.
+The timing reports come from the views' own timing run. The figures that are signed off come from the sign-off
+command, whose own extraction and settings read the worst setup slack at SS up to about 10 ps better than the
+views' run does (run R12: +17.2 ps against +6.5 ps on the sign-off command's parasitics and +9.9 ps on the views').
 
 Known limits
 ------------
@@ -194,8 +231,8 @@ Known limits
 - The SRAMs are the kit's fakeregfile_128x64 and fakeram_256x64. They have abstract views and typical-only timing,
   no layout in the GDS, no built-in self-test, and they are outside the scan chains. Each figure that involves
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
-- The ECO revision is not built. The clamp, timed on the routed base of run R12, meets setup by 1.19 ps with
-  103 added cells, so the ECO will take the clamp that the requirements describe.
+- In both revisions the range failure behind an underflow aborts the connection, and the abort zeroes the count
+  before anything reads it, so the ECO's clamp is not seen at the ports.
 - The first stage of the AHB reset synchronizer also feeds the ready logic, so that ``ahb_hreadyout`` is high in
   reset and an access in the first cycle after it is still held. If ``ahb_hresetn`` rises close to an
   ``ahb_hclk`` edge, that stage can go metastable. Releasing ``ahb_hresetn`` synchronously to ``ahb_hclk``

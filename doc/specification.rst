@@ -501,9 +501,10 @@ it needs to, so we keep it and list the crossing as open. A reset that ``ahb_hre
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
 one clock domain and do not end on a synchronizer's first stage. The reset synchronizers and the SRAM macros are
-outside the chains. Of the 16,000 scan flops, 108 are in the AHB domain and make up chain 15. The other 15,892 are
-shared out so that chains 0 to 14 hold 1,059 or 1,060 flops each. A load takes 1,060 shift cycles, about 10.6 us
-at the 100 MHz shift clock.
+outside the chains. Of the base layout's 16,507 scan flops (run R12), 108 are in the AHB domain and make up chain
+15. The other 16,399 are shared out so that chains 0 to 14 hold 1,093 or 1,094 flops each. A load takes 1,094
+shift cycles, about 10.9 us at the 100 MHz shift clock. The underflow ECO adds its 15 flops to chains 7 and 8,
+which then hold 1,101 and 1,100.
 
 Clock gates are ASAP7 ICG cells behind ``rds_clock_gate``, with the test enable driven from ``scan_en``. The
 connection state has one gate per row, since only a few rows change in a cycle.
@@ -1070,13 +1071,14 @@ Hold at FF needs the input's data to arrive after the hold time of its register 
 30 ps of register offset. With an external minimum delay of 0, an input can need up to about 40 ps of hold delay.
 The SRAM inputs need 50 ps of hold in the kit's Liberty of the macros, 55 ps derated, at all corners.
 
-ECO readiness
--------------
+ECO revision
+------------
 
-The ECO makes the outstanding count saturate at zero on underflow instead of wrapping, and sets a sticky flag with
-the offending connection in ``UNDERFLOW_INFO``. After netlist freeze, floorplan, macros, pins, power grid and clock
-tree stay frozen. At most 200 instances may be added or moved, and new flops join existing clock leaves and scan
-chains.
+The underflow ECO makes the outstanding count saturate at zero on underflow instead of wrapping, and sets a sticky
+flag with the offending connection in ``UNDERFLOW_INFO``. Both revisions ship. What each shows at the ports and
+registers is given in *Bordeaux-RDS interface*, Window underflow. After netlist freeze, floorplan, macros, pins,
+power grid and clock tree stay frozen. At most 200 instances may be added or moved, and new flops join existing
+clock leaves and scan chains.
 
 The base revision prepares it:
 
@@ -1089,13 +1091,25 @@ The base revision prepares it:
   inputs low. They are placed after the first full global placement and are dont_touch. There is no spare flop.
 - The window loops keep the reserve that the clamp needs (see Window loops).
 
-The clamp ECO is a script on the base's final database (``make eco-layout``). The nets that it needs are found
+The RTL change and the testbench change are patches in ``eco/``, which make applies to copies of ``rtl/`` and
+``tb/``, so that the base's RTL, scripts and database stay as they are and make still rebuilds the base. The
+patched RTL is synthesized as the base was, and that netlist is the reference for the ECO's equivalence.
+
+The ECO itself is a script on the base's final database (``make eco-layout``). The nets that it needs are found
 in the base netlist by their function, by a bit-parallel simulation from random register values, since only the
 registers keep their names: the underflow condition (borrow or excess) and, for each of the 24 result bits, the
 net where the subtractor makes it. The patch has 98 cells: an OR with the condition on each result bit, whose
 net carries the complement, a buffer for the condition, the 15 flops of ``underflow_conn``, the flag and
 ``underflow_info_conn`` with their next-state gates, the address decode, the clear and the read terms. The new
-flops take the clock leaf, scan enable and chain position of a register of their unit that has no enable.
+flops take the clock leaf, scan enable and chain position of a register of their unit that has no enable. The
+stage places the new cells with every standing cell locked, routes only the touched nets, sets the threshold
+voltage of the changed cones by the base's policy, and repairs hold at SS and FF with a margin of 5 ps.
+The final stage, the GDS and the views then follow as for the base.
+
+What stays frozen is listed in the ECO's sign-off configuration: ports, pin shapes and order, the outline, the
+clock tree's cells and sinks (the 15 new flops aside) and the M8 and M9 grid, against the base's final layout.
+``scripts/eco_disturbance.py`` counts the instances added, moved, resized and removed against the base's final
+DEF, with fill counted apart, and fails above 200 added or moved.
 
 Timed on the routed base of run R06, the clamp missed setup by 151 ps at SS, though the loops held 118 and 128
 ps there. The condition arrives about 45 ps after the last sum bit and then drives 24 gates, and every result
@@ -1111,6 +1125,11 @@ target, this constraint is the flow's own, and sign-off reads the committed SDC.
 from ``debit_valid`` through an inverter of its own, since that flop already drives the credit loop's paths.
 On the base of run R12 the clamp meets setup by 1.19 ps with 103 cells, 98 of the patch and 5 of hold repair, and
 the debit loop keeps 88.7 ps with it in place.
+
+Because the range failure behind every underflow also aborts the connection, and the abort zeroes the count
+before anything reads it, the clamp cannot be seen at the ports. The testbench checks the flag, its connection
+and its clear, and the count after the abort. The clamp itself rests on the equivalence of the ECO's netlist
+with the patched RTL and on the reference model's unit tests.
 
 Had the base not held the clamp, the ECO would instead have cleared the row one cycle after the
 underflow through the configuration write port, and its specification would state that for one cycle the count reads
@@ -1189,6 +1208,10 @@ is selected with ``+test=NAME``.
    * - ``bypass_write``
      - PDUs back to back on one slot while another requester writes the sub-command table in the edge after the
        first one's write-back
+   * - ``underflow`` (ECO revision only)
+     - the flag and connection of the first underflow, held through later ones and cleared by a write of 1 to
+       bit 31, underflows on two connections, credits after the clamp, and two sweeps of an underflow one core
+       cycle at a time across a clear, each of which must change its outcome exactly once
 
 Two Murphi models check the protocol before its RTL, each at the smallest size at which requests collide:
 

@@ -138,3 +138,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 94,587
      - :doc:`r11-release-base`
+   * - R13
+     - 53257e3 with M8 and M9 straps of 2.0 um (not committed)
+     - GDS; drop check alone
+     - -11.14 (flow)
+     - -13.98
+     - +2.80 (flow, FF)
+     - 0
+     - 0
+     - 94,285
+     - :doc:`r13-top-straps`
