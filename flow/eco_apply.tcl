@@ -217,6 +217,51 @@ proc eco_lock_and_place {base_cells} {
 }
 eco_lock_and_place $base_cells
 
+# CLOCK LEAVES
+# A new flop is placed by its data, which can lie far from the leaf of the register whose chain it
+# joined. Seven flops 50 um from their leaf buffer drove its slew to 66 ps at TT (limit 60), so each new
+# flop moves to the nearest leaf of the same tree, at most two new flops to a leaf.
+proc eco_nearest_leaves {flops} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach flop $flops {
+        set current [[$flop findITerm CLK] getNet]
+        if {![regexp {^clknet_leaf_\d+_(.+)$} [$current getName] -> tree]} {
+            error "eco: [$flop getName] hangs on [$current getName], not a leaf of the clock tree"
+        }
+        lassign [$flop getLocation] flop_x flop_y
+        set best ""
+        set best_distance 0
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {![string match clknet_leaf_*_$tree $name] || ![regexp "^clknet_leaf_\\d+_[string map {. \\.} $tree]\$" $name]} continue
+            if {[dict exists $added $name] && [dict get $added $name] >= 2} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no leaf of $tree left for [$flop getName]"
+        }
+        if {$best ne $current} {
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect $best
+            eco::touch $current
+            eco::touch $best
+        }
+        dict incr added [$best getName]
+        puts [format "eco: %s on %s, %.1f um from its buffer" [$flop getName] [$best getName] \
+            [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    }
+}
+eco_nearest_leaves [lmap inst $eco::created {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+
 # ROUTING OF THE PATCH
 proc eco_route {nets} {
     dict for {name net} $nets {
