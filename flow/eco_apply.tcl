@@ -220,7 +220,9 @@ eco_lock_and_place $base_cells
 # CLOCK LEAVES
 # A new flop is placed by its data, which can lie far from the leaf of the register whose chain it
 # joined. Seven flops 50 um from their leaf buffer drove its slew to 66 ps at TT (limit 60), so each new
-# flop moves to the nearest leaf of the same tree, at most two new flops to a leaf.
+# flop moves to the nearest leaf of the same tree, at most two new flops to a leaf. Only leaves that drive
+# flops alone are taken: leaves that drive clock gates or macro clock pins arrive about 90 ps early, and
+# two flops on such leaves made 133.8 ps of skew at SS in the trial.
 proc eco_nearest_leaves {flops} {
     set block [ord::get_db_block]
     set added {}
@@ -236,14 +238,21 @@ proc eco_nearest_leaves {flops} {
             set name [$net getName]
             if {![string match clknet_leaf_*_$tree $name] || ![regexp "^clknet_leaf_\\d+_[string map {. \\.} $tree]\$" $name]} continue
             if {[dict exists $added $name] && [dict get $added $name] >= 2} continue
+            set driver ""
+            set flops_only 1
             foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                lassign [[$iterm getInst] getLocation] x y
-                set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                    set flops_only 0
                 }
+            }
+            if {$driver eq "" || !$flops_only} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
             }
         }
         if {$best eq ""} {
