@@ -83,9 +83,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.def
 	$(call STAGE_IMAGE,$(ECO_RESULTS)/6_final,$(ECO_WORK)/final.png,false)
 
 # The inner make sees the ECO's folder as its flow folder, whose stage rules would rebuild the base's flow
-# there, so the ECO's final GDS is marked as built for it.
-eco-views: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) VIEWS_DIR=build/views_eco -o $(ECO_RESULTS)/6_final.gds
+# there, so the ECO's final GDS is marked as built for it, and the views are rebuilt whenever it changes.
+ECO_VIEWS_DIR ?= build/views_eco
+eco-views: $(ECO_VIEWS_DIR)/rds.lef
+
+$(ECO_VIEWS_DIR)/rds.lef: $(ECO_RESULTS)/6_final.gds
+	rm -rf $(ECO_VIEWS_DIR)
+	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) VIEWS_DIR=$(ECO_VIEWS_DIR) -o $(ECO_RESULTS)/6_final.gds
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, with the hints of its synthesis. CI proves the netlist
