@@ -87,9 +87,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.def
 ECO_VIEWS_DIR ?= build/views_eco
 eco-views: $(ECO_VIEWS_DIR)/rds.lef
 
+ifneq ($(VIEWS_DIR),$(ECO_VIEWS_DIR))
 $(ECO_VIEWS_DIR)/rds.lef: $(ECO_RESULTS)/6_final.gds
 	rm -rf $(ECO_VIEWS_DIR)
 	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) VIEWS_DIR=$(ECO_VIEWS_DIR) -o $(ECO_RESULTS)/6_final.gds
+endif
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, with the hints of its synthesis. CI proves the netlist
