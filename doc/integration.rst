@@ -140,7 +140,7 @@ What the integrator provides
 - Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
   19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power (8.5 mW on
   average). On that model the drop reaches 2.33% on VDD and 2.10% on VSS at the die-edge ends of the pin
-  channels (sign-off S6 on run R11), over the 2% target. The block estimate at 5 mW a macro draws 267 mW at TT,
+  channels (sign-off S8 on run R15, the same in the ECO), over the 2% target. The block estimate at 5 mW a macro draws 267 mW at TT,
   381 mA per rail at 0.7 V.
 - For the chip's budget, the same layout fed from bumps on a 40 um grid with 16 um pads drops 5.13% (35.9 mV) on
   VDD and 4.31% (30.2 mV) on VSS, at SRAM clock buffers by the south edge (``make ir-grid``, one run of the
@@ -158,8 +158,8 @@ Revisions
 ---------
 
 Both revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the base's
-final layout with 103 cells added (the patch and its hold buffers) and 79 cells swapped in threshold voltage in
-place, and nothing moved or removed. They differ in two places only:
+final layout with 102 cells added (the patch and its hold buffers) and 96 cells swapped in threshold voltage in
+place, and nothing moved or removed (release run R15). They differ in two places only:
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +233,9 @@ Known limits
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
 - In both revisions the range failure behind an underflow aborts the connection, and the abort zeroes the count
   before anything reads it, so the ECO's clamp is not seen at the ports.
+- The ECO's netlist is proved equal to the patched RTL by the project's equivalence step. The sign-off command's
+  own equivalence check leaves the 32 data digest syndrome registers undecided on it, because the ECO keeps the
+  base's XOR trees while the reference synthesis builds new ones, so that item of the ECO's sign-off is open.
 - The first stage of the AHB reset synchronizer also feeds the ready logic, so that ``ahb_hreadyout`` is high in
   reset and an access in the first cycle after it is still held. If ``ahb_hresetn`` rises close to an
   ``ahb_hclk`` edge, that stage can go metastable. Releasing ``ahb_hresetn`` synchronously to ``ahb_hclk``

@@ -1101,9 +1101,12 @@ registers keep their names: the underflow condition (borrow or excess) and, for 
 net where the subtractor makes it. The patch has 98 cells: an OR with the condition on each result bit, whose
 net carries the complement, a buffer for the condition, the 15 flops of ``underflow_conn``, the flag and
 ``underflow_info_conn`` with their next-state gates, the address decode, the clear and the read terms. The new
-flops take the clock leaf, scan enable and chain position of a register of their unit that has no enable. The
+flops take the scan enable and chain position of a register of their unit that has no enable. The
 stage places the new cells with every standing cell locked, routes only the touched nets, sets the threshold
-voltage of the changed cones by the base's policy, and repairs hold at SS and FF with a margin of 5 ps.
+voltage of the changed cones by the base's policy, and repairs hold at SS and FF with a margin of 5 ps. After
+placement each new flop takes the nearest leaf of its clock tree that drives flops alone, at most two new flops
+to a leaf, since a flop placed by its data can lie far from the leaf of the register whose chain it joins, and
+leaves that drive clock gates arrive about 90 ps early (run R15).
 The final stage, the GDS and the views then follow as for the base.
 
 What stays frozen is listed in the ECO's sign-off configuration: ports, pin shapes and order, the outline, the
@@ -1124,7 +1127,7 @@ function in the synthesized netlist and keeps them out of repair, so that they k
 target, this constraint is the flow's own, and sign-off reads the committed SDC. The patch drives its new inputs
 from ``debit_valid`` through an inverter of its own, since that flop already drives the credit loop's paths.
 On the base of run R12 the clamp meets setup by 1.19 ps with 103 cells, 98 of the patch and 5 of hold repair, and
-the debit loop keeps 88.7 ps with it in place.
+the debit loop keeps 88.7 ps with it in place. The figures of the released ECO are in the README.
 
 Because the range failure behind every underflow also aborts the connection, and the abort zeroes the count
 before anything reads it, the clamp cannot be seen at the ports. The testbench checks the flag, its connection

@@ -148,3 +148,23 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 94,285
      - :doc:`r13-top-straps`
+   * - R14
+     - 9ee2e50 (ECO on the final database of R12)
+     - ECO GDS, whole sign-off of ``rds_eco``
+     - +1.19 (flow), +8.9 (sign-off)
+     - 0
+     - +6.26 (flow, worst of SS and FF), +3.9 (sign-off, FF)
+     - 0
+     - 0
+     - 94,690
+     - :doc:`r14-eco-trial`
+   * - R15
+     - 6d8c446, ``make signoff`` from a clean checkout (release run); ECO again at ad74b41
+     - base and ECO: GDS and views, whole sign-off S8 (base), S9 and S10 (ECO), project checks
+     - base +9.87 (flow), +17.2 (sign-off); ECO +1.13 (flow), +9.8 (sign-off)
+     - 0
+     - base +1.31 (flow, FF), +1.95 (sign-off, FF); ECO +5.30 (flow, worst of SS and FF), +2.25 (sign-off, FF)
+     - 0
+     - 0
+     - base 94,587; ECO 94,689
+     - :doc:`r15-release`
