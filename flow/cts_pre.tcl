@@ -1,19 +1,34 @@
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked apart from the flops.
-# Their clock pins leave the clock net here, and cts_post.tcl hangs them on the register tree.
-set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+# SRAM CLOCK GATES
+# The tree builder would give the SRAMs' port clock gates a tree of their own, clocked apart from the
+# flops. Each gate's clock pin leaves the clock net here, and cts_post.tcl hangs it on the register tree.
+set block [ord::get_db_block]
+set ::sram_clock_gates {}
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         if {![get_property [get_pins $name] is_clock]} continue
-        lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-        $iterm disconnect
+        set gate "NULL"
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: SRAM clock pin $name is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        set clock_net [$gate_clock getNet]
+        if {$clock_net eq "NULL"} {
+            error "cts: clock gate [$gate getName] of $name has no clock"
+        }
+        lappend ::sram_clock_gates [list [$gate getName] $name [$clock_net getName]]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock nets"
-if {![llength $::sram_clock_pins]} {
-    error "cts: no SRAM clock pin found"
+puts "cts: [llength $::sram_clock_gates] SRAM clock gates taken off the clock nets"
+if {![llength $::sram_clock_gates]} {
+    error "cts: no SRAM clock gate found"
 }

@@ -1,9 +1,11 @@
-# SRAM clock pins back onto the register tree. Each SRAM gets a clock buffer of its own, fed from the
-# input net of the nearest ungated leaf buffer of its clock, so that it is clocked one leaf level
-# down like the flops around it. ::sram_clock_pins comes from cts_pre.tcl.
+# SRAM clock gates back onto the register tree. Each gate is fed from the input net of the nearest
+# ungated leaf buffer of its clock, so that its SRAM pin is clocked one leaf level down like the flops
+# around it. ::sram_clock_gates comes from cts_pre.tcl.
 
 set block [ord::get_db_block]
-set sram_buffer BUFx12f_ASAP7_75t_SL    ;# two clock pins of 25 fF each
+# ICGx8DC passes the edge about as fast as a leaf buffer (26 ps at SS into 23 fF, against 43 ps for
+# ICGx4), so the SRAM pins are not the tree's latest sinks.
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
 
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
@@ -70,56 +72,49 @@ foreach inst [$block getInsts] {
     dict lappend leaves $root [list $inst $x $y]
 }
 
-# SRAMS
-set by_sram {}
-foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name net_name
-    dict lappend by_sram $inst_name [list $pin_name $net_name]
-}
+# SRAM CLOCK GATES
+# Each gate takes the feed net of the nearest leaf, so that it stands where a leaf buffer would and the
+# SRAM pin is clocked like the flops around it.
+set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+set dbu [$block getDbUnitsPerMicron]
 set report {}
-dict for {inst_name pins} $by_sram {
-    set inst [$block findInst $inst_name]
-    set net_name [lindex $pins 0 1]
+foreach entry $::sram_clock_gates {
+    lassign $entry gate_name pin_name net_name
+    set gate [$block findInst $gate_name]
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-        error "sram clocks: net $net_name of $inst_name is gone"
+        error "sram clocks: net $net_name of $gate_name is gone"
     }
     set root [ungated_root $net]
     if {$root eq "" || ![dict exists $leaves $root]} {
-        error "sram clocks: no ungated leaf of the register tree under '$net_name' for $inst_name"
+        error "sram clocks: no ungated leaf of the register tree under '$net_name' for $gate_name"
     }
-    set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # The gate moves to its SRAM pin, as a leaf buffer would stand by its flops
+    lassign [split $pin_name /] macro_name macro_pin
+    set box [[[$block findInst $macro_name] findITerm $macro_pin] getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setLocation $gate_x $gate_y
 
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves $root] {
         lassign $leaf leaf_inst x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf_inst
             set best_distance $distance
         }
     }
-    set feed [tree_input $best]
 
-    set loads {}
-    foreach pin $pins {
-        set iterm [$inst findITerm [lindex $pin 0]]
-        $iterm connect $feed
-        lappend loads "$inst_name/[lindex $pin 0]"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $sram_buffer -load_pins $loads \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name sram_clock_buffer -net_name sram_clock
-    set clock_net [[$inst findITerm [lindex $pins 0 0]] getNet]
-    $clock_net setSigType CLOCK
-    lappend report [format "%s %s from %s, %.1f um away" $inst_name [$clock_net getName] [$best getName] \
+    set feed [tree_input $best]
+    [$gate findITerm CLK] connect $feed
+    $gate swapMaster $gate_master
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    lappend report [format "%s for %s from %s, %.1f um away" $gate_name $pin_name [$best getName] \
         [expr {double($best_distance) / $dbu}]]
 }
-puts "sram clocks: [dict size $by_sram] SRAMs hung on the register tree"
+puts "sram clocks: [llength $::sram_clock_gates] SRAM clock gates hung on the register tree"
 foreach line $report {
     puts "sram clocks: $line"
 }

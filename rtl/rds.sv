@@ -550,6 +550,7 @@ module rds #(
     ) u_subcmd_table (
         .clk            (core_clk),
         .rst_n          (core_rst_n_sync),
+        .scan_en        (scan_en),
         .tbl_rd_a_valid (tbl_rd_a_valid),
         .tbl_rd_a_entry (tbl_rd_a_entry),
         .tbl_rd_b_valid (tbl_rd_b_valid),
@@ -696,6 +697,7 @@ module rds #(
     // PARENT TABLE
     rds_parent_table u_parent_table (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .pa_rd_valid  (pa_rd_valid),
         .pa_rd_tag    (pa_rd_tag),
         .pa_rd_data   (pa_rd_data),

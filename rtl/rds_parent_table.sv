@@ -1,6 +1,7 @@
 // Parent memories: host address RAM, expected bytes with handle, and the drained byte count.
 module rds_parent_table (
     input  logic        clk,
+    input  logic        scan_en,
 
     // HOST ADDRESS
     input  logic        pa_rd_valid,
@@ -34,12 +35,13 @@ module rds_parent_table (
     assign pa_wr_grant = pa_wr_valid & ~pa_rd_valid;
 
     rds_sram_sp_256x64 u_addr_ram (
-        .clk   (clk),
-        .ce    (pa_rd_valid | pa_wr_valid),
-        .we    (pa_wr_grant),
-        .addr  (pa_rd_valid ? pa_rd_tag : pa_wr_tag),
-        .wdata (pa_wr_data),
-        .rdata (pa_rd_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (pa_rd_valid | pa_wr_valid),
+        .we          (pa_wr_grant),
+        .addr        (pa_rd_valid ? pa_rd_tag : pa_wr_tag),
+        .wdata       (pa_wr_data),
+        .rdata       (pa_rd_data)
     );
 
     // COUNTER RAMS
@@ -59,27 +61,29 @@ module rds_parent_table (
     end
 
     rds_sram_rf_128x64 u_expect_ram (
-        .clk   (clk),
-        .ren   (exp_rd_valid),
-        .raddr (exp_rd_tag[6:0]),
-        .rdata (exp_rdata),
-        .wen   (exp_wr_valid),
-        .waddr (exp_wr_tag[6:0]),
-        .wdata ({exp_wr_data, exp_wr_data}),
-        .wmask (exp_wr_tag[7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}})
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ren         (exp_rd_valid),
+        .raddr       (exp_rd_tag[6:0]),
+        .rdata       (exp_rdata),
+        .wen         (exp_wr_valid),
+        .waddr       (exp_wr_tag[6:0]),
+        .wdata       ({exp_wr_data, exp_wr_data}),
+        .wmask       (exp_wr_tag[7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}})
     );
 
     assign exp_rd_data = exp_half_q ? exp_rdata[63:32] : exp_rdata[31:0];
 
     rds_sram_rf_128x64 u_count_ram (
-        .clk   (clk),
-        .ren   (cnt_rd_valid),
-        .raddr (cnt_rd_tag[6:0]),
-        .rdata (cnt_rdata),
-        .wen   (cnt_wr_valid),
-        .waddr (cnt_wr_tag[6:0]),
-        .wdata ({cnt_wr_data, cnt_wr_data}),
-        .wmask (cnt_wr_all ? {64{1'b1}} : cnt_wr_tag[7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}})
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ren         (cnt_rd_valid),
+        .raddr       (cnt_rd_tag[6:0]),
+        .rdata       (cnt_rdata),
+        .wen         (cnt_wr_valid),
+        .waddr       (cnt_wr_tag[6:0]),
+        .wdata       ({cnt_wr_data, cnt_wr_data}),
+        .wmask       (cnt_wr_all ? {64{1'b1}} : cnt_wr_tag[7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}})
     );
 
     assign cnt_rd_data = cnt_half_q ? cnt_rdata[63:32] : cnt_rdata[31:0];

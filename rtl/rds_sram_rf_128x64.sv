@@ -1,6 +1,7 @@
 // Two-port 128x64 register file with a bit mask, both ports on one clock.
 module rds_sram_rf_128x64 (
     input  logic        clk,
+    input  logic        test_enable,
     input  logic        ren,
     input  logic [6:0]  raddr,
     output logic [63:0] rdata,
@@ -10,12 +11,32 @@ module rds_sram_rf_128x64 (
     input  logic [63:0] wmask
 );
 
+    // PORT CLOCKS
+    // The macro charges a clock edge's energy whether or not the port is enabled, so each port's
+    // clock runs only in the cycles that read or write. This keeps an idle macro's power near zero.
+    logic read_clk;
+    logic write_clk;
+
+    rds_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (ren),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    rds_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (wen),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
     fakeregfile_128x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (ren),
         .raddr_in  (raddr),
         .rdata_out (rdata),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (wen),
         .waddr_in  (waddr),
         .wdata_in  (wdata),

@@ -189,14 +189,15 @@ module rds_staging #(
             end
 
             rds_sram_rf_128x64 u_sram (
-                .clk   (clk),
-                .ren   (rd_valid & (rd_line[2:0] == 3'(b))),
-                .raddr (rd_line[9:3]),
-                .rdata (bank_rdata[b][l]),
-                .wen   (bus_enable[b]),
-                .waddr (bus_row[b]),
-                .wdata (bus_data[64*l +: 64]),
-                .wmask (wmask)
+                .clk         (clk),
+                .test_enable (scan_en),
+                .ren         (rd_valid & (rd_line[2:0] == 3'(b))),
+                .raddr       (rd_line[9:3]),
+                .rdata       (bank_rdata[b][l]),
+                .wen         (bus_enable[b]),
+                .waddr       (bus_row[b]),
+                .wdata       (bus_data[64*l +: 64]),
+                .wmask       (wmask)
             );
         end
     end

@@ -4,6 +4,7 @@ module rds_subcmd_table #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // READ PORT A, LOOKUP
     input  logic        tbl_rd_a_valid,
@@ -120,14 +121,15 @@ module rds_subcmd_table #(
         assign wdata = scrub_busy ? 64'd0 : pending_data;
 
         rds_sram_rf_128x64 u_sram (
-            .clk   (clk),
-            .ren   (ren),
-            .raddr (read_entry[6:0]),
-            .rdata (macro_rdata[m]),
-            .wen   (wen),
-            .waddr (waddr),
-            .wdata (wdata),
-            .wmask ({64{1'b1}})
+            .clk         (clk),
+            .test_enable (scan_en),
+            .ren         (ren),
+            .raddr       (read_entry[6:0]),
+            .rdata       (macro_rdata[m]),
+            .wen         (wen),
+            .waddr       (waddr),
+            .wdata       (wdata),
+            .wmask       ({64{1'b1}})
         );
     end
 
