@@ -150,13 +150,11 @@ set resets [get_ports {core_rst_n ahb_hresetn}]
 set_max_delay 640 -ignore_clock_latency -from $resets ;# asynchronous input bound
 set_false_path -hold -from $resets                    ;# asynchronous input
 
-# The AHB reset sets ahb_hreadyout high through both synchronizer stages at once. The fabric is in the
-# same reset and samples nothing until it ends, so that edge has no budget against the port's 1.0 ns.
-# The release is timed from the synchronizer's clock.
-set ahb_release [get_cells -quiet -of_objects [get_pins -quiet {u_ahb_reset.stage1*/RESETN u_ahb_reset.stage2*/RESETN}]]
-if {[llength $ahb_release]} {
-    set_disable_timing -from RESETN -to QN $ahb_release ;# reset assertion at the AHB port
-}
+# The AHB reset pin drives ahb_hreadyout high on its own and through its synchronizer's last stage. The
+# fabric is in the same reset and samples nothing while the pin is low, and the port keeps its level when
+# the pin rises, because no transfer is held then, so the pin has no budget against the port's 1.0 ns.
+# The release reaches the port from the synchronizer's clock and is timed as such.
+set_false_path -from [get_ports ahb_hresetn] -to [get_ports ahb_hreadyout] ;# reset pin to the AHB ready port
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -63,23 +63,20 @@ module rds #(
     // RESETS
     logic core_rst_n_sync;
     logic ahb_rst_n_sync;
-    logic ahb_pin_seen;
     logic core_rst_ahb_n;
 
     rds_reset_sync u_core_reset (
         .clk       (core_clk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_n_sync),
-        .pin_seen  ()
+        .rst_n     (core_rst_n_sync)
     );
 
     rds_reset_sync u_ahb_reset (
         .clk       (ahb_hclk),
         .arst_n    (ahb_hresetn),
         .test_mode (test_mode),
-        .rst_n     (ahb_rst_n_sync),
-        .pin_seen  (ahb_pin_seen)
+        .rst_n     (ahb_rst_n_sync)
     );
 
     // The core ports are gated by a synchronizer of their own, which keeps the gates off the core reset tree
@@ -89,8 +86,7 @@ module rds #(
         .clk       (core_clk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_port_rst_n),
-        .pin_seen  ()
+        .rst_n     (core_port_rst_n)
     );
 
     // Core reset seen from the AHB domain, the core-in-reset flag
@@ -98,8 +94,7 @@ module rds #(
         .clk       (ahb_hclk),
         .arst_n    (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_ahb_n),
-        .pin_seen  ()
+        .rst_n     (core_rst_ahb_n)
     );
 
     // SCAN
@@ -758,8 +753,8 @@ module rds #(
         .NUM_CONN (NUM_CONN)
     ) u_regs (
         .ahb_hclk        (ahb_hclk),
+        .ahb_hresetn     (ahb_hresetn),
         .ahb_rst_n       (ahb_rst_n_sync),
-        .ahb_pin_seen    (ahb_pin_seen),
         .core_rst_ahb_n  (core_rst_ahb_n),
         .ahb_hsel        (ahb_hsel),
         .ahb_haddr       (ahb_haddr),

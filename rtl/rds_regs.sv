@@ -4,8 +4,8 @@ module rds_regs #(
 ) (
     // AHB DOMAIN
     input  logic              ahb_hclk,
+    input  logic              ahb_hresetn,
     input  logic              ahb_rst_n,
-    input  logic              ahb_pin_seen,
     input  logic              core_rst_ahb_n,
     input  logic              ahb_hsel,
     input  logic [11:0]       ahb_haddr,
@@ -90,8 +90,8 @@ module rds_regs #(
         .NUM_CONN (NUM_CONN)
     ) u_ahb (
         .ahb_hclk        (ahb_hclk),
+        .ahb_hresetn     (ahb_hresetn),
         .ahb_rst_n       (ahb_rst_n),
-        .ahb_pin_seen    (ahb_pin_seen),
         .core_rst_ahb_n  (core_rst_ahb_n),
         .ahb_hsel        (ahb_hsel),
         .ahb_haddr       (ahb_haddr),

@@ -3,8 +3,8 @@ module rds_regs_ahb #(
     parameter int NUM_CONN = 80
 ) (
     input  logic        ahb_hclk,
+    input  logic        ahb_hresetn,         // the pin, for the ready output alone
     input  logic        ahb_rst_n,
-    input  logic        ahb_pin_seen,
     input  logic        core_rst_ahb_n,      // low while the core is in reset
 
     // AHB-LITE
@@ -52,9 +52,12 @@ module rds_regs_ahb #(
     // DATA PHASE REGISTERS
     // These capture at every edge with hready high, also during reset, so that an address phase in the first
     // cycle after the reset pin rises is kept until the slave's own reset ends. A reset edge that finds hready
-    // low keeps only a phase captured during the reset after the pin rose.
+    // low keeps only a phase captured during the reset and not yet served, and at most two such edges keep it.
+    // The slave's reset ends at the second edge after the pin rises, or at the third after a metastable first
+    // stage, so a phase still held at a third edge was cut by a new reset and is dropped.
     logic        phase_valid;
     logic        phase_fresh;
+    logic [1:0]  phase_age;              // reset edges with hready low since the capture
     logic [11:0] phase_addr;
     logic        phase_write;
     logic [2:0]  phase_size;
@@ -63,8 +66,10 @@ module rds_regs_ahb #(
         if (ahb_hready) begin
             phase_valid <= ahb_hsel & ahb_htrans[1];
             phase_fresh <= ~ahb_rst_n;
+            phase_age   <= 2'd0;
         end else if (!ahb_rst_n) begin
-            phase_valid <= phase_valid & phase_fresh & ahb_pin_seen;
+            phase_valid <= phase_valid & phase_fresh & (state == RESET_EXIT) & (phase_age != 2'd2);
+            phase_age   <= phase_age + 2'd1;
         end
     end
 
@@ -157,15 +162,16 @@ module rds_regs_ahb #(
     end
 
     // READY OUTPUT
-    // High through the reset, as AHB-Lite requires, except in the data phase of a transfer captured after the
-    // reset pin rose, which is held until the slave serves it. Qualifying with the pin keeps a phase left from
-    // before the reset, or from power-up, off the port, and stops a fabric that returns hreadyout as hready
-    // from holding such a phase.
+    // High while the reset pin is low, as AHB-Lite requires. The pin acts on the port directly, because the
+    // synchronizer's first stage may feed only the second, and the fabric is in the same reset and samples
+    // nothing then. Once the pin has risen, the data phase of a transfer captured before the slave's own reset
+    // ends is held until the slave serves it. No older phase is left at the rise as long as the pin stays low
+    // for three edges or hready is high at one of them, because the masters issue only IDLE in reset.
     logic ahb_hreadyout_q;
     logic reset_ready;
 
-    assign reset_ready   = ~(phase_valid & phase_fresh & ahb_pin_seen);
-    assign ahb_hreadyout = (ahb_rst_n && state != RESET_EXIT) ? ahb_hreadyout_q : reset_ready;
+    assign reset_ready   = ~(phase_valid & phase_fresh);
+    assign ahb_hreadyout = ~ahb_hresetn | ((!ahb_rst_n || state == RESET_EXIT) ? reset_ready : ahb_hreadyout_q);
 
     // STATE MACHINE
     always_ff @(posedge ahb_hclk) begin

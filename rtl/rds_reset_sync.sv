@@ -3,8 +3,7 @@ module rds_reset_sync (
     input  logic clk,
     input  logic arst_n,
     input  logic test_mode,
-    output logic rst_n,
-    output logic pin_seen
+    output logic rst_n
 );
 
     logic stage1;
@@ -26,7 +25,6 @@ module rds_reset_sync (
     (* keep *) logic bypass;
 
     assign bypass = test_mode & arst_n;
-    assign rst_n    = bypass | (~test_mode & stage2);
-    assign pin_seen = bypass | (~test_mode & stage1);   // pin seen high at an edge since it last fell
+    assign rst_n  = bypass | (~test_mode & stage2);
 
 endmodule
