@@ -20,15 +20,16 @@ foreach inst [$block getInsts] {
             error "cts: SRAM clock pin $name is not driven by a clock gate"
         }
         set gate_clock [$gate findITerm CLK]
+        if {[dict exists $::sram_clock_gates [$gate getName]]} continue
         set clock_net [$gate_clock getNet]
         if {$clock_net eq "NULL"} {
             error "cts: clock gate [$gate getName] of $name has no clock"
         }
-        lappend ::sram_clock_gates [list [$gate getName] $name [$clock_net getName]]
+        dict set ::sram_clock_gates [$gate getName] [list $name [$clock_net getName]]
         $gate_clock disconnect
     }
 }
-puts "cts: [llength $::sram_clock_gates] SRAM clock gates taken off the clock nets"
-if {![llength $::sram_clock_gates]} {
+puts "cts: [dict size $::sram_clock_gates] SRAM clock gates taken off the clock nets"
+if {![dict size $::sram_clock_gates]} {
     error "cts: no SRAM clock gate found"
 }

@@ -1,11 +1,11 @@
-# SRAM clock gates back onto the register tree. Each gate is fed from the input net of the nearest
-# ungated leaf buffer of its clock, so that its SRAM pin is clocked one leaf level down like the flops
-# around it. ::sram_clock_gates comes from cts_pre.tcl.
+# SRAM clock gates back onto the register tree. Each SRAM's gate stands at its clock pins and is fed
+# from the tree above the nearest ungated leaf buffer of its clock, so that the SRAM is clocked like the
+# flops around it. ::sram_clock_gates comes from cts_pre.tcl.
 
 set block [ord::get_db_block]
-# ICGx8DC passes the edge about as fast as a leaf buffer (26 ps at SS into 23 fF, against 43 ps for
-# ICGx4), so the SRAM pins are not the tree's latest sinks.
+# ICGx8DC drives the two 25 fF pins in 39 ps at SS (the kit's Liberty at 20 ps of input slew), ICGx4 in 68 ps
 set sram_gate_cell ICGx8DC_ASAP7_75t_SL
+set sram_buffer BUFx12f_ASAP7_75t_SL    ;# drives the wire from the level above the leaf to the gate
 
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
@@ -73,13 +73,11 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCK GATES
-# Each gate takes the feed net of the nearest leaf, so that it stands where a leaf buffer would and the
-# SRAM pin is clocked like the flops around it.
 set gate_master [[ord::get_db] findMaster $sram_gate_cell]
 set dbu [$block getDbUnitsPerMicron]
 set report {}
-foreach entry $::sram_clock_gates {
-    lassign $entry gate_name pin_name net_name
+dict for {gate_name entry} $::sram_clock_gates {
+    lassign $entry pin_name net_name
     set gate [$block findInst $gate_name]
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -89,32 +87,47 @@ foreach entry $::sram_clock_gates {
     if {$root eq "" || ![dict exists $leaves $root]} {
         error "sram clocks: no ungated leaf of the register tree under '$net_name' for $gate_name"
     }
-    # The gate moves to its SRAM pin, as a leaf buffer would stand by its flops
     lassign [split $pin_name /] macro_name macro_pin
     set box [[[$block findInst $macro_name] findITerm $macro_pin] getBBox]
-    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $gate setLocation $gate_x $gate_y
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves $root] {
         lassign $leaf leaf_inst x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf_inst
             set best_distance $distance
         }
     }
 
-    set feed [tree_input $best]
-    [$gate findITerm CLK] connect $feed
+    # The gate stands at its SRAM's clock pins. With the wire to them it is about 35 ps slower than a
+    # leaf buffer, so it is fed from one level above the leaf, through a buffer that stands by that
+    # level's buffer and drives the wire.
     $gate swapMaster $gate_master
+    $gate setLocation $pin_x $pin_y
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    lappend report [format "%s for %s from %s, %.1f um away" $gate_name $pin_name [$best getName] \
-        [expr {double($best_distance) / $dbu}]]
+    set feed [tree_input $best]
+    set driver [tree_driver $feed]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        [$gate findITerm CLK] connect $feed
+        lappend report [format "%s for %s from %s, %.1f um away" $gate_name $macro_name [$best getName] \
+            [expr {double($best_distance) / $dbu}]]
+        continue
+    }
+    set tap [$driver getInst]
+    [$gate findITerm CLK] connect [tree_input $tap]
+    lassign [$tap getLocation] tap_x tap_y
+    insert_buffer -buffer_cell $sram_buffer -load_pins [list $gate_name/CLK] \
+        -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    lappend report [format "%s for %s from above %s by %s, %.1f um away" $gate_name $macro_name [$best getName] \
+        [$tap getName] [expr {double($best_distance) / $dbu}]]
 }
-puts "sram clocks: [llength $::sram_clock_gates] SRAM clock gates hung on the register tree"
+puts "sram clocks: [dict size $::sram_clock_gates] SRAM clock gates hung on the register tree"
 foreach line $report {
     puts "sram clocks: $line"
 }

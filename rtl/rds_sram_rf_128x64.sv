@@ -12,31 +12,24 @@ module rds_sram_rf_128x64 (
 );
 
     // PORT CLOCKS
-    // The macro charges a clock edge's energy whether or not the port is enabled, so each port's
-    // clock runs only in the cycles that read or write. This keeps an idle macro's power near zero.
-    logic read_clk;
-    logic write_clk;
+    // The macro charges a clock edge's energy whether or not a port is enabled, so both port clocks run
+    // only in the cycles that read or write. One gate serves both, so that the tree sees one sink per
+    // macro, as it would for a leaf buffer.
+    logic macro_clk;
 
-    rds_clock_gate u_read_gate (
+    rds_clock_gate u_gate (
         .clk         (clk),
-        .enable      (ren),
+        .enable      (ren | wen),
         .test_enable (test_enable),
-        .gated_clk   (read_clk)
-    );
-
-    rds_clock_gate u_write_gate (
-        .clk         (clk),
-        .enable      (wen),
-        .test_enable (test_enable),
-        .gated_clk   (write_clk)
+        .gated_clk   (macro_clk)
     );
 
     fakeregfile_128x64 u_macro (
-        .rclk      (read_clk),
+        .rclk      (macro_clk),
         .ren_in    (ren),
         .raddr_in  (raddr),
         .rdata_out (rdata),
-        .wclk      (write_clk),
+        .wclk      (macro_clk),
         .wen_in    (wen),
         .waddr_in  (waddr),
         .wdata_in  (wdata),
