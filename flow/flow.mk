@@ -120,7 +120,7 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 
 # DETAILED ROUTE
 # Detailed routing and filler cells, then post-route repair: the threshold policy, clock leaf balance and
-# hold repair on extracted parasitics, with incremental routing of the nets that it changes.
+# setup and hold repair on extracted parasitics, with incremental routing of the nets that it changes.
 # 5_3_fillcell.odb keeps the routed database before the repair and 5_route.odb the one after it. Each routing step
 # writes a violation report, which must exist and list nothing.
 route: $(FLOW_RESULTS)/5_route.def

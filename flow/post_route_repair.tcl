@@ -62,11 +62,63 @@ source $flow_dir/vt_policy.tcl
 repair_report "after the threshold policy"
 
 # CHANGES FROM HERE ON
-# Every cell added or resized below is placed and routed again at the end.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+# Every cell added or resized in a round is placed and routed again at its end. New and resized cells go
+# into the gaps of the filler cells while every other cell stays locked, and only the nets on their pins
+# are routed again.
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+
+proc place_and_route_changes {before what} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    puts "post-route repair: [llength $changed] cells added or resized by $what"
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "post-route repair: [dict size $touched] nets routed again after $what"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPAIR_DRC_REPORT) \
+        -droute_end_iter 64 -verbose 1
+}
+
+set before [cell_masters]
 global_route -start_incremental
 
 # CLOCK SKEW
@@ -80,9 +132,7 @@ balance_clock_tree [file rootname $::env(REPAIR_DB)]_balance [file rootname $::e
 # PORT BUFFERS, SLEW AND HOLD
 # Repair behind the tree can take out an input's port buffer (cmd_valid in run R06), so an input that
 # drives anything but one buffer gets one again. Slew is held under 300 ps, inside sign-off's 320 ps,
-# since hold buffers on long wires to the staging macros broke it. New and resized cells go into the
-# gaps of the filler cells while every other cell stays locked, and only the nets on their pins are
-# routed again.
+# since hold buffers on long wires to the staging macros broke it.
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -99,51 +149,20 @@ foreach bterm [$block getBTerms] {
 }
 set_max_transition 300 [current_design]
 repair_design
+
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 
-# PLACEMENT OF THE NEW CELLS
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-puts "post-route repair: [llength $changed] cells added or resized by the repairs"
+place_and_route_changes $before "slew and hold repair"
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# INCREMENTAL ROUTING
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "post-route repair: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPAIR_DRC_REPORT) \
-    -droute_end_iter 64 -verbose 1
+# SETUP ON THE ROUTED WIRES
+# Slew repair places its buffers where the filler cells leave room, and the wires to them can come out
+# longer than estimated (an expect RAM write data bit missed setup by 61 ps in run R16). Setup is
+# therefore repaired once more on the extracted wires, by cell sizes alone, so that no cell moves far.
+repair_extract routed
+set before [cell_masters]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence size -skip_last_gasp -skip_vt_swap -verbose
+place_and_route_changes $before "setup repair"
 
 # FILLER CELLS AND SUPPLIES
 filler_placement [dict keys $fill_masters]
