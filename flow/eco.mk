@@ -50,7 +50,7 @@ $(ECO_DIR)/patch.tcl: $(FLOW_RESULTS)/6_final.v scripts/eco_plan.py scripts/eco_
 	$(PYTHON) scripts/eco_plan.py --netlist $< --platform-dir $(PLATFORM_DIR) --out $@
 
 # LAYOUT
-# The patch on the base's final database, routed, with hold repaired; then the final stage, the GDS
+# The patch on the base's final database, routed, with setup and hold repaired; then the final stage, the GDS
 # and the timing of each corner, as for the base.
 eco-layout: $(ECO_RESULTS)/5_route.def
 

@@ -285,7 +285,7 @@ proc eco_route {nets} {
 }
 eco_route $eco::touched
 
-# HOLD REPAIR
+# TIMING
 set ::clock_tree_built 1
 read_sdc $::env(RDS_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -310,40 +310,67 @@ source $flow_dir/vt_policy.tcl
 puts "eco: after the threshold policy, worst over SS and FF"
 report_worst_slack -max
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# REPAIR ROUNDS
+# Cells that a repair adds or resizes are placed in the filler gaps while every other cell stays
+# locked, and only the nets on their pins are routed again.
+proc eco_cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+
+proc eco_place_and_route_changes {before what} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            if {![dict exists $before $name]} {
+                lappend eco::created $inst
+            }
+        }
+    }
+    puts "eco: [llength $changed] cells added or resized by $what"
+    set frozen {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $changed $inst] < 0} {
+            dict set frozen [$inst getName] 1
+        }
+    }
+    eco_lock_and_place $frozen
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    eco_route $nets
+}
+
+# SETUP REPAIR
+# The patch's cells go into the filler gaps near their nets, and the wires between them can come out
+# long: the clear of the reported connection missed its 640 ps crossing bound by 80 ps on the base of
+# run R16. Setup is repaired by sizes and buffers ahead of hold.
+set before [eco_cell_masters]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence size,buffer -skip_last_gasp -skip_vt_swap -verbose
+eco_place_and_route_changes $before "setup repair"
+eco_extract repaired
+puts "eco: after setup repair, worst over SS and FF"
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD REPAIR
+set before [eco_cell_masters]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-        if {![dict exists $before $name]} {
-            lappend eco::created $inst
-        }
-    }
-}
-puts "eco: [llength $changed] cells added or resized by hold repair"
-set frozen {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed $inst] < 0} {
-        dict set frozen [$inst getName] 1
-    }
-}
-eco_lock_and_place $frozen
-set hold_nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set hold_nets [$net getName] $net
-        }
-    }
-}
-eco_route $hold_nets
+eco_place_and_route_changes $before "hold repair"
 
 # FILLER CELLS AND SUPPLIES
 filler_placement [dict keys $fill_masters]
