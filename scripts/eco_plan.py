@@ -145,10 +145,12 @@ class Design:
         taken from the D cone as it stands or from the complement that the cone holds."""
         d_net = self.d_net(register)
         target = self.sim.value(d_net)
+        # A net that carries D itself, such as the input of a hold buffer in front of D, is no reset gate.
         cone = [net for net in self.netlist.fanin_cone(d_net, 400) if net != d_net and net in self.netlist.driver]
-        found = [net for net in cone if self.sim.value(net) & rest == target]
+        found = [net for net in cone if self.sim.value(net) & rest == target and self.sim.value(net) != target]
         if not found:
-            found = [net for net in cone if ~self.sim.value(net) & rest & self.mask == target]
+            found = [net for net in cone if ~self.sim.value(net) & rest & self.mask == target
+                     and ~self.sim.value(net) & self.mask != target]
             if not found:
                 raise PlanError(f"no reset gate found in the D cone of {register}")
             active = max(found, key=lambda net: (len(self.netlist.loads[net]), net))
