@@ -224,13 +224,15 @@ Changes after RTL freeze
        never addressed, and a protocol monitor flags the reset value
      - medium
      - RTL change after the freeze, made for this case. ``ahb_hreadyout`` is high in reset, and a phase captured
-       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The hold counts
-       only once the synchronizer's first stage has seen the pin high, so neither a phase from before the reset
-       or from power-up nor one held through a second reset by a looped ``ahb_hready`` reaches the port. Open:
-       sign-off's crossing check rejects the first stage feeding logic (S6), which is listed as pending. Letting
-       the pin force the port high instead failed a bench case of ``ahb_reset_ready`` (commit 5288a90)
-     - ``ahb_reset_ready``, the reset value checked at every AHB edge in all runs, and the four-state reset
-       check
+       in the first cycle after ``ahb_hresetn`` rises is still held low until it is served (SR-5). The first
+       version qualified the hold with the synchronizer's first stage, which sign-off's crossing check rejects
+       (S6). The second let the pin force the port high and failed a bench case of ``ahb_reset_ready``, a second
+       reset in the first one's tail with another slave holding ``ahb_hready`` low (commit 5288a90). The third
+       (commit 70f3a7a) keeps the pin on the port and drops a held phase at its third reset edge with
+       ``ahb_hready`` low, since the slave's own reset ends by then. Fixed, with the reset width and release
+       order of *Bordeaux-RDS interface*, Resets, as conditions on the system
+     - ``ahb_reset_ready``, the reset value checked at every AHB edge in all runs, the four-state reset check and
+       the crossing check
    * - CR-2
      - The clamp of the underflow ECO gates all 24 debit result bits with the underflow condition, which comes
        about 45 ps after the last sum bit. The base had built the low bits' fan-out to 80 rows and four count

@@ -236,7 +236,6 @@ Known limits
 - The ECO's netlist is proved equal to the patched RTL by the project's equivalence step. The sign-off command's
   own equivalence check leaves the 32 data digest syndrome registers undecided on it, because the ECO keeps the
   base's XOR trees while the reference synthesis builds new ones, so that item of the ECO's sign-off is open.
-- The first stage of the AHB reset synchronizer also feeds the ready logic, so that ``ahb_hreadyout`` is high in
-  reset and an access in the first cycle after it is still held. If ``ahb_hresetn`` rises close to an
-  ``ahb_hclk`` edge, that stage can go metastable. Releasing ``ahb_hresetn`` synchronously to ``ahb_hclk``
-  avoids it.
+- ``ahb_hresetn`` drives ``ahb_hreadyout`` high directly while it is low. It must stay low for at least three
+  ``ahb_hclk`` edges, or see ``ahb_hready`` high at one of them, and the masters and the fabric must leave reset
+  no earlier than it (*Bordeaux-RDS interface*, Resets).

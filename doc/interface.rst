@@ -597,6 +597,13 @@ ends inside that data phase, so the transfer has at least one wait state. When a
 at any other time. Outside its own data phases the slave keeps ``ahb_hreadyout`` high, from the first cycle after
 the release on.
 
+The pin drives ``ahb_hreadyout`` high directly, so the port is high from the moment ``ahb_hresetn`` falls. Two
+conditions apply to the system:
+
+- ``ahb_hresetn`` stays low for at least three ``ahb_hclk`` edges once asserted, or ``ahb_hready`` is high at one
+  of its edges in reset. Otherwise a transfer cut by the reset can be held again after it.
+- The masters and the fabric leave reset no earlier than ``ahb_hresetn`` rises, and drive IDLE while it is low.
+
 Where requests meet
 -------------------
 

@@ -88,6 +88,12 @@ Both clocks of each two-clock macro are ``core_clk``. The design does not rely o
 address in the same cycle. The shipped simulation models of both macros are wrong or empty, so the project keeps
 models of its own with the LEF's pins.
 
+Each macro's clock runs through a clock gate that is enabled in the cycles in which a port reads or writes, with
+``scan_en`` forcing it on. The kit's Liberty charges 2.7 pJ at every edge of each macro clock pin, enabled or
+not, so a free-running register file would draw 8.4 mW at 1.5625 GHz, while a staging macro reads in only 10% and
+writes in 20% of the bench workload's cycles. One gate serves both ports of a register file, so that the clock
+tree sees one sink per macro. The gates are ``ICGx8DC`` in the layout, placed at the SRAM pins.
+
 .. list-table::
    :header-rows: 1
 
@@ -476,27 +482,30 @@ that was already requested completes in the core. After either reset no new requ
 acknowledge of the last one has fallen.
 
 AHB-Lite expects a slave to drive ``HREADYOUT`` high in reset, because a fabric whose data-phase select resets to
-this slave passes its ``ahb_hreadyout`` to the master. The slave therefore drives ``ahb_hreadyout`` high as soon as
-``ahb_hresetn`` falls, since the synchronizer's asynchronous clear selects the reset value at once. The slave's
-address-phase registers lie outside the synchronized AHB reset, so an address phase presented in the first cycle
-after ``ahb_hresetn`` rises is captured while the internal reset is still releasing, and is served when it ends,
-with ``ahb_hreadyout`` low in its data phase until then. Without that capture the access would be lost and still
-answered OKAY.
+this slave passes its ``ahb_hreadyout`` to the master. The pin ``ahb_hresetn`` therefore forces ``ahb_hreadyout``
+high directly, through one gate, while it is low. No flop samples the pin outside the synchronizer, whose first
+stage feeds only its second. The slave's address-phase registers lie outside the synchronized AHB reset, so an
+address phase presented in the first cycle after ``ahb_hresetn`` rises is captured while the internal reset is
+still releasing, and is served when it ends, with ``ahb_hreadyout`` low in its data phase until then. Without
+that capture the access would be lost and still answered OKAY.
 
-A captured phase is held only once the synchronizer's first stage has seen the pin high, which it does from the
-first edge after ``ahb_hresetn`` rises until the pin falls again. The first stage is brought out of
-``rds_reset_sync`` as ``pin_seen`` for this. Two kinds of phase are kept off the port by it:
+A phase captured in reset is held at a reset edge with ``ahb_hready`` low only if it has not been served, and
+only for two such edges. The internal reset ends at the second edge after the pin rises, or at the third when
+the first stage went metastable, so a real first-cycle access is never older than that. A phase still held at a
+third reset edge with ``ahb_hready`` low was cut by a new reset and is dropped. This keeps two kinds of phase off
+the port:
 
-- a phase left from before the reset, or an unknown one from power-up
-- a phase held through a second reset by a fabric that returns ``ahb_hreadyout`` as ``ahb_hready``. With the
-  reset value taken from that phase, ``ahb_hready`` would stay low through the reset, and the stale transfer would
-  be served after it with whatever write data the bus then carried.
+- a phase left from before the reset, or an unknown one from power-up, which the first reset edge with
+  ``ahb_hready`` high replaces with the idle phase that the masters drive in reset
+- a phase held through a second reset while another slave holds ``ahb_hready`` low, which would otherwise be
+  served after it with whatever write data the bus then carried
 
-The first stage feeds logic here, which a reset synchronizer should not do: the pin's release is asynchronous to
-``ahb_hclk``, so the first stage can go metastable when the pin rises near an edge, and sign-off's crossing check
-rejects it. Without it the slave cannot tell the reset's two-cycle tail from the reset itself in the cycle that
-it needs to, so we keep it and list the crossing as open. A reset that ``ahb_hresetn`` releases synchronously to
-``ahb_hclk``, as AHB-Lite systems usually do, never makes the first stage metastable.
+The design assumes that ``ahb_hresetn``, once asserted, stays low for at least three ``ahb_hclk`` edges, or that
+``ahb_hready`` is high at one of its edges in reset, as it is in an AHB-Lite system whose slaves all drive
+``HREADYOUT`` high in reset. The masters and the fabric must leave reset no earlier than ``ahb_hresetn`` rises,
+because a non-idle phase captured while the pin is still low would pull ``ahb_hreadyout`` low at the pin's rise,
+asynchronously to ``ahb_hclk``. The path from the pin to the port is a false path in the SDC for the same reason:
+the fabric samples nothing while the pin is low.
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
@@ -697,6 +706,11 @@ or north-west corner of the core, at most 117.7 + 157.7 = 275.4 um from the pin.
 the first outline of 249.48 x 166.32 um and covers 286 um of wire, so it is a bound. Clock buffers and clock
 gates are SLVT. The SRAM clock pins (25 fF each in the kit's Liberty of the macros) hang on leaves of the
 register tree, not on a separate macro tree, so that the macros are clocked within the same skew as the flops.
+Each SRAM's clock gate stands at the SRAM's pins. It is ``ICGx8DC``, which drives the two 25 fF pins in 39 ps
+at SS, against 68 ps for ``ICGx4``. With the wire to the pins it is still about 35 ps slower than a leaf buffer,
+so it is fed from one level above the nearest leaf, through a ``BUFx12f`` beside that level's buffer, which drives
+the wire to the gate. A gate fed from the leaf's input net left the SRAM pins 35 ps later than the flops on
+average, and the tree's spread at 65 ps (run R16).
 
 The delays are from the kit's SS Liberty of the SLVT and LVT inverters and buffers and of the sequential cells
 (for ``ICGx8DC``), with the port's driver from the specification's limits (``BUFx2_ASAP7_75t_L``) setting the
@@ -997,15 +1011,15 @@ The 2% target is judged on the feed model of the sign-off analysis, which measur
 power and feeds the grid at the chip's bumps: a square grid of 19.44 um over the die, VDD and VSS alternating,
 each bump a 16 um pad that lands on the M9 straps of its net along its whole height. The requirements give no
 bump pitch. We chose three M9 strap pitches (6.48 um), which is finer than a usual flip-chip bump pitch. The
-analysis counts each macro at its own Liberty power, 8.5 mW on average and 340 mW for the 40, against the 5 mW
-a macro that the requirements assume.
+analysis counts each macro at its own Liberty power at the bench workload.
 
-The drop passes 2% only at the die-edge ends of the pin channels, where the SRAM clock buffers stand at the
-macros' clock pins. Run R05, with M5 at 5.4 um, fed some channel rails from one end and dropped 33.6 mV there
-(4.80%, with 13.5 mW a macro). M5 at 2.7 um reaches both ends of every channel's rails. At the macros' own power
-the worst drop is 2.33% on VDD and 2.10% on VSS (sign-off S6 on run R11), which stays open. A coarser bump grid
-sees more drop, which the integration notes give for the chip's budget. The chip's drop down to the M9 pins
-comes on top of this block's share.
+With free-running macro clocks that power was 8.5 mW a macro on average, 340 mW of the block's 385 mW, and the
+drop reached 2.33% on VDD and 2.10% on VSS at the die-edge ends of the pin channels (sign-off S8 on run R15).
+Wider M8 and M9 straps took VDD only to 2.23% (run R13). The macros' clock gates (Memories) cut the block to
+135 mW, and the drop to 1.64% on VDD and 1.08% on VSS (run R16). Run R05, with M5 at 5.4 um, had fed some channel
+rails from one end only and dropped 33.6 mV there. M5 at 2.7 um reaches both ends of every channel's rails. A
+coarser bump grid sees more drop, which the integration notes give for the chip's budget. The chip's drop down
+to the M9 pins comes on top of this block's share.
 
 Port budgets
 ------------
@@ -1103,7 +1117,10 @@ net carries the complement, a buffer for the condition, the 15 flops of ``underf
 ``underflow_info_conn`` with their next-state gates, the address decode, the clear and the read terms. The new
 flops take the scan enable and chain position of a register of their unit that has no enable. The
 stage places the new cells with every standing cell locked, routes only the touched nets, sets the threshold
-voltage of the changed cones by the base's policy, and repairs hold at SS and FF with a margin of 5 ps. After
+voltage of the changed cones by the base's policy, repairs setup by sizes and buffers on the extracted wires,
+and repairs hold at SS and FF with a margin of 5 ps. The setup repair came in when the patch's new gates, placed
+in filler gaps, missed the 640 ps bound of the AHB request's crossing into ``underflow_info_conn`` by 97 ps on
+the base of run R16. After
 placement each new flop takes the nearest leaf of its clock tree that drives flops alone, at most two new flops
 to a leaf, since a flop placed by its data can lie far from the leaf of the register whose chain it joins, and
 leaves that drive clock gates arrive about 90 ps early (run R15).

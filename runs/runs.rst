@@ -168,3 +168,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 94,587; ECO 94,689
      - :doc:`r15-release`
+   * - R16
+     - 2ff263f; trials 1 to 10 before it at c5c74ba, 70f3a7a and bd4fb6d
+     - base GDS, drop check alone on trials 1 and 10, fast sign-off checks; ECO GDS
+     - base +6.28 (flow); ECO +5.96 (flow, worst of SS and FF, with the reset gate fix of the ECO plan)
+     - 0
+     - base +5.59 (flow, FF); ECO +5.59 (flow, worst of SS and FF)
+     - 0
+     - 0
+     - base 94,515; ECO 94,613
+     - :doc:`r16-sram-clock-gates`
