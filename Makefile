@@ -30,7 +30,7 @@ bench:
 # command and the project's own checks run on each final layout. Every step runs, also after one has
 # failed, and the target fails at the end if any did.
 SIGNOFF_FLAGS ?=
-signoff: final views eco-final eco-views eco-synth
+signoff: final views eco-final eco-views eco-synth eco-netlist
 	status=0; \
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks flow-check loop-slack CHECK_DEF=$(FLOW_RESULTS)/6_final.def \

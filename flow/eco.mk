@@ -14,7 +14,7 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_NETLIST = $(ECO_DIR)/synth/rds.v
 ECO_HOLD_MARGIN ?= 5
 
-.PHONY: eco-rtl eco-synth eco-plan eco-layout eco-final eco-views eco-equiv eco-equiv-route eco-disturbance eco-disturbance-test \
+.PHONY: eco-rtl eco-synth eco-netlist eco-plan eco-layout eco-final eco-views eco-equiv eco-equiv-route eco-disturbance eco-disturbance-test \
     eco-checks
 
 # RTL AND TESTBENCH
@@ -41,6 +41,24 @@ ifneq ($(SYNTH_NETLIST),$(ECO_NETLIST))
 $(ECO_NETLIST): $(ECO_DIR)/design.json tools/synth.tcl $(SYNTH_SDC)
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$@
 endif
+
+# SYNTHESIS-LEVEL NETLIST
+# The base's synthesis netlist with the same kind of gate-level patch, planned on it. The ECO's final netlist
+# descends from it as the base's final netlist descends from the base's synthesis netlist, so sign-off's
+# equivalence compares the ECO's final netlist with it. The patched RTL's own synthesis above stays the
+# reference of the project's equivalence step.
+ECO_SYNTH_PATCHED = $(ECO_DIR)/netlist/rds.v
+BASE_SYNTH_NETLIST = build/synth/rds.v
+eco-netlist: $(ECO_SYNTH_PATCHED)
+
+$(ECO_DIR)/netlist/patch.tcl: $(BASE_SYNTH_NETLIST) scripts/eco_plan.py scripts/eco_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_plan.py --netlist $< --synthesis --platform-dir $(PLATFORM_DIR) --out $@
+
+$(ECO_SYNTH_PATCHED): $(ECO_DIR)/netlist/patch.tcl $(BASE_SYNTH_NETLIST) flow/eco_netlist.tcl
+	BASE_NETLIST=$(BASE_SYNTH_NETLIST) ECO_PATCH=$< ECO_NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD_EXE) -exit flow/eco_netlist.tcl > $(@D)/rds.v.log 2>&1 || { tail -5 $(@D)/rds.v.log; exit 1; }
+	@grep "^eco netlist:" $(@D)/rds.v.log
 
 # GATE-LEVEL PATCH
 eco-plan: $(ECO_DIR)/patch.tcl

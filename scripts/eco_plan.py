@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Gate-level patch of the underflow ECO for the routed base netlist, written as Tcl for flow/eco_apply.tcl.
 
+With --synthesis the same patch is planned on the base's synthesis netlist, with plain flops for the new
+registers, for flow/eco_netlist.tcl: the ECO's synthesis-level netlist, which sign-off's equivalence
+compares with the ECO's final netlist.
+
 The base netlist keeps the names of its registers, not of its nets. The nets that the patch needs are
 found by their function: the registers and ports drive random values in a bit-parallel simulation of
 the combinational logic, and a net is taken where its values equal the function that the RTL names.
@@ -18,7 +22,9 @@ import eco_netlist  # noqa: E402
 LANES = 256
 WIDTH = 24                  # outstanding-byte count
 CONN_BITS = 7
-FLOP = "SDFHx1_ASAP7_75t_L"
+SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
+PLAIN_FLOP = "DFFHQNx1_ASAP7_75t_L"
+FLOP = SCAN_FLOP
 
 
 class PlanError(Exception):
@@ -386,10 +392,16 @@ def main():
     parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                                   "platforms", "asap7"))
     parser.add_argument("--prefix", default="eco_underflow", help="names of the new cells and nets")
-    parser.add_argument("--out", required=True, help="Tcl patch for flow/eco_apply.tcl")
+    parser.add_argument("--out", required=True, help="Tcl patch for flow/eco_apply.tcl, or with --synthesis for "
+                        "flow/eco_netlist.tcl")
+    parser.add_argument("--synthesis", action="store_true",
+                        help="plan on the base's synthesis netlist, whose flops are not yet scan flops, for "
+                             "flow/eco_netlist.tcl")
     parser.add_argument("--points", action="store_true",
                         help="write only the clamp's driver pins, for the base flow's clamp target")
     args = parser.parse_args()
+    global FLOP
+    FLOP = PLAIN_FLOP if args.synthesis else SCAN_FLOP
 
     library_dir = os.path.join(args.platform_dir, "lib", "NLDM")
     paths = []

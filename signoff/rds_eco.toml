@@ -11,7 +11,7 @@ flow = "build/flow_eco"
 base = "build/flow"
 
 [files]
-synth = "$eco/synth/rds.v"
+synth = "$eco/netlist/rds.v"
 def = "$flow/results/asap7/rds/base/$layout.def"
 gds = "$flow/results/asap7/rds/base/6_final.gds"
 
