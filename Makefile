@@ -33,8 +33,8 @@ SIGNOFF_FLAGS ?=
 signoff: final views eco-final eco-views eco-synth eco-netlist
 	status=0; \
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks flow-check loop-slack CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
-	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory checks flow-check loop-slack equiv CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	test $$status -eq 0
