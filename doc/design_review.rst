@@ -243,8 +243,9 @@ Changes after RTL freeze
        loop target (flow only; sign-off reads the committed SDC). The cells that make the bits are found by
        function in the synthesized netlist and kept out of repair. The clamp patch takes ``debit_valid``
        through an inverter of its own
-     - ``make eco-layout`` on each base run: +6.15 ps with 98 cells on R10, +1.19 ps with 103 cells on R12
-       (the release run); loop-slack script (debit loop 88.7 ps with the clamp in place)
+     - ``make eco-layout`` on each base run: +6.15 ps with 98 cells on R10, +1.19 ps with 103 cells on R12,
+       +5.96 ps with 98 cells on R16 to R18 (R18 the release run); loop-slack script on the ECO's final layout
+       (see the release record)
    * - CR-3
      - Core clock skew met 60 ps only through a post-route resize of early leaves (56.9 ps, R08), and read
        71.0 ps at the tree stage. The staging macros' clock pins were the latest sinks, because each hangs
@@ -254,8 +255,9 @@ Changes after RTL freeze
      - The tree stage balances the flop leaves against the macros before repair, in a session of its own that
        times the tree as the clock-tree check does, and post-route repair does so again. The check judges
        the final layout by default and reads the tree stage from its database
-     - clock-tree check on every run (R11 and R12: 47.9 ps at the tree stage, 54.7 ps final), and the run
-       record of R09 and R10
+     - clock-tree check on every run (R11 and R12: 47.9 ps at the tree stage, 54.7 ps final; release run R18,
+       with one clock gate per SRAM macro fed from above the nearest leaf: 41.4 ps at the tree stage in the flow's
+       report, 41.6 ps and 271.3 ps insertion final), and the run records of R09, R10 and R16
    * - CR-4
      - The drop was measured from bumps on a 19.44 um grid with 16 um pads, which nearly covers the die and is
        finer than a usual flip-chip pitch, and the requirements give no bump pitch
@@ -263,7 +265,8 @@ Changes after RTL freeze
      - The specification states the feed model on which the 2% target is judged. The integration notes give
        the drop on a 40 um grid from one run of the drop check with that grid's feed points (``make
        ir-grid``)
-     - sign-off drop check; ``make ir-grid``
+     - sign-off drop check (release run R18: 1.64% on VDD, 1.08% on VSS); ``make ir-grid`` on the same base
+       layout (run R17: 2.28% on VDD, 1.52% on VSS on a 40 um grid)
    * - CR-5
      - The base's post-route repair stage was called the routed ECO stage in the README, the runs and the
        Makefile, next to the underflow ECO
@@ -274,4 +277,5 @@ Changes after RTL freeze
      - CI last passed at commit cc98fde, and the post-route stage changed in commit b553c32 without a CI run
      - medium
      - CI is run in a fresh clone on the commits that carry these fixes
-     - ``.ci/run`` in a fresh clone at commit ff65e3e: passed in 1979 s on four threads
+     - ``.ci/run`` in a fresh clone at commit ff65e3e: passed in 1979 s on four threads; at 34618dd in 1350 s on
+       four threads; at a420d2d in 2563 s on two threads while the release run used eight

@@ -138,28 +138,30 @@ What the integrator provides
 - The clock at the south pin with the neighbours' latency matched, as under Clocks.
 - The two resets, asynchronous and glitch free, each with its clock running for the release.
 - Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
-  19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power (8.5 mW on
-  average). On that model the drop reaches 2.33% on VDD and 2.10% on VSS at the die-edge ends of the pin
-  channels (sign-off S8 on run R15, the same in the ECO), over the 2% target. The block estimate at 5 mW a macro draws 267 mW at TT,
-  381 mA per rail at 0.7 V.
-- For the chip's budget, the same layout fed from bumps on a 40 um grid with 16 um pads drops 5.13% (35.9 mV) on
-  VDD and 4.31% (30.2 mV) on VSS, at SRAM clock buffers by the south edge (``make ir-grid``, one run of the
-  sign-off command's drop check on run R11). A coarser grid drops more, and the chip's own drop down to the M9
-  pins comes on top.
+  19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power at the bench
+  workload. On that model the base draws 134.8 mW at TT, 87.5 mW of it in the macros, and drops 1.64% (11.5 mV)
+  on VDD at an SRAM clock buffer and 1.08% (7.56 mV) on VSS (release run R18; the ECO's figures are in the
+  README). The macros' clocks are gated by their enables, so their power follows their access rate: the
+  workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
+- For the chip's budget, the same base layout fed from bumps on a 40 um grid with 16 um pads drops 2.28%
+  (16.0 mV) on VDD at an SRAM clock buffer at (134.35, 26.73) um and 1.52% (10.7 mV) on VSS (``make
+  ir-grid``, one run of the sign-off command's drop check on run R17, whose layout R18 repeats cell for cell). On
+  that grid VDD misses the 2% target. A coarser grid drops more, and the chip's own drop down to the M9 pins
+  comes on top.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
   ``test_mode`` high and both clocks at 10 ns. In the base, chains 0 to 14 hold 1,093 or 1,094 flops and chain 15
-  holds 108, so a load takes 1,094 shift cycles, about 10.9 us. In the ECO, chains 7 and 8 hold 1,101 and 1,100
-  flops, so a load takes 1,101 cycles.
+  holds 110, so a load takes 1,094 shift cycles, about 10.9 us. In the ECO, chain 6 holds 1,108 flops, so a load
+  takes 1,108 cycles, about 11.1 us (release run R18).
 
 Revisions
 ---------
 
 Both revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the base's
-final layout with 102 cells added (the patch and its hold buffers) and 96 cells swapped in threshold voltage in
-place, and nothing moved or removed (release run R15). They differ in two places only:
+final layout with 98 cells added (the patch), 5 cells moved and 87 resized in place, and nothing removed
+(release run R18). They differ in two places only:
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +177,9 @@ place, and nothing moved or removed (release run R15). They differ in two places
      - [31] sticky flag, cleared by writing 1 to it, [6:0] connection of the first underflow since the flag was
        last clear
    * - flops
-     - 16,507 in the scan chains
-     - 16,522: the flag, its connection and the connection register behind it join existing chains and clock
-       leaves
+     - 16,509 in the scan chains
+     - 16,524: the flag, its connection and the connection register behind it join an existing chain and
+       existing clock leaves
 
 ``FATAL``, ``STATUS`` and ``ahb_irq`` behave alike in both. The register details are in *Bordeaux-RDS
 interface*, Window underflow.
@@ -233,9 +235,10 @@ Known limits
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
 - In both revisions the range failure behind an underflow aborts the connection, and the abort zeroes the count
   before anything reads it, so the ECO's clamp is not seen at the ports.
-- The ECO's netlist is proved equal to the patched RTL by the project's equivalence step. The sign-off command's
-  own equivalence check leaves the 32 data digest syndrome registers undecided on it, because the ECO keeps the
-  base's XOR trees while the reference synthesis builds new ones, so that item of the ECO's sign-off is open.
+- The ECO's final netlist is proved equal to the patched RTL by the project's equivalence step, and by the
+  sign-off command against the ECO's synthesis-level netlist (the base's synthesis netlist with the ECO's patch).
+  The sign-off command's RTL check rests 75 of its compare points, the data digest syndrome registers among them,
+  on 20,000 random cycles instead of a proof, in both revisions.
 - ``ahb_hresetn`` drives ``ahb_hreadyout`` high directly while it is low. It must stay low for at least three
   ``ahb_hclk`` edges, or see ``ahb_hready`` high at one of them, and the masters and the fabric must leave reset
   no earlier than it (*Bordeaux-RDS interface*, Resets).

@@ -510,10 +510,10 @@ the fabric samples nothing while the pin is low.
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
 one clock domain and do not end on a synchronizer's first stage. The reset synchronizers and the SRAM macros are
-outside the chains. Of the base layout's 16,507 scan flops (run R12), 108 are in the AHB domain and make up chain
-15. The other 16,399 are shared out so that chains 0 to 14 hold 1,093 or 1,094 flops each. A load takes 1,094
-shift cycles, about 10.9 us at the 100 MHz shift clock. The underflow ECO adds its 15 flops to chains 7 and 8,
-which then hold 1,101 and 1,100.
+outside the chains. Of the base layout's 16,509 scan flops (release run R18), 110 are in the AHB domain and make up
+chain 15. The other 16,399 are shared out so that chains 0 to 14 hold 1,093 or 1,094 flops each. A load takes 1,094
+shift cycles, about 10.9 us at the 100 MHz shift clock. The underflow ECO adds its 15 flops to chain 6,
+which then holds 1,108.
 
 Clock gates are ASAP7 ICG cells behind ``rds_clock_gate``, with the test enable driven from ``scan_en``. The
 connection state has one gate per row, since only a few rows change in a cycle.
@@ -830,7 +830,7 @@ flops, so its gate must be ICGx4 or larger, and the estimate above uses ICGx8DC.
 Registers on port paths must also lie within 30 ps of the mean clock arrival, since the port budgets count from
 that mean. They sit on leaves of levels 6 to 8 near the pins, which the tree builder balances to the mean.
 
-The AHB tree is small, about 110 registers near the AHB pins (chain 15 holds 108), and has no insertion cap.
+The AHB tree is small, about 110 registers near the AHB pins (chain 15 holds 110), and has no insertion cap.
 
 Power grid
 ----------
@@ -1016,7 +1016,8 @@ analysis counts each macro at its own Liberty power at the bench workload.
 With free-running macro clocks that power was 8.5 mW a macro on average, 340 mW of the block's 385 mW, and the
 drop reached 2.33% on VDD and 2.10% on VSS at the die-edge ends of the pin channels (sign-off S8 on run R15).
 Wider M8 and M9 straps took VDD only to 2.23% (run R13). The macros' clock gates (Memories) cut the block to
-135 mW, and the drop to 1.64% on VDD and 1.08% on VSS (run R16). Run R05, with M5 at 5.4 um, had fed some channel
+135 mW, and the drop to 1.64% on VDD and 1.08% on VSS (run R16; 134.8 mW and the same drop in release run
+R18). Run R05, with M5 at 5.4 um, had fed some channel
 rails from one end only and dropped 33.6 mV there. M5 at 2.7 um reaches both ends of every channel's rails. A
 coarser bump grid sees more drop, which the integration notes give for the chip's budget. The chip's drop down
 to the M9 pins comes on top of this block's share.
@@ -1107,7 +1108,15 @@ The base revision prepares it:
 
 The RTL change and the testbench change are patches in ``eco/``, which make applies to copies of ``rtl/`` and
 ``tb/``, so that the base's RTL, scripts and database stay as they are and make still rebuilds the base. The
-patched RTL is synthesized as the base was, and that netlist is the reference for the ECO's equivalence.
+patched RTL is synthesized as the base was, and that netlist is the reference of the project's equivalence step
+for the ECO (``make eco-equiv``).
+
+Sign-off's equivalence compares a final netlist with the netlist that it descends from. The ECO's final netlist
+descends from the base's synthesis netlist through the base's flow and the ECO's patch, so its reference is the
+ECO's synthesis-level netlist: the base's synthesis netlist with the same patch, planned on it by the same script
+with plain flops for the new registers and no scan (``make eco-netlist``). Against the fresh synthesis of the
+patched RTL, whose data digest XOR trees are built differently, sign-off's proof left the 32 syndrome registers
+undecided. Sign-off's RTL check compares the ECO's final netlist with the patched RTL itself.
 
 The ECO itself is a script on the base's final database (``make eco-layout``). The nets that it needs are found
 in the base netlist by their function, by a bit-parallel simulation from random register values, since only the
@@ -1143,8 +1152,10 @@ paths from the count and amount registers through the cell that makes the bit. T
 function in the synthesized netlist and keeps them out of repair, so that they keep their names. Like the loop
 target, this constraint is the flow's own, and sign-off reads the committed SDC. The patch drives its new inputs
 from ``debit_valid`` through an inverter of its own, since that flop already drives the credit loop's paths.
-On the base of run R12 the clamp meets setup by 1.19 ps with 103 cells, 98 of the patch and 5 of hold repair, and
-the debit loop keeps 88.7 ps with it in place. The figures of the released ECO are in the README.
+On the base of run R12 the clamp met setup by 1.19 ps with 103 cells, 98 of the patch and 5 of hold repair, and
+the debit loop kept 88.7 ps with it in place. On the released base (run R18) the ECO ends at +5.96 ps with 98
+cells, and the debit loop keeps 76.6 ps with the clamp in place. The figures of the released ECO are in the
+README.
 
 Because the range failure behind every underflow also aborts the connection, and the abort zeroes the count
 before anything reads it, the clamp cannot be seen at the ports. The testbench checks the flag, its connection

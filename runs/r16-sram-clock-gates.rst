@@ -125,4 +125,5 @@ bench run (the first stage never goes metastable in simulation). Neither was run
 Not run on R16 itself
 ---------------------
 
-The whole sign-off, the project's checks and the ECO on R16 come with the release run (R17).
+The whole sign-off, the project's checks and the ECO on this layout came with runs R17 and R18, which rebuilt it
+cell for cell.

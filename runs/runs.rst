@@ -178,3 +178,24 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 94,515; ECO 94,613
      - :doc:`r16-sram-clock-gates`
+   * - R17
+     - 34618dd, ``make signoff`` from a clean checkout, stopped in the ECO's sign-off
+     - base and ECO: GDS and views, whole sign-off S11 (base, PASS), project checks on the base; drop on a 40 um
+       grid; ECO equivalence alone in a CI clone
+     - base +6.28 (flow), +10.6 (sign-off); ECO +5.96 (flow)
+     - 0
+     - base +5.59 (flow, FF), +3.46 (sign-off, FF); ECO +5.59 (flow)
+     - 0
+     - 0
+     - base 94,515; ECO 94,613
+     - :doc:`r17-release-candidate`
+   * - R18
+     - a420d2d, ``make signoff`` from a clean checkout (release run)
+     - base and ECO: GDS and views, whole sign-off S12 (base, PASS) and S13 (ECO, PASS), project checks on both
+     - base +6.28 (flow), +10.6 (sign-off); ECO +5.96 (flow), +10.6 (sign-off)
+     - 0
+     - base +5.59 (flow, FF), +3.46 (sign-off, FF); ECO +5.59 (flow), +3.32 (sign-off, FF)
+     - 0
+     - 0
+     - base 94,515; ECO 94,613
+     - :doc:`r18-release`

@@ -12,19 +12,18 @@ underflow ECO (level `rds_eco`) saturates the count at zero and reports the firs
 `UNDERFLOW_INFO`; it is a script on the base's final database, with its RTL and testbench changes as patches
 in `eco/`.
 
-![Routed layout of the base, run R15: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
+![Routed layout of the base, release run R18: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
 ## Release 1.0
 
-Figures are from the release run R15 (`runs/r15-release.rst`): `make signoff` from a clean checkout of commit
-6d8c446 built the base, its views, the ECO and its views, and ran the whole sign-off of the base (S8) and of
-the ECO. The project's checks passed on the base. On the ECO they found 133.8 ps of clock skew, from two new
-flops hung on leaves that also drive clock gates; commit ad2a943 fixed the leaf choice, and the ECO's stages,
-views, sign-off (S10) and checks ran again in the same checkout on the same base database. Rows name the
-source where it is not S8 or S10. `runs/runs.rst` has every run.
+Figures are from the release run R18 (`runs/r18-release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of commit a420d2d, in an empty build folder, in 133 minutes. It built the base, its views,
+the ECO on the base's final database and the ECO's views, and ran the whole sign-off of the base (S12) and of the
+ECO (S13) and the project's checks on each.
 
-**Neither revision is signed off.** Both sign-offs end OPEN: 26 checks pass for each, and the open items stand
-in `signoff/pending` with their figures (see Status below).
+**Both revisions are signed off:** `SIGNOFF PASS rds` (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable) and `SIGNOFF PASS rds_eco` (29 passed; antenna, rebuilt, levels, faults and record not
+applicable). The project's checks passed on both layouts. `signoff/pending` is empty.
 
 Hand-off for chip integration: `make views` and `make eco-views` write each revision's GDS, LEF, Liberty and
 SPEF at SS, TT and FF, netlist, standalone SDC of each mode and timing reports of each mode and corner into
@@ -32,61 +31,69 @@ SPEF at SS, TT and FF, netlist, standalone SDC of each mode and timing reports o
 
 ## Targets and results
 
-| Target | Limit | Base (S8, run R15) | Underflow ECO (S10) |
-| --- | --- | --- | --- |
-| Core clock | 640 ps (1.5625 GHz) | setup +17.2 ps at SS | setup +9.8 ps at SS |
-| Hold at SS and FF | at least 0 | +22.3 ps SS, +13.9 TT, +1.95 FF | +22.3 ps SS, +13.9 ps TT, +2.25 ps FF |
-| Setup and hold uncertainty, 5% OCV | 20 ps and 8 ps | in the SDC, sdc check passes | same SDC, passes |
-| Port budgets (PDU 288, command 256, sub-command 256, host write 320, completion 224, AHB 1000 ps) | from the mean clock arrival | met, clocks check passes | met, clocks check passes |
-| Core clock insertion delay | at most 380 ps | 274.0 ps | 274.1 ps |
-| Core clock skew | at most 60 ps | 54.7 ps | 54.7 ps |
-| SLVT share | at most 32% of cells | 10.3% | 10.4% |
-| Starting utilization | 62% | 61.21% (outline rounded to 1.08 um) | unchanged outline |
-| Outline | 1.5 to 1, at most 38,843 um2 | 241.38 x 160.92 um, 38,842.9 um2 | frozen, frozen check passes |
-| Static IR drop | at most 2% per rail | **2.33% VDD, 2.10% VSS** | **2.33% VDD**, same grid and cells |
-| Clock-domain crossings | every crossing synchronized | **AHB reset synchronizer's first stage feeds the ready logic** | **same** |
-| Equivalence | proven | equiv and rtl pass; the project's step passes | rtl passes, the project's step proves the ECO netlist equal to the patched RTL; **the command's equiv leaves 32 CRC registers undecided** |
-| Throughput | 1000 beats per 1000 cycles | 1000 | 1000 |
-| Window loops | at least 70 ps at SS, routed | debit 191.2 ps, credit 117.3 ps | debit 90.3 ps with the clamp, credit 117.3 ps |
-| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass |
-| Placed cells | about 85,000 | 94,587 | 94,689 |
-| ECO disturbance | at most 200 added or moved | - | 102 added, 0 moved, 96 resized in place (threshold voltage), 0 removed; 237 nets rerouted |
-| SRAM macros | 41 at 96 connections | 40 at `NUM_CONN` = 80 | frozen |
-| Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3% lines, 99.3% branches; 28 of 30, control 20 of 20 |
+Every figure is from run R18 at commit a420d2d: the sign-off command's reports (S12 for the base, S13 for the
+ECO) unless the row names one of the project's scripts, which ran on the same final layouts (`make checks`,
+`make loop-slack`, `make eco-checks`).
 
-Bold figures miss their target. The base's figures equal those of R12 and S7, since the release run rebuilt the
-same layout. Window loop slack, clock tree, SLVT share and utilization come from the project's scripts on the
-same final layouts (`make checks`, `make loop-slack`, `make eco-checks`).
+| Target | Limit | Base (S12) | Underflow ECO (S13) |
+| --- | --- | --- | --- |
+| Core clock | 640 ps (1.5625 GHz) | setup +10.6 ps at SS | setup +10.6 ps at SS |
+| Hold at SS and FF | at least 0 | +18.8 ps SS, +10.5 ps TT, +3.46 ps FF | +18.2 ps SS, +10.5 ps TT, +3.32 ps FF |
+| Setup and hold uncertainty, 5% OCV | 20 ps and 8 ps | in the SDC, sdc check passes | same SDC, passes |
+| Port budgets (PDU 288, command 256, sub-command 256, host write 320, completion 224, AHB 1000 ps) | from the mean clock arrival | met, clocks check passes (core clock port registers within 20.9 ps of the mean, limit 32) | met, clocks check passes (20.8 ps) |
+| Core clock insertion delay | at most 380 ps | 271.3 ps (clock-tree script, SS) | 271.5 ps |
+| Core clock skew | at most 60 ps | 41.6 ps (clock-tree script, SS; 41.4 ps at the tree stage in the flow's report) | 41.6 ps |
+| SLVT share | at most 32% of cells | 11.5% (SLVT script) | 11.6% |
+| Starting utilization | 62% | 61.27% (floorplan script; outline rounded to 1.08 um) | unchanged outline (61.32% with the ECO's cells) |
+| Outline | 1.5 to 1, at most 38,843 um2 | 241.38 x 160.92 um, 38,842.9 um2 | frozen, frozen check passes (9 of 9) |
+| Static IR drop | at most 2% per rail | 1.64% VDD (11.5 mV), 1.08% VSS, 134.8 mW at TT | 1.64% VDD, 1.08% VSS, 134.8 mW |
+| Clock-domain crossings | every crossing synchronized | crossings check passes | passes |
+| Equivalence | proven | equiv (6 of 6) and rtl pass; the project's step passes | equiv 6 of 6 against the ECO's synthesis-level netlist, rtl passes; the project's step proves the ECO netlist equal to the patched RTL |
+| Throughput | 1000 beats per 1000 cycles | 1000 | 1000 |
+| Window loops | at least 70 ps at SS, routed | debit 169.4 ps, credit 105.6 ps (loop script) | debit 76.6 ps with the clamp, credit 105.7 ps |
+| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass |
+| Placed cells | about 85,000 | 94,515 | 94,613 |
+| ECO disturbance | at most 200 added or moved | - | 98 added, 5 moved, 87 resized in place, 0 removed: 103 added or moved (disturbance script) |
+| SRAM macros | 41 at 96 connections | 40 at `NUM_CONN` = 80 | frozen |
+| Scan | 16 chains, full scan | 16,509 flops; chains of 1,093 or 1,094 and 110 (AHB); scan shift passes | 16,524 flops; chain 6 holds 1,108; scan shift passes |
+| Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3% lines and branches; 28 of 30, control 20 of 20 |
+
+The clamp patch timed on the released base: the ECO stage ends at setup +5.96 ps and hold +5.59 ps in its own
+timing, worst over SS and FF, and sign-off measures +10.6 ps at SS (S13).
 
 ## Status
 
-Open, each in `signoff/pending` with its figure and cause:
+Closed: every target above, in both revisions, in run R18. Nothing is pending.
 
-- Static IR drop, both revisions: 2.33% on VDD and 2.10% on VSS against 2%, at the SRAM clock buffers at the
-  die-edge ends of the pin channels, with each macro at its own Liberty power (8.5 mW on average, where the
-  requirements assume 5 mW). Wider M8 and M9 straps (run R13) took VDD to 2.23% only and cost setup, so the
-  drop lies mostly between M7 and the rails over the staging macros. Closing it needs more M6 and M7 over those
-  macros, which takes tracks from the pin channels; not tried.
-- Crossings, both revisions: the CR-1 fix qualifies the held first access with the AHB reset synchronizer's
-  first stage, which can go metastable when `ahb_hresetn` rises near an `ahb_hclk` edge. A version with the pin
-  driving the port directly failed a bench case (commit 5288a90). A system that releases `ahb_hresetn`
-  synchronously to `ahb_hclk` never makes the stage metastable.
-- The sign-off command's equivalence on the ECO (marked `tool:`): it leaves the next states of the 32 data
-  digest syndrome registers undecided, because the ECO patches the base netlist while the reference is the
-  patched RTL synthesized anew, whose XOR trees differ. The project's equivalence step (`make eco-equiv`)
-  proves the whole ECO netlist equal to the patched RTL, and the command's rtl check passes.
+Known weaknesses and limits:
 
-Known weaknesses:
-
+- Sign-off's rtl check rests 75 of its compare points, the 32 data digest syndrome registers among them, on
+  20,000 random cycles instead of a proof, in both revisions (a note of the check, which passes). The equiv
+  check proves each final netlist equal to its synthesis-level netlist, and the project's equivalence step
+  proves each final netlist equivalent to its RTL.
+- The ECO's equiv reference is its synthesis-level netlist: the base's synthesis netlist with the ECO's patch,
+  planned on it by the same script (`make eco-netlist`). Against a fresh synthesis of the patched RTL, whose XOR
+  trees differ, the command's proof left the 32 syndrome registers undecided (run R17).
 - The ECO's clamp cannot be seen at the ports: the range failure behind every underflow aborts the
   connection, and the abort zeroes the count before anything reads it. A copy of the patched RTL without the
-  clamp passes every bench run; the clamp rests on the equivalence proof and the model's unit tests.
-- Two mutants of the base survive (`rds_lookup.sv` line 362, `rds_conn_state.sv` line 267). Both were traced
-  through every bench run without changing any port.
+  clamp passes every bench run; the clamp rests on the equivalence proofs and the model's unit tests.
+- Two mutants survive in both revisions (`rds_lookup.sv` line 362, the credit take term of
+  `rds_conn_state.sv`). Both were traced through every bench run without changing any port.
+- The AHB ready (review case CR-1) drops a held phase at its third reset edge with `ahb_hready` low. One bench
+  case holds `ahb_hready` low for exactly three edges, so the bound has no margin there, and a mutant that drops
+  the phase one edge earlier would pass every bench run; it was not run as a mutant. The design assumes that
+  `ahb_hresetn` stays low for three `ahb_hclk` edges or sees `ahb_hready` high, and that masters and fabric
+  leave reset no earlier (*Bordeaux-RDS interface*, Resets).
+- The drop target is judged on the specification's feed model (bumps on a 19.44 um grid). On a 40 um grid the
+  same base drops 2.28% on VDD and 1.52% on VSS (`make ir-grid` on run R17, whose layout R18 repeats), so VDD
+  misses 2% there; the integration notes give it for the chip's budget.
+- Hold at FF has 3.3 to 3.5 ps of margin on an aligner-to-staging-macro path.
+- The SRAMs are the kit's abstract macros with typical-only timing; every figure that involves them is an
+  estimate.
 
-CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit f02ec2b in 2523 s, on
-two threads for each of its three lanes while the ECO's sign-off ran beside it. The 30-minute aim was missed by
-about 12 minutes under that load; an earlier run at commit 6d8c446 took 2555 s the same way.
+CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit a420d2d in 2563 s on two
+threads a lane while the release run used eight threads beside it, and at commit 34618dd in 1350 s on four
+threads. Under the release run's load the 30-minute aim was missed by about 13 minutes.
 
 ## Building and testing
 
@@ -105,6 +112,7 @@ patched RTL.
 | `make model`, `make model-cex` | the Murphi models, and the counterexample of each fix (outside CI) |
 | `make signoff` | both revisions from a clean checkout to GDS and views, the whole sign-off of each, then the project's checks on each |
 | `make eco-layout eco-final eco-views` | the underflow ECO on the base's final database, into `build/flow_eco` and `build/views_eco` |
+| `make eco-netlist` | the ECO's synthesis-level netlist (the base's synthesis netlist with the patch), sign-off's equivalence reference for the ECO |
 | `make eco-checks`, `make eco-disturbance-test` | the project's checks, disturbance count and equivalence on the ECO, and the count on a bad layout |
 | `make ir-grid` | the drop check of the sign-off command with the feed points of a 40 um bump grid |
 | `make loop-slack`, `make clock-tree` | window loop slack and clock skew and insertion delay on the final layout |
