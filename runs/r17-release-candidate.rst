@@ -1,5 +1,5 @@
 R17: release candidate at 34618dd, base signed off, ECO equivalence reference changed
-====================================================================================
+=====================================================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit 34618dd in an empty build
 folder from 07:31. It built the base, its views, the ECO and the ECO's views, ran the whole sign-off of the base
