@@ -23,7 +23,9 @@ ECO (S13) and the project's checks on each.
 
 **Both revisions are signed off:** `SIGNOFF PASS rds` (28 checks passed; frozen, antenna, rebuilt, levels, faults
 and record not applicable) and `SIGNOFF PASS rds_eco` (29 passed; antenna, rebuilt, levels, faults and record not
-applicable). The project's checks passed on both layouts. `signoff/pending` is empty.
+applicable). The project's checks passed on both layouts. The project's equivalence step on the base's final
+netlist was not part of that target yet; it ran afterwards in the same checkout and passed, and `make signoff`
+runs it since commit e2d9674. `signoff/pending` is empty.
 
 Hand-off for chip integration: `make views` and `make eco-views` write each revision's GDS, LEF, Liberty and
 SPEF at SS, TT and FF, netlist, standalone SDC of each mode and timing reports of each mode and corner into
