@@ -93,7 +93,8 @@ Known weaknesses and limits:
 - The SRAMs are the kit's abstract macros with typical-only timing; every figure that involves them is an
   estimate.
 
-CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit a420d2d in 2563 s on two
+CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit 70ba7d5 in 1366 s on four
+threads a lane with nothing beside it, and at commit a420d2d in 2563 s on two
 threads a lane while the release run used eight threads beside it, and at commit 34618dd in 1350 s on four
 threads. Under the release run's load the 30-minute aim was missed by about 13 minutes.
 
