@@ -268,11 +268,19 @@
       drive_resets(core_rst_n, 1'b0);
     endtask
 
-    task automatic release_ahb_reset();
+    // A late release stands for a synchronizer whose first stage goes metastable at the first edge after the
+    // rise and settles low. The bench and its masters see the pin high at the usual time, but the pin reaches
+    // the block just after that edge, so the slave's own reset ends one edge later.
+    task automatic release_ahb_reset(input bit late = 1'b0);
       real delay;
       @(posedge vif.ahb_hclk);
       delay = test_rng.range(20, 450) / 1000.0;
       #(delay);
+      if (late) begin
+        ahb_hresetn = 1'b1;
+        @(posedge vif.ahb_hclk);
+        #0.001;
+      end
       drive_resets(core_rst_n, 1'b1);
       note($sformatf("ahb_hresetn rises at %0.3f ns", $realtime));
     endtask
@@ -1740,7 +1748,8 @@
     // hold_in_reset edges of the reset and the first hold_after edges after it. A looped fabric returns
     // ahb_hreadyout as hready throughout.
     task automatic ahb_first_access(input bit looped, input int hold_in_reset, input int hold_after,
-                                    input bit [11:0] addr, input bit write, input bit [31:0] value, output AhbReq first);
+                                    input bit [11:0] addr, input bit write, input bit [31:0] value, output AhbReq first,
+                                    input bit late = 1'b0);
       int edges;
       ahb_in.ready_from_slave = looped;
       assert_ahb_reset();
@@ -1749,7 +1758,7 @@
       ahb_hold_ticks = hold_in_reset + hold_after;
       wait_ahb(hold_in_reset);
       ahb_post(addr, write, value, 3'd2, first);
-      release_ahb_reset();
+      release_ahb_reset(late);
       ahb_wait(first);
       if (stat_ahb_reset_edges - edges < 2 + hold_in_reset)
         fail($sformatf("bench: the reset value was judged at only %0d edges", stat_ahb_reset_edges - edges));
@@ -1834,6 +1843,22 @@
           check_first_access(first, value, hold_after == 0, "hready held low");
         end
       end
+
+      // Late release. The first-cycle phase then meets two reset edges with hready low before it is served.
+      for (int round = 0; round < 4; round++) begin
+        bit looped;
+        looped = round < 2;
+        if (round % 2 == 0) begin
+          ahb_first_access(looped, 0, 0, REG_ID, 1'b0, 32'h0, first, 1'b1);
+          check_first_access(first, ID_VALUE, 1'b1, "late release");
+        end else begin
+          addr = REG_QUEUE_PATH + 12'(4 * (18 + round));
+          value = test_rng.next();
+          ahb_first_access(looped, 0, 0, addr, 1'b1, value, first, 1'b1);
+          check_first_access(first, value, 1'b1, "late release");
+        end
+      end
+      ahb_in.ready_from_slave = 1'b0;
 
       // Reset again in the held data phase of a core write, before and after its request rises, with a looped
       // fabric or with hready held low by another slave over the second reset. The write lands whole or not at
