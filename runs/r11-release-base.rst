@@ -80,7 +80,7 @@ R12 and S7: the release run
 
 Commit ff65e3e restores the CR-1 RTL of commit bbc8525 after the pin-driven version failed the bench, so R11's
 RTL and flow stand, and the crossing is listed as open. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran
-from a clean checkout of that commit (``/work/rel`` with an empty build folder) in 58 minutes: synthesis, the
+from a clean checkout of that commit, with an empty build folder, in 58 minutes: synthesis, the
 layout to GDS and views (run R12), the whole sign-off S7, then the project's checks on the final layout. R12 is
 identical to R11 (94,587 cells, setup +9.87 ps in the flow's report, the same clock and loop figures). An earlier
 attempt at commit 5288a90 stopped at the global-route gate with three gcell edges one track over the adjusted
