@@ -10,8 +10,11 @@ ir_drop_pct = 2.0                   # static drop per rail
 [routing]
 top_layer = "M7"                    # signals on M1 to M7
 
-# No macro power is added: the macros' own Liberty power (about 8.5 mW a macro at the bench workload)
-# already exceeds the 5 mW per SRAM macro that the specification assumes for the static drop.
+# The static drop assumes 5 mW in each SRAM macro. The kit's SRAM Liberty is abstract, so the 5 mW is
+# added to whatever it charges, and every macro is counted at no less than 5 mW.
+[power]
+macro_mw.fakeregfile_128x64 = 5.0
+macro_mw.fakeram_256x64 = 5.0
 
 [timing]
 max_delay_ns = 0.64                 # crossings and asynchronous inputs, one core clock period
