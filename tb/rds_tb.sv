@@ -190,6 +190,7 @@ module rds_tb;
         @(bench.resets_changed);
         core_rst_n = bench.core_rst_n;
         ahb_hresetn = bench.ahb_hresetn;
+        test_mode = bench.test_mode;
       end
       begin
         #(bench.watchdog_ns);

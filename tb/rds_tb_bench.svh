@@ -4,6 +4,7 @@
     AhbInputs ahb_in;
     logic core_rst_n = 1'b1;
     logic ahb_hresetn = 1'b1;
+    logic test_mode = 1'b0;
 
     // RUN CONTROL
     string test_name = "workload";
@@ -33,6 +34,11 @@
     function void drive_resets(logic core_level, logic ahb_level);
       core_rst_n = core_level;
       ahb_hresetn = ahb_level;
+      ->resets_changed;
+    endfunction
+
+    function void drive_test_mode(logic level);
+      test_mode = level;
       ->resets_changed;
     endfunction
 

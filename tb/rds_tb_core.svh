@@ -19,6 +19,7 @@
     bit scrub_active = 1'b0;
     int scrub_ticks = 0;
     int scrub_limit = 160;
+    int scrub_cycles = 0;
     realtime scrub_end_time = 0;
     realtime core_release_time = 0;
     int num_conn = 96;
@@ -325,10 +326,11 @@
         if (!(vif.cmd_ready === 1'b1 && vif.pdu_tready === 1'b1))
           fail($sformatf("cmd_ready %b and pdu_tready %b do not rise together after the scrub", vif.cmd_ready, vif.pdu_tready));
         // The reset synchronizer releases on the second edge after core_rst_n rises, and the scrub's 128
-        // cycles follow it.
-        if (scrub_ticks - 1 < 2 + 128)
+        // cycles follow it. Test mode hands the pin to the flops, so the release is the first edge.
+        if (scrub_ticks - 1 < (test_mode ? 0 : 2) + 128)
           fail($sformatf("scrub ended %0d cycles after core_rst_n rose, before the release edge and 128 cycles",
                          scrub_ticks - 1));
+        scrub_cycles = scrub_ticks - 1;
         scrub_active = 1'b0;
         scrub_end_time = $realtime;
         note($sformatf("scrub ended after %0d cycles", scrub_ticks - 1));

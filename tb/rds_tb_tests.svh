@@ -1908,6 +1908,33 @@
       check_registers("ahb_reset_ready");
     endtask
 
+    // TEST MODE
+    // Test mode hands both reset pins straight to the flops, so a core reset ends at the first edge after
+    // core_rst_n rises and every register answers while the pins are high.
+    task automatic test_test_mode();
+      fresh("test_mode");
+      drive_test_mode(1'b1);
+      wait_core(4);
+      check_registers("test mode");
+
+      core_reset(test_rng.range(4, 24));
+      if (scrub_cycles > 1 + 128)
+        fail($sformatf("test mode: scrub ended %0d cycles after core_rst_n rose, expected the first edge and 128 cycles",
+                       scrub_cycles));
+      check_registers("test mode after core reset");
+
+      assert_ahb_reset();
+      wait_ahb(test_rng.range(2, 6));
+      release_ahb_reset();
+      wait_ahb(2);
+      reg_expect(REG_ID, ID_VALUE, "test mode after AHB reset: ID");
+      check_registers("test mode after AHB reset");
+
+      drive_test_mode(1'b0);
+      wait_core(4);
+      check_registers("test mode left");
+    endtask
+
     // CONNECTION SWEEP
     // Every connection is read through each issue read port. Then each in turn fills its window exactly
     // while the data are held, takes a stream of small PDUs whose debits meet its credits, and loses its
@@ -2081,6 +2108,7 @@
         "empty_group": test_empty_group();
         "abort_issue": test_abort_issue();
         "bypass_write": test_bypass_write();
+        "test_mode": test_test_mode();
         "ahb_post_reset": test_ahb_post_reset();
         "ahb_reset_exit": test_ahb_reset_exit();
         "ahb_reset_ready": test_ahb_reset_ready();
@@ -2096,7 +2124,8 @@
       join_none
       if (name == "directed")
         names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "empty_group",
-                 "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "ahb_reset_ready", "connections"};
+                 "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "ahb_reset_ready", "connections",
+                 "test_mode"};
       else begin
         int first;
         first = 0;
