@@ -172,16 +172,54 @@ power-sources:
 # COARSER BUMP GRID
 # The chip's budget may rest on a coarser bump grid than the feed model of the specification. The drop
 # check of the sign-off command is run once with the feed points of such a grid, for the integration notes.
+# The ECO's grid is the base's, so both revisions take the base's feed points:
+# make ir-grid IR_GRID_CONFIG=signoff/rds_eco.toml IR_GRID_FLOW=build/flow_eco IR_GRID_DIR=build/ir_grid_eco
 IR_GRID_PITCH ?= 40
 IR_GRID_DIR ?= build/ir_grid
+IR_GRID_CONFIG ?= signoff/rds.toml
+IR_GRID_FLOW ?= $(FLOW_WORK)
 .PHONY: ir-grid
 ir-grid:
 	mkdir -p $(IR_GRID_DIR)
 	STAGE_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=$(IR_GRID_DIR)/rds_power.toml BUMP_PITCH=$(IR_GRID_PITCH) \
 	    BUMP_PAD=$(BUMP_PAD) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/power_sources.tcl > $(IR_GRID_DIR)/sources.log 2>&1
-	sed 's#"signoff/rds_power.toml"#"$(IR_GRID_DIR)/rds_power.toml"#' signoff/rds.toml > $(IR_GRID_DIR)/rds.toml
-	grep -q '"$(IR_GRID_DIR)/rds_power.toml"' $(IR_GRID_DIR)/rds.toml
-	$(SIGNOFF) run $(IR_GRID_DIR)/rds.toml --only ir -j $(THREADS) -D flow=$(FLOW_WORK) --out $(IR_GRID_DIR)/signoff
+	sed 's#"signoff/rds_power.toml"#"$(IR_GRID_DIR)/rds_power.toml"#' $(IR_GRID_CONFIG) > $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG))
+	grep -q '"$(IR_GRID_DIR)/rds_power.toml"' $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG))
+	$(SIGNOFF) run $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG)) --only ir -j $(THREADS) -D flow=$(IR_GRID_FLOW) \
+	    --out $(IR_GRID_DIR)/signoff
+
+# GRID TRIALS
+# A changed grid (TRIAL_PATCH, a patch of flow/pdn.tcl) is built again on the database of TRIAL_STAGE and
+# judged by the drop check alone, with the feed points of the specification's bumps and of the coarser
+# grid. The drop check extracts the signal nets for its power, so it needs a routed stage. The signal
+# wires stay as they were routed, and the trial's new straps are not checked against them.
+TRIAL_PATCH ?=
+TRIAL_DIR ?= build/trial
+TRIAL_STAGE ?= 6_final
+TRIAL_RESULTS = $(TRIAL_DIR)/results/asap7/rds/base
+ROWS_HALO_X := $(shell sed -n 's/^export MACRO_ROWS_HALO_X = //p' flow/config.mk)
+.PHONY: grid-trial
+grid-trial:
+	test -n "$(ROWS_HALO_X)"
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_RESULTS)
+	cp flow/pdn.tcl $(TRIAL_DIR)/pdn.tcl
+	$(if $(TRIAL_PATCH),patch $(TRIAL_DIR)/pdn.tcl < $(TRIAL_PATCH))
+	STAGE_DB=$(FLOW_RESULTS)/$(TRIAL_STAGE).odb TRIAL_PDN=$(TRIAL_DIR)/pdn.tcl MACRO_ROWS_HALO_X=$(ROWS_HALO_X) \
+	    TRIAL_DB=$(TRIAL_RESULTS)/$(TRIAL_STAGE).odb TRIAL_DEF=$(TRIAL_RESULTS)/$(TRIAL_STAGE).def \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/grid_trial.tcl > $(TRIAL_DIR)/grid.log 2>&1
+	status=0; \
+	for feed in spec:$(BUMP_PITCH) grid:$(IR_GRID_PITCH); do \
+	    name=$${feed%%:*}; \
+	    STAGE_DB=$(TRIAL_RESULTS)/$(TRIAL_STAGE).odb POWER_SOURCES=$(TRIAL_DIR)/$${name}_power.toml BUMP_PITCH=$${feed#*:} \
+	        BUMP_PAD=$(BUMP_PAD) $(OPENROAD_EXE) -threads 1 -exit flow/power_sources.tcl > $(TRIAL_DIR)/$${name}_sources.log 2>&1 || exit 1; \
+	    sed 's#"signoff/rds_power.toml"#"$(TRIAL_DIR)/'$$name'_power.toml"#' signoff/rds.toml > $(TRIAL_DIR)/$${name}.toml; \
+	    grep -q "$(TRIAL_DIR)/$${name}_power.toml" $(TRIAL_DIR)/$${name}.toml || exit 1; \
+	    $(SIGNOFF) run $(TRIAL_DIR)/$${name}.toml --only ir -j $(THREADS) -D flow=$(TRIAL_DIR) -D layout=$(TRIAL_STAGE) \
+	        --out $(TRIAL_DIR)/so_$${name} > $(TRIAL_DIR)/so_$${name}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "ir" $(TRIAL_DIR)/so_*.log | tail -20; test $$status -eq 0
 
 # LAYOUT PICTURE
 # The README's picture, scaled down from the final stage's picture of the flow.
