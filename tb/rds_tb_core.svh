@@ -35,6 +35,7 @@
     int conn_cfg_pend_win [MAXC];
     bit conn_abort_pend [MAXC];
     int conn_abort_cycle [MAXC];
+    int abort_trigger = -1;
     // Effects of headers that the block may not have processed yet. A header is known to be
     // processed once a host write of its own PDU or of a later one has left.
     int pend_debit [MAXC];
@@ -136,6 +137,7 @@
     int stat_beats = 0;
     int stat_writes = 0;
     int stat_completions = 0;
+    int stat_timed_aborts = 0;
     int stat_subs = 0;
 
     // INITIAL STATE
@@ -921,6 +923,18 @@
           for (int s = 0; s < 8; s++)
             if (entry[c][s] != null && entry[c][s].cmd == cmd && conn_en[c])
               abort_conn(c);
+      // Lost bytes of an abort that a header error raised, timed from the header's tick. The header's
+      // verdict is registered with the entry and range checks at edge 3, the request at edge 4 and the
+      // disable at edge 5 at the earliest. After the 6-cycle wait the walk's read is sampled at edge 12,
+      // the entry is registered at 13 and its lost bytes at 14. The counter pipeline (read, macro data,
+      // add, compare and write back) ends at 18, the completion queue takes the parent at 19 and the
+      // port register at 20, which this tick sees one cycle later.
+      if (cmd.walk_trigger >= 0) begin
+        stat_timed_aborts++;
+        if (cyc - cmd.walk_trigger < ABORT_LOST_EDGES + 1)
+          fail($sformatf("completion for handle %0d with lost bytes %0d cycles after the header error, at least %0d expected",
+                         handle, cyc - cmd.walk_trigger, ABORT_LOST_EDGES + 1));
+      end
       resolve_parent(cmd);
       foreach (exp_q[i])
         if (exp_q[i].cmd == cmd && exp_q[i].pdu.framing_late()) begin
@@ -1180,6 +1194,8 @@
         seg = entry[conn][s];
         if (seg != null) begin
           seg.cmd.lost += seg.seglen - seg.received;
+          if (abort_trigger > seg.cmd.walk_trigger)
+            seg.cmd.walk_trigger = abort_trigger;
           seg.valid = 1'b0;
           seg.lost = 1'b1;
           entry[conn][s] = null;
@@ -1198,8 +1214,12 @@
 
     // An abort that a PDU starts takes effect when the block processes that PDU's header, which
     // may be well after the bench saw it accepted.
-    function automatic void abort_inband(int conn, Pdu p);
+    function automatic void abort_inband(int conn, Pdu p, bit header = 1'b1);
+      // Time the walk only from a header error. A waiting software abort may walk first.
+      if (header && !conn_abort_pend[conn])
+        abort_trigger = cyc;
       abort_conn(conn);
+      abort_trigger = -1;
       abort_unconfirmed[conn] = 1'b1;
       abort_arrival[conn] = p.arrival;
     endfunction
@@ -1322,7 +1342,7 @@
         cnt_frame++;
         err_info = {1'b1, 20'b0, 3'(CAUSE_FRAME), 1'b0, 7'(p.tuser)};
         err_info_arrival = p.arrival;
-        abort_inband(p.tuser, p);
+        abort_inband(p.tuser, p, 1'b0);
       end else begin
         cnt_pdus++;
         if (p.ddgst_bad) begin

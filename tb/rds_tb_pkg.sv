@@ -2,6 +2,9 @@
 
 package rds_tb_pkg;
 
+  // ABORT TIMING
+  localparam int ABORT_LOST_EDGES = 20;  // header acceptance to the first completion of a walked entry
+
   // REGISTER MAP
   localparam bit [11:0] REG_ID             = 12'h000;
   localparam bit [11:0] REG_PARAM          = 12'h004;
@@ -157,6 +160,7 @@ package rds_tb_pkg;
     bit frame_lost;
     bit issue_done;
     int finish_cycle = -1;
+    int walk_trigger = -1;  // header cycle of the latest timed abort that walked one of its entries
     bit completed;
 
     function bit [127:0] descriptor();

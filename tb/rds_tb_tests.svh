@@ -838,6 +838,8 @@
       error_case("framing: last tkeep", err_conn, err_queue, FAULT_KEEP_LAST);
       error_case("framing: middle tkeep", err_conn, err_queue, FAULT_KEEP_MID);
       error_case("header digest", err_conn, err_queue, FAULT_HDGST);
+      if (stat_timed_aborts == 0)
+        fail("no completion of a walked entry was timed from a header error");
 
       // lookup misses by tag, segment index and free slot
       for (int variant = 0; variant < 3; variant++) begin
