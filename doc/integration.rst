@@ -139,14 +139,16 @@ What the integrator provides
 - The two resets, asynchronous and glitch free, each with its clock running for the release.
 - Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
   19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power at the bench
-  workload. On that model the base draws 134.8 mW at TT, 87.5 mW of it in the macros, and drops 1.64% (11.5 mV)
-  on VDD at an SRAM clock buffer and 1.08% (7.56 mV) on VSS (release run R18; the ECO's figures are in the
-  README). The macros' clocks are gated by their enables, so their power follows their access rate: the
-  workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
-- For the chip's budget, the same base layout fed from bumps on a 40 um grid with 16 um pads drops 2.28%
-  (16.0 mV) on VDD at an SRAM clock buffer at (134.35, 26.73) um and 1.52% (10.7 mV) on VSS (``make
-  ir-grid``, one run of the sign-off command's drop check on run R17, whose layout R18 repeats cell for cell). On
-  that grid VDD misses the 2% target. A coarser grid drops more, and the chip's own drop down to the M9 pins
+  workload plus the 5 mW that the specification assumes for it. On that model the base draws 334.9 mW at TT,
+  200 mW of it the macros' assumed share, and drops 1.03% (7.18 mV) on VDD at a clock leaf and 1.15% (8.08 mV) on VSS (release run R22). The ECO drops
+  the same, at 335.0 mW. The macros' clocks are gated by their enables, so their own power follows their access rate:
+  the workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
+- For the chip's budget, the same layouts fed from bumps on a 40 um grid with 16 um pads drop 3.27% (22.9 mV) on VDD and 3.35% (23.5 mV) on VSS
+  in the base and 3.27% and 3.35% in the ECO (``make ir-grid``, one run of the sign-off command's drop check on
+  each layout of run R22). Both rails miss the 2% target there. The worst nodes lie near the die's corners,
+  35 to 44 um from the nearest bump of their net, and the spread through M8 and M9 over that distance sets the
+  drop. In a trial with M8 and M9 at their widest (2.0 um at 6.0 um) and M6 and M7 straps over the macros, the
+  base still dropped 2.21% on VDD and 2.31% on VSS there (run R21). The chip's own drop down to the M9 pins
   comes on top.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
@@ -154,14 +156,14 @@ What the integrator provides
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
   ``test_mode`` high and both clocks at 10 ns. In the base, chains 0 to 14 hold 1,093 or 1,094 flops and chain 15
   holds 110, so a load takes 1,094 shift cycles, about 10.9 us. In the ECO, chain 6 holds 1,108 flops, so a load
-  takes 1,108 cycles, about 11.1 us (release run R18).
+  takes 1,108 cycles, about 11.1 us (release run R22).
 
 Revisions
 ---------
 
 Both revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the base's
-final layout with 98 cells added (the patch), 5 cells moved and 87 resized in place, and nothing removed
-(release run R18). They differ in two places only:
+final layout with 100 cells added, 4 cells moved and nothing removed
+(release run R22). They differ in two places only:
 
 .. list-table::
    :header-rows: 1

@@ -888,7 +888,7 @@ macro rows (R0, MY, MX and R180). Widths and pitches are per net (a VDD and a VS
    * - M5
      - vertical
      - 0.12
-     - 2.7, and 1.08 over the macros
+     - 2.7, 1.08 over the macros, and a pair at both ends of every channel row between two macros
      - 7%, 22% over the macros
    * - M6
      - horizontal
@@ -1011,16 +1011,25 @@ The 2% target is judged on the feed model of the sign-off analysis, which measur
 power and feeds the grid at the chip's bumps: a square grid of 19.44 um over the die, VDD and VSS alternating,
 each bump a 16 um pad that lands on the M9 straps of its net along its whole height. The requirements give no
 bump pitch. We chose three M9 strap pitches (6.48 um), which is finer than a usual flip-chip bump pitch. The
-analysis counts each macro at its own Liberty power at the bench workload.
+analysis counts each macro at its own Liberty power at the bench workload plus the 5 mW that the specification's
+limits assume for it, since the kit's SRAM Liberty is abstract.
 
-With free-running macro clocks that power was 8.5 mW a macro on average, 340 mW of the block's 385 mW, and the
-drop reached 2.33% on VDD and 2.10% on VSS at the die-edge ends of the pin channels (sign-off S8 on run R15).
-Wider M8 and M9 straps took VDD only to 2.23% (run R13). The macros' clock gates (Memories) cut the block to
-135 mW, and the drop to 1.64% on VDD and 1.08% on VSS (run R16; 134.8 mW and the same drop in release run
-R18). Run R05, with M5 at 5.4 um, had fed some channel
-rails from one end only and dropped 33.6 mV there. M5 at 2.7 um reaches both ends of every channel's rails. A
-coarser bump grid sees more drop, which the integration notes give for the chip's budget. The chip's drop down
-to the M9 pins comes on top of this block's share.
+With free-running macro clocks the macros' own power was 8.5 mW each on average, and the drop reached 2.33% on
+VDD and 2.10% on VSS at the die-edge ends of the pin channels (sign-off S8 on run R15). Wider M8 and M9 straps
+took VDD only to 2.23% (run R13). The macros' clock gates (Memories) cut the block's own power to 135 mW. Run
+R05, with M5 at 5.4 um, had fed some channel rails from one end only and dropped 33.6 mV there, and M5 at 2.7 um
+reaches both ends of most channel rows.
+
+With the 5 mW added, the block draws 335 mW at TT and the release 1.0 layout dropped 1.93% (13.5 mV) on VDD
+(run R19). The worst nodes were SRAM clock buffers at the ends of channel rows between two macros of a row,
+where the macro halo cuts the M5 strap nearest the row end. Each such row end is therefore given a VDD and a VSS
+M5 strap, 0.12 um wide and 0.192 um apart, 0.05 um inside the row, at both ends of every channel between two
+macros of a row (40 pairs). The drop fell to 1.03% (7.18 mV) on VDD and 1.15% (8.08 mV) on VSS (run R20).
+
+A coarser bump grid sees more drop, which the integration notes give for the chip's budget. On a 40 um grid the
+worst nodes lie near the die's corners, 35 to 44 um from the nearest feed point of their net, and the drop is
+set more by the spread in M8 and M9 over that distance than by the grid below M8 (run R21). The chip's drop down to the M9 pins comes on top of this
+block's share.
 
 Port budgets
 ------------

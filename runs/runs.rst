@@ -199,3 +199,44 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 94,515; ECO 94,613
      - :doc:`r18-release`
+   * - R19
+     - 83ae746, flow run again; drop check alone at 5 mW a macro
+     - GDS; drop check alone, and on the 40 um grid
+     - +6.28 (flow)
+     - 0
+     - +5.59 (flow, FF)
+     - 0
+     - 0
+     - 94,515
+     - :doc:`r19-channel-ends`
+   * - R20
+     - f23fdf0 (flow), 319e7fe for the ECO's sign-off
+     - base and ECO: GDS and views, whole sign-off S14 (base); the ECO's S15 stopped by the machine's memory
+       limit; drop on the 40 um grid
+     - base +14.34 (flow), +21.0 (sign-off); ECO +2.39 (flow)
+     - 0
+     - base +4.38 (flow, FF), +0.36 (sign-off, FF); ECO +3.98 (flow, worst of SS and FF)
+     - 0
+     - 0
+     - base 93,709; ECO 93,809
+     - :doc:`r19-channel-ends`
+   * - R21
+     - bba56d7, three grids built again on R20's routed database (``make grid-trial``)
+     - drop check alone, specification's feed and 40 um grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 93,709
+     - :doc:`r19-channel-ends`
+   * - R22
+     - 319e7fe, ``make signoff`` from a clean checkout (release run)
+     - base and ECO: GDS and views, whole sign-off S16 (base) and S17 (ECO), project checks on both
+     - base +14.34 (flow), +21.0 (sign-off); ECO +2.39 (flow), +13.1 (sign-off)
+     - 0
+     - base +4.38 (flow, FF), +0.36 (sign-off, FF); ECO +3.98 (flow), +1.79 (sign-off, FF)
+     - 0
+     - 0
+     - base 93,709; ECO 93,809
+     - :doc:`r22-release`

@@ -12,91 +12,90 @@ underflow ECO (level `rds_eco`) saturates the count at zero and reports the firs
 `UNDERFLOW_INFO`; it is a script on the base's final database, with its RTL and testbench changes as patches
 in `eco/`.
 
-![Routed layout of the base, release run R18: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
+![Routed layout of the base, release run R22: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Figures are from the release run R18 (`runs/r18-release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-from a clean checkout of commit a420d2d, in an empty build folder, in 133 minutes. It built the base, its views,
-the ECO on the base's final database and the ECO's views, and ran the whole sign-off of the base (S12) and of the
-ECO (S13) and the project's checks on each.
+Figures are from the release run R22 (`runs/r22-release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 319e7fe, in an empty build folder, in 168 minutes. It built the base, its
+views, the ECO on the base's final database and the ECO's views, and ran the whole sign-off of the base (S16) and
+of the ECO (S17) and the project's checks on each. The drop on the 40 um bump grid comes from `make ir-grid` on
+each layout of the same checkout after it.
 
-**Both revisions are signed off:** `SIGNOFF PASS rds` (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable) and `SIGNOFF PASS rds_eco` (29 passed; antenna, rebuilt, levels, faults and record not
-applicable). The project's checks passed on both layouts. The project's equivalence step on the base's final
-netlist was not part of that target yet; it ran afterwards in the same checkout and passed, and `make signoff`
-runs it since commit e2d9674. `signoff/pending` is empty.
+**Both revisions are signed off:** `SIGNOFF PASS rds` (28 passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable) and `SIGNOFF PASS rds_eco` (29 passed). The project's checks passed on both layouts.
+Excerpts are in `runs/excerpts/s16-s17-signoff.txt`.
 
 Hand-off for chip integration: `make views` and `make eco-views` write each revision's GDS, LEF, Liberty and
 SPEF at SS, TT and FF, netlist, standalone SDC of each mode and timing reports of each mode and corner into
 `build/views` and `build/views_eco`; `doc/integration.rst` says which view belongs to which revision.
 
+### What changed since release 1.0
+
+- The specification's limits now count every SRAM macro at 5 mW on top of its abstract Liberty power, so the
+  block draws about 335 mW at TT in the drop analysis instead of 135 mW. On the release 1.0 layout that gave
+  1.93% on VDD, at SRAM clock buffers at the ends of channel rows where the macro halo had cut the nearest M5
+  strap (run R19).
+- The grid has a VDD and VSS M5 strap pair at both ends of every channel row between two macros (run R20). The
+  drop on the specification's feed fell to about 1.1% on both rails. The rest of the flow is unchanged, and the
+  new placement met setup with more margin.
+- The testbench drives `test_mode`, bounds the time from a header error to the abort's first lost-byte
+  completion, and releases the AHB slave's reset one edge late in some first-cycle accesses. Each of these
+  kills a mutant that had survived.
+- The review table's AC-2, AC-3 and SR-6 say what was built (the clamp), and CR-7 to CR-12 are entered with
+  their cover. The RTL is unchanged.
+
 ## Targets and results
 
-Every figure is from run R18 at commit a420d2d: the sign-off command's reports (S12 for the base, S13 for the
+Every figure is from run R22 at commit 319e7fe: the sign-off command's reports (S16 for the base, S17 for the
 ECO) unless the row names one of the project's scripts, which ran on the same final layouts (`make checks`,
-`make loop-slack`, `make eco-checks`).
+`make loop-slack`, `make eco-checks`, `make ir-grid`).
 
-| Target | Limit | Base (S12) | Underflow ECO (S13) |
+| Target | Limit | Base (S16) | Underflow ECO (S17) |
 | --- | --- | --- | --- |
-| Core clock | 640 ps (1.5625 GHz) | setup +10.6 ps at SS | setup +10.6 ps at SS |
-| Hold at SS and FF | at least 0 | +18.8 ps SS, +10.5 ps TT, +3.46 ps FF | +18.2 ps SS, +10.5 ps TT, +3.32 ps FF |
-| Setup and hold uncertainty, 5% OCV | 20 ps and 8 ps | in the SDC, sdc check passes | same SDC, passes |
-| Port budgets (PDU 288, command 256, sub-command 256, host write 320, completion 224, AHB 1000 ps) | from the mean clock arrival | met, clocks check passes (core clock port registers within 20.9 ps of the mean, limit 32) | met, clocks check passes (20.8 ps) |
-| Core clock insertion delay | at most 380 ps | 271.3 ps (clock-tree script, SS) | 271.5 ps |
-| Core clock skew | at most 60 ps | 41.6 ps (clock-tree script, SS; 41.4 ps at the tree stage in the flow's report) | 41.6 ps |
-| SLVT share | at most 32% of cells | 11.5% (SLVT script) | 11.6% |
-| Starting utilization | 62% | 61.27% (floorplan script; outline rounded to 1.08 um) | unchanged outline (61.32% with the ECO's cells) |
-| Outline | 1.5 to 1, at most 38,843 um2 | 241.38 x 160.92 um, 38,842.9 um2 | frozen, frozen check passes (9 of 9) |
-| Static IR drop | at most 2% per rail | 1.64% VDD (11.5 mV), 1.08% VSS, 134.8 mW at TT | 1.64% VDD, 1.08% VSS, 134.8 mW |
-| Clock-domain crossings | every crossing synchronized | crossings check passes | passes |
-| Equivalence | proven | equiv (6 of 6) and rtl pass; the project's step passes | equiv 6 of 6 against the ECO's synthesis-level netlist, rtl passes; the project's step proves the ECO netlist equal to the patched RTL |
-| Throughput | 1000 beats per 1000 cycles | 1000 | 1000 |
-| Window loops | at least 70 ps at SS, routed | debit 169.4 ps, credit 105.6 ps (loop script) | debit 76.6 ps with the clamp, credit 105.7 ps |
-| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass |
-| Placed cells | about 85,000 | 94,515 | 94,613 |
-| ECO disturbance | at most 200 added or moved | - | 98 added, 5 moved, 87 resized in place, 0 removed: 103 added or moved (disturbance script) |
-| SRAM macros | 41 at 96 connections | 40 at `NUM_CONN` = 80 | frozen |
-| Scan | 16 chains, full scan | 16,509 flops; chains of 1,093 or 1,094 and 110 (AHB); scan shift passes | 16,524 flops; chain 6 holds 1,108; scan shift passes |
-| Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3% lines and branches; 28 of 30, control 20 of 20 |
-
-The clamp patch timed on the released base: the ECO stage ends at setup +5.96 ps and hold +5.59 ps in its own
-timing, worst over SS and FF, and sign-off measures +10.6 ps at SS (S13).
+| Core clock | 640 ps (1.5625 GHz) | setup +21.0 ps at SS | setup +13.1 ps at SS |
+| Hold at SS, TT and FF | at least 0 | +17.6 ps SS, +9.6 ps TT, +0.36 ps FF | +17.6 ps SS, +9.6 ps TT, +1.79 ps FF |
+| Port budgets | from the mean clock arrival | clocks check passes (core clock port registers within 17.1 ps of the mean, limit 32) | passes (17.4 ps) |
+| Core clock insertion delay | at most 380 ps | 259.4 ps (clock-tree script, SS) | 260.2 ps |
+| Core clock skew | at most 60 ps | 34.1 ps (clock-tree script, SS) | 34.6 ps |
+| SLVT share | at most 32% of cells | 11.9% (SLVT script) | 12.2% |
+| Starting utilization | 62% | 61.27% (floorplan script) | 61.32% with the ECO's cells |
+| Static IR drop, specification's feed, 5 mW a macro | at most 2% per rail | 1.03% VDD (7.18 mV), 1.15% VSS (8.08 mV), 334.9 mW at TT | 1.03% VDD, 1.15% VSS, 335.0 mW |
+| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.27% VDD, 3.35% VSS (`make ir-grid`): missed | 3.27% VDD, 3.35% VSS: missed |
+| Equivalence | proven | equiv 6 of 6, rtl passes; the project's step passes | equiv 6 of 6, rtl passes; the project's step passes |
+| Window loops | at least 70 ps at SS | debit 174.4 ps, credit 108.3 ps (loop script) | debit 71.4 ps with the clamp, credit 107.4 ps |
+| Routing and DRC | M1 to M7, no violation | routing, DRC (85 of 425 windows) and LVS pass | pass |
+| Placed cells | about 85,000 | 93,709 (flow) | 93,809 |
+| ECO disturbance | at most 200 added or moved | - | 100 added, 4 moved, 0 removed: 104 (disturbance script) |
+| Scan | 16 chains | 16,509 flops; scan shift passes | 16,524 flops, chain 6 of 1,108; scan shift passes |
+| Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20 |
 
 ## Status
 
-Closed: every target above, in both revisions, in run R18. Nothing is pending.
+Closed: every specification target above, in both revisions, in run R22. `signoff/pending` is empty.
 
-Known weaknesses and limits:
+Open and known weaknesses:
 
-- Sign-off's rtl check rests 75 of its compare points, the 32 data digest syndrome registers among them, on
-  20,000 random cycles instead of a proof, in both revisions (a note of the check, which passes). The equiv
-  check proves each final netlist equal to its synthesis-level netlist, and the project's equivalence step
-  proves each final netlist equivalent to its RTL.
-- The ECO's equiv reference is its synthesis-level netlist: the base's synthesis netlist with the ECO's patch,
-  planned on it by the same script (`make eco-netlist`). Against a fresh synthesis of the patched RTL, whose XOR
-  trees differ, the command's proof left the 32 syndrome registers undecided (run R17).
-- The ECO's clamp cannot be seen at the ports: the range failure behind every underflow aborts the
-  connection, and the abort zeroes the count before anything reads it. A copy of the patched RTL without the
-  clamp passes every bench run; the clamp rests on the equivalence proofs and the model's unit tests.
-- Two mutants survive in both revisions (`rds_lookup.sv` line 362, the credit take term of
-  `rds_conn_state.sv`). Both were traced through every bench run without changing any port.
-- The AHB ready (review case CR-1) drops a held phase at its third reset edge with `ahb_hready` low. One bench
-  case holds `ahb_hready` low for exactly three edges, so the bound has no margin there, and a mutant that drops
-  the phase one edge earlier would pass every bench run; it was not run as a mutant. The design assumes that
-  `ahb_hresetn` stays low for three `ahb_hclk` edges or sees `ahb_hready` high, and that masters and fabric
-  leave reset no earlier (*Bordeaux-RDS interface*, Resets).
-- The drop target is judged on the specification's feed model (bumps on a 19.44 um grid). On a 40 um grid the
-  same base drops 2.28% on VDD and 1.52% on VSS (`make ir-grid` on run R17, whose layout R18 repeats), so VDD
-  misses 2% there; the integration notes give it for the chip's budget.
-- Hold at FF has 3.3 to 3.5 ps of margin on an aligner-to-staging-macro path.
+- The 40 um bump grid misses 2% on both rails (3.27% and 3.35%). It is not a specification limit. The worst
+  nodes lie near the die corners, 35 to 44 um from the nearest bump of their net, and the spread through M8 and
+  M9 sets the drop. Three grid trials (run R21) reached at best 2.21% and 2.31% and were not adopted.
+- Hold at FF keeps 0.36 ps (base) and 1.79 ps (ECO) on a write data pin of a sub-command table macro, whose
+  timing is the kit's typical-only estimate. The ECO's debit loop keeps 71.4 ps against 70.
+- The sign-off DRC runs the kit's deck on a sample of 85 of the die's 425 windows of each run. Two further
+  draws on the release layout, seeds 21 and 22, were clean.
+- Mutant survivors: the default draw leaves two (`rds_conn_state.sv` take credit term, `rds_lookup.sv` line
+  362). The seed 5 draw leaves five after this release's tests: three that no port can show, one that first
+  acts after 8.4 million aborts, and one (`clear_pending` stuck) that changes only timing the specification
+  leaves free. Reasons are in the review table, CR-9.
+- The rtl check rests 77 (base) and 74 (ECO) compare points, the data digest syndrome registers among them, on
+  random cycles instead of a proof.
+- The pre-release whole sign-off of the ECO on run R20 (S15) was stopped by the machine's out-of-memory killer
+  while another sign-off ran beside it; the ECO's whole sign-off is S17 of the release run.
 - The SRAMs are the kit's abstract macros with typical-only timing; every figure that involves them is an
   estimate.
 
-CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit 70ba7d5 in 1366 s on four
-threads a lane with nothing beside it, and at commit a420d2d in 2563 s on two
-threads a lane while the release run used eight threads beside it, and at commit 34618dd in 1350 s on four
-threads. Under the release run's load the 30-minute aim was missed by about 13 minutes.
+CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit 319e7fe in 2763 s on two
+threads a lane, beside the release run. Later commits change only documents and records.
 
 ## Building and testing
 
@@ -117,7 +116,8 @@ patched RTL.
 | `make eco-layout eco-final eco-views` | the underflow ECO on the base's final database, into `build/flow_eco` and `build/views_eco` |
 | `make eco-netlist` | the ECO's synthesis-level netlist (the base's synthesis netlist with the patch), sign-off's equivalence reference for the ECO |
 | `make eco-checks`, `make eco-disturbance-test` | the project's checks, disturbance count and equivalence on the ECO, and the count on a bad layout |
-| `make ir-grid` | the drop check of the sign-off command with the feed points of a 40 um bump grid |
+| `make ir-grid` | the drop check of the sign-off command with the feed points of a 40 um bump grid, for the base or, with `IR_GRID_CONFIG=signoff/rds_eco.toml IR_GRID_FLOW=build/flow_eco`, the ECO |
+| `make grid-trial TRIAL_PATCH=...` | a patched grid built again on the routed base and judged by the drop check alone, at both feeds |
 | `make loop-slack`, `make clock-tree` | window loop slack and clock skew and insertion delay on the final layout |
 
 The project needs the installed `signoff` command, which is its sign-off: only its `SIGNOFF PASS` counts
