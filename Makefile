@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/xcheck.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_metal.mk
 include tools/equiv.mk
 include formal/model.mk
 
