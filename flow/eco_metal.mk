@@ -44,3 +44,101 @@ ifneq ($(SYNTH_NETLIST),$(METAL_NETLIST))
 $(METAL_NETLIST): $(METAL_DIR)/design.json tools/synth.tcl $(SYNTH_SDC)
 	$(MAKE) --no-print-directory synth RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_DIR)/synth SYNTH_NETLIST=$@
 endif
+
+# SYNTHESIS-LEVEL NETLIST
+# The underflow revision's synthesis-level netlist with the same change as new gates, planned on it by the
+# same script. The metal revision's final netlist descends from it, so sign-off's equivalence compares the
+# two. The patched RTL's own synthesis above stays the reference of the project's equivalence step.
+METAL_SYNTH_PATCHED = $(METAL_DIR)/netlist/rds.v
+.PHONY: metal-netlist metal-plan metal-plan-test metal-layout metal-final metal-views metal-equiv metal-equiv-route metal-checks
+metal-netlist: $(METAL_SYNTH_PATCHED)
+
+$(METAL_DIR)/netlist/patch.tcl: $(ECO_SYNTH_PATCHED) scripts/metal_plan.py scripts/eco_plan.py scripts/eco_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/metal_plan.py --netlist $< --synthesis --platform-dir $(PLATFORM_DIR) --out $@
+
+$(METAL_SYNTH_PATCHED): $(METAL_DIR)/netlist/patch.tcl $(ECO_SYNTH_PATCHED) flow/eco_netlist.tcl
+	BASE_NETLIST=$(ECO_SYNTH_PATCHED) ECO_PATCH=$< ECO_NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD_EXE) -exit flow/eco_netlist.tcl > $(@D)/rds.v.log 2>&1 || { tail -5 $(@D)/rds.v.log; exit 1; }
+	@grep "^eco netlist:" $(@D)/rds.v.log
+
+# PLAN
+# Gates and reconnections found by function in the underflow revision's final netlist. The test feeds the
+# plan's own check a wrong gate and passes only when the check refuses it.
+metal-plan: $(METAL_DIR)/patch.tcl
+
+$(METAL_DIR)/patch.tcl: $(ECO_RESULTS)/6_final.v scripts/metal_plan.py scripts/eco_plan.py scripts/eco_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/metal_plan.py --netlist $< --platform-dir $(PLATFORM_DIR) --out $@
+
+metal-plan-test: $(ECO_RESULTS)/6_final.v
+	mkdir -p $(METAL_DIR)
+	$(PYTHON) scripts/metal_plan.py --netlist $< --platform-dir $(PLATFORM_DIR) --out $(METAL_DIR)/patch_test.tcl --test
+
+# LAYOUT
+# Spare gates taken and pins connected again on the underflow revision's final database, and only the
+# touched nets routed again. There is no repair: the stage fails if a cell changes, if the router leaves a
+# violation or if slack is negative at SS or FF. Then the final stage, the GDS and the timing of each
+# corner, as for the other revisions.
+metal-layout: $(METAL_RESULTS)/5_route.def
+
+$(METAL_RESULTS)/5_route.def: $(ECO_RESULTS)/6_final.gds $(METAL_DIR)/patch.tcl flow/metal_apply.tcl flow/layer_rc.tcl
+	rm -rf $(METAL_WORK)
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(METAL_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	STAGE_DB=$(ECO_RESULTS)/6_final.odb STAGE_SPEF=$(ECO_RESULTS)/6_final.spef METAL_PLAN=$(METAL_DIR)/patch.tcl \
+	    METAL_DB=$(METAL_RESULTS)/5_route.odb METAL_DRC_REPORT=$(CURDIR)/$(METAL_REPORTS)/metal_drc.rpt \
+	    METAL_REPORT=$(METAL_REPORTS)/metal_spares.txt RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SIGNOFF_MODE=func $(OPENROAD_EXE) -threads $(THREADS) -exit flow/metal_apply.tcl > $(METAL_LOGS)/metal.log 2>&1 \
+	    || { tail -20 $(METAL_LOGS)/metal.log; exit 1; }
+	@test -f $(METAL_REPORTS)/metal_drc.rpt || { echo "metal: no violation report from the router"; exit 1; }
+	@count=$$(grep -c "violation type" $(METAL_REPORTS)/metal_drc.rpt); \
+	    echo "metal: $$count router violations"; test $$count -eq 0 || exit 1
+	@grep "^metal:" $(METAL_LOGS)/metal.log
+	@awk '/^metal: changed and routed/ {final = 1; next} final && /^worst slack (max|min)/ {count++; if ($$4 + 0 < 0) negative = 1} \
+	    END {exit !(count == 2 && !negative)}' $(METAL_LOGS)/metal.log \
+	    || { echo "metal: negative slack after the change, or no slack in the log"; exit 1; }
+	$(call STAGE_DEF,$(METAL_RESULTS)/5_route)
+
+metal-final: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/5_route.def
+	$(ORFS) WORK_HOME=$(CURDIR)/$(METAL_WORK) do-finish do-gds
+	$(call STAGE_TIMING,$(METAL_RESULTS)/6_final,SS,$(METAL_REPORTS)/6_final_timing_ss.txt,extraction,$(METAL_REPORTS)/6_final_clock_ss.txt)
+	$(call STAGE_TIMING,$(METAL_RESULTS)/6_final,FF,$(METAL_REPORTS)/6_final_timing_ff.txt,extraction,$(METAL_REPORTS)/6_final_clock_ff.txt)
+	$(call STAGE_IMAGE,$(METAL_RESULTS)/6_final,$(METAL_WORK)/final.png,false)
+
+# VIEWS
+METAL_VIEWS_DIR ?= build/views_metal
+metal-views: $(METAL_VIEWS_DIR)/rds.lef
+
+ifneq ($(VIEWS_DIR),$(METAL_VIEWS_DIR))
+$(METAL_VIEWS_DIR)/rds.lef: $(METAL_RESULTS)/6_final.gds
+	rm -rf $(METAL_VIEWS_DIR)
+	$(MAKE) --no-print-directory views FLOW_WORK=$(METAL_WORK) VIEWS_DIR=$(METAL_VIEWS_DIR) -o $(METAL_RESULTS)/6_final.gds
+endif
+
+# EQUIVALENCE
+# The metal revision's final netlist against its patched RTL, with the hints of its synthesis. CI proves the
+# netlist of the routed database, ahead of the final stage.
+metal-equiv: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST)
+	$(MAKE) --no-print-directory equiv RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_DIR)/synth \
+	    SYNTH_NETLIST=$(METAL_NETLIST) EQUIV_NETLIST=$(METAL_RESULTS)/6_final.v EQUIV_DIR=$(METAL_DIR)/equiv
+
+metal-equiv-route: $(METAL_RESULTS)/5_route.def $(METAL_NETLIST)
+	$(MAKE) --no-print-directory equiv FLOW_WORK=$(METAL_WORK) RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_DIR)/synth \
+	    SYNTH_NETLIST=$(METAL_NETLIST) EQUIV_DIR=$(METAL_DIR)/equiv_route EQUIV_NETLIST=$(METAL_DIR)/equiv_route/5_route.v
+
+# PROJECT CHECKS ON THE METAL REVISION
+# The base's checks on the metal revision's final layout, netlist and patched RTL, with the scan chains traced
+# in its netlist.
+METAL_CHECK_DIR ?= build/checks_metal
+metal-checks: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory checks loop-slack FLOW_WORK=$(METAL_WORK) CHECK_DIR=$(METAL_CHECK_DIR) \
+	    CHECK_DEF=$(METAL_RESULTS)/6_final.def SCAN_DEF=$(METAL_RESULTS)/6_final.def SCAN_CHAINS= \
+	    RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_DIR)/synth SYNTH_NETLIST=$(METAL_NETLIST) \
+	    XCHECK_DIR=$(METAL_CHECK_DIR)/xcheck || status=1; \
+	$(MAKE) --no-print-directory metal-equiv || status=1; \
+	test $$status -eq 0
