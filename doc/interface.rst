@@ -343,10 +343,11 @@ Window underflow
 
 A debit larger than the connection's outstanding bytes is a window underflow, and a debit of 2^24 bytes or more
 always is one. An underflow can only follow a range failure, because a placed PDU never exceeds its segment. In
-both revisions of the block it sets ``FATAL`` bit 0, and ``ahb_irq`` rises if enabled. ``FATAL`` is cleared only
-by a core reset.
+every revision of the block it sets ``FATAL`` bit 0, and ``ahb_irq`` rises if enabled. In the base and the
+underflow ECO, ``FATAL`` is cleared only by a core reset. The metal revision is the underflow ECO in which
+software can also clear ``FATAL`` bit 0 and ``ERR_INFO`` bit 31.
 
-The revisions differ in the count and in ``UNDERFLOW_INFO``:
+The revisions differ as follows:
 
 .. list-table::
    :header-rows: 1
@@ -354,24 +355,37 @@ The revisions differ in the count and in ``UNDERFLOW_INFO``:
    * -
      - Base revision
      - Underflow ECO
+     - Metal revision
    * - outstanding bytes after the underflowing debit
      - the difference modulo 2^24
+     - zero
      - zero
    * - ``UNDERFLOW_INFO``
      - reads zero, and writes are ignored
      - flag and connection of the first underflow, as below
+     - as in the underflow ECO
+   * - ``FATAL`` bit 0, ``STATUS`` bit 1 and ``ahb_irq``
+     - set by an underflow, cleared only by a core reset
+     - set by an underflow, cleared only by a core reset
+     - ``FATAL`` bit 0 follows ``UNDERFLOW_INFO`` bit 31, and ``STATUS`` bit 1 and ``ahb_irq`` follow it
+   * - ``ERR_INFO`` bit 31
+     - set by a drop, cleared only by a core reset
+     - set by a drop, cleared only by a core reset
+     - also cleared by a write with bit 31 set
    * - after an underflow
      - fatal. The block goes on running, but the connection's window count is no longer trusted and software must
        reset the core
      - the block goes on running, and the connection can be enabled again once its abort has ended, without a
-       core reset
+       core reset. ``ahb_irq`` stays high until a core reset
+     - as in the underflow ECO, and clearing ``UNDERFLOW_INFO`` bit 31 also lowers ``ahb_irq``
 
 The range failure that causes an underflow also aborts the connection. From then on the connection's headers are
 dropped as lookup failures and the issue does not pick it, and the abort sets the count to zero once any issue
 choice in flight has written its credit. No issue choice or debit reads the count in between, so at the ports and
-registers the two revisions differ only in ``UNDERFLOW_INFO``.
+registers the base and the underflow ECO differ only in ``UNDERFLOW_INFO``, and the metal revision differs from the
+underflow ECO only in how ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 are cleared.
 
-In the underflow ECO, ``UNDERFLOW_INFO`` works as follows:
+In the underflow ECO and the metal revision, ``UNDERFLOW_INFO`` works as follows:
 
 - An underflow sets bit 31. If bit 31 was clear, bits 6:0 take the connection of that underflow. If it was set,
   bits 6:0 are left, so they keep the first underflow since bit 31 was last cleared.
@@ -383,8 +397,56 @@ In the underflow ECO, ``UNDERFLOW_INFO`` works as follows:
   ends as if the two had happened in one order or the other. With bit 31 set before the clear, the register ends
   either with bit 31 clear and the old connection, or with bit 31 set and the new one. With bit 31 clear before,
   bits 6:0 end with the new connection in either case.
-- Clearing the flag leaves ``FATAL``, ``STATUS`` bit 1 and ``ahb_irq`` as they are.
+- In the underflow ECO, clearing the flag leaves ``FATAL``, ``STATUS`` bit 1 and ``ahb_irq`` as they are. In the
+  metal revision it clears ``FATAL`` bit 0 too, and an underflow in the clearing cycle leaves both set.
 - The reset value is zero. A core reset clears bit 31 and bits 6:0, and an AHB reset alone leaves them.
+
+In the metal revision ``FATAL`` bit 0 and ``UNDERFLOW_INFO`` bit 31 hold the same value in every core cycle,
+though an underflow that lands between two reads can make them read differently. ``STATUS`` bit 1 and
+``ahb_irq`` follow ``FATAL`` through the register crossing's synchronizer. Counted in ``ahb_hclk`` edges:
+
+- After a clearing write, unless an underflow lands in or after the clearing core cycle, ``STATUS`` bit 1 reads 0
+  in any read whose address phase is at or after the edge that completes the write, and ``ahb_irq`` is low after
+  that edge.
+- After an underflow, unless a clear lands in between, ``STATUS`` bit 1 is set after the third edge that follows
+  the ``core_clk`` edge that sets ``FATAL`` bit 0, so a read whose address phase is at the fourth edge or later
+  reads 1. ``ahb_irq`` is high after the fourth edge, if enabled.
+
+Each count allows one edge for a synchronizer that resolves late. Because ``FATAL`` can now fall, an underflow
+that a clear follows within a core cycle or two can leave ``STATUS`` bit 1 and ``ahb_irq`` high for one
+``ahb_hclk`` cycle, or not at all. An interrupt that finds ``UNDERFLOW_INFO`` bit 31 clear has already been
+handled.
+
+After an underflow, software does the following:
+
+- Base revision: reset the core. Until then ``ahb_irq`` stays high, so clear ``IRQ_ENABLE`` bit 0 if the interrupt
+  is taken as a level.
+- Underflow ECO: read ``UNDERFLOW_INFO``, write 1 to its bit 31, wait for the connection's abort to end (``ABORT``
+  bit 31 or ``STATUS`` bit 2) and enable the connection again by writing ``CONN_CONFIG``. ``FATAL`` and
+  ``ahb_irq`` stay high until a core reset, so clear ``IRQ_ENABLE`` bit 0 to stop a level interrupt. Later
+  underflows are seen only by polling ``UNDERFLOW_INFO``.
+- Metal revision: as in the underflow ECO, and the clear of ``UNDERFLOW_INFO`` bit 31 also lowers ``FATAL`` and
+  ``ahb_irq``, so ``IRQ_ENABLE`` stays set and the next underflow raises ``ahb_irq`` again.
+
+``UNDERFLOW_INFO`` keeps only the first connection since the flag was last cleared. An underflow on another
+connection between the read and the clear leaves no flag after the clear, and that connection stays disabled
+after its abort. Software finds such connections by the ``LOST`` completions and the ``ABORTS`` and
+``CHECK_ERRORS`` counts, and enables them again.
+
+Error information
+-----------------
+
+``ERR_INFO`` holds the cause and connection of the last dropped PDU. A drop sets bit 31 and writes bits 10:8 and
+6:0 in every revision. In the base and the underflow ECO the register is read-only and only a core reset clears
+bit 31, so software learns of new drops from the error counters. In the metal revision a write with bit 31 set
+clears bit 31 and leaves bits 10:0, and a write with bit 31 clear changes nothing. A core reset clears the
+register, and an AHB reset alone leaves it.
+
+A drop in the same core cycle as the clearing write leaves bit 31 set, with that drop's cause and connection.
+Because software cannot tell which core cycle the write lands in, bits 10:0 always end with the last drop, and bit
+31 ends clear if that drop landed in an earlier core cycle than the clear, or set if it landed in the same or a
+later one. A drop between software's read and its clear therefore leaves bit 31 clear. Software that must see
+every drop reads the fields again after the clear, or compares the error counters.
 
 Host writes
 -----------
@@ -453,9 +515,10 @@ Registers
 ---------
 
 The AHB-Lite slave takes 32-bit accesses (``hsize`` 2) at word addresses. Any other size gets an ERROR
-response. Addresses that the table leaves out read zero and ignore writes. Registers in the core domain are
-reached through a request and acknowledge handshake across the clock domains, with the transfer held in wait
-states, which takes about eight ``ahb_hclk`` cycles.
+response. Addresses that the table leaves out read zero and ignore writes, and a write to a read-only register
+is ignored with an OKAY response. Registers in the core domain are reached through a request and acknowledge
+handshake across the clock domains, with the transfer held in wait states, which takes about eight ``ahb_hclk``
+cycles.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -489,13 +552,14 @@ states, which takes about eight ``ahb_hclk`` cycles.
      - ``FATAL``
      - RO
      - core
-     - [0] window underflow. Cleared only by a core reset
+     - [0] window underflow. Cleared only by a core reset, and in the metal revision also with ``UNDERFLOW_INFO``
+       bit 31. See Window underflow
    * - 0x014
      - ``UNDERFLOW_INFO``
-     - RO in the base, RW in the underflow ECO
+     - RO in the base, RW in the underflow ECO and the metal revision
      - core
-     - base: reads zero. Underflow ECO: [6:0] connection of the first underflow since bit 31 was last cleared,
-       [31] underflow flag, cleared by writing 1 to it. Reset value zero. See Window underflow
+     - base: reads zero. Underflow ECO and metal revision: [6:0] connection of the first underflow since bit 31 was
+       last cleared, [31] underflow flag, cleared by writing 1 to it. Reset value zero. See Window underflow
    * - 0x018
      - ``ABORT``
      - RW
@@ -504,10 +568,11 @@ states, which takes about eight ``ahb_hclk`` cycles.
        waiting
    * - 0x01C
      - ``ERR_INFO``
-     - RO
+     - RO in the base and the underflow ECO, RW in the metal revision
      - core
      - last dropped PDU: [6:0] ``pdu_tuser``, [10:8] cause (1 connection, 2 framing, 3 header digest,
-       4 lookup, 5 range), [31] valid
+       4 lookup, 5 range), [31] valid. In the metal revision, writing 1 to bit 31 clears it. See Error
+       information
    * - 0x020
      - ``HDGST_ERRORS``
      - RO
@@ -628,8 +693,12 @@ Where requests meet
        never also counted as lost. Later headers are dropped
    * - ``CONN_CONFIG`` write and PDU or issue on the same connection
      - the window and enable are written, the outstanding bytes and slots are untouched
-   * - clear of ``UNDERFLOW_INFO`` bit 31 and a window underflow in one core cycle (underflow ECO)
-     - the clear goes first, so bit 31 is set with the underflow's connection
+   * - clear of ``UNDERFLOW_INFO`` bit 31 and a window underflow in one core cycle (underflow ECO and metal
+       revision)
+     - the clear goes first, so bit 31 is set with the underflow's connection. In the metal revision ``FATAL``
+       bit 0 stays set too
+   * - clear of ``ERR_INFO`` bit 31 and a dropped PDU in one core cycle (metal revision)
+     - the clear goes first, so bit 31 is set with the drop's cause and connection
    * - AHB access during a core reset or during an AHB reset
      - see Resets
    * - completions of parents that finish in the same cycle

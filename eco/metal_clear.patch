@@ -1,12 +1,10 @@
 --- a/rtl/rds_regs_core.sv
 +++ b/rtl/rds_regs_core.sv
-@@ -74,13 +74,20 @@
+@@ -74,13 +74,18 @@
      end
  
      // STATUS
-+    // FATAL bit 0 follows the underflow flag: both are set by an underflow and cleared by the write of 1 to
-+    // UNDERFLOW_INFO bit 31, and an underflow in the clearing cycle sets both again. ERR_INFO bit 31 is
-+    // cleared by a write with bit 31 set; a drop in the clearing cycle sets it again with its own cause.
++    // A write of 1 to bit 31 of UNDERFLOW_INFO also clears FATAL bit 0, and one to ERR_INFO clears its valid bit
      logic       fatal_underflow;
      logic [6:0] abort_last_conn;
      logic [2:0] err_cause;
