@@ -110,8 +110,9 @@ scan-shift-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the flow goes as far as it can. The target fails at
-# the end if any step failed. Three lanes run side by side: the base's function and early checks, the
-# ECO's, and the flow of the base through routing followed by the ECO's layout stage and equivalence.
+# the end if any step failed. Four lanes run side by side: the base's function and early checks, the
+# ECO's, the metal revision's, and the flow of the base through routing followed by the layout stages and
+# equivalence of the ECO and of the metal revision.
 # Each step's output is kept in build/ci, and printed at the end where the step failed.
 CI_DIR ?= build/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
@@ -136,6 +137,13 @@ CI_ECO_LANE = $(call CI_STEP,eco-synth,$(MAKE) --no-print-directory eco-rtl eco-
     $(call CI_STEP,eco-function,$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-eco-function); \
     $(call CI_STEP,eco-early,$(CI_ECO_EARLY))
 
+# The metal revision's early run takes its synthesized netlist, as the ECO's does.
+CI_METAL_EARLY = $(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) --early $(METAL_NETLIST) --out build/signoff/ci-metal-early
+
+CI_METAL_LANE = $(call CI_STEP,metal-synth,$(MAKE) --no-print-directory metal-rtl metal-synth); \
+    $(call CI_STEP,metal-function,$(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-metal-function); \
+    $(call CI_STEP,metal-early,$(CI_METAL_EARLY))
+
 CI_FLOW_LANE = $(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan place && touch $(CI_DIR)/placed \
         && $(MAKE) --no-print-directory cts grt route); touch $(CI_DIR)/flow.done; \
     $(call CI_STEP,flow-check,$(PYTHON) scripts/check_flow.py --flow $(FLOW_WORK)); \
@@ -143,17 +151,20 @@ CI_FLOW_LANE = $(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan 
     $(call CI_STEP,equiv,$(MAKE) --no-print-directory equiv); \
     $(call CI_STEP,eco-layout,$(MAKE) --no-print-directory final eco-layout); \
     $(call CI_STEP,eco-equiv,while [ ! -f $(CI_DIR)/eco-synth.log ] || ! grep -q "^eco-synth " $(CI_DIR)/summary.txt; \
-        do sleep 10; done; $(MAKE) --no-print-directory eco-equiv-route)
+        do sleep 10; done; $(MAKE) --no-print-directory eco-equiv-route); \
+    $(call CI_STEP,metal-layout,$(MAKE) --no-print-directory eco-final metal-layout); \
+    $(call CI_STEP,metal-equiv,while [ ! -f $(CI_DIR)/metal-synth.log ] || ! grep -q "^metal-synth " $(CI_DIR)/summary.txt; \
+        do sleep 10; done; $(MAKE) --no-print-directory metal-equiv-route)
 
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
-	@{ $(CI_BASE_LANE); } & { $(CI_ECO_LANE); } & { $(CI_FLOW_LANE); } & wait
+	@{ $(CI_BASE_LANE); } & { $(CI_ECO_LANE); } & { $(CI_METAL_LANE); } & { $(CI_FLOW_LANE); } & wait
 	@echo "== summary"; cat $(CI_DIR)/summary.txt; echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
 	    for step in $$(awk '$$2 == "FAIL" {print $$1}' $(CI_DIR)/summary.txt); do \
 	        echo "== $$step (last lines)"; tail -30 $(CI_DIR)/$$step.log; done; \
-	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 12 || { echo "ci: not every step reported"; exit 1; }; \
+	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 17 || { echo "ci: not every step reported"; exit 1; }; \
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
 
 # FLOW REPORTS

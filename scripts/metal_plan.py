@@ -310,11 +310,13 @@ def write_synthesis(plan, path, netlist_path, notes):
     lines = []
     for label, forms, output in plan.gates:
         master, pins = forms[0]
+        # A Verilog netlist cannot give a cell and a net one name.
+        cell = f"{PREFIX}_gate_{label}"
         lines.append(f"eco::net {output}")
-        lines.append(f"eco::cell {PREFIX}_{label} {master}")
+        lines.append(f"eco::cell {cell} {master}")
         for pin, nets in pins.items():
-            lines.append(f"eco::pin {PREFIX}_{label} {pin} {eco_plan.tcl(nets[0])}")
-        lines.append(f"eco::pin {PREFIX}_{label} Y {output}")
+            lines.append(f"eco::pin {cell} {pin} {eco_plan.tcl(nets[0])}")
+        lines.append(f"eco::pin {cell} Y {output}")
     for cell, pin, net in plan.repins:
         lines.append(f"eco::pin {eco_plan.tcl(cell)} {pin} {eco_plan.tcl(net)}")
     with open(path, "w") as handle:
