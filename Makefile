@@ -11,6 +11,7 @@ include tools/xcheck.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco_metal.mk
+include tools/mutants.mk
 include tools/equiv.mk
 include formal/model.mk
 
@@ -27,17 +28,19 @@ bench:
 	$(SIGNOFF) run signoff/rds.toml --only lock,design,bench
 
 # SIGN-OFF
-# Both revisions: the base's layout and views, then the ECO's on the base's final database. The sign-off
-# command and the project's own checks run on each final layout. Every step runs, also after one has
-# failed, and the target fails at the end if any did.
+# All three revisions: the base's layout and views, the ECO's on the base's final database, and the metal
+# revision's on the ECO's final database. The sign-off command and the project's own checks run on each
+# final layout. Every step runs, also after one has failed, and the target fails at the end if any did.
 SIGNOFF_FLAGS ?=
-signoff: final views eco-final eco-views eco-synth eco-netlist
+signoff: final views eco-final eco-views eco-synth eco-netlist metal-final metal-views metal-synth metal-netlist
 	status=0; \
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks flow-check loop-slack equiv CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
 	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
 	test $$status -eq 0
 
 clean:

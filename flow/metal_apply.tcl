@@ -382,8 +382,17 @@ puts $handle "\nInputs of each gate, by setup slack through the net before the c
 foreach line $report_nets {
     puts $handle $line
 }
-puts $handle "\nNets touched"
-puts $handle [join [lsort [dict keys $metal::touched]] "\n"]
+puts $handle "\nNets touched, with the box of their wiring (um)"
+foreach name [lsort [dict keys $metal::touched]] {
+    set wire [[dict get $metal::touched $name] getWire]
+    if {$wire eq "NULL"} {
+        puts $handle "$name no wiring"
+        continue
+    }
+    set box [$wire getBBox]
+    puts $handle [format "%-32s %8.2f %8.2f %8.2f %8.2f" $name [expr {double([$box xMin]) / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
 puts $handle "\nWorst slack through each taken spare's output (ps)"
 foreach gate $metal::gates {
     lassign $gate label master pins output

@@ -2,6 +2,7 @@
 import argparse
 import json
 import shutil
+import shlex
 import subprocess
 import sys
 import time
@@ -73,9 +74,9 @@ def resolve(path):
     return path if path.is_absolute() else ROOT / path
 
 
-def build(name, rtl, bench, include, work, jobs):
+def build(name, rtl, bench, include, work, jobs, compiler):
     models = sorted((ROOT / "sim" / "macros").glob("*.sv"))
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+    command = shlex.split(compiler) + ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-j", str(jobs), "-CFLAGS", "-O1", "--top-module", "rds_tb",
                "--Mdir", str(work / "obj"), "-o", "bench"]
     command += [f"-I{resolve(path)}" for path in include]
@@ -112,6 +113,7 @@ def main():
     parser.add_argument("--runs", default="clear,underflow,errors", help="runs to try, in order")
     parser.add_argument("--only", default="", help="mutants whose names contain this text")
     parser.add_argument("--jobs", type=int, default=4, help="build threads")
+    parser.add_argument("--compiler", default="verilator", help="command that builds the bench from Verilator's options")
     parser.add_argument("--limit", type=int, default=120, help="seconds a run may take")
     parser.add_argument("--test", action="store_true", help="add a mutant that changes nothing")
     options = parser.parse_args()
@@ -142,7 +144,7 @@ def main():
     started = time.time()
     reference = work / "reference"
     reference.mkdir()
-    executable = build("the reference", rtl, bench, include, reference, options.jobs)
+    executable = build("the reference", rtl, bench, include, reference, options.jobs, options.compiler)
     failed = [name for name in runs if not run(executable, RUNS[name], reference / f"{name}.log", options.limit)]
     if failed:
         print(f"reference: runs {', '.join(failed)} fail without a mutant, see {reference}")
@@ -158,7 +160,8 @@ def main():
         for path in rtl:
             shutil.copy(path, copy / path.name)
         (copy / CORE).write_text(source.replace(old, new))
-        executable = build(name, [copy / path.name for path in rtl], bench, include, folder, options.jobs)
+        executable = build(name, [copy / path.name for path in rtl], bench, include, folder, options.jobs,
+                           options.compiler)
         caught = ""
         for run_name in runs:
             if not run(executable, RUNS[run_name], folder / f"{run_name}.log", options.limit):
