@@ -145,6 +145,7 @@ CI_METAL_EARLY = $(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) --early
 
 CI_METAL_LANE = $(call CI_STEP,metal-synth,$(MAKE) --no-print-directory metal-rtl metal-synth); \
     $(call CI_STEP,metal-function,$(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-metal-function); \
+    $(call CI_STEP,metal-mutants,$(MAKE) --no-print-directory metal-mutants); \
     $(call CI_STEP,metal-early,$(CI_METAL_EARLY))
 
 CI_FLOW_LANE = $(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan place && touch $(CI_DIR)/placed \
@@ -167,7 +168,7 @@ ci:
 	@echo "== summary"; cat $(CI_DIR)/summary.txt; echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
 	    for step in $$(awk '$$2 == "FAIL" {print $$1}' $(CI_DIR)/summary.txt); do \
 	        echo "== $$step (last lines)"; tail -30 $(CI_DIR)/$$step.log; done; \
-	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 17 || { echo "ci: not every step reported"; exit 1; }; \
+	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 18 || { echo "ci: not every step reported"; exit 1; }; \
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
 
 # FLOW REPORTS
