@@ -20,21 +20,24 @@
  
      always_ff @(posedge clk) begin
          if (!rst_n) begin
-@@ -89,11 +96,9 @@
+@@ -89,11 +94,13 @@
              err_cause       <= '0;
              err_conn        <= '0;
          end else begin
 -            if (underflow_valid) begin
 -                fatal_underflow <= 1'b1;
--            end
-+            fatal_underflow <= underflow_valid | (fatal_underflow & ~underflow_clear);
-+            err_valid       <= ev_drop_valid | (err_valid & ~err_clear);
++            if (underflow_valid || underflow_clear) begin
++                fatal_underflow <= underflow_valid;
++            end
++            if (ev_drop_valid || err_clear) begin
++                err_valid <= ev_drop_valid;
+             end
              if (ev_drop_valid) begin
 -                err_valid <= 1'b1;
                  err_cause <= ev_drop_cause;
                  err_conn  <= ev_drop_conn;
              end
-@@ -105,9 +110,6 @@
+@@ -105,9 +112,6 @@
      // bit 31 clears the flag, and an underflow in the same cycle sets it again with its own connection.
      logic       underflow_flag;
      logic [6:0] underflow_info_conn;

@@ -18,12 +18,12 @@ RUNS = {
 }
 
 # MUTANTS
-# Each one replaces one line of the metal revision's rds_regs_core.sv. The runs are tried in order, and the
+# Each one replaces one or two lines of the metal revision's rds_regs_core.sv. The runs are tried in order, and the
 # first that fails catches the mutant.
 UNDERFLOW_CLEAR = "assign underflow_clear = write_strobe & (req_addr == UNDERFLOW_INFO_ADDR) & req_wdata[31];"
 ERR_CLEAR = "assign err_clear       = write_strobe & (req_addr == ERR_INFO_ADDR) & req_wdata[31];"
-FATAL_NEXT = "fatal_underflow <= underflow_valid | (fatal_underflow & ~underflow_clear);"
-ERR_NEXT = "err_valid       <= ev_drop_valid | (err_valid & ~err_clear);"
+FATAL_NEXT = "if (underflow_valid || underflow_clear) begin\n                fatal_underflow <= underflow_valid;"
+ERR_NEXT = "if (ev_drop_valid || err_clear) begin\n                err_valid <= ev_drop_valid;"
 FATAL_RESET = "            fatal_underflow <= 1'b0;\n"
 ERR_RESET = "            err_valid       <= 1'b0;\n"
 
@@ -44,13 +44,14 @@ MUTANTS = [
     ("err_clear on data bit 31 low", ERR_CLEAR, ERR_CLEAR.replace("req_wdata[31]", "~req_wdata[31]")),
     ("underflow_clear on reads too", UNDERFLOW_CLEAR, UNDERFLOW_CLEAR.replace("write_strobe", "serve")),
     ("err_clear on reads too", ERR_CLEAR, ERR_CLEAR.replace("write_strobe", "serve")),
-    ("FATAL hold term inverted", FATAL_NEXT, FATAL_NEXT.replace("~underflow_clear", "underflow_clear")),
-    ("ERR_INFO hold term inverted", ERR_NEXT, ERR_NEXT.replace("~err_clear", "err_clear")),
-    ("FATAL ignores the clear", FATAL_NEXT, "fatal_underflow <= underflow_valid | fatal_underflow;"),
-    ("ERR_INFO ignores the clear", ERR_NEXT, "err_valid <= ev_drop_valid | err_valid;"),
+    ("FATAL enable on no clear", FATAL_NEXT, FATAL_NEXT.replace("|| underflow_clear", "|| !underflow_clear")),
+    ("ERR_INFO enable on no clear", ERR_NEXT, ERR_NEXT.replace("|| err_clear", "|| !err_clear")),
+    ("FATAL ignores the clear", FATAL_NEXT, FATAL_NEXT.replace(" || underflow_clear", "")),
+    ("ERR_INFO ignores the clear", ERR_NEXT, ERR_NEXT.replace(" || err_clear", "")),
     ("FATAL clear wins in the shared cycle", FATAL_NEXT,
-     "fatal_underflow <= (underflow_valid | fatal_underflow) & ~underflow_clear;"),
-    ("ERR_INFO clear wins in the shared cycle", ERR_NEXT, "err_valid <= (ev_drop_valid | err_valid) & ~err_clear;"),
+     FATAL_NEXT.replace("<= underflow_valid;", "<= underflow_valid && !underflow_clear;")),
+    ("ERR_INFO clear wins in the shared cycle", ERR_NEXT,
+     ERR_NEXT.replace("<= ev_drop_valid;", "<= ev_drop_valid && !err_clear;")),
     ("FATAL reset lost", FATAL_RESET, ""),
     ("ERR_INFO bit 31 reset lost", ERR_RESET, ""),
 ]
