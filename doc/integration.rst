@@ -4,8 +4,9 @@ Bordeaux-RDS integration notes
 The chip has one Bordeaux-RDS for each of its two 400GbE ports. Each instance sits between the queue engine and
 the capsule builder at its north edge, the TCP offload engine at its west edge, the host DMA engine at its east
 edge, and the AHB fabric, clocks and test at its south edge. It is delivered as one hardened block on ASAP7 with
-80 connection contexts (``NUM_CONN``) and 40 SRAM macros, in two revisions, the base revision and the ECO
-revision, which differs only in its handling of a window underflow.
+80 connection contexts (``NUM_CONN``) and 40 SRAM macros, in three revisions: the base revision, the underflow
+ECO, which differs in its handling of a window underflow, and the metal revision, which is the underflow ECO
+with ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 clearable by software and shares its base layers.
 
 The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
 figures below are in *Bordeaux-RDS specification*. Until the outline is fixed at RTL freeze, sizes and delays are
@@ -161,9 +162,11 @@ What the integrator provides
 Revisions
 ---------
 
-Both revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the base's
-final layout with 100 cells added, 4 cells moved and nothing removed
-(release run R22). They differ in two places only:
+All three revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the
+base's final layout with 100 cells added, 4 cells moved and nothing removed (release run R22). The metal
+revision is the underflow ECO's final layout with its wiring changed and every cell where it was, so it shares
+the underflow ECO's base layers (the cells, taps, end caps and fill) and differs only in signal wiring on M2 to
+M7. It takes 11 spare gates beside the register block into use.
 
 .. list-table::
    :header-rows: 1
@@ -171,27 +174,52 @@ final layout with 100 cells added, 4 cells moved and nothing removed
    * - Item
      - Base revision
      - Underflow ECO
+     - Metal revision
    * - outstanding count after a window underflow
      - wraps modulo 2^24. The underflow is fatal and software must reset the core
      - saturates at zero. The connection can be enabled again once its abort has ended
+     - as in the underflow ECO
    * - ``UNDERFLOW_INFO`` (0x014)
      - reads zero
      - [31] sticky flag, cleared by writing 1 to it, [6:0] connection of the first underflow since the flag was
        last clear
+     - as in the underflow ECO
+   * - ``FATAL`` bit 0, ``STATUS`` bit 1, ``ahb_irq``
+     - set by an underflow, cleared only by a core reset
+     - set by an underflow, cleared only by a core reset
+     - follow ``UNDERFLOW_INFO`` bit 31, so its clear also lowers ``ahb_irq``
+   * - ``ERR_INFO`` (0x01C) bit 31
+     - cleared only by a core reset
+     - cleared only by a core reset
+     - also cleared by a write with bit 31 set
    * - flops
      - 16,509 in the scan chains
      - 16,524: the flag, its connection and the connection register behind it join an existing chain and
        existing clock leaves
+     - 16,524, as in the underflow ECO
 
-``FATAL``, ``STATUS`` and ``ahb_irq`` behave alike in both. The register details are in *Bordeaux-RDS
-interface*, Window underflow.
+What software does after an underflow and after a dropped PDU differs between the revisions:
+
+- After an underflow in the base, software resets the core. In the underflow ECO it clears
+  ``UNDERFLOW_INFO`` bit 31 and enables the connection again after its abort, and must clear ``IRQ_ENABLE`` bit 0
+  to stop a level interrupt, since ``ahb_irq`` stays high until a core reset. In the metal revision the same
+  clear also lowers ``ahb_irq``, within the edges that *Bordeaux-RDS interface* gives, and the next underflow
+  raises it again.
+- After a dropped PDU, ``ERR_INFO`` holds its cause and connection in every revision. In the base and the
+  underflow ECO bit 31 stays set until a core reset, so new drops show only in the error counters. In the metal
+  revision software writes 1 to bit 31 after reading the register and reads it again, since a drop between the
+  read and the clear leaves bit 31 clear with the new drop's fields.
+
+The register details are in *Bordeaux-RDS interface*, Window underflow and Error information.
 
 Hand-off views
 --------------
 
-The Makefile builds the views of both revisions from a clean checkout: ``make views`` writes the base's into
-``build/views`` and ``make eco-views`` the ECO's into ``build/views_eco``. The file names are the same in both
-folders, and a view must never be mixed with the other revision's.
+The Makefile builds the views of all three revisions from a clean checkout: ``make views`` writes the base's
+into ``build/views``, ``make eco-views`` the underflow ECO's into ``build/views_eco`` and ``make metal-views`` the
+metal revision's into ``build/views_metal``. The file names are the same in every folder, and a view must never
+be mixed with another revision's. The metal revision's GDS holds the underflow ECO's cells in the same places,
+so a mask set for it reuses the underflow ECO's base-layer masks.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +252,16 @@ Known limits
 ------------
 
 - In the base revision a window underflow is fatal. The block keeps running, but software must reset the core.
-  The ECO revision saturates the count at zero and reports the connection in ``UNDERFLOW_INFO``.
+  The underflow ECO saturates the count at zero and reports the connection in ``UNDERFLOW_INFO``, and the metal
+  revision also lets software clear ``FATAL`` and ``ERR_INFO``.
+- Hold at FF in the base keeps 0.36 ps (sign-off, release run R22) from ``u_subcmd_table.pending_data[38]`` to
+  the write data pin ``wdata_in[38]`` of ``u_subcmd_table.g_ram[2].u_sram.u_macro``. The underflow ECO and the
+  metal revision keep 1.79 ps, at ``wdata_in[31]`` of the same macro. The macro's hold figure is the kit's
+  typical-only estimate, with the 10% derate of our constraints, so the chip has no margin there: the real
+  macro's fast view, or a clock that reaches the macro later than our extraction says, can turn it into a hold
+  violation. The chip must time these write data pins with the real macro's fast view before tape-out. Any
+  later base or derivative will keep at least 5 ps of hold at FF on every macro pin, because the macros' views
+  are estimates without a fast corner of their own.
 - The floorplan and the 40 macros hold for ``NUM_CONN`` = 80 only. Another value changes the sub-command macro
   count and the outline.
 - The block expects header and data digests on each PDU, no padding, HLEN 24 and PDO 28. It does not check the
@@ -235,12 +272,13 @@ Known limits
 - The SRAMs are the kit's fakeregfile_128x64 and fakeram_256x64. They have abstract views and typical-only timing,
   no layout in the GDS, no built-in self-test, and they are outside the scan chains. Each figure that involves
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
-- In both revisions the range failure behind an underflow aborts the connection, and the abort zeroes the count
+- In every revision the range failure behind an underflow aborts the connection, and the abort zeroes the count
   before anything reads it, so the ECO's clamp is not seen at the ports.
-- The ECO's final netlist is proved equal to the patched RTL by the project's equivalence step, and by the
-  sign-off command against the ECO's synthesis-level netlist (the base's synthesis netlist with the ECO's patch).
-  The sign-off command's RTL check rests 75 of its compare points, the data digest syndrome registers among them,
-  on 20,000 random cycles instead of a proof, in both revisions.
+- Each ECO revision's final netlist is proved equal to its patched RTL by the project's equivalence step, and by
+  the sign-off command against its synthesis-level netlist (the base's synthesis netlist with the underflow
+  patch, and for the metal revision also the metal gates). The sign-off command's RTL check rests about 75 of its
+  compare points, the data digest syndrome registers among them, on random cycles instead of a proof, in every
+  revision.
 - ``ahb_hresetn`` drives ``ahb_hreadyout`` high directly while it is low. It must stay low for at least three
   ``ahb_hclk`` edges, or see ``ahb_hready`` high at one of them, and the masters and the fabric must leave reset
   no earlier than it (*Bordeaux-RDS interface*, Resets).

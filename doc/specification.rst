@@ -1180,6 +1180,65 @@ credit that waited one cycle behind the underflowing debit. The fallback would t
   zero.
 - The clear has priority over a configuration write in the same cycle, which waits one cycle.
 
+Metal revision
+--------------
+
+In the underflow ECO an underflow still sets ``FATAL`` bit 0, which only a core reset clears, so ``STATUS`` bit 1
+and a level-sensitive ``ahb_irq`` stay high from the first underflow on, and ``ERR_INFO`` bit 31 never clears.
+The metal revision (level ``rds_eco_metal``) clears ``FATAL`` bit 0 with ``UNDERFLOW_INFO`` bit 31 and makes
+``ERR_INFO`` bit 31 clearable, as *Bordeaux-RDS interface* gives under Window underflow and Error information.
+The base layers of the underflow ECO are taken as made, so the change is in the metal layers alone. The base and
+the underflow ECO stay as they are, and all three revisions ship.
+
+In the RTL (``eco/metal_clear.patch``, applied after the underflow patches) each of ``fatal_underflow`` and
+``err_valid`` loads its set term (the underflow or the drop) when that or its clear comes, and holds otherwise, so
+a set in the clearing cycle wins. The clear of ``FATAL`` is the underflow ECO's ``underflow_clear``, and
+``err_clear`` decodes word 7 in the same way. Written so, the registers stay enable flops, as in the underflow
+ECO's netlist and under the same names, and the project's equivalence step pairs them. Written as the set term OR
+the register AND NOT its clear, they became plain flops under other names, and the step gave up after 760 s
+without pairing the registers. No flop is added.
+
+Interrupt timing
+~~~~~~~~~~~~~~~~
+
+The core serves the clearing write and clears ``FATAL`` at the same ``core_clk`` edge at which it raises ``ack``.
+Both cross to ``ahb_hclk`` in one two-flop synchronizer, and ``ahb_irq`` is registered from the synchronized
+``FATAL`` and ``IRQ_ENABLE``. When both bits resolve at the same edge E, the slave sees the acknowledge after E,
+sets ``ahb_hreadyout`` at E+1, and the write completes at E+2, while ``ahb_irq`` falls after E+1. When ``FATAL``
+resolves one edge late, its synchronized value falls after E+1, which a read addressed at E+2 already sees, and
+``ahb_irq`` falls at E+2, the completing edge. After an underflow sets ``FATAL`` at a ``core_clk`` edge, the
+synchronized value rises after the second ``ahb_hclk`` edge (the third if late) and ``ahb_irq`` one edge after
+that. These are the bounds of the interface, and the testbench checks them at every clear and underflow of its
+``clear`` run.
+
+Spare gates
+~~~~~~~~~~~
+
+The change is a scripted stage on the underflow ECO's final database (``make metal-layout``). No cell is added,
+removed, moved or resized, and taps, end caps and fill stay. It takes 11 of the 20 spare gates beside the register
+block and connects two existing pins again: the inputs of the two registers' next-state gates (AOI21) that read
+the register itself now read the register OR its clear.
+
+``scripts/metal_plan.py`` finds the nets that it needs by function in the underflow ECO's final netlist, as the
+ECO's planner does, with register writes to the low words made common in the simulation so that one-word decodes
+are seen. It writes each new gate with every net that carries each input's value, and two gates in two forms (an
+AND of the complements, or a NOR of the true values). The stage takes for each input the net with the most
+setup slack before the change, for a gate with two forms the form whose worst input has the most slack, counted
+up to 40 ps, and then the free spare with the least wire to its sources and readers. It routes only the touched
+nets again (incremental global route and detailed route on M2 to M7) and fails if any cell changed.
+
+Both clears are decoded anew from the address, write data and strobe registers. The underflow ECO's own clear of
+``UNDERFLOW_INFO`` ends the AHB request's crossing into ``underflow_info_conn`` and a core path there with 29 and
+16 ps at SS, and a stage that took it as the clear of ``FATAL`` missed those paths by 50 ps. The complement of
+address bit 3 lies on the crossing's worst path into ``ack_rdata`` with 2.4 ps, so the decode takes bit 3 in its
+true form from the AHB side instead. Run R23 records the trials.
+
+Sign-off's equivalence compares the metal revision's final netlist with the underflow ECO's synthesis-level
+netlist with the same gates added (``make metal-netlist``), and the project's equivalence step compares it with
+the synthesis of the patched RTL (``make metal-equiv``). The level's sign-off configuration keeps ports, pins, pin
+order, outline, clock tree, base layers and the M8 and M9 supply layers of the underflow ECO's final layout, with
+no exception.
+
 Verification
 ------------
 
