@@ -142,3 +142,16 @@ metal-checks: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST)
 	    XCHECK_DIR=$(METAL_CHECK_DIR)/xcheck || status=1; \
 	$(MAKE) --no-print-directory metal-equiv || status=1; \
 	test $$status -eq 0
+
+# PICTURE OF THE CHANGED AREA
+# The nets that the metal stage touched, its spare cluster's tie net aside, over the cells of the area that
+# they cross, for the README beside the release picture.
+METAL_AREA ?= 90 5 192 75
+.PHONY: metal-picture
+metal-picture: $(METAL_RESULTS)/6_final.gds
+	nets=$$(awk '/^Nets touched/ {on = 1; next} /^$$/ {on = 0} on {print $$1}' $(METAL_REPORTS)/metal_spares.txt \
+	    | grep -v '_tie_lo$$' | tr '\n' ' '); test -n "$$nets"; \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=$(METAL_RESULTS)/6_final.def \
+	    STAGE_IMAGE=$(METAL_WORK)/metal_area.png METAL_NETS="$$nets" METAL_AREA="$(METAL_AREA)" \
+	    openroad -threads $(THREADS) -no_splash -exit flow/metal_image.tcl > $(METAL_WORK)/metal_area.png.log 2>&1
+	convert $(METAL_WORK)/metal_area.png -resize 800x -strip -colors 128 doc/images/rds_metal_area.png
