@@ -1311,6 +1311,12 @@ is selected with ``+test=NAME``.
      - the flag and connection of the first underflow, held through later ones and cleared by a write of 1 to
        bit 31, underflows on two connections, credits after the clamp, and two sweeps of an underflow one core
        cycle at a time across a clear, each of which must change its outcome exactly once
+   * - ``clear`` (metal revision only)
+     - the failing case of an underflow, its clear, the abort's end and the connection enabled again, with
+       ``ahb_irq`` low and raised again by a second underflow; ``STATUS`` bit 1 and ``ahb_irq`` at each edge
+       against the bounds of *Bordeaux-RDS interface*; writes with bit 31 clear and writes to the neighbouring
+       words; a clear of ``UNDERFLOW_INFO`` and of ``ERR_INFO`` swept one core cycle at a time across an underflow
+       and a drop; each reset alone in mid-traffic with a clearing write among the first accesses after it
 
 Two Murphi models check the protocol before its RTL, each at the smallest size at which requests collide:
 

@@ -240,3 +240,23 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 93,709; ECO 93,809
      - :doc:`r22-release`
+   * - R23
+     - working copy ahead of 2ebca15, five trials of the metal stage on the underflow ECO's final database
+     - metal stage: spare gates connected, touched nets routed (no cell changed)
+     - a -49.75, b -59.16, c -9.01, d -34.65, e +2.13 (flow, worst of SS and FF)
+     - -
+     - +5.30 (flow, worst of SS and FF) in every trial
+     - 0
+     - 0
+     - 93,809
+     - :doc:`r23-metal-stage`
+   * - R24
+     - bac5fdc (layout), dc2300e (RTL form for the equivalence step)
+     - metal revision: GDS, partial sign-off S18, project checks
+     - +2.13 (flow), +12.9 (sign-off)
+     - 0
+     - +5.30 (flow), +1.79 (sign-off, FF)
+     - 0
+     - 0
+     - 93,809
+     - :doc:`r23-metal-stage`
