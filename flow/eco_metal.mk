@@ -155,3 +155,22 @@ metal-picture: $(METAL_RESULTS)/6_final.gds
 	    STAGE_IMAGE=$(METAL_WORK)/metal_area.png METAL_NETS="$$nets" METAL_AREA="$(METAL_AREA)" \
 	    openroad -threads $(THREADS) -no_splash -exit flow/metal_image.tcl > $(METAL_WORK)/metal_area.png.log 2>&1
 	convert $(METAL_WORK)/metal_area.png -resize 800x -strip -colors 128 doc/images/rds_metal_area.png
+
+# DRC WINDOWS OVER THE REROUTED NETS
+# The share of each touched net's wiring that the DRC windows of the sign-off runs in METAL_DRC_RUNS checked
+# (their drc folders). The test feeds the script a malformed line, which it must refuse.
+METAL_DRC_RUNS ?= build/signoff/rds_eco_metal/drc
+PYTHON_EXE ?= python3
+.PHONY: metal-drc-cover metal-drc-cover-test
+metal-drc-cover: $(METAL_RESULTS)/6_final.gds
+	nets=$$(awk '/^Nets touched/ {on = 1; next} /^$$/ {on = 0} on {print $$1}' $(METAL_REPORTS)/metal_spares.txt \
+	    | tr '\n' ' '); test -n "$$nets"; \
+	STAGE_DB=$(METAL_RESULTS)/6_final.odb NET_NAMES="$$nets" SHAPES_OUT=$(METAL_REPORTS)/touched_shapes.txt \
+	    $(OPENROAD_EXE) -exit flow/net_shapes.tcl > $(METAL_REPORTS)/touched_shapes.log 2>&1
+	$(PYTHON_EXE) scripts/drc_windows.py --shapes $(METAL_REPORTS)/touched_shapes.txt $(addprefix --drc ,$(METAL_DRC_RUNS))
+
+metal-drc-cover-test: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(METAL_DIR)
+	echo "metal_clear_upper M2 1.0 2.0 3.0" > $(METAL_DIR)/bad_shapes.txt
+	$(PYTHON_EXE) scripts/drc_windows.py --shapes $(METAL_DIR)/bad_shapes.txt $(addprefix --drc ,$(METAL_DRC_RUNS)); \
+	    test $$? -eq 2
