@@ -141,12 +141,13 @@ What the integrator provides
 - Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
   19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power at the bench
   workload plus the 5 mW that the specification assumes for it. On that model the base draws 334.9 mW at TT,
-  200 mW of it the macros' assumed share, and drops 1.03% (7.18 mV) on VDD at a clock leaf and 1.15% (8.08 mV) on VSS (release run R22). The ECO drops
-  the same, at 335.0 mW. The macros' clocks are gated by their enables, so their own power follows their access rate:
+  200 mW of it the macros' assumed share, and drops 1.03% (7.18 mV) on VDD at a clock leaf and 1.15% (8.08 mV)
+  on VSS (release run R25). Both ECO revisions drop the same, at 335.0 mW. The macros' clocks are gated by their enables, so their own power follows their access rate:
   the workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
 - For the chip's budget, the same layouts fed from bumps on a 40 um grid with 16 um pads drop 3.27% (22.9 mV) on VDD and 3.35% (23.5 mV) on VSS
-  in the base and 3.27% and 3.35% in the ECO (``make ir-grid``, one run of the sign-off command's drop check on
-  each layout of run R22). Both rails miss the 2% target there. The worst nodes lie near the die's corners,
+  in the base and 3.27% and 3.35% in the underflow ECO (``make ir-grid``, one run of the sign-off command's drop
+  check on each layout of run R22, which release 1.2 repeats). The metal revision has the same grid and was not
+  run on this feed. Both rails miss the 2% target there. The worst nodes lie near the die's corners,
   35 to 44 um from the nearest bump of their net, and the spread through M8 and M9 over that distance sets the
   drop. In a trial with M8 and M9 at their widest (2.0 um at 6.0 um) and M6 and M7 straps over the macros, the
   base still dropped 2.21% on VDD and 2.31% on VSS there (run R21). The chip's own drop down to the M9 pins
@@ -156,8 +157,8 @@ What the integrator provides
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
   ``test_mode`` high and both clocks at 10 ns. In the base, chains 0 to 14 hold 1,093 or 1,094 flops and chain 15
-  holds 110, so a load takes 1,094 shift cycles, about 10.9 us. In the ECO, chain 6 holds 1,108 flops, so a load
-  takes 1,108 cycles, about 11.1 us (release run R22).
+  holds 110, so a load takes 1,094 shift cycles, about 10.9 us. In both ECO revisions, chain 6 holds 1,108 flops,
+  so a load takes 1,108 cycles, about 11.1 us (release run R25).
 
 Revisions
 ---------

@@ -260,3 +260,14 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 93,809
      - :doc:`r23-metal-stage`
+   * - R25
+     - f2f96c7, ``make signoff`` from a clean checkout (release run)
+     - base, underflow ECO and metal revision: GDS and views, whole sign-off S19, S20 and S21, project checks on
+       all three
+     - base +21.0, underflow ECO +13.1, metal +12.9 (sign-off)
+     - 0
+     - base +0.36, underflow ECO +1.79, metal +1.79 (sign-off, FF)
+     - 0
+     - 0
+     - base 93,709; ECO and metal 93,809
+     - :doc:`r25-release`

@@ -31,3 +31,19 @@ rds_eco,setup_slack_ns,0.013068
 rds_eco,synth_cells,74359
 rds_eco,timed_endpoints,78175
 rds_eco,wire_length_um,1.01619e+06
+rds_eco_metal,bench_beats_per_kcycle,1000
+rds_eco_metal,bench_measure_end_ns,3850
+rds_eco_metal,bench_measure_start_ns,1229
+rds_eco_metal,cell_area_um2,14150.6
+rds_eco_metal,core_area_um2,37123.6
+rds_eco_metal,die_area_um2,38842.9
+rds_eco_metal,excepted_endpoints,5165
+rds_eco_metal,exceptions,13
+rds_eco_metal,hold_slack_ns,0.001788
+rds_eco_metal,max_delays_ns,0.64
+rds_eco_metal,period_ns,0.64
+rds_eco_metal,power_mw,334.956
+rds_eco_metal,setup_slack_ns,0.012856
+rds_eco_metal,synth_cells,74370
+rds_eco_metal,timed_endpoints,78175
+rds_eco_metal,wire_length_um,1.01665e+06
