@@ -17,7 +17,7 @@ changes of both ECOs are patches in `eco/`.
 
 ![Routed layout of the base, release run R25: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
-![Metal revision, release run R25: the 22 nets that its stage rerouted, in green, from the spare cluster beside the register block (right) to FATAL's next-state gate (left), over the south macro row](doc/images/rds_metal_area.png)
+![Metal revision, release run R25: the 21 nets that its stage rerouted besides its spare cluster's tie net, in green, from the spare cluster beside the register block (right) to FATAL's next-state gate (left), over the south macro row](doc/images/rds_metal_area.png)
 
 ## Release 1.2
 
@@ -29,9 +29,9 @@ the views of each, and ran the whole sign-off of the base (S19), the underflow E
 
 **All three revisions are signed off:** `SIGNOFF PASS rds` (28 passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable), `SIGNOFF PASS rds_eco` (29 passed) and `SIGNOFF PASS rds_eco_metal`
-(29 passed; antenna, rebuilt, levels, faults and record not applicable). The metal revision's frozen check found 0 changes in ports, pins, pin order, outline, clock
-tree, base layers and the M8, V8 and M9 layers against the underflow ECO: no cell added, removed or moved. The
-project's checks passed on all three layouts. Excerpts are in `runs/excerpts/s19-s21-signoff.txt`.
+(29 passed; antenna, rebuilt, levels, faults and record not applicable). The metal revision's frozen check
+found 0 changes in ports, pins, pin order, outline, clock tree, base layers and the M8, V8 and M9 layers
+against the underflow ECO: no cell added, removed or moved. The project's checks passed on all three layouts. Excerpts are in `runs/excerpts/s19-s21-signoff.txt`.
 
 Hand-off for chip integration: `make views`, `make eco-views` and `make metal-views` write each revision's GDS,
 LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of each mode and timing reports of each mode
@@ -113,8 +113,9 @@ Open and known weaknesses:
 - The SRAMs are the kit's abstract macros with typical-only timing; every figure that involves them is an
   estimate.
 
-CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit dc2300e alone on the
-machine in 924 s on four threads a lane, with the metal revision's lane (CR-15).
+CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME, four threads a lane) passed alone on the
+machine at commit dc2300e in 924 s and at commit 88d8cc7, the last before this line, in 659 s, with all 18 steps
+of the four lanes, the metal revision's among them (CR-15).
 
 ## Building and testing
 
