@@ -30,7 +30,7 @@
        reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE upper bits");
 --- a/tb/rds_tb_core.svh
 +++ b/tb/rds_tb_core.svh
-@@ -58,6 +58,8 @@
+@@ -60,6 +60,8 @@
      int err_info_arrival = 0;
      realtime core_reset_time = 0;
      bit fatal = 1'b0;
@@ -39,7 +39,7 @@
      int abort_last_conn = 0;
  
      // commands and parents
-@@ -210,6 +212,8 @@
+@@ -213,6 +215,8 @@
        err_info = '0;
        err_info_arrival = 0;
        fatal = 1'b0;
@@ -48,7 +48,7 @@
        abort_last_conn = 0;
        foreach (live[handle]) begin
          handle_busy[handle] = 1'b0;
-@@ -1157,13 +1161,20 @@
+@@ -1173,13 +1177,20 @@
        note($sformatf("model: PDU on tuser %0d DATAO %0d DATAL %0d dropped, cause %0d", p.tuser, p.datao, p.datal, cause));
      endfunction
  
@@ -72,7 +72,7 @@
      function automatic void abort_conn(int conn);
 --- a/tb/rds_tb_tests.svh
 +++ b/tb/rds_tb_tests.svh
-@@ -780,6 +780,23 @@
+@@ -788,6 +788,23 @@
        check_registers(name);
      endtask
  
@@ -96,7 +96,7 @@
      task automatic test_errors();
        Segment segs [$];
        Segment seg;
-@@ -979,11 +996,32 @@
+@@ -989,11 +1006,32 @@
        if (vif.ahb_irq !== 1'b1)
          fail("ahb_irq low with FATAL set and IRQ_ENABLE set again");
  
@@ -129,7 +129,7 @@
        check_registers("after core reset");
        tag_fill_check();
        check_registers("errors end");
-@@ -2025,6 +2063,279 @@
+@@ -2237,6 +2275,279 @@
        check_registers("connections end");
      endtask
  
@@ -409,7 +409,7 @@
      // DISPATCH
      function automatic real test_watchdog_ns(string name);
        case (name)
-@@ -2035,6 +2346,7 @@
+@@ -2247,6 +2558,7 @@
          "errors": return 120000.0;
          "connections": return 150000.0;
          "directed": return 200000.0;
@@ -417,7 +417,7 @@
          default: return 40000.0;
        endcase
      endfunction
-@@ -2060,6 +2372,7 @@
+@@ -2274,6 +2586,7 @@
          "ahb_reset_exit": test_ahb_reset_exit();
          "ahb_reset_ready": test_ahb_reset_ready();
          "connections": test_connections();

@@ -1937,6 +1937,164 @@
       check_registers("test mode left");
     endtask
 
+    // TOP SUB-COMMAND MACRO
+    // The sixteen connections below NUM_CONN share the last sub-command table macro, and are the rows that a
+    // larger NUM_CONN adds. They carry traffic through shared groups with small windows, fill all 128 entries
+    // of the macro at once, meet framing, lookup and range errors and ABORT writes, and a PDU carries the first
+    // connection ID past them.
+    task automatic test_top_rows();
+      int first;
+      int conn;
+      int window [16];
+      int aborted [4];
+      Segment segs [$];
+      Segment held [$];
+      Command cmds [$];
+      Pdu p;
+      bit [31:0] data;
+      first = num_conn - 16;
+      fresh("top_rows");
+      $display("rds_tb: top macro with connections %0d to %0d", first, num_conn - 1);
+
+      // traffic, with windows of one to a few segments so that the issue waits for room
+      for (int i = 0; i < 16; i++) begin
+        window[i] = 512 * (2 + (i + seed) % 5) + 1 + (61 * i + 17 * seed) % 511;
+        conn_config(first + i, window[i], 1'b1);
+      end
+      for (int q = 0; q < 4; q++)
+        queue_config(q, first + 4 * q, first + 4 * q + 1, first + 4 * q + 2, first + 4 * q + 3, q % 3);
+      queue_config(4, first, first + 5, first + 10, first + 15, 0);
+      queue_config(5, first + 15, first + 9, first + 6, first + 3, 1);
+      check_config_readback("top rows setup", 32'h3F);
+      feed_queues = '{0, 1, 2, 3, 4, 5};
+      feed_len_max = 9000;
+      feed_remaining = 60;
+      drain(30000, "top rows traffic");
+      check_registers("top rows traffic");
+
+      // every entry of the macro held at once, and a read behind them that finds no free slot
+      for (int i = 0; i < 16; i++)
+        conn_config(first + i, 1048576, 1'b1);
+      for (int q = 0; q < 4; q++)
+        queue_config(q, first + 4 * q, first + 4 * q + 1, first + 4 * q + 2, first + 4 * q + 3, 0);
+      target_hold_new = 1'b1;
+      mark_subs();
+      cmds.delete();
+      for (int i = 0; i < 16; i++)
+        cmds.push_back(new_cmd(i % 4, 4096 - 512 * (i / 4 % 2) + 512 * (i / 8), i));
+      wait_accepted(2000);
+      wait_subs(128, 2000);
+      void'(new_cmd(4, 512, 7));
+      wait_accepted(400);
+      wait_core(60);
+      if (stat_subs != sub_mark + 128)
+        fail($sformatf("top rows: %0d sub-commands with every slot of connections %0d to %0d taken", stat_subs - sub_mark,
+                       first, num_conn - 1));
+      for (int c = first; c < num_conn; c++)
+        for (int s = 0; s < 8; s++)
+          if (entry[c][s] == null)
+            fail($sformatf("top rows: slot %0d of connection %0d free with every slot expected taken", s, c));
+      release_holds();
+      drain(20000, "top rows full macro");
+      check_registers("top rows full macro");
+
+      // framing error, then a lookup miss by tag and a range failure, each beside traffic of the other groups
+      err_conn_window = 65536;
+      queue_config(7, first + 9, -1, -1, -1, 2);
+      error_case("top rows: PLEN", first + 9, 7, FAULT_PLEN);
+
+      $display("rds_tb: top rows lookup miss");
+      queue_config(8, first + 11, -1, -1, -1, 3);
+      background(4);
+      error_reads(first + 11, 8, 1, 4096, segs);
+      p = make_pdu(segs[0], 0, 200);
+      p.cccid[15:8] = p.cccid[15:8] + 8'd1;
+      p.build(test_rng);
+      pdu_q.push_back(p);
+      wait_pdus_sent(1000);
+      drain(20000, "top rows lookup miss");
+      check_registers("top rows lookup miss");
+
+      $display("rds_tb: top rows range failure");
+      queue_config(9, first + 12, -1, -1, -1, 3);
+      background(4);
+      error_reads(first + 12, 9, 1, 4096, segs);
+      void'(send_pdu(segs[0], 0, 512, FAULT_NONE, 1'b0, 0, 0));
+      void'(send_pdu(segs[0], 700, 100, FAULT_NONE, 1'b0, 0, 0));
+      wait_pdus_sent(1000);
+      drain(20000, "top rows range failure");
+      check_registers("top rows range failure");
+
+      // ABORT of one connection in each group of four, with eight segments outstanding and some of their data
+      // placed. The connection then takes its whole window again.
+      aborted = '{first, first + 5, first + 10, first + 15};
+      foreach (aborted[k]) begin
+        conn = aborted[k];
+        $display("rds_tb: top rows ABORT of connection %0d", conn);
+        wait_abort_idle(50);
+        conn_config(conn, 1048576, 1'b1);
+        queue_config(10, conn, -1, -1, -1, 1);
+        target_hold_new = 1'b1;
+        mark_subs();
+        cmds.delete();
+        cmds.push_back(new_cmd(10, 1024 * 5, 2 * k));
+        cmds.push_back(new_cmd(10, 1024 * 3 + 300, 2 * k + 1));
+        wait_accepted(400);
+        wait_subs(8, 600);
+        held.delete();
+        for (int s = 0; s < 8; s++)
+          if (entry[conn][s] != null)
+            held.push_back(entry[conn][s]);
+        foreach (held[i])
+          untarget(held[i]);
+        target_hold_new = 1'b0;
+        for (int i = 0; i < 3 && i < held.size(); i++)
+          void'(send_pdu(held[i], 0, 300 + 200 * i, FAULT_NONE, 1'b0, 0, 0));
+        wait_pdus_sent(1000);
+        wait_core(40);
+        reg_write(REG_ABORT, conn);
+        reg_read(REG_ABORT, data);
+        if (data[6:0] != conn || data[30:7] != 0)
+          fail($sformatf("ABORT reads %h after an abort of connection %0d", data, conn));
+        wait_abort_idle(50);
+        reg_expect(REG_ABORT, conn, "ABORT once the abort of a top connection is done");
+        drain(20000, "top rows ABORT");
+        foreach (cmds[i])
+          if (!cmds[i].completed || cmds[i].lost == 0)
+            fail($sformatf("top rows: read %0d on aborted connection %0d completed %0d with %0d bytes lost", i, conn,
+                           cmds[i].completed, cmds[i].lost));
+        queue_config(10, conn, -1, -1, -1, 0);
+        window_free(conn, 10, "top rows after ABORT");
+        check_registers("top rows ABORT");
+      end
+
+      // Connection IDs from NUM_CONN up are dropped as connection errors without an abort, while a PDU of the
+      // last connection is placed.
+      if (num_conn < 128) begin
+        $display("rds_tb: top rows connection IDs past NUM_CONN");
+        conn = num_conn - 1;
+        queue_config(11, conn, -1, -1, -1, 2);
+        error_reads(conn, 11, 1, 2048, segs);
+        p = make_pdu(segs[0], 0, 300);
+        p.tuser = num_conn;
+        p.build(test_rng);
+        pdu_q.push_back(p);
+        wait_pdus_sent(200);
+        wait_core(40);
+        check_registers("connection ID at NUM_CONN");
+        p = make_pdu(segs[0], 0, 300);
+        p.tuser = 127;
+        p.build(test_rng);
+        pdu_q.push_back(p);
+        send_rest(segs[0], 600);
+        wait_pdus_sent(1000);
+        drain(20000, "connection IDs past NUM_CONN");
+        if (!segs[0].cmd.completed || !plain(segs[0].cmd))
+          fail($sformatf("top rows: read on connection %0d did not complete cleanly beside IDs past NUM_CONN", conn));
+        check_registers("connection IDs past NUM_CONN");
+      end
+    endtask
+
     // CONNECTION SWEEP
     // Every connection is read through each issue read port. Then each in turn fills its window exactly
     // while the data are held, takes a stream of small PDUs whose debits meet its credits, and loses its
@@ -2100,6 +2258,7 @@
         "backpressure": test_backpressure();
         "resets": test_resets();
         "errors": test_errors();
+        "top_rows": test_top_rows();
         "dr2": test_dr2();
         "dr3": test_dr3();
         "dr6": test_dr6();
@@ -2127,7 +2286,7 @@
       if (name == "directed")
         names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "empty_group",
                  "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "ahb_reset_ready", "connections",
-                 "test_mode"};
+                 "test_mode", "top_rows"};
       else begin
         int first;
         first = 0;
