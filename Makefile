@@ -11,6 +11,7 @@ include tools/xcheck.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco_metal.mk
+include flow/rds96.mk
 include tools/mutants.mk
 include tools/equiv.mk
 include formal/model.mk
@@ -71,10 +72,10 @@ checks-test: floorplan-check-test slvt-share-test clock-tree-test scan-shift-tes
     equiv-test
 
 floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config $(FLOW_CONFIG) --netlist $(SYNTH_NETLIST)
 
 floorplan-check-test:
-	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST) \
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config $(FLOW_CONFIG) --netlist $(SYNTH_NETLIST) \
 	    --test $(CHECK_DIR)/floorplan
 
 slvt-share:
@@ -113,9 +114,9 @@ scan-shift-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the flow goes as far as it can. The target fails at
-# the end if any step failed. Four lanes run side by side: the base's function and early checks, the
-# ECO's, the metal revision's, and the flow of the base through routing followed by the layout stages and
-# equivalence of the ECO and of the metal revision.
+# the end if any step failed. Five lanes run side by side: the base's function and early checks, the
+# ECO's, the metal revision's, the flow of the base through routing followed by the layout stages and
+# equivalence of the ECO and of the metal revision, and the 96-connection derivative's.
 # Each step's output is kept in build/ci, and printed at the end where the step failed.
 CI_DIR ?= build/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
@@ -160,16 +161,47 @@ CI_FLOW_LANE = $(call CI_STEP,flow,$(MAKE) --no-print-directory synth floorplan 
     $(call CI_STEP,metal-equiv,while [ ! -f $(CI_DIR)/metal-synth.log ] || ! grep -q "^metal-synth " $(CI_DIR)/summary.txt; \
         do sleep 10; done; $(MAKE) --no-print-directory metal-equiv-route)
 
+# The derivative's lane synthesizes once, then runs its function and early checks beside its flow through
+# detailed routing, with the flow, floorplan and scan checks and the equivalence of the routed netlist.
+CI_R96_EARLY = while [ ! -f $(CI_DIR)/placed96 ] && [ ! -f $(CI_DIR)/flow96.done ]; do sleep 10; done; \
+    placed=$(R96_RESULTS)/3_place.def; test $$placed -nt $(R96_RESULTS)/1_2_yosys.v || placed=$(R96_NETLIST); \
+    $(SIGNOFF) run signoff/rds96.toml -j $(THREADS) --early $$placed --out build/signoff/ci-rds96-early
+
+CI_R96_LANE = $(call CI_STEP,rds96-synth,$(MAKE) --no-print-directory rds96-rtl rds96-synth); \
+    { $(call CI_STEP,rds96-function,$(SIGNOFF) run signoff/rds96.toml -j $(THREADS) --only $(CI_FUNCTION) \
+        --out build/signoff/ci-rds96-function); \
+      $(call CI_STEP,rds96-early,$(CI_R96_EARLY)); } & \
+    { $(call CI_STEP,rds96-flow,$(MAKE) --no-print-directory rds96-floorplan rds96-place && touch $(CI_DIR)/placed96 \
+        && $(MAKE) --no-print-directory rds96-cts rds96-grt rds96-route); touch $(CI_DIR)/flow96.done; \
+      $(call CI_STEP,rds96-flow-check,$(PYTHON) scripts/check_flow.py --flow $(R96_WORK)); \
+      $(call CI_STEP,rds96-floorplan,$(MAKE) --no-print-directory rds96-floorplan-check); \
+      $(call CI_STEP,rds96-equiv,$(MAKE) --no-print-directory rds96-equiv); } & wait
+
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
-	@{ $(CI_BASE_LANE); } & { $(CI_ECO_LANE); } & { $(CI_METAL_LANE); } & { $(CI_FLOW_LANE); } & wait
+	@{ $(CI_BASE_LANE); } & { $(CI_ECO_LANE); } & { $(CI_METAL_LANE); } & { $(CI_FLOW_LANE); } & { $(CI_R96_LANE); } & wait
 	@echo "== summary"; cat $(CI_DIR)/summary.txt; echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
 	    for step in $$(awk '$$2 == "FAIL" {print $$1}' $(CI_DIR)/summary.txt); do \
 	        echo "== $$step (last lines)"; tail -30 $(CI_DIR)/$$step.log; done; \
-	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 18 || { echo "ci: not every step reported"; exit 1; }; \
+	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 25 || { echo "ci: not every step reported"; exit 1; }; \
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
+
+# RELEASED REVISIONS
+# The base, the underflow ECO and the metal revision must rebuild byte for byte as release 1.2 made them
+# (release run R25). The test changes one byte of a copy and passes only when the compare fails on it.
+RELEASED_SUMS = runs/release-1.2-def.sha256
+.PHONY: released-check released-check-test
+released-check: final eco-final metal-final
+	sha256sum -c $(RELEASED_SUMS)
+
+released-check-test: final
+	mkdir -p $(CHECK_DIR)/released
+	sed '1s/^\(.\)/\1 /' $(FLOW_RESULTS)/6_final.def > $(CHECK_DIR)/released/6_final.def
+	sed 's#build/flow/results/asap7/rds/base/#$(CHECK_DIR)/released/#' $(RELEASED_SUMS) | head -1 > $(CHECK_DIR)/released/sums
+	! sha256sum -c $(CHECK_DIR)/released/sums
+	@echo "released check test: the changed copy fails the compare, as expected"
 
 # FLOW REPORTS
 .PHONY: flow-check flow-check-test
@@ -190,16 +222,19 @@ power-sources:
 # check of the sign-off command is run once with the feed points of such a grid, for the integration notes.
 # The ECO's grid is the base's, so both revisions take the base's feed points:
 # make ir-grid IR_GRID_CONFIG=signoff/rds_eco.toml IR_GRID_FLOW=build/flow_eco IR_GRID_DIR=build/ir_grid_eco
+# The derivative has its own grid and feed file (make rds96-ir-grid).
 IR_GRID_PITCH ?= 40
 IR_GRID_DIR ?= build/ir_grid
 IR_GRID_CONFIG ?= signoff/rds.toml
 IR_GRID_FLOW ?= $(FLOW_WORK)
+IR_GRID_POWER ?= signoff/rds_power.toml
 .PHONY: ir-grid
 ir-grid:
 	mkdir -p $(IR_GRID_DIR)
-	STAGE_DB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=$(IR_GRID_DIR)/rds_power.toml BUMP_PITCH=$(IR_GRID_PITCH) \
-	    BUMP_PAD=$(BUMP_PAD) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/power_sources.tcl > $(IR_GRID_DIR)/sources.log 2>&1
-	sed 's#"signoff/rds_power.toml"#"$(IR_GRID_DIR)/rds_power.toml"#' $(IR_GRID_CONFIG) > $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG))
+	STAGE_DB=$(IR_GRID_FLOW)/results/asap7/rds/base/2_floorplan.odb POWER_SOURCES=$(IR_GRID_DIR)/rds_power.toml \
+	    BUMP_PITCH=$(IR_GRID_PITCH) BUMP_PAD=$(BUMP_PAD) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/power_sources.tcl \
+	    > $(IR_GRID_DIR)/sources.log 2>&1
+	sed 's#"$(IR_GRID_POWER)"#"$(IR_GRID_DIR)/rds_power.toml"#' $(IR_GRID_CONFIG) > $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG))
 	grep -q '"$(IR_GRID_DIR)/rds_power.toml"' $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG))
 	$(SIGNOFF) run $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG)) --only ir -j $(THREADS) -D flow=$(IR_GRID_FLOW) \
 	    --out $(IR_GRID_DIR)/signoff

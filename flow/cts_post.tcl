@@ -7,6 +7,7 @@ detailed_placement
 # CONSTRAINTS BEHIND THE TREE
 source $flow_dir/constraints.tcl
 source $flow_dir/loop_target.tcl
+source $flow_dir/macro_hold.tcl
 estimate_parasitics -placement
 
 # CLOCK BALANCE

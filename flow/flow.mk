@@ -8,15 +8,16 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rds/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rds/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/rds/base
 FLOW_NETLIST ?= build/synth/rds.v
+FLOW_CONFIG ?= flow/config.mk
 THREADS ?= 8
 
 # Bumps of the chip over the block, whose pads feed the M9 straps in sign-off's drop analysis.
 BUMP_PITCH ?= 19.44
 BUMP_PAD ?= 16
-FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
+FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
     sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl net_groups.tcl fastroute.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl loop_target.tcl clamp_target.tcl global_place_post.tcl spares.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
-CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl sram_clocks.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl loop_target.tcl clamp_target.tcl \
+CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl macro_hold.tcl sram_clocks.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl loop_target.tcl clamp_target.tcl \
     constraints.tcl clock_report.tcl)
 GRT_SCRIPTS = $(addprefix flow/,global_route_post.tcl vt_policy.tcl report_timing.tcl)
 VIEW_SCRIPTS = $(addprefix flow/,views.tcl views_timing.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)
@@ -27,7 +28,7 @@ VIEWS_DIR ?= build/views
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
     VERILOG_FILES=$(CURDIR)/$(FLOW_NETLIST) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     CLAMP_POINTS=$(CURDIR)/$(CLAMP_POINTS) \
     -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
@@ -57,11 +58,13 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: constraints/rds.sdc
 
 # CLAMP POINTS
 # Driver pins of the debit subtractor's result bits and of the underflow condition, found by function in
-# the synthesized netlist, for the flow's clamp target.
+# the synthesized netlist, for the flow's clamp target. A netlist whose RTL already clamps (CLAMP_IN_RTL=1)
+# gets an empty list, and its clamp is timed as the loop it is.
 CLAMP_POINTS = $(FLOW_RESULTS)/clamp_points.tcl
+CLAMP_IN_RTL ?=
 
 $(CLAMP_POINTS): $(FLOW_RESULTS)/1_2_yosys.v scripts/eco_plan.py scripts/eco_netlist.py
-	$(PYTHON) scripts/eco_plan.py --netlist $< --platform-dir $(PLATFORM_DIR) --points --out $@
+	$(if $(CLAMP_IN_RTL),echo "set clamp_bits {}" > $@,$(PYTHON) scripts/eco_plan.py --netlist $< --platform-dir $(PLATFORM_DIR) --points --out $@)
 
 # FLOORPLAN
 # Outline, pins, scan swap, macros, taps and power grid, with the grid's feed points for sign-off
@@ -127,9 +130,11 @@ route: $(FLOW_RESULTS)/5_route.def
 
 REPAIR_HOLD_MARGIN ?= 5
 POST_ROUTE_SKEW_TARGET ?= 57
-REPAIR_SCRIPTS = $(addprefix flow/,post_route_repair.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl vt_policy.tcl layer_rc.tcl config.mk)
+REPAIR_SCRIPTS = $(addprefix flow/,post_route_repair.tcl macro_hold.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl vt_policy.tcl layer_rc.tcl config.mk)
 # The threshold policy's settings, from the flow's configuration.
 VT_POLICY_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk)
+# The macros' hold margin of a configuration that sets one (macro_hold.tcl).
+MACRO_HOLD_MARGIN = $(shell sed -n 's/^export MACRO_HOLD_MARGIN = //p' $(FLOW_CONFIG))
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.def
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt
@@ -143,7 +148,7 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
 	mkdir -p $(FLOW_LOGS)
 	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb REPAIR_DB=$(FLOW_RESULTS)/5_route.odb \
 	    REPAIR_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_repair_drc.rpt REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
-	    POST_ROUTE_SKEW_TARGET=$(POST_ROUTE_SKEW_TARGET) \
+	    POST_ROUTE_SKEW_TARGET=$(POST_ROUTE_SKEW_TARGET) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
 	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(VT_POLICY_VARS) \
 	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/post_route_repair.tcl > $(FLOW_LOGS)/5_4_repair.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_repair.log; exit 1; }

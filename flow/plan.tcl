@@ -184,22 +184,32 @@ proc plan::bands {} {
         error "plan: [llength $staging] staging macros found, [expr {2 * $staging_pairs}] expected"
     }
 
-    # STAGING PAIRS PER ROW
-    # The north row starts with the address RAM and the sub-command table. The staging pairs are
-    # shared out so that the narrower of the two rows' channels is as wide as it can be.
+    # STAGING MACROS PER ROW
+    # The north row starts with the address RAM and the sub-command table. Staging macros are shared out
+    # one at a time, so that the narrower of the two rows' channels is as wide as it can be. A row of n
+    # macros has ceil(n / 2) channels, a lone last macro facing west across one of its own.
     set head [concat [list [list [lindex $address 0 0] $pa_width]] [lmap name $subcmd {list $name $rf_width}]]
     set head_channels [expr {([llength $head] + 1) / 2}]
+    set staging_count [expr {2 * $staging_pairs}]
     set best -1
-    for {set north 0} {$north <= $staging_pairs} {incr north} {
-        set south [expr {$staging_pairs - $north}]
-        set north_channel [expr {($width - [row_width $head] - 2 * $north * $rf_width
-            - ($head_channels + $north) * $back_gap) / ($head_channels + $north)}]
-        set south_channel [expr {($width - 2 * ($south + 1) * $rf_width - ($south + 1) * $back_gap) / ($south + 1)}]
+    set best_wider -1
+    for {set north 0} {$north <= $staging_count} {incr north} {
+        set north_count [expr {[llength $head] + $north}]
+        set south_count [expr {$staging_count - $north + [llength $counters]}]
+        set north_ways [expr {($north_count + 1) / 2}]
+        set south_ways [expr {($south_count + 1) / 2}]
+        set north_channel [expr {($width - [row_width $head] - $north * $rf_width
+            - $north_ways * $back_gap) / $north_ways}]
+        set south_channel [expr {($width - $south_count * $rf_width - $south_ways * $back_gap) / $south_ways}]
+        # Splits whose narrower channels tie within rounding go by the wider one.
         set channel [expr {min($north_channel, $south_channel)}]
-        if {$channel > $best} {
+        set wider [expr {max($north_channel, $south_channel)}]
+        if {$channel > $best + 1e-6 || (abs($channel - $best) <= 1e-6 && $wider > $best_wider)} {
             set best $channel
-            set north_pairs $north
+            set best_wider $wider
+            set north_staging $north
             set channels [list $north_channel $south_channel]
+            set ways [list $north_ways $south_ways]
         }
     }
     if {$best < $least_channel} {
@@ -211,9 +221,8 @@ proc plan::bands {} {
 
     # LANES
     # Staging slots are dealt out west to east over both rows, eight to a lane, banks in order.
-    set south_pairs [expr {$staging_pairs - $north_pairs}]
-    set north_items [concat $head [lrepeat [expr {2 * $north_pairs}] [list staging $rf_width]]]
-    set south_items [concat [lrepeat [expr {2 * $south_pairs}] [list staging $rf_width]] \
+    set north_items [concat $head [lrepeat $north_staging [list staging $rf_width]]]
+    set south_items [concat [lrepeat [expr {$staging_count - $north_staging}] [list staging $rf_width]] \
         [lmap entry $counters {list [lindex $entry 0] $rf_width}]]
     lassign [lay_row $north_items $x0 $north_channel] north_slots north_gaps north_end
     lassign [lay_row $south_items $x0 $south_channel] south_slots south_gaps south_end
@@ -274,11 +283,12 @@ proc plan::bands {} {
     odb::dbStringProperty_create $block floorplan_bands $plan
 
     set report [open $::env(REPORTS_DIR)/2_bands.txt w]
-    puts $report [format "%-8s %6s %13s %11s %9s" row pairs "channel (um)" "width (um)" "free (um)"]
-    puts $report [format "%-8s %6d %13.2f %11.2f %9.2f" north [expr {$head_channels + $north_pairs}] $north_channel \
+    puts $report [format "%-8s %6s %13s %11s %9s" row channels "channel (um)" "width (um)" "free (um)"]
+    puts $report [format "%-8s %6d %13.2f %11.2f %9.2f" north [lindex $ways 0] $north_channel \
         [expr {$north_end - $x0}] [expr {$x0 + $width - $north_end}]]
-    puts $report [format "%-8s %6d %13.2f %11.2f %9.2f" south [expr {$south_pairs + 1}] $south_channel \
+    puts $report [format "%-8s %6d %13.2f %11.2f %9.2f" south [lindex $ways 1] $south_channel \
         [expr {$south_end - $x0}] [expr {$x0 + $width - $south_end}]]
+    puts $report "staging macros in the north row: $north_staging of $staging_count"
     lassign [dict get $plan middle] middle_bottom middle_top
     puts $report [format "middle %.2f to %.2f um, %.2f um high (%.2f beside the address RAM)" \
         $middle_bottom $north_y [expr {$north_y - $middle_bottom}] [expr {$middle_top - $middle_bottom}]]

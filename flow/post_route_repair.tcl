@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(RDS_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $flow_dir/macro_hold.tcl
 source $flow_dir/layer_rc.tcl
 
 proc repair_extract {name} {

@@ -1,7 +1,9 @@
 # SPARE GATES
 # Spares go beside the two units that the planned ECO changes, the connection state and the register
-# block, with their inputs on a tie cell of each cluster. There is no spare flop, since a dont_touch
-# flop stops the tree builder and a new flop must join a clock leaf and a scan chain anyway.
+# block, with their inputs on a tie cell of each cluster. SPARE_GRID (columns and rows) adds clusters
+# spread over the middle band, and SPARE_FLOPS gives each cluster that many flops, whose clock pins join
+# the core clock before the tree is built and whose D inputs are tied low. The flops are not dont_touch,
+# since a dont_touch flop stops the tree builder.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,15 +55,11 @@ proc spare_locations {pattern} {
         [spare_median $xs] $y]
 }
 
-set added 0
-set seen {}
-foreach cluster $spare_clusters {
-    lassign $cluster pattern name
-    lassign [spare_locations $pattern] x_a x_b x_mid y
-    dict incr seen $pattern
-    set index [dict get $seen $pattern]
-    set count [llength [lsearch -all -index 0 $spare_clusters $pattern]]
-    set x [expr {$count == 1 ? $x_mid : ($index == 1 ? $x_a : $x_b)}]
+# One cluster: a tie cell, the gates and any flops, stacked from (x, y) in dbu.
+proc spare_cluster {name x y spare_masters tie_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
 
     set tie_net [odb::dbNet_create $block ${name}_tie_lo]
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
@@ -78,6 +76,7 @@ foreach cluster $spare_clusters {
     $tie setDoNotTouch 1
 
     set step 0
+    set contents {}
     dict for {master_name number} $spare_masters {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
@@ -95,11 +94,157 @@ foreach cluster $spare_clusters {
             $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
             $inst setPlacementStatus PLACED
             $inst setDoNotTouch 1
-            incr added
         }
+        lappend contents "$number $master_name"
+    }
+
+    # Spare flops are scan flops on the core clock net, so the tree builder takes them as sinks. Their
+    # scan inputs are joined into the chains below.
+    set flops [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : 0}]
+    if {$flops} {
+        set flop_master [$db findMaster $::env(SPARE_FLOP_MASTER)]
+        set clock [[$block findBTerm core_clk] getNet]
+        set scan_enable [[$block findBTerm scan_en] getNet]
+        for {set copy 0} {$copy < $flops} {incr copy} {
+            set inst [odb::dbInst_create $block $flop_master ${name}_flop_$copy]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} {
+                    $iterm connect $clock
+                } elseif {$pin eq "SE"} {
+                    $iterm connect $scan_enable
+                } elseif {$pin ne "SI" && [$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+            $inst setLocation [expr {$x + $copy * 2 * $dbu}] [expr {$y - round(0.27 * $dbu)}]
+            $inst setPlacementStatus PLACED
+        }
+        lappend contents "$flops [$flop_master getName]"
     }
     $tie_net setDoNotTouch 1
+    return [list $step $contents]
+}
+
+set added 0
+set seen {}
+set cluster_report {}
+foreach cluster $spare_clusters {
+    lassign $cluster pattern name
+    lassign [spare_locations $pattern] x_a x_b x_mid y
+    dict incr seen $pattern
+    set index [dict get $seen $pattern]
+    set count [llength [lsearch -all -index 0 $spare_clusters $pattern]]
+    set x [expr {$count == 1 ? $x_mid : ($index == 1 ? $x_a : $x_b)}]
+    lassign [spare_cluster $name $x $y $spare_masters $tie_master] step contents
+    incr added $step
+    lappend cluster_report [list $name $x $y $contents]
     puts [format "spares: %s at (%.2f, %.2f) um, %d gates beside %s" $name [expr {double($x) / $dbu}] \
         [expr {double($y) / $dbu}] $step $pattern]
 }
-puts "spares: $added gates in [llength $spare_clusters] clusters"
+
+# GRID CLUSTERS
+# Spread evenly over the middle band between the macro rows, one in the middle of each cell of the grid.
+if {[info exists ::env(SPARE_GRID)] && [llength $::env(SPARE_GRID)] == 2} {
+    lassign $::env(SPARE_GRID) columns rows
+    set plan [[odb::dbStringProperty_find $block floorplan_bands] getValue]
+    lassign [dict get $plan core] core_x core_y core_width core_height
+    lassign [dict get $plan middle] middle_bottom middle_top
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set name spare_grid_${column}_${row}
+            set x [expr {round(($core_x + ($column + 0.5) * $core_width / $columns) * $dbu)}]
+            set y [expr {round(($middle_bottom + ($row + 0.5) * ($middle_top - $middle_bottom) / $rows) * $dbu)}]
+            lassign [spare_cluster $name $x $y $spare_masters $tie_master] step contents
+            incr added $step
+            lappend cluster_report [list $name $x $y $contents]
+            puts [format "spares: %s at (%.2f, %.2f) um, %d gates" $name [expr {double($x) / $dbu}] \
+                [expr {double($y) / $dbu}] $step]
+        }
+    }
+}
+puts "spares: $added gates in [llength $cluster_report] clusters"
+
+# SPARE FLOPS INTO THE CHAINS
+# Each spare flop follows the nearest flop of a core chain (0 to 14) in its chain, so that a metal change
+# that uses it finds it scanned already. The stitch's chain report is written again to match.
+if {[info exists ::env(SPARE_FLOPS)] && $::env(SPARE_FLOPS) > 0} {
+    set chain_file $::env(REPORTS_DIR)/3_scan_chains.txt
+    set handle [open $chain_file]
+    gets $handle header
+    set chains {}
+    while {[gets $handle line] >= 0} {
+        lassign [split $line "\t"] chain position name
+        dict lappend chains $chain $name
+    }
+    close $handle
+
+    set spare_flops [lmap inst [$block getInsts] {
+        expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}
+    }]
+    foreach flop $spare_flops {
+        lassign [$flop getLocation] x y
+        set best ""
+        dict for {chain names} $chains {
+            if {$chain >= 15} continue
+            set index 0
+            foreach name $names {
+                # A synchronizer's first stage keeps its second stage right behind it.
+                if {[string match *_sync.stage1* $name]} {
+                    incr index
+                    continue
+                }
+                lassign [[$block findInst $name] getLocation] member_x member_y
+                set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $chain $index]
+                }
+                incr index
+            }
+        }
+        lassign $best distance chain index
+        set names [dict get $chains $chain]
+        # The spare takes over the link into the next flop's scan input, or into the scan output at the
+        # chain's end. Placement may have buffered the link, so it is cut at that end.
+        if {$index + 1 < [llength $names]} {
+            set next [[$block findInst [lindex $names [expr {$index + 1}]]] findITerm SI]
+        } else {
+            set next [$block findBTerm "scan_out\[$chain\]"]
+        }
+        set link [$next getNet]
+        if {$link eq "NULL"} {
+            error "spares: the link after [lindex $names $index] in chain $chain has no net"
+        }
+        set out [odb::dbNet_create $block "scan_[$flop getName]_QN"]
+        [$flop findITerm QN] connect $out
+        [$flop findITerm SI] connect $link
+        $next connect $out
+        dict set chains $chain [linsert $names [expr {$index + 1}] [$flop getName]]
+    }
+
+    set handle [open $chain_file w]
+    puts $handle $header
+    dict for {chain names} $chains {
+        set position 0
+        foreach name $names {
+            puts $handle "$chain\t$position\t$name"
+            incr position
+        }
+    }
+    close $handle
+    puts "spares: [llength $spare_flops] spare flops joined into the core chains"
+}
+
+# CLUSTER REPORT
+# Written where the flow keeps its reports, with each cluster's first place; detailed placement may
+# move the cells a little, and the final layout's places are read from its DEF.
+if {[info exists ::env(SPARE_FLOPS)]} {
+    set report [open $::env(REPORTS_DIR)/3_spares.txt w]
+    puts $report [format "%-18s %9s %9s  %s" cluster "x (um)" "y (um)" contents]
+    foreach entry $cluster_report {
+        lassign $entry name x y contents
+        puts $report [format "%-18s %9.2f %9.2f  %s" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [join $contents ", "]]
+    }
+    close $report
+}

@@ -53,6 +53,16 @@ def read_config(path, known):
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
     for line in text.splitlines():
+        # A configuration that includes another names it relative to its own folder.
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            inner_path = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(path)), included.group(1)))
+            inner_dir = os.path.dirname(inner_path)
+            inner = read_config(inner_path, {**known, "FLOW_DIR": inner_dir, "PROJECT_DIR": os.path.dirname(inner_dir)})
+            values.update({name: value for name, value in inner.items() if name not in known})
+            continue
+        if re.match(r"\s*-?include\s", line):
+            raise CheckError(f"{path}: include not understood: {line.strip()}")
         match = re.match(r"\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)$", line)
         if not match:
             continue

@@ -1,0 +1,17 @@
+# The derivative's layout takes the base's settings and hooks, with the changes below.
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# FLOORPLAN
+# Fixed at the derivative's first floorplan that placed legally, with its RTL.
+export OUTLINE_UM = 246.240 164.160
+
+# PLACEMENT
+# Spare clusters over the middle band besides those at the connection state and the register block, each
+# with two clocked flops.
+export SPARE_GRID = 4 3
+export SPARE_FLOPS = 2
+export SPARE_FLOP_MASTER = SDFHx1_ASAP7_75t_L
+
+# CLOCK TREE AND ROUTE
+# Hold repair works to 10 ps more at the SRAM clock pins, so that sign-off keeps 5 ps at FF there.
+export MACRO_HOLD_MARGIN = 10
