@@ -142,7 +142,7 @@
        core_reset(16);
        wait_ahb(16);
        if (vif.ahb_irq !== 1'b0)
-@@ -2331,38 +2342,60 @@
+@@ -2385,38 +2396,60 @@
        return core_ps / high;
      endfunction
  
@@ -211,7 +211,7 @@
        string name;
        name = flag_before ? "flag set" : "flag clear";
        changes = 0;
-@@ -2374,8 +2407,13 @@
+@@ -2428,8 +2461,13 @@
            reg_write(REG_UNDERFLOW_INFO, 32'h8000_0000);
          info_expect(flag_before, old_conn, $sformatf("before the clear at offset %0d", offset));
  
@@ -226,7 +226,7 @@
          if (info === {1'b1, 24'b0, 7'(new_conn)})
            ahead = 1'b0;
          else if (info === {1'b0, 24'b0, 7'(flag_before ? old_conn : new_conn)})
-@@ -2393,6 +2431,8 @@
+@@ -2447,6 +2485,8 @@
          // The bench cannot know which came first, so its reference takes what was read.
          underflow_flag = info[31];
          underflow_conn = info[6:0];
@@ -235,7 +235,7 @@
        end
        if (changes != 1 || previous)
          fail($sformatf("%s: the outcome changes %0d times over offsets %0d to %0d and ends with the underflow %s the clear",
-@@ -2408,6 +2448,7 @@
+@@ -2462,6 +2502,7 @@
        Command behind;
        int conns [3];
        int queues [3];
@@ -243,7 +243,7 @@
        fresh("underflow");
        target_auto = 1'b0;
        conns = '{42, 21, num_conn - 1};
-@@ -2478,7 +2519,7 @@
+@@ -2532,7 +2573,7 @@
  
        // FLAG AND CONNECTION
        // Later underflows leave the first connection, a write of 0 to bit 31 keeps the flag, and so does an AHB
@@ -252,7 +252,7 @@
        $display("rds_tb: underflow: flag and connection");
        underflow_on(conns[1], queues[1]);
        info_expect(1'b1, conns[1], "after an underflow");
-@@ -2496,10 +2537,9 @@
+@@ -2550,10 +2591,9 @@
        reg_write(REG_IRQ_ENABLE, 32'h1);
        reg_write(REG_UNDERFLOW_INFO, 32'h8000_0000);
        info_expect(1'b0, conns[1], "after a write of 1 to bit 31");
@@ -266,7 +266,7 @@
        reg_write(REG_UNDERFLOW_INFO, 32'h8000_0000);
        info_expect(1'b0, conns[1], "after a second clear");
        underflow_on(conns[2], queues[2]);
-@@ -2534,8 +2574,8 @@
+@@ -2588,8 +2628,8 @@
        // CLEAR AND UNDERFLOW IN ONE CYCLE
        $display("rds_tb: underflow: clear and underflow in one cycle");
        pol_ahb_noise = 0;
@@ -277,7 +277,7 @@
        pol_ahb_noise = 10;
        check_registers("clear and underflow in one cycle");
  
-@@ -2548,6 +2588,472 @@
+@@ -2602,6 +2642,472 @@
        check_registers("underflow end");
      endtask
  
@@ -750,7 +750,7 @@
      // DISPATCH
      function automatic real test_watchdog_ns(string name);
        case (name)
-@@ -2559,6 +3065,7 @@
+@@ -2613,6 +3119,7 @@
          "connections": return 150000.0;
          "directed": return 200000.0;
          "underflow": return 30000.0;
@@ -758,7 +758,7 @@
          default: return 40000.0;
        endcase
      endfunction
-@@ -2587,6 +3094,7 @@
+@@ -2642,6 +3149,7 @@
          "ahb_reset_ready": test_ahb_reset_ready();
          "connections": test_connections();
          "underflow": test_underflow();

@@ -129,7 +129,7 @@
        check_registers("after core reset");
        tag_fill_check();
        check_registers("errors end");
-@@ -2237,6 +2275,279 @@
+@@ -2291,6 +2329,279 @@
        check_registers("connections end");
      endtask
  
@@ -409,7 +409,7 @@
      // DISPATCH
      function automatic real test_watchdog_ns(string name);
        case (name)
-@@ -2247,6 +2558,7 @@
+@@ -2301,6 +2612,7 @@
          "errors": return 120000.0;
          "connections": return 150000.0;
          "directed": return 200000.0;
@@ -417,7 +417,7 @@
          default: return 40000.0;
        endcase
      endfunction
-@@ -2274,6 +2586,7 @@
+@@ -2329,6 +2641,7 @@
          "ahb_reset_exit": test_ahb_reset_exit();
          "ahb_reset_ready": test_ahb_reset_ready();
          "connections": test_connections();

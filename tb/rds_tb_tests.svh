@@ -2095,6 +2095,60 @@
       end
     endtask
 
+    // DEBIT AND CREDIT ON EVERY ROW
+    // Each connection in turn takes a train of two- and three-beat PDUs on one segment while the issue
+    // credits it with seven more, so that a debit and a credit of the same row meet in one cycle on every
+    // connection. The count must then take the connection's window exactly.
+    task automatic test_debit_credit();
+      Command cmd;
+      Command more;
+      Segment seg;
+      Pdu first;
+      int offset;
+      int datal;
+      fresh("debit_credit");
+      for (int c = 0; c < num_conn; c++) begin
+        target_auto = 1'b0;
+        conn_config(c, 1048576, 1'b1);
+        queue_config(0, c, -1, -1, -1, 0);
+        cmd = new_cmd(0, 512, c);
+        wait_accepted(100);
+        wait_segment(cmd, 0, seg);
+
+        // headers two cycles apart, with every fourth PDU three beats long
+        offset = 0;
+        first = null;
+        for (int k = 0; offset < 480; k++) begin
+          datal = (k % 4 == 3) ? 48 : 16;
+          if (datal > 480 - offset)
+            datal = 480 - offset;
+          if (first == null)
+            first = send_pdu(seg, offset, datal, FAULT_NONE, 1'b0, 0, 0);
+          else
+            void'(send_pdu(seg, offset, datal, FAULT_NONE, 1'b0, 0, 0));
+          offset += datal;
+        end
+        while (first.arrival == 0)
+          @(core_ticked);
+        more = new_cmd(0, 7 * 512, c + 1);
+        wait_pdus_sent(400);
+        void'(send_pdu(seg, 480, 32, FAULT_NONE, 1'b0, 0, 0));
+        wait_accepted(100);
+        for (int i = 1; i < 8; i++) begin
+          Segment other;
+          wait_segment(more, 512 * (i - 1), other);
+          send_rest(other, 512);
+        end
+        drain(4000, "debit and credit");
+
+        // a lost or doubled credit shows as an underflow or as a window taken short
+        target_auto = 1'b1;
+        window_free(c, 0, $sformatf("debit and credit on connection %0d", c));
+        if (c % 16 == 15)
+          check_registers($sformatf("debit and credit to %0d", c));
+      end
+    endtask
+
     // CONNECTION SWEEP
     // Every connection is read through each issue read port. Then each in turn fills its window exactly
     // while the data are held, takes a stream of small PDUs whose debits meet its credits, and loses its
@@ -2259,6 +2313,7 @@
         "resets": test_resets();
         "errors": test_errors();
         "top_rows": test_top_rows();
+        "debit_credit": test_debit_credit();
         "dr2": test_dr2();
         "dr3": test_dr3();
         "dr6": test_dr6();
@@ -2286,7 +2341,7 @@
       if (name == "directed")
         names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "empty_group",
                  "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "ahb_reset_ready", "connections",
-                 "test_mode", "top_rows"};
+                 "test_mode", "top_rows", "debit_credit"};
       else begin
         int first;
         first = 0;
