@@ -131,8 +131,8 @@ route: $(FLOW_RESULTS)/5_route.def
 REPAIR_HOLD_MARGIN ?= 5
 POST_ROUTE_SKEW_TARGET ?= 57
 REPAIR_SCRIPTS = $(addprefix flow/,post_route_repair.tcl macro_hold.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl vt_policy.tcl layer_rc.tcl config.mk)
-# The threshold policy's settings, from the flow's configuration.
-VT_POLICY_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk)
+# The threshold policy's settings, from the flow's configuration; a derivative's own lines come last and win.
+VT_POLICY_VARS = $(shell sed -n 's/^export \(SLVT_INSTANCES\|VT_PROMOTE_SLACK\) = \(.*\)$$/\1="\2"/p' flow/config.mk $(FLOW_CONFIG))
 # The macros' hold margin of a configuration that sets one (macro_hold.tcl).
 MACRO_HOLD_MARGIN = $(shell sed -n 's/^export MACRO_HOLD_MARGIN = //p' $(FLOW_CONFIG))
 

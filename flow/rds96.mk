@@ -9,7 +9,8 @@ R96_WORK ?= build/flow96
 R96_RESULTS = $(R96_WORK)/results/asap7/rds/base
 R96_REPORTS = $(R96_WORK)/reports/asap7/rds/base
 R96_CONFIG = flow/rds96/config.mk
-R96_RTL_FILES = $(patsubst rtl/%,$(R96_DIR)/rtl/%,$(RTL_FILES))
+R96_SOURCES := $(sort $(wildcard rtl/*.sv))
+R96_RTL_FILES = $(patsubst rtl/%,$(R96_DIR)/rtl/%,$(R96_SOURCES))
 R96_NETLIST = $(R96_DIR)/synth/rds.v
 R96_CHECK_DIR ?= build/checks96
 
@@ -18,18 +19,22 @@ R96_CHECK_DIR ?= build/checks96
 # RTL AND TESTBENCH
 rds96-rtl: $(R96_DIR)/design.json
 
-$(R96_DIR)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(METAL_RTL_PATCH) \
+$(R96_DIR)/design.json: $(R96_SOURCES) $(wildcard tb/*) design.json $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(METAL_RTL_PATCH) \
     $(METAL_TB_PATCH)
-	rm -rf $(R96_DIR)/rtl $(R96_DIR)/tb
-	mkdir -p $(R96_DIR)
-	cp -r rtl $(R96_DIR)/rtl
-	cp -r tb $(R96_DIR)/tb
-	patch -d $(R96_DIR) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
-	patch -d $(R96_DIR) -p1 --no-backup-if-mismatch < $(ECO_TB_PATCH)
-	patch -d $(R96_DIR) -p1 --no-backup-if-mismatch < $(METAL_RTL_PATCH)
-	patch -d $(R96_DIR) -p1 --no-backup-if-mismatch < $(METAL_TB_PATCH)
-	sed -i 's/^\( *parameter int NUM_CONN = \)80$$/\196/' $(R96_DIR)/rtl/rds.sv
-	grep -q "^ *parameter int NUM_CONN = 96$$" $(R96_DIR)/rtl/rds.sv
+	rm -rf $(R96_DIR)/new
+	mkdir -p $(R96_DIR)/new
+	cp -r rtl $(R96_DIR)/new/rtl
+	cp -r tb $(R96_DIR)/new/tb
+	patch -d $(R96_DIR)/new -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	patch -d $(R96_DIR)/new -p1 --no-backup-if-mismatch < $(ECO_TB_PATCH)
+	patch -d $(R96_DIR)/new -p1 --no-backup-if-mismatch < $(METAL_RTL_PATCH)
+	patch -d $(R96_DIR)/new -p1 --no-backup-if-mismatch < $(METAL_TB_PATCH)
+	sed -i 's/^\( *parameter int NUM_CONN = \)80$$/\196/' $(R96_DIR)/new/rtl/rds.sv
+	grep -q "^ *parameter int NUM_CONN = 96$$" $(R96_DIR)/new/rtl/rds.sv
+	@# Files whose content is unchanged keep their dates, so synthesis and layout do not run again for them.
+	rsync -rc --delete $(R96_DIR)/new/rtl/ $(R96_DIR)/rtl/
+	rsync -rc --delete $(R96_DIR)/new/tb/ $(R96_DIR)/tb/
+	rm -rf $(R96_DIR)/new
 	sed -e 's#"rtl/#"$(R96_DIR)/rtl/#' -e 's#"tb/#"$(R96_DIR)/tb/#' -e 's#"tb"#"$(R96_DIR)/tb"#' \
 	    -e 's#^\( *\)"+test=directed +seed=10"$$#&,\n\1"+test=underflow +seed=11",\n\1"+test=clear +seed=12"#' \
 	    design.json > $@
@@ -39,8 +44,12 @@ $(R96_DIR)/design.json: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO_RTL_PATC
 # As the base's, with the derivative's RTL.
 rds96-synth: $(R96_NETLIST)
 
+# The RTL copies keep their dates while their content stays, so a testbench change does not start
+# synthesis and layout again.
+$(R96_RTL_FILES): $(R96_DIR)/design.json ;
+
 ifneq ($(SYNTH_NETLIST),$(R96_NETLIST))
-$(R96_NETLIST): $(R96_DIR)/design.json tools/synth.tcl $(SYNTH_SDC)
+$(R96_NETLIST): $(R96_RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
 	$(MAKE) --no-print-directory synth RTL_FILES="$(R96_RTL_FILES)" SYNTH_DIR=$(R96_DIR)/synth SYNTH_NETLIST=$@
 endif
 

@@ -144,8 +144,9 @@ def check_outline(report, design, library, netlist, core):
           f"{100 * (placed + macro_area) / core_area:.2f}% with the macros")
 
 
-def check_macros(report, design, library, core, halo):
+def check_macros(report, design, library, core, halo, expected=None):
     dbu = design.dbu
+    expected = expected or MACROS
     macros = []
     counts = {}
     for instance in design.instances.values():
@@ -153,9 +154,9 @@ def check_macros(report, design, library, core, halo):
         if master.is_block:
             macros.append((instance, master))
             counts[master.name] = counts.get(master.name, 0) + 1
-    wanted = ", ".join(f"{count} {name}" for name, count in MACROS.items())
+    wanted = ", ".join(f"{count} {name}" for name, count in expected.items())
     found = ", ".join(f"{count} {name}" for name, count in sorted(counts.items())) or "none"
-    report.line("macros", f"{found} (specification: {wanted})", counts == MACROS)
+    report.line("macros", f"{found} (specification: {wanted})", counts == expected)
 
     unplaced = [i.name for i, _ in macros if i.status not in ("PLACED", "FIXED", "COVER")]
     report.line("macros", f"{len(macros) - len(unplaced)} of {len(macros)} placed"
@@ -523,7 +524,16 @@ def run(args):
     report = Report()
     core = core_box(design, library)
     check_outline(report, design, library, netlist, core)
-    check_macros(report, design, library, core, halo)
+    # A configuration may name its own macro counts (MACRO_COUNTS, master:count pairs).
+    expected = None
+    if config.get("MACRO_COUNTS"):
+        expected = {}
+        for pair in config["MACRO_COUNTS"].split():
+            name, _, count = pair.partition(":")
+            if not count.isdigit():
+                raise CheckError(f"{args.config}: MACRO_COUNTS entry {pair} is not master:count")
+            expected[name] = int(count)
+    check_macros(report, design, library, core, halo, expected)
     check_pins(report, design, library, config)
     check_scan(report, design, library)
     return report

@@ -4,6 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 # FLOORPLAN
 # Fixed at the derivative's first floorplan that placed legally, with its RTL.
 export OUTLINE_UM = 246.240 164.160
+# 32 staging, 6 sub-command and 2 counter register files, and the address RAM, for the floorplan check.
+export MACRO_COUNTS = fakeregfile_128x64:40 fakeram_256x64:1
 
 # PLACEMENT
 # Spare clusters over the middle band besides those at the connection state and the register block, each
@@ -15,3 +17,8 @@ export SPARE_FLOP_MASTER = SDFHx1_ASAP7_75t_L
 # CLOCK TREE AND ROUTE
 # Hold repair works to 10 ps more at the SRAM clock pins, so that sign-off keeps 5 ps at FF there.
 export MACRO_HOLD_MARGIN = 10
+
+# THRESHOLD VOLTAGES
+# The drain joins the SLVT units. hw_ready enables the clock gate of the drain's output stage, which sits
+# high in the tree, so its path from the port meets a clock about 136 ps early (run R28).
+export SLVT_INSTANCES = u_conn_state.* u_pdu_ingress.u_crc32c_header.* u_pdu_ingress.u_crc32c_data.* u_aligner.* u_lookup.* u_drain.*
