@@ -345,7 +345,9 @@ A debit larger than the connection's outstanding bytes is a window underflow, an
 always is one. An underflow can only follow a range failure, because a placed PDU never exceeds its segment. In
 every revision of the block it sets ``FATAL`` bit 0, and ``ahb_irq`` rises if enabled. In the base and the
 underflow ECO, ``FATAL`` is cleared only by a core reset. The metal revision is the underflow ECO in which
-software can also clear ``FATAL`` bit 0 and ``ERR_INFO`` bit 31.
+software can also clear ``FATAL`` bit 0 and ``ERR_INFO`` bit 31. The 96-connection derivative has the metal
+revision's error handling at 96 connections (``PARAM`` reads 96), and everything said of the metal revision below
+holds for it.
 
 The revisions differ as follows:
 
@@ -356,28 +358,39 @@ The revisions differ as follows:
      - Base revision
      - Underflow ECO
      - Metal revision
+     - 96-connection derivative
+   * - connections (``NUM_CONN``)
+     - 80
+     - 80
+     - 80
+     - 96
    * - outstanding bytes after the underflowing debit
      - the difference modulo 2^24
+     - zero
      - zero
      - zero
    * - ``UNDERFLOW_INFO``
      - reads zero, and writes are ignored
      - flag and connection of the first underflow, as below
      - as in the underflow ECO
+     - as in the underflow ECO
    * - ``FATAL`` bit 0, ``STATUS`` bit 1 and ``ahb_irq``
      - set by an underflow, cleared only by a core reset
      - set by an underflow, cleared only by a core reset
      - ``FATAL`` bit 0 follows ``UNDERFLOW_INFO`` bit 31, and ``STATUS`` bit 1 and ``ahb_irq`` follow it
+     - as in the metal revision
    * - ``ERR_INFO`` bit 31
      - set by a drop, cleared only by a core reset
      - set by a drop, cleared only by a core reset
      - also cleared by a write with bit 31 set
+     - as in the metal revision
    * - after an underflow
      - fatal. The block goes on running, but the connection's window count is no longer trusted and software must
        reset the core
      - the block goes on running, and the connection can be enabled again once its abort has ended, without a
        core reset. ``ahb_irq`` stays high until a core reset
      - as in the underflow ECO, and clearing ``UNDERFLOW_INFO`` bit 31 also lowers ``ahb_irq``
+     - as in the metal revision
 
 The range failure that causes an underflow also aborts the connection. From then on the connection's headers are
 dropped as lookup failures and the issue does not pick it, and the abort sets the count to zero once any issue
@@ -565,7 +578,7 @@ cycles.
      - RW
      - core
      - write: [6:0] connection to abort. Read: [6:0] connection of the last request, [31] abort running or
-       waiting
+       waiting. A write of a connection at or above ``NUM_CONN`` starts no abort
    * - 0x01C
      - ``ERR_INFO``
      - RO in the base and the underflow ECO, RW in the metal revision

@@ -1239,6 +1239,139 @@ the synthesis of the patched RTL (``make metal-equiv``). The level's sign-off co
 order, outline, clock tree, base layers and the M8 and M9 supply layers of the underflow ECO's final layout, with
 no exception.
 
+96-connection derivative
+------------------------
+
+The released block serves 80 connections. A port that serves 96 needs the size that the first plan had, so the
+derivative (level ``rds96``) sets ``NUM_CONN`` to 96 on an outline of its own. Ports and registers are those of the
+released block, and ``PARAM`` reads 96 connections. Because it is a new tape-out, it carries the metal revision's
+error handling from its first synthesis: the count saturates at zero, ``UNDERFLOW_INFO`` reports the first
+offending connection, and both clears of the metal revision are in its RTL.
+
+Its RTL is built by make (``make rds96-rtl``) from ``rtl/`` with the underflow patches and the metal patches of
+``eco/`` applied and the top's ``NUM_CONN`` default set to 96. There is no other copy of the sources. The
+testbench is built in the same way and runs every run of the metal revision.
+
+Size
+~~~~
+
+.. list-table:: Synthesis at 96 connections
+   :header-rows: 1
+
+   * - RTL
+     - Synthesized cells
+     - Registers
+   * - plan's RTL at 96 (run R02)
+     - 80,992
+     - 16,910
+   * - metal revision at 80 (release 1.2)
+     - 74,639
+     - 16,532
+   * - derivative at 96, first synthesis (run R26)
+     - 80,425
+     - 17,573
+
+The count is recorded, not tuned. The 16 added rows account for 16 x 57 = 912 of the 1,041 added registers, and
+the sixth sub-command macro's wrapper and the wider one-hot selects for most of the rest.
+
+Outline
+~~~~~~~
+
+The outline follows the base's rule (Floorplan): a 1.5 to 1 die, the core 2.16 um inside it, 62% of cells and
+macros over the core, and the die height rounded up to 1.08 um. The macro area is 40 x 280.9 + 702.2 =
+11,938.1 um2. The floorplan's netlist, after the scan flops are swapped in, has 11,913.1 um2 of cells. The core
+then needs 23,851.2 / 0.62 = 38,469.7 um2, which gives h = 163.75 um, rounded to 164.16 um.
+
+**The die is 246.24 x 164.16 um and the core 241.92 x 159.84 um (592 rows), at 61.7% starting utilization.**
+The outline was fixed at the derivative's first floorplan that placed legally (run R26) and is set in the
+derivative's flow configuration (``OUTLINE_UM``). The derivative's RTL was frozen with it.
+
+Macro rows
+~~~~~~~~~~
+
+The derivative keeps the band plan of the base, and the plan script lays out the 41 macros from the netlist. The
+north row starts with the address RAM and the six sub-command macros, so the lookup's seven macro reads stay
+above the lookup at the north-west. Seven head macros make an odd count, so the sixth sub-command macro faces the
+first staging macro across a shared channel.
+
+Staging macros are shared out between the rows one at a time instead of in pairs, so that the narrower of the two
+rows' channels is as wide as it can be. With k staging macros in the north row, the north row has
+ceil((7 + k) / 2) channels and the south row ceil((34 - k) / 2):
+
+.. list-table:: Channels of the derivative's rows (core 241.92 um wide)
+   :header-rows: 1
+
+   * - North staging macros
+     - North channel (um)
+     - South channel (um)
+   * - 12
+     - 7.40
+     - 5.20
+   * - 13
+     - 6.56
+     - 5.96
+   * - 14
+     - 5.20
+     - 7.40
+
+k = 13 gives channels of 6.53 and 5.94 um on the site grid, against 5.20 um for either split in whole pairs
+(*Bordeaux-RDS design review*, RV-1). Splits whose narrower channels tie go by the wider one. For the base the
+same rule keeps 7 pairs (k = 14), since an odd split there narrows one row to 4.76 or 5.52 um, and the base's
+layout is unchanged. The south row
+then ends with a staging macro and the count RAM as a pair and the expected-count RAM facing west alone at the
+south-east corner, beside the drain.
+
+The connection state's 96 rows lie in the middle band between the lookup at the west, whose debit enters them,
+and the issue under the ``sub_*`` pins at the north, whose four read ports and credit read them. The middle band
+is 91.66 um high (83.02 um beside the address RAM), 4.3 um more than the base's.
+
+Window loops
+~~~~~~~~~~~~
+
+The loop that closes in one cycle is the count register, the shared prefix adder, the fan-out to the rows and
+the row select (Window loops). At 96 rows the fan-out drives 96 row selects instead of 80, and the array grows
+from about 55 by 55 um to about 60 by 60 um, which the estimate table was drawn for. In the derivative the clamp
+is part of the debit loop from the first synthesis, and the loop must keep 70 ps at SS, placed and routed, as in
+the base. The flow's loop target covers it, and the clamp target of the base, which makes room for an ECO's
+clamp, is left out (``CLAMP_IN_RTL``).
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's (Power grid), laid over the derivative's outline by the same script, with the end straps at
+every channel row between two macros. The 41 macros draw 205 mW at the specification's 5 mW. We expect the worst
+nodes again at channel row ends and over the macro rows, with the derivative's narrower channels.
+
+A 40 um bump grid has 6 columns and 4 rows over this die, moved so that each pad sits between a VDD and a VSS
+strap. The east corners then lie 36 um from the nearest bump and 68 um from the nearest bump of the other net,
+against 31 and 65 um on the base. Since the drop on that grid is set by the spread through M8 and M9 over that
+distance, we expect about 10% more than the base's 3.3%. ``make rds96-ir-grid`` measures it.
+
+Spare cells
+~~~~~~~~~~~
+
+The metal revision found its nearest usable spares 130 to 145 um from the logic that they joined, and no flop
+(run R23). The derivative therefore spreads its spares over the die in 15 clusters: 12 on a grid of 4 columns and
+3 rows over the middle band, and the three of the base beside the connection state and the register block. Each
+cluster holds the base's 20 gates on a tie cell, and two spare scan flops (``SDFHx1``). Their clock pins join the
+core clock before the tree is built, their D inputs are tied low and their scan enables are on ``scan_en``, and
+each follows the nearest flop of a core chain in that chain (*Bordeaux-RDS design review*, RV-2). A metal change
+can then use a clocked, scanned register without a new clock route. The flow writes each cluster's place and
+contents into ``3_spares.txt``.
+
+No point of the middle band lies more than 53 um from a cluster. The pin channels of the macro rows hold only
+3.9 to 4.5 um of rows, taken by the macros' clock gates and the lookup's compares, and get no cluster, so their
+logic lies up to 84 um from the nearest one (RV-4).
+
+Hold at the macros
+~~~~~~~~~~~~~~~~~~
+
+The SRAM inputs must keep at least 5 ps of hold slack at FF (review row CR-14). Sign-off reads the macros'
+typical-only views with a 10% derate that the flow's corners leave out, and the released flow ended 4 to 5 ps
+more optimistic than sign-off there. The derivative's layout therefore raises the hold uncertainty at the SRAM
+clock pins by 10 ps in every hold repair, a constraint of the flow only (RV-3). The figure is taken from
+sign-off's hold report.
+
 Verification
 ------------
 
@@ -1307,6 +1440,13 @@ is selected with ``+test=NAME``.
    * - ``bypass_write``
      - PDUs back to back on one slot while another requester writes the sub-command table in the edge after the
        first one's write-back
+   * - ``top_rows``
+     - the sixteen connections of the last sub-command macro (64 to 79 at 80 connections, 80 to 95 at 96): shared
+       groups with small windows, all 128 entries of the macro held with a read waiting behind them, framing,
+       lookup and range errors beside traffic, ``ABORT`` writes with eight segments outstanding, and PDUs on the
+       connection IDs ``NUM_CONN`` and 127
+   * - ``debit_credit``
+     - a debit and a credit on the same connection in one cycle, about five times on every connection
    * - ``underflow`` (ECO revision only)
      - the flag and connection of the first underflow, held through later ones and cleared by a write of 1 to
        bit 31, underflows on two connections, credits after the clamp, and two sweeps of an underflow one core
