@@ -78,10 +78,27 @@ rds96-ir-grid:
 # check's test feeds it a bad copy of the derivative's placed layout.
 R96_CHECK = $(R96_FLOW) RTL_FILES="$(R96_RTL_FILES)" SYNTH_DIR=$(R96_DIR)/synth SYNTH_NETLIST=$(R96_NETLIST) \
     CHECK_DIR=$(R96_CHECK_DIR) XCHECK_DIR=$(R96_CHECK_DIR)/xcheck EQUIV_DIR=build/equiv96
-.PHONY: rds96-checks rds96-checks-test rds96-equiv
+.PHONY: rds96-checks rds96-checks-test rds96-equiv rds96-macro-hold rds96-macro-hold-test
 rds96-checks: $(R96_NETLIST)
 	$(R96_CHECK) checks flow-check loop-slack equiv CHECK_DEF=$(R96_RESULTS)/6_final.def \
 	    SCAN_DEF=$(R96_RESULTS)/6_final.def EQUIV_NETLIST=$(R96_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory rds96-macro-hold
+
+# Hold at FF on the SRAM inputs of the final layout, with the FF parasitics of the level's last whole sign-off
+# run, against the 5 ps of the review table (CR-14). The test sets a limit that no pin meets.
+MACRO_HOLD_SPEF ?= build/signoff/rds96/parasitics/FF.spef
+MACRO_HOLD_RUN = STAGE_DB=$(R96_RESULTS)/6_final.odb SPEF=$(MACRO_HOLD_SPEF) SDC_FILE=constraints/rds.sdc SIGNOFF_MODE=func \
+    PLATFORM_DIR=$(PLATFORM_DIR) MACRO_HOLD_LIMIT=$(1) $(OPENROAD_EXE) -threads $(THREADS) -exit scripts/macro_hold.tcl \
+    | grep "^macro hold"; test $${PIPESTATUS[0]} -eq 0
+rds96-macro-hold:
+	@test -f $(MACRO_HOLD_SPEF) || { echo "macro hold: no sign-off parasitics $(MACRO_HOLD_SPEF)"; exit 1; }
+	$(call MACRO_HOLD_RUN,5)
+
+rds96-macro-hold-test:
+	mkdir -p $(R96_CHECK_DIR)
+	{ $(call MACRO_HOLD_RUN,1000); } > $(R96_CHECK_DIR)/macro_hold_test.log 2>&1; test $$? -ne 0
+	grep "^macro hold:.* MISS (limit 1000.0 ps)" $(R96_CHECK_DIR)/macro_hold_test.log
+	@echo "macro hold test: a limit of 1000 ps fails, as expected"
 
 rds96-checks-test: $(R96_NETLIST)
 	$(R96_CHECK) floorplan-check-test CHECK_DEF=$(R96_RESULTS)/3_place.def
@@ -94,3 +111,8 @@ rds96-equiv: $(R96_NETLIST)
 .PHONY: rds96-floorplan-check
 rds96-floorplan-check: $(R96_NETLIST)
 	$(R96_CHECK) floorplan-check CHECK_DEF=$(R96_RESULTS)/3_place.def
+
+# LAYOUT PICTURE
+.PHONY: rds96-picture
+rds96-picture:
+	convert $(R96_WORK)/final.png -resize 800x -strip -colors 128 doc/images/rds96_layout.png
