@@ -129,6 +129,7 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 route: $(FLOW_RESULTS)/5_route.def
 
 REPAIR_HOLD_MARGIN ?= 5
+REPAIR_CONSTANT_NETS ?=
 POST_ROUTE_SKEW_TARGET ?= 57
 REPAIR_SCRIPTS = $(addprefix flow/,post_route_repair.tcl macro_hold.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl vt_policy.tcl layer_rc.tcl config.mk)
 # The threshold policy's settings, from the flow's configuration; a derivative's own lines come last and win.
@@ -149,6 +150,7 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
 	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb REPAIR_DB=$(FLOW_RESULTS)/5_route.odb \
 	    REPAIR_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_4_repair_drc.rpt REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
 	    POST_ROUTE_SKEW_TARGET=$(POST_ROUTE_SKEW_TARGET) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+    REPAIR_CONSTANT_NETS=$(REPAIR_CONSTANT_NETS) \
 	    RDS_SDC_FILE=constraints/rds.sdc PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func $(VT_POLICY_VARS) \
 	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/post_route_repair.tcl > $(FLOW_LOGS)/5_4_repair.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/5_4_repair.log; exit 1; }

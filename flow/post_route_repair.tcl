@@ -151,6 +151,16 @@ foreach bterm [$block getBTerms] {
 set_max_transition 300 [current_design]
 repair_design
 
+# Nets that case analysis holds constant, those of the scan enable among them, get no slew from the timer,
+# while sign-off still limits their slew. With REPAIR_CONSTANT_NETS set they are repaired once more with the
+# case analysis lifted (a clock gate's scan enable at 320.3 ps in run R29).
+if {[info exists ::env(REPAIR_CONSTANT_NETS)] && $::env(REPAIR_CONSTANT_NETS) ne ""} {
+    set held [get_ports {scan_en test_mode}]
+    unset_case_analysis $held
+    repair_design
+    set_case_analysis 0 $held
+}
+
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 
 place_and_route_changes $before "slew and hold repair"

@@ -56,7 +56,7 @@ endif
 # LAYOUT
 # The stages of flow/flow.mk on the derivative's netlist, configuration and work folder.
 R96_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(R96_WORK) FLOW_NETLIST=$(R96_NETLIST) FLOW_CONFIG=$(R96_CONFIG) \
-    VIEWS_DIR=build/views96 CLAMP_IN_RTL=1
+    VIEWS_DIR=build/views96 CLAMP_IN_RTL=1 REPAIR_CONSTANT_NETS=1
 R96_STAGES = floorplan place cts grt route final views
 .PHONY: $(addprefix rds96-,$(R96_STAGES)) rds96-power-sources
 
