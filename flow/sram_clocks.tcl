@@ -120,6 +120,13 @@ dict for {gate_name entry} $::sram_clock_gates {
     set tap [$driver getInst]
     [$gate findITerm CLK] connect [tree_input $tap]
     lassign [$tap getLocation] tap_x tap_y
+
+    # With SRAM_BUFFER_REACH (a fraction) the buffer stands that far from the tap towards its gate, so that
+    # the buffers of several SRAMs fed from one tap do not stack at one row end (14.4 mV in run R29).
+    if {[info exists ::env(SRAM_BUFFER_REACH)] && $::env(SRAM_BUFFER_REACH) ne ""} {
+        set tap_x [expr {round($tap_x + $::env(SRAM_BUFFER_REACH) * ($pin_x - $tap_x))}]
+        set tap_y [expr {round($tap_y + $::env(SRAM_BUFFER_REACH) * ($pin_y - $tap_y))}]
+    }
     insert_buffer -buffer_cell $sram_buffer -load_pins [list $gate_name/CLK] \
         -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock

@@ -15,8 +15,10 @@ export SPARE_FLOPS = 2
 export SPARE_FLOP_MASTER = SDFHx1_ASAP7_75t_L
 
 # CLOCK TREE AND ROUTE
-# Hold repair works to 10 ps more at the SRAM clock pins, so that sign-off keeps 5 ps at FF there.
+# Hold repair works to 10 ps more at the SRAM clock pins, so that sign-off keeps 5 ps at FF there. Each SRAM
+# clock buffer stands a third of the way from its tap to its gate.
 export MACRO_HOLD_MARGIN = 10
+export SRAM_BUFFER_REACH = 0.33
 
 # THRESHOLD VOLTAGES
 # The drain joins the SLVT units. hw_ready enables the clock gate of the drain's output stage, which sits
