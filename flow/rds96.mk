@@ -54,9 +54,13 @@ $(R96_NETLIST): $(R96_RTL_FILES) tools/synth.tcl $(SYNTH_SDC)
 endif
 
 # LAYOUT
-# The stages of flow/flow.mk on the derivative's netlist, configuration and work folder.
+# The stages of flow/flow.mk on the derivative's netlist, configuration and work folder. Post-route clock
+# balancing aims lower than the base's 57 ps, since the clock-tree script read 60.1 ps of skew at SS on run
+# R31, whose repair had read 54.9 and left the leaves alone.
+R96_SKEW_TARGET = 50
 R96_FLOW = $(MAKE) --no-print-directory FLOW_WORK=$(R96_WORK) FLOW_NETLIST=$(R96_NETLIST) FLOW_CONFIG=$(R96_CONFIG) \
-    VIEWS_DIR=build/views96 CLAMP_IN_RTL=1 REPAIR_CONSTANT_NETS=1
+    VIEWS_DIR=build/views96 CLAMP_IN_RTL=1 REPAIR_CONSTANT_NETS=1 \
+    POST_ROUTE_SKEW_TARGET=$(R96_SKEW_TARGET)
 R96_STAGES = floorplan place cts grt route final views
 .PHONY: $(addprefix rds96-,$(R96_STAGES)) rds96-power-sources
 
