@@ -59,3 +59,46 @@ scan flops in 16 chains, the 30 spare flops among them), SLVT share 12.5%, clock
 through every chain, four-state reset check on RTL and netlist, the flow check, both loops, and the equivalence
 of the routed netlist with the derivative's RTL (eqcheck exit 0 in 18 s). The power grid's feed points equal
 those of run R26, since the grid follows the outline alone.
+
+Sign-off S23 on R29
+-------------------
+
+``signoff run signoff/rds96.toml -j 4 --record`` (commit 734a163) wrote the level's figures into
+``runs/signoff.csv`` and failed two checks of 28::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_staging.g_bank[5].g_lane[0].u_sram.u_gate.u_cell/SE 0.3203 ns (at most 0.32)
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 2.0553 % (at most 2), 14.4 mV at sram_clock_buffer16375 (83.052, 32.67)
+   SIGNOFF FAIL rds96 (not signed off): 26 passed; failed: ir, electrical
+
+Setup was +15.1 ps and hold +6.5 ps at FF, power 341.1 mW, and mutants, coverage, bench, equivalence, DRC on its
+85 windows and every other check passed. Both misses stand in ``signoff/pending`` with these figures.
+
+- The slew miss is on a scan enable net. The flow's repair reads the SDC, whose case analysis holds ``scan_en``
+  constant in both modes, so the timer gives the net no slew, while sign-off limits it. An INVx1 drove ten loads
+  over 104 um, one of them a staging macro's clock gate at the south row.
+- The drop miss lies at one channel row end of the south row, where three SRAM clock buffers (BUFx12f) stood at
+  the tree buffer that feeds them, beside it. S22 on run R26 had read 1.27% with no such stack. The 40 um bump
+  grid gave 3.74% on VDD and 3.90% on VSS on this layout (``make rds96-ir-grid``), against 3.27% and 3.35% for the
+  base; that grid is not a limit.
+
+R30, R31 and R32
+----------------
+
+- R30 (commit 7571c19) repeated R29's post-route repair on a copy of its database with the held nets repaired
+  once more, case analysis lifted: four drivers were resized, the INVx1 above among them (to INVx2), and nothing
+  else changed.
+- R31 (commit 4bd6419) ran the whole flow again with the SRAM clock buffers moved a third of the way from their
+  tap towards their gates. Setup +3.01 ps and hold +5.46 ps at FF (flow), 0 router violations, SLVT 13.0%, loops
+  117.5 and 111.3 ps, equivalence proven, and every project check passed but one: the clock-tree script read
+  60.1 ps of skew at SS against 60, since the SRAM clocks now arrive later (latest 262.8 ps, 255.2 before). The
+  flow's post-route balancing had read 54.9 ps and left the leaves alone at its target of 57.
+- R32 (commit 8a01eb9) repeated R31's post-route repair with a balancing target of 50 ps. It resized 395 leaf
+  buffers (spread 60.1 to 56.9 ps on its own reading), and the clock-tree script read 56.7 ps of skew and 284.4 ps
+  of insertion delay at SS. Setup +5.01 ps and hold +4.99 ps at FF (flow), 0 router violations, 102,620 cells.
+
+No whole sign-off ran on R30, R31 or R32: the first whole run on R31 (S24) was stopped after its LVS step when
+the skew miss was found, and the session's time did not allow another before CI had to run alone. So the drop
+and slew fixes are not yet confirmed by sign-off, and the pending list keeps S23's misses. The other project
+checks were not run on R32.

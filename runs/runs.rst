@@ -271,3 +271,73 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 93,709; ECO and metal 93,809
      - :doc:`r25-release`
+   * - R26
+     - 7780227 with the first derivative rules
+     - derivative: first synthesis (80,425 cells), outline fixed, GDS, whole sign-off S22
+     - +8.49 (flow), +15.5 (sign-off)
+     - 0
+     - +6.02 (flow, FF), +4.88 (sign-off, FF)
+     - 0
+     - 0
+     - 101,811
+     - :doc:`r26-rds96-first-layout`
+   * - R27
+     - release 1.2 metal layout
+     - metal revision: twelve sign-off DRC draws (seeds 34 to 45), all clean
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 93,809
+     - :doc:`r27-metal-drc-draws`
+   * - R28
+     - 0eef2fd
+     - derivative: reviewed plan, spare flops, macro hold margin; GDS
+     - -0.10 (flow)
+     - -0.10
+     - +7.82 (flow, FF)
+     - 0
+     - 0
+     - 102,608
+     - :doc:`r28-rds96-layouts`
+   * - R29
+     - 52c2329
+     - derivative: GDS, project checks, whole sign-off S23 (drop 2.055%, one slew at 320.3 ps)
+     - +9.32 (flow), +15.1 (sign-off)
+     - 0
+     - +7.21 (flow, FF), +6.52 (sign-off, FF)
+     - 0
+     - 0
+     - 102,385
+     - :doc:`r28-rds96-layouts`
+   * - R30
+     - 7571c19
+     - derivative: R29's post-route repair again with held nets repaired
+     - +9.32 (flow)
+     - 0
+     - +7.21 (flow, FF)
+     - 0
+     - 0
+     - 102,385
+     - :doc:`r28-rds96-layouts`
+   * - R31
+     - 4bd6419
+     - derivative: SRAM clock buffers spread; GDS, project checks (skew 60.1 ps)
+     - +3.01 (flow)
+     - 0
+     - +5.46 (flow, FF)
+     - 0
+     - 0
+     - 102,619
+     - :doc:`r28-rds96-layouts`
+   * - R32
+     - 8a01eb9
+     - derivative: R31's post-route repair with a 50 ps balancing target; GDS, clock-tree script
+     - +5.01 (flow)
+     - 0
+     - +4.99 (flow, FF)
+     - 0
+     - 0
+     - 102,620
+     - :doc:`r28-rds96-layouts`

@@ -15,6 +15,10 @@ clearable, so that `ahb_irq` can be lowered without a core reset. It changes onl
 ECO's final database, with 11 spare gates taken into use, and shares its base layers. The RTL and testbench
 changes of both ECOs are patches in `eco/`.
 
+A 96-connection derivative (level `rds96`) is in work: the metal revision's function at `NUM_CONN` 96 with 41
+SRAM macros, on an outline of its own. Its RTL and outline are frozen; it is laid out to GDS but not signed off
+(see 96-connection derivative below). Release 1.2 stays the released state.
+
 ![Routed layout of the base, release run R25: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
 ![Metal revision, release run R25: the 21 nets that its stage rerouted besides its spare cluster's tie net, in green, from the spare cluster beside the register block (right) to FATAL's next-state gate (left), over the south macro row](doc/images/rds_metal_area.png)
@@ -84,15 +88,16 @@ grid is the same in all three revisions, and the metal revision's was not run.
 
 ## Status
 
-Closed: every specification target above, in all three revisions, in run R25. `signoff/pending` is empty.
+Closed: every specification target above, in all three revisions, in run R25. `signoff/pending` lists only the
+derivative's items. The three revisions rebuild byte for byte from a clean checkout of commit 4bd6419, after the
+derivative's changes to the shared flow scripts (`make released-check`, all three DEFs OK).
 
 Open and known weaknesses:
 
 - The metal revision's rerouted wiring was only partly inside the windows that sign-off DRC checked: 27.5% of its
-  area in S21's 85 windows, and 79.0% with three further draws (seeds 31 to 33, all clean), with 11 of the 22
-  touched nets wholly checked: ten of the eleven new nets and the spare cluster's tie net (`make metal-drc-cover`,
-  run R25). The rest, mostly the long wires to `FATAL`'s next-state gate and from the address and strobe
-  registers, was not checked by the kit's deck. The router reported no violation on it.
+  area in S21's 85 windows and 79.0% with seeds 31 to 33 (release 1.2). Twelve more draws (seeds 34 to 45, all
+  clean, run R27, CR-16) bring it to 99.8%, with 21 of the 22 touched nets wholly checked. 2.4% of
+  `u_regs.u_ahb._037_` was not checked by the kit's deck; the router reported no violation on it.
 - The 40 um bump grid misses 2% on both rails (3.27% and 3.35%, release 1.1). It is not a specification limit.
   The worst nodes lie near the die corners, 35 to 44 um from the nearest bump of their net, and the spread
   through M8 and M9 sets the drop. Three grid trials (run R21) reached at best 2.21% and 2.31%.
@@ -114,17 +119,55 @@ Open and known weaknesses:
   estimate.
 
 CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME, four threads a lane) passed alone on the
-machine at commit dc2300e in 924 s and at commit 88d8cc7, the last before this line, in 659 s, with all 18 steps
-of the four lanes, the metal revision's among them (CR-15).
+machine at commit 8a01eb9 in 878 s, with all 25 steps of the five lanes, the derivative's among them. At release
+1.2 it passed in 924 s (dc2300e) and 659 s (88d8cc7) with 18 steps (CR-15).
+
+## 96-connection derivative (work in progress)
+
+![Derivative, run R32: 41 macros in the two rows, 13 staging macros in the north row after the address RAM and the six sub-command macros](doc/images/rds96_layout.png)
+
+The derivative's RTL is made by `make rds96-rtl` from `rtl/` with the patches of `eco/` and `NUM_CONN` 96. Its
+first synthesis gave 80,425 cells and 17,573 registers (run R02 had 80,992 at 96 with the plan's RTL). The outline
+was fixed at its first floorplan that placed legally (run R26): die 246.24 x 164.16 um, core 241.92 x 159.84 um,
+61.7% by the floorplan script. The RTL was frozen with it. The locked limits do not hold the outline yet. The plan
+was reviewed before the floorplan script was written (review rows RV-1 to RV-7).
+
+Figures are from run R32 at commit 8a01eb9 (flow and the clock-tree script) and from the whole sign-off S23 on run
+R29 at commit 734a163, the last whole run. Runs R30 to R32 came after S23 and have not been signed off.
+
+| Target | Limit | Derivative |
+| --- | --- | --- |
+| Core clock | 640 ps | setup +5.01 ps at SS (flow, R32); +15.1 ps in S23 (R29) |
+| Hold | at least 0, and 5 ps at FF on the SRAM inputs | +4.99 ps at FF (flow, R32); +6.52 ps in S23; SRAM inputs not measured on R32 (4.70 ps on R26, before the flow's margin) |
+| Insertion delay and skew | 380 and 60 ps | 284.4 and 56.7 ps at SS (clock-tree script, R32) |
+| SLVT share | 32% | 13.0% (R31) |
+| Starting utilization | 62% | 61.68% (floorplan script) |
+| Static IR drop, 5 mW a macro | 2% per rail | 2.055% VDD in S23 (R29): missed, pending; R31 and R32 spread the SRAM clock buffers that caused it, not yet measured |
+| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.74% VDD, 3.90% VSS (R29): missed |
+| Slew | 320 ps | 320.3 ps at one clock gate's scan enable in S23: missed, pending; repaired in R30 to R32, not yet measured |
+| Window loops | 70 ps at SS | debit 117.5 ps with the clamp, credit 111.3 ps (loop script, R31) |
+| Equivalence | proven | equiv passes in S23; the project's step passes on R31 and in CI |
+| Routing | M1 to M7, no violation | 0 router violations (R32); routing, LVS and DRC on 85 windows pass in S23 |
+| Placed cells | about 85,000 planned at 96 | 102,620 (R32) |
+| Spares | clusters over the die | 15 clusters of 20 gates and 2 scan flops (`3_spares.txt`) |
+| Function | bench, 90% coverage, mutants | S23: bench 16 items, 99.3% lines, mutants 28 of 30 and 20 of 20; `bench_beats_per_kcycle` 1000 |
+
+Closed: function, coverage and mutants at 96 connections, outline and RTL freeze, layout to GDS with timing met in
+the flow, the window loops, equivalence and the project's checks (the clock tree on R32, the rest on R31). Open:
+`signoff/pending` lists S23's drop and slew misses, whose fixes (R30 to R32) await a whole sign-off run; hold on the
+SRAM inputs and the other project checks are not measured on R32; the outline is not yet in the locked limits; the
+40 um grid misses 2%.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it uses. It runs four lanes side
+The test command is `make ci`, which `.ci/run` calls after installing what it uses. It runs five lanes side
 by side: the reference model's unit tests, the sign-off command's function checks (lock, design, bench,
 mutants, coverage) and its early checks on the placed base; the same function and early checks for the
-underflow ECO; the same for the metal revision, with its control mutants; and the base's flow at full size
+underflow ECO; the same for the metal revision, with its control mutants; the base's flow at full size
 through detailed routing with the project's flow and floorplan checks and an equivalence check, followed by
-the layout stages of both ECOs and the equivalence of each routed netlist with its patched RTL.
+the layout stages of both ECOs and the equivalence of each routed netlist with its patched RTL; and the
+derivative's function and early checks beside its flow through detailed routing, its flow and floorplan checks
+and the equivalence of its routed netlist.
 
 | Command | What it does |
 | --- | --- |
@@ -139,9 +182,14 @@ the layout stages of both ECOs and the equivalence of each routed netlist with i
 | `make metal-layout metal-final metal-views` | the metal revision on the underflow ECO's final database, into `build/flow_metal` and `build/views_metal` |
 | `make metal-netlist`, `make metal-checks` | the metal revision's synthesis-level netlist (sign-off's equivalence reference), and the project's checks and equivalence on it |
 | `make metal-mutants`, `make metal-mutants-test`, `make metal-plan-test` | the control mutants of the new clears, the mutant script on a mutant that changes nothing, and the plan's own check on a wrong gate |
-| `make metal-picture`, `make metal-drc-cover` | the picture of the changed area, and how much of the rerouted wiring given DRC runs checked |
+| `make metal-picture` | the picture of the changed area, and how much of the rerouted wiring given DRC runs checked |
 | `make ir-grid` | the drop check of the sign-off command with the feed points of a 40 um bump grid, for the base or, with `IR_GRID_CONFIG=signoff/rds_eco.toml IR_GRID_FLOW=build/flow_eco`, the ECO |
 | `make grid-trial TRIAL_PATCH=...` | a patched grid built again on the routed base and judged by the drop check alone, at both feeds |
+| `make rds96-rtl rds96-synth rds96-final rds96-views` | the derivative's RTL, synthesis and layout, into `build/rds96`, `build/flow96` and `build/views96` |
+| `make rds96-checks`, `make rds96-checks-test`, `make rds96-macro-hold-test` | the project's checks on the derivative (hold at FF on the SRAM inputs with its last sign-off's parasitics among them), and the floorplan and hold checks on bad inputs |
+| `make rds96-ir-grid` | the drop check of the derivative with the feed points of a 40 um bump grid |
+| `make released-check`, `make released-check-test` | rebuilds the three released revisions and compares their final DEFs with release 1.2's, and the compare on a changed copy |
+| `make metal-drc-cover METAL_DRC_RUNS=...` | how much of the metal revision's rerouted wiring given DRC runs checked |
 | `make loop-slack`, `make clock-tree` | window loop slack and clock skew and insertion delay on the final layout |
 
 The project needs the installed `signoff` command, which is its sign-off: only its `SIGNOFF PASS` counts
