@@ -97,4 +97,7 @@ load_ff = 5.0
 figure = "bench_beats_per_kcycle"   # beats accepted per 1000 cycles, source and sinks never idle
 min = 1000
 
-# OUTLINE: joins these limits when the derivative's RTL and floorplan are frozen
+# OUTLINE, fixed at the derivative's RTL freeze: 246.24 x 164.16 um (1.5:1) for the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40423
