@@ -6,7 +6,9 @@ the capsule builder at its north edge, the TCP offload engine at its west edge, 
 edge, and the AHB fabric, clocks and test at its south edge. It is delivered as one hardened block on ASAP7 with
 80 connection contexts (``NUM_CONN``) and 40 SRAM macros, in three revisions: the base revision, the underflow
 ECO, which differs in its handling of a window underflow, and the metal revision, which is the underflow ECO
-with ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 clearable by software and shares its base layers.
+with ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 clearable by software and shares its base layers. A fourth level,
+the 96-connection derivative, has the metal revision's function at 96 connections with 41 SRAM macros on an
+outline of its own. It is laid out but not yet released.
 
 The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
 figures below are in *Bordeaux-RDS specification*. Until the outline is fixed at RTL freeze, sizes and delays are
@@ -213,6 +215,269 @@ What software does after an underflow and after a dropped PDU differs between th
 
 The register details are in *Bordeaux-RDS interface*, Window underflow and Error information.
 
+96-connection derivative
+------------------------
+
+The derivative (level ``rds96``) is for a port that needs 96 connections. It is the metal revision's function
+with ``NUM_CONN`` set to 96, so ``PARAM`` bits 7:0 read 96 and software handles an underflow and a dropped PDU as
+in the metal revision. Its RTL is ``rtl/`` with the underflow and metal patches of ``eco/`` applied and the top's
+``NUM_CONN`` default set to 96 (``make rds96-rtl``). It has its own synthesis and layout. The outline and the RTL
+were fixed together at run R26, and the current layout is run R32. The derivative is not yet signed off, so the
+figures that only its release run gives are left open below.
+
+Ports and registers are those of the released revisions. No port width depends on ``NUM_CONN``, because
+``pdu_tuser`` and the connection fields of ``sub_data`` and the registers are 7 bits wide for up to 128
+connections. The derivative therefore has the same 1,039 signal pins on the same edges and layers, spread over
+the longer edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released revisions
+     - Derivative
+   * - connections (``NUM_CONN``, ``PARAM`` bits 7:0)
+     - 80
+     - 96
+   * - SRAM macros
+     - 40: 32 staging, 5 sub-command, the address RAM and 2 counter RAMs
+     - 41: 32 staging, 6 sub-command, the address RAM and 2 counter RAMs
+   * - die
+     - 241.38 x 160.92 um (run R05)
+     - 246.24 x 164.16 um (run R26)
+   * - core, 2.16 um inside the die
+     - 237.06 x 156.60 um, 580 rows
+     - 241.92 x 159.84 um, 592 rows
+   * - starting utilization
+     - 61.2% (run R05)
+     - 61.7% (run R26)
+   * - placed cells, without fill, taps and macros
+     - 93,709 in the base (release run R25)
+     - 102,620 (run R32)
+   * - scan flops in 16 chains
+     - 16,509 in the base, 16,524 in the ECO revisions
+     - 17,595, the 30 spare flops among them (run R32)
+   * - spare cells
+     - 60 gates in three clusters, no flop
+     - 15 clusters, each of 20 gates and two scan flops (``SDFHx1``)
+   * - supply pins, M9 straps 1.6 um wide at 6.48 um per net
+     - 36 VDD and 37 VSS (release run R25)
+     - 37 VDD and 38 VSS (run R32)
+
+Clocks, resets, port budgets, drivers and loads are as for the released revisions, and the budgets count from the
+derivative's own mean clock arrival, which its Liberty views carry.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule, derived in *Bordeaux-RDS specification*, 96-connection derivative. Each
+interface keeps its edge, and the west and east pins still lie between the macro rows, which leave the middle of
+the core from y = 35.78 to 127.44 um. The table gives the pin centres of run R32 in um from the south end of the
+west and east edges and from the west end of the north and south edges. It was written from the final DEF by
+``scripts/outline_tables.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layers
+     - Centres (um)
+   * - west
+     - PDU stream
+     - 298
+     - M4 and M6
+     - 37.9 to 116.7
+   * - north
+     - command intake
+     - 130
+     - M5 and M7
+     - 4.5 to 95.1
+   * - north
+     - sub-commands
+     - 98
+     - M5 and M7
+     - 95.7 to 151.1
+   * - east
+     - completions
+     - 34
+     - M4 and M6
+     - 37.9 to 45.3
+   * - east
+     - host writes
+     - 354
+     - M4 and M6
+     - 45.6 to 125.3
+   * - south
+     - ``scan_in`` and ``scan_out``
+     - 32
+     - M7
+     - 9.7 to 236.5
+   * - south
+     - AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn``
+     - 89
+     - M5
+     - 62.9 to 110.7
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - M5
+     - 120.1 to 126.1
+
+The west stretch ends 2.1 um below the address RAM. ``core_clk`` is at 124.1 um, at the middle of the south edge.
+Each core chain has its pair of scan pins under its own fifteenth of the core (16.13 um), and chain 15 has its
+pair at 86.4 and 87.3 um, in the middle of the AHB stretch. Compared with the released revisions, the north
+stretches grow most, because they follow the head of the north row, which now holds six sub-command macros.
+
+Macros
+~~~~~~
+
+The macros stand in the base's two rows. The north row starts with the address RAM and the six sub-command
+macros, followed by 13 staging macros, and the south row holds the other 19 staging macros and the two counter
+RAMs at the south-east corner. The table gives the lower-left corners from the components of run R32's final
+DEF, written by the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Row
+     - Orientation
+     - x (um)
+     - y (um)
+   * - parent address RAM (``fakeram_256x64``)
+     - 1
+     - north
+     - MY
+     - 2.160
+     - 118.800
+   * - sub-command table (``fakeregfile_128x64``)
+     - 6
+     - north
+     - 3 MY, 3 R0
+     - 25.416 to 80.514
+     - 127.440
+   * - staging (``fakeregfile_128x64``)
+     - 13
+     - north
+     - 6 MY, 7 R0
+     - 95.400 to 235.368
+     - 127.440
+   * - staging (``fakeregfile_128x64``)
+     - 19
+     - south
+     - 9 MX, 10 R180
+     - 2.160 to 206.766
+     - 2.184
+   * - count RAM (``fakeregfile_128x64``)
+     - 1
+     - south
+     - MX
+     - 221.064
+     - 2.184
+   * - expected-count RAM (``fakeregfile_128x64``)
+     - 1
+     - south
+     - MX
+     - 235.416
+     - 2.184
+
+In each row the orientations alternate, so that the macros stand in pairs that face each other across a pin
+channel. The sixth sub-command macro faces the first north staging macro, and the last north staging macro (lane 3, bank 7)
+and the expected-count RAM stand alone at the east end of their rows. West to east, the north row holds lanes 1
+to 3 of banks 1, 2, 5 and 6 and then lane 3 of bank 7, and the south row holds lane 0 of all eight banks, then
+lanes 1 and 2 of banks 0, 3, 4 and 7 and lane 3 of banks 0, 3 and 4.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's, laid over the derivative's outline by the same script with the same layers, widths and
+pitches, and with end straps at every channel row between two macros. The supply is taken on the M9 straps as for
+the released revisions. The 41 macros account for 205 mW at the 5 mW a macro that the specification assumes.
+
+The core tree has the base's structure from ``core_clk`` at the middle of the south edge and reaches 17,489 flop
+clock pins and 81 SRAM clock pins (run R32). The derivative's layout differs at the SRAM clock pins in two ways:
+
+- Each SRAM clock buffer stands a third of the way from its tap towards the macro's clock gate, so that the
+  buffers do not stack at one channel row end.
+- Hold repair works to 10 ps more at the SRAM clock pins, so that at least 5 ps of hold remain at FF on the macro
+  inputs at sign-off (Known limits).
+
+Figures at sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The release run fills in the second column. The third gives the last record of each figure, which was not taken
+on a signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Last record
+   * - setup WNS at SS
+     - (figure of the release run)
+     - +15.1 ps in sign-off S23 on run R29. +5.01 ps in the flow's own timing on run R32
+   * - hold WNS at FF
+     - (figure of the release run)
+     - +6.52 ps in sign-off S23 on run R29. +4.99 ps in the flow's own timing on run R32
+   * - hold at the SRAM input pins at FF
+     - (figure of the release run)
+     - 4.70 ps on run R26, before the flow's margin at the SRAM clock pins. Not measured on run R32
+   * - core clock insertion delay at SS
+     - (figure of the release run)
+     - 284.4 ps (clock-tree script, run R32)
+   * - core clock skew at SS
+     - (figure of the release run)
+     - 56.7 ps (clock-tree script, run R32)
+   * - power at TT, with 5 mW a macro
+     - (figure of the release run)
+     - 341.1 mW in sign-off S23 on run R29
+   * - static drop on the specification's feed
+     - VDD (figure of the release run), VSS (figure of the release run)
+     - 2.055% on VDD in sign-off S23 on run R29, over the 2% limit, at a channel row end where three SRAM clock
+       buffers stood together. Runs R31 and R32 spread them, and the drop has not been measured since
+   * - static drop on a 40 um bump grid with 16 um pads
+     - VDD (figure of the release run), VSS (figure of the release run)
+     - 3.74% on VDD and 3.90% on VSS (run R29), against 3.27% and 3.35% for the base
+
+For test, chains 0 to 14 hold 1,163 to 1,172 flops and chain 15 holds 110 (run R32), so a load takes 1,172
+shift cycles, about 11.7 us at 10 ns.
+
+Views
+~~~~~
+
+``make rds96-views`` writes the derivative's views from its final layout in ``build/flow96`` into
+``build/views96``. They are made by the same rule and scripts as the released revisions' views (Hand-off views),
+with the derivative's netlist and flow configuration, and the constraints are the block's own SDC. The file
+names, the cell name ``rds`` and the library names are those of the released revisions, so the derivative's
+views must be kept in their own folder and never mixed with a released revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner or mode
+     - Files in ``build/views96``
+   * - all corners
+     - ``rds.gds`` (the routed block with the kit's cells merged), ``rds.lef`` (abstract with signal pins on M4
+       to M7 and supply pins on M9), ``rds.v`` (final netlist with the scan chains stitched)
+   * - SS
+     - ``rds_ss.lib``, ``rds_ss.spef``, ``timing/rds_func_ss.txt``, ``timing/rds_shift_ss.txt``
+   * - TT
+     - ``rds_tt.lib``, ``rds_tt.spef``, ``timing/rds_func_tt.txt``, ``timing/rds_shift_tt.txt``
+   * - FF
+     - ``rds_ff.lib``, ``rds_ff.spef``, ``timing/rds_func_ff.txt``, ``timing/rds_shift_ff.txt``
+   * - functional mode, scan shift
+     - ``rds_func.sdc``, ``rds_shift.sdc``, written at SS with the port budgets resolved against the
+       derivative's clock tree
+
+Each corner is extracted and timed in sessions of its own. The Liberty views are written in functional mode from
+the SDC without its port driving cells, and the timing reports of both modes use the view's parasitics at that
+corner. As for the released revisions, the signed-off figures are those of the sign-off command, not of these
+reports.
+
 Hand-off views
 --------------
 
@@ -263,8 +528,9 @@ Known limits
   violation. The chip must time these write data pins with the real macro's fast view before tape-out. Any
   later base or derivative will keep at least 5 ps of hold at FF on every macro pin, because the macros' views
   are estimates without a fast corner of their own.
-- The floorplan and the 40 macros hold for ``NUM_CONN`` = 80 only. Another value changes the sub-command macro
-  count and the outline.
+- The floorplan and the 40 macros of the released revisions hold for ``NUM_CONN`` = 80 only, and the
+  derivative's outline and 41 macros for 96 only. Another value changes the sub-command macro count and the
+  outline.
 - The block expects header and data digests on each PDU, no padding, HLEN 24 and PDO 28. It does not check the
   reserved header bytes.
 - A late framing error and a data digest error are seen after some of the PDU's data have been written to host
