@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 
 # SRAM CLOCKS
 source $flow_dir/sram_clocks.tcl
+source $flow_dir/sram_taps.tcl
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE

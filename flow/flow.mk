@@ -17,7 +17,7 @@ BUMP_PAD ?= 16
 FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) $(addprefix flow/,config.mk plan.tcl pre_floorplan.tcl outline.tcl pins.tcl post_floorplan.tcl vt_policy.tcl \
     sizing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl power_sources.tcl net_groups.tcl fastroute.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl loop_target.tcl clamp_target.tcl global_place_post.tcl spares.tcl vt_policy.tcl sizing.tcl place_repair.tcl report_timing.tcl)
-CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl macro_hold.tcl sram_clocks.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl loop_target.tcl clamp_target.tcl \
+CTS_SCRIPTS = $(addprefix flow/,cts_pre.tcl cts_post.tcl macro_hold.tcl sram_clocks.tcl sram_taps.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl loop_target.tcl clamp_target.tcl \
     constraints.tcl clock_report.tcl)
 GRT_SCRIPTS = $(addprefix flow/,global_route_post.tcl vt_policy.tcl report_timing.tcl)
 VIEW_SCRIPTS = $(addprefix flow/,views.tcl views_timing.tcl abstract.tcl corner_libs.tcl layer_rc.tcl)

@@ -116,6 +116,18 @@ rds96-equiv: $(R96_NETLIST)
 rds96-floorplan-check: $(R96_NETLIST)
 	$(R96_CHECK) floorplan-check CHECK_DEF=$(R96_RESULTS)/3_place.def
 
+# CLOCK SPREAD
+# Every core_clk sink of the final layout at SS with its extracted parasitics, the tree above it and the
+# spread of arrivals by sink group, with the slowest stages of the tree.
+.PHONY: rds96-clock-spread
+rds96-clock-spread:
+	mkdir -p $(R96_CHECK_DIR)
+	CLOCK_DB=$(R96_RESULTS)/6_final.odb CLOCK_PARASITICS=$(R96_RESULTS)/6_final.spef CLOCK_CORNER=SS \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/rds.sdc SINKS_OUT=$(R96_CHECK_DIR)/clock_sinks_ss.csv \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit scripts/clock_sinks.tcl > $(R96_CHECK_DIR)/clock_sinks_ss.log 2>&1 \
+	    || { tail -5 $(R96_CHECK_DIR)/clock_sinks_ss.log; exit 1; }
+	$(PYTHON) scripts/clock_spread.py $(R96_CHECK_DIR)/clock_sinks_ss.csv
+
 # LAYOUT PICTURE
 .PHONY: rds96-picture
 rds96-picture:

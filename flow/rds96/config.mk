@@ -20,6 +20,10 @@ export SPARE_FLOP_MASTER = SDFHx1_ASAP7_75t_L
 export MACRO_HOLD_MARGIN = 10
 export SRAM_BUFFER_REACH = 0.33
 
+# Taps that drive SRAM clock buffers are at least BUFx12f, as in the base's tree, since the tree builder
+# sized two of them for their earlier loads (BUFx4f and BUFx6f in run R32).
+export SRAM_TAP_CELL = BUFx12f_ASAP7_75t_SL
+
 # THRESHOLD VOLTAGES
 # The drain joins the SLVT units. hw_ready enables the clock gate of the drain's output stage, which sits
 # high in the tree, so its path from the port meets a clock about 136 ps early (run R28).
