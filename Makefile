@@ -29,11 +29,14 @@ bench:
 	$(SIGNOFF) run signoff/rds.toml --only lock,design,bench
 
 # SIGN-OFF
-# All three revisions: the base's layout and views, the ECO's on the base's final database, and the metal
-# revision's on the ECO's final database. The sign-off command and the project's own checks run on each
-# final layout. Every step runs, also after one has failed, and the target fails at the end if any did.
+# All four levels: the base's layout and views, the ECO's on the base's final database, the metal
+# revision's on the ECO's final database, and the derivative's on its own outline. The sign-off command and
+# the project's own checks run on each final layout, the derivative's drop on the coarser bump grid too, and
+# the released revisions' final DEFs are compared with release 1.2's. Every step runs, also after one has
+# failed, and the target fails at the end if any did.
 SIGNOFF_FLAGS ?=
-signoff: final views eco-final eco-views eco-synth eco-netlist metal-final metal-views metal-synth metal-netlist
+signoff: final views eco-final eco-views eco-synth eco-netlist metal-final metal-views metal-synth metal-netlist \
+    rds96-final rds96-views
 	status=0; \
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks flow-check loop-slack equiv CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
@@ -42,6 +45,10 @@ signoff: final views eco-final eco-views eco-synth eco-netlist metal-final metal
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(SIGNOFF) run signoff/rds96.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory rds96-checks || status=1; \
+	$(MAKE) --no-print-directory rds96-ir-grid || status=1; \
+	$(MAKE) --no-print-directory released-check || status=1; \
 	test $$status -eq 0
 
 clean:
@@ -285,3 +292,16 @@ loop-slack:
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef TIMING_CORNER=SS SDC_FILE=constraints/rds.sdc \
 	    SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_EXE) -threads $(THREADS) -exit scripts/loop_slack.tcl \
 	    | grep "^loop slack"; test $${PIPESTATUS[0]} -eq 0
+
+# CELL CLASSES
+# Cells of a level's layout by class at placement, clock tree, global route and final, with the sinks of the
+# final layout's hold buffers (make cell-classes, rds96-cell-classes).
+CELL_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+CELL_CLASSES = $(PYTHON) scripts/cell_classes.py --label $(1) --synth $(2) \
+    $(foreach stage,$(CELL_STAGES),--def $(3)/$(stage).def) --hold-endpoints
+.PHONY: cell-classes rds96-cell-classes
+cell-classes:
+	$(call CELL_CLASSES,base,$(SYNTH_NETLIST),$(FLOW_RESULTS))
+
+rds96-cell-classes:
+	$(call CELL_CLASSES,rds96,$(R96_NETLIST),$(R96_RESULTS))
