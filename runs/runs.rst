@@ -341,3 +341,14 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 102,620
      - :doc:`r28-rds96-layouts`
+   * - R33
+     - 2e397d8
+     - derivative: SRAM clock taps sized to BUFx12f at the tree stage; GDS, project checks (skew 36.1 ps),
+       partial sign-off of timing, slew, power and drop
+     - +4.98 (flow)
+     - 0
+     - +6.34 (flow, FF)
+     - 0
+     - 0
+     - 102,157
+     - :doc:`r33-rds96-clock-taps`
