@@ -8,7 +8,7 @@ edge, and the AHB fabric, clocks and test at its south edge. It is delivered as 
 ECO, which differs in its handling of a window underflow, and the metal revision, which is the underflow ECO
 with ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 clearable by software and shares its base layers. A fourth level,
 the 96-connection derivative, has the metal revision's function at 96 connections with 41 SRAM macros on an
-outline of its own. It is laid out but not yet released.
+outline of its own. It is released with the other three in release 1.3.
 
 The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
 figures below are in *Bordeaux-RDS specification*. Until the outline is fixed at RTL freeze, sizes and delays are
@@ -222,8 +222,8 @@ The derivative (level ``rds96``) is for a port that needs 96 connections. It is 
 with ``NUM_CONN`` set to 96, so ``PARAM`` bits 7:0 read 96 and software handles an underflow and a dropped PDU as
 in the metal revision. Its RTL is ``rtl/`` with the underflow and metal patches of ``eco/`` applied and the top's
 ``NUM_CONN`` default set to 96 (``make rds96-rtl``). It has its own synthesis and layout. The outline and the RTL
-were fixed together at run R26, and the current layout is run R32. The derivative is not yet signed off, so the
-figures that only its release run gives are left open below.
+were fixed together at run R26. The derivative is signed off in release 1.3 (release run R34), whose final
+layout is byte for byte that of run R33. Floorplan, pins and macro places are those of runs R26 to R34.
 
 Ports and registers are those of the released revisions. No port width depends on ``NUM_CONN``, because
 ``pdu_tuser`` and the connection fields of ``sub_data`` and the registers are 7 bits wide for up to 128
@@ -253,7 +253,7 @@ the longer edges.
      - 61.7% (run R26)
    * - placed cells, without fill, taps and macros
      - 93,709 in the base (release run R25)
-     - 102,620 (run R32)
+     - 102,157 (release run R34)
    * - scan flops in 16 chains
      - 16,509 in the base, 16,524 in the ECO revisions
      - 17,595, the 30 spare flops among them (run R32)
@@ -398,52 +398,50 @@ pitches, and with end straps at every channel row between two macros. The supply
 the released revisions. The 41 macros account for 205 mW at the 5 mW a macro that the specification assumes.
 
 The core tree has the base's structure from ``core_clk`` at the middle of the south edge and reaches 17,489 flop
-clock pins and 81 SRAM clock pins (run R32). The derivative's layout differs at the SRAM clock pins in two ways:
+clock pins and 81 SRAM clock pins (run R32). The derivative's layout differs at the SRAM clock pins in three ways:
 
 - Each SRAM clock buffer stands a third of the way from its tap towards the macro's clock gate, so that the
   buffers do not stack at one channel row end.
 - Hold repair works to 10 ps more at the SRAM clock pins, so that at least 5 ps of hold remain at FF on the macro
   inputs at sign-off (Known limits).
+- Every tree buffer that feeds SRAM clock buffers is at least a BUFx12f. The tree builder had sized two such taps
+  for their earlier loads, which set the skew at 56.7 ps in run R32 (36.1 ps in run R33).
 
 Figures at sign-off
 ~~~~~~~~~~~~~~~~~~~
 
-The release run fills in the second column. The third gives the last record of each figure, which was not taken
-on a signed-off layout.
+The derivative was signed off in release run R34 (sign-off S29 and the project's checks on the same layout).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release run
-     - Last record
+     - Release run R34
    * - setup WNS at SS
-     - (figure of the release run)
-     - +15.1 ps in sign-off S23 on run R29. +5.01 ps in the flow's own timing on run R32
-   * - hold WNS at FF
-     - (figure of the release run)
-     - +6.52 ps in sign-off S23 on run R29. +4.99 ps in the flow's own timing on run R32
+     - +6.58 ps, from ``hw_ready`` to ``u_drain.accepted_desc_q[1]``
+   * - hold WNS at SS, TT and FF
+     - +16.3, +10.9 and +5.67 ps
    * - hold at the SRAM input pins at FF
-     - (figure of the release run)
-     - 4.70 ps on run R26, before the flow's margin at the SRAM clock pins. Not measured on run R32
-   * - core clock insertion delay at SS
-     - (figure of the release run)
-     - 284.4 ps (clock-tree script, run R32)
-   * - core clock skew at SS
-     - (figure of the release run)
-     - 56.7 ps (clock-tree script, run R32)
+     - 15.60 ps at ``u_staging.g_bank[4].g_lane[2].u_sram.u_macro/wdata_in[49]``, with sign-off's FF parasitics.
+       436 of the 5,915 pins have no hold check and are not in the figure
+   * - core clock insertion delay at SS (FF)
+     - 259.8 ps (173.3 ps)
+   * - core clock skew at SS (FF)
+     - 36.1 ps (30.4 ps)
+   * - port registers' spread from the mean clock arrival at SS
+     - 16.1 ps
    * - power at TT, with 5 mW a macro
-     - (figure of the release run)
-     - 341.1 mW in sign-off S23 on run R29
+     - 340.9 mW
    * - static drop on the specification's feed
-     - VDD (figure of the release run), VSS (figure of the release run)
-     - 2.055% on VDD in sign-off S23 on run R29, over the 2% limit, at a channel row end where three SRAM clock
-       buffers stood together. Runs R31 and R32 spread them, and the drop has not been measured since
+     - 1.49% on VDD (10.4 mV), 1.58% on VSS (11.0 mV)
    * - static drop on a 40 um bump grid with 16 um pads
-     - VDD (figure of the release run), VSS (figure of the release run)
-     - 3.74% on VDD and 3.90% on VSS (run R29), against 3.27% and 3.35% for the base
+     - 3.74% on VDD (26.2 mV), 3.91% on VSS (27.3 mV), against 3.27% and 3.35% for the base. The worst nodes lie on
+       the south edge (VDD) and at the north-east corner (VSS), 42 and 48 um from the nearest bump of their net
 
-For test, chains 0 to 14 hold 1,163 to 1,172 flops and chain 15 holds 110 (run R32), so a load takes 1,172
+The chip must time the SRAM inputs with the real macros' fast views, as for the released revisions (Known
+limits). The hold figure above rests on the kit's typical-only estimate of the macros.
+
+For test, chains 0 to 14 hold 1,163 to 1,172 flops and chain 15 holds 110 (runs R32 and R34), so a load takes 1,172
 shift cycles, about 11.7 us at 10 ns.
 
 Views

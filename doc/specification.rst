@@ -826,6 +826,9 @@ flops, so its gate must be ICGx4 or larger, and the estimate above uses ICGx8DC.
      - 6
    * - total, against 60
      - 50
+   * - derivative, measured at SS on its final layout (run R33): the flops' own spread, and the SRAM clock pins
+       beyond it
+     - 30.9 + 5.2 = 36.1
 
 Registers on port paths must also lie within 30 ps of the mean clock arrival, since the port budgets count from
 that mean. They sit on leaves of levels 6 to 8 near the pins, which the tree builder balances to the mean.
@@ -1345,7 +1348,24 @@ nodes again at channel row ends and over the macro rows, with the derivative's n
 A 40 um bump grid has 6 columns and 4 rows over this die, moved so that each pad sits between a VDD and a VSS
 strap. The east corners then lie 36 um from the nearest bump and 68 um from the nearest bump of the other net,
 against 31 and 65 um on the base. Since the drop on that grid is set by the spread through M8 and M9 over that
-distance, we expect about 10% more than the base's 3.3%. ``make rds96-ir-grid`` measures it.
+distance, we first expected about 10% more than the base's 3.3%. ``make rds96-ir-grid`` measured 3.74% on VDD and
+3.91% on VSS on the signed-off layout (release run R34), 14% and 17% more than the base's 3.27% and 3.35%. The
+estimate took the corners alone. The worst nodes lie instead on the south edge on VDD (216.6, 5.1 um) and at the
+north-east corner on VSS (239.5, 144.0 um), 42 and 48 um from the centre of the nearest bump of their net, and the
+derivative draws 1.8% more power (340.9 against 334.9 mW at TT). We now expect the derivative's drop on that grid
+to lie 15 to 20% over the base's, which is no limit of the specification.
+
+Clock tree
+~~~~~~~~~~
+
+The derivative's tree is built as the base's, and the SRAM clock gates are hung on the register tree above the
+nearest ungated leaf. Every tree buffer that then feeds SRAM clock buffers must be at least a BUFx12f
+(``SRAM_TAP_CELL``), as each such tap of the base's release layout is. The tree builder sizes a buffer for the
+loads that it sees before the SRAM clock buffers join them, and in the derivative it had left a BUFx4f that
+later fed six of them and a BUFx6f that fed nine. Those two stages took 60 and 46 ps at SS and made the subtrees
+under them the latest, so skew came to 56.7 ps (run R32, *Bordeaux-RDS design review*, CR-18). With the taps
+sized, the skew is 37.1 ps at the tree stage and 36.1 ps on the final layout, with 259.8 ps of insertion delay,
+and post-route balancing resizes no leaf (run R33). The 23.9 ps left under the limit are held for a metal change.
 
 Spare cells
 ~~~~~~~~~~~

@@ -452,3 +452,73 @@ Not counted or unclear
 - The base's figures were read from a copy of its stage DEFs whose final DEF has the checksum that release 1.2
   records for the base. When we counted, the base's own work folder held another layout, an 80-connection netlist
   on the derivative's outline with its spare grid and macro margin (94,012 cells), which is not run R25.
+
+Release layout of the derivative
+--------------------------------
+
+The derivative's signed-off layout is that of run R33, whose final DEF release run R34 reproduced byte for byte.
+R33 sizes two SRAM clock taps at the tree stage and changes nothing else, and its counts follow from R33's stage
+DEFs (``make rds96-cell-classes`` on run R33's folder):
+
+.. list-table:: Derivative, runs R33 and R34
+   :header-rows: 1
+
+   * - Class
+     - Placement
+     - Clock tree
+     - Global route
+     - Final
+   * - logic
+     - 78,847
+     - 78,668
+     - 78,658
+     - 78,658
+   * - clock gates
+     - 160
+     - 160
+     - 160
+     - 160
+   * - clock buffers and inverters
+     - 0
+     - 1,638
+     - 1,638
+     - 1,638
+   * - hold buffers
+     - 34
+     - 8,811
+     - 11,067
+     - 11,077
+   * - repair buffers
+     - 7,762
+     - 7,570
+     - 7,855
+     - 7,900
+   * - rebuilt logic
+     - 742
+     - 956
+     - 955
+     - 955
+   * - port buffers
+     - 993
+     - 993
+     - 993
+     - 996
+   * - tie cells
+     - 428
+     - 428
+     - 428
+     - 428
+   * - spare cells
+     - 345
+     - 345
+     - 345
+     - 345
+   * - **cells**
+     - **89,311**
+     - **99,569**
+     - **102,099**
+     - **102,157**
+
+The hold buffers end at flop SI pins (7,511 buffers, 67.8%), flop D pins (1,054), SRAM inputs (1,733, of which
+678 on the staging write data and 429 on the staging write masks), logic gate inputs (668) and several groups
+(111). With its tree fixed the derivative has 337 fewer hold buffers than R32, and 463 fewer cells.

@@ -352,3 +352,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - 102,157
      - :doc:`r33-rds96-clock-taps`
+   * - R34
+     - 976b869, ``make signoff`` from a clean checkout (release run, exit 2 on the derivative's 40 um grid step)
+     - all four levels: GDS and views, whole sign-off S26 to S29 (all SIGNOFF PASS), project checks on all four
+     - base +21.0, ECO +13.1, metal +12.9, derivative +6.58 (sign-off)
+     - 0
+     - base +0.36, ECO and metal +1.79, derivative +5.67 (sign-off, FF)
+     - 0
+     - 0
+     - base 93,709; ECO and metal 93,809; derivative 102,157
+     - :doc:`r34-release`

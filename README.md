@@ -7,7 +7,7 @@ come back (digests, window, sub-command lookup, data offset) and writes their pa
 through a 32 KB staging buffer, one 256-bit beat per cycle at 1.5625 GHz. This repository holds the RTL,
 its testbench and models, the constraints, the flow that takes it to an ASAP7 layout, and two ECOs.
 
-The block ships in three revisions. In the base revision a window underflow is fatal and the count wraps. The
+The block ships in four levels. In the base revision a window underflow is fatal and the count wraps. The
 underflow ECO (level `rds_eco`) saturates the count at zero and reports the first offending connection in
 `UNDERFLOW_INFO`; it is a script on the base's final database. The metal revision (level `rds_eco_metal`) is
 the underflow ECO with `FATAL` bit 0 cleared together with `UNDERFLOW_INFO` bit 31 and `ERR_INFO` bit 31
@@ -15,13 +15,47 @@ clearable, so that `ahb_irq` can be lowered without a core reset. It changes onl
 ECO's final database, with 11 spare gates taken into use, and shares its base layers. The RTL and testbench
 changes of both ECOs are patches in `eco/`.
 
-A 96-connection derivative (level `rds96`) is in work: the metal revision's function at `NUM_CONN` 96 with 41
-SRAM macros, on an outline of its own. Its RTL and outline are frozen; it is laid out to GDS but not signed off
-(see 96-connection derivative below). Release 1.2 stays the released state.
+The 96-connection derivative (level `rds96`) is the metal revision's function at `NUM_CONN` 96 with 41 SRAM
+macros, on an outline of its own (see 96-connection derivative below).
 
 ![Routed layout of the base, release run R25: macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
 ![Metal revision, release run R25: the 21 nets that its stage rerouted besides its spare cluster's tie net, in green, from the spare cluster beside the register block (right) to FATAL's next-state gate (left), over the south macro row](doc/images/rds_metal_area.png)
+
+## Release 1.3
+
+Release 1.3 adds the derivative to the three revisions of release 1.2. Figures are from release run R34
+(`runs/r34-release.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit 976b869,
+in an empty build folder, in 193 minutes. It built all four levels with their views and ran the whole sign-off of
+the base (S26), the underflow ECO (S27), the metal revision (S28) and the derivative (S29), with the project's
+checks on each.
+
+**All four levels are signed off:** `SIGNOFF PASS rds` (27 passed), `SIGNOFF PASS rds_eco` (28 passed),
+`SIGNOFF PASS rds_eco_metal` (29 passed) and `SIGNOFF PASS rds96` (28 passed). The project's checks passed on all
+four, the derivative's hold at its SRAM inputs among them. The three released revisions' final DEFs are byte for
+byte those of release 1.2, and their figures equal R25's. Excerpts are in `runs/excerpts/s26-s29-signoff.txt`.
+
+The run itself exited 2, on one step alone: the derivative's drop on the 40 um bump grid, which that step judged
+against sign-off's 2% although the specification sets no limit there. The release target now reads that step's
+figures instead of its verdict (commit 49335d8), which has not yet run in a release run. The lock check of the
+base and the underflow ECO had nothing to compare in that checkout and was run alone afterwards, where it passed.
+
+Hand-off for chip integration: `make rds96-views` writes the derivative's GDS, LEF, Liberty and SPEF at SS, TT and
+FF, netlist, standalone SDC of each mode and timing reports into `build/views96`, beside the released revisions'
+views. `doc/integration.rst` covers all four levels.
+
+### What changed since release 1.2
+
+- The derivative is new: RTL and outline frozen at run R26, laid out in runs R26 to R33, signed off in R34. Its
+  sign-off misses of S23 (a drop of 2.055% and one scan-enable slew at 320.3 ps) were fixed at their causes in runs
+  R30 and R31 and passed in S25 and S29.
+- The derivative's clock tree (CR-18): two tree buffers that the tree builder had sized before the SRAM clock
+  buffers were hung on them set the skew at 56.7 ps. A stage of its own sizes them (run R33), and skew is 36.1 ps.
+- Hold at FF on the derivative's SRAM inputs is measured with sign-off's parasitics: 15.60 ps (CR-17).
+- The cells of both levels are recorded by class and stage (CR-19, `runs/cr19-cell-classes.rst`), the
+  integration notes cover the derivative (CR-20), and the specification's estimate of the derivative's drop on
+  the 40 um grid is corrected (CR-21).
+- The base, the underflow ECO and the metal revision are unchanged.
 
 ## Release 1.2
 
@@ -62,38 +96,52 @@ belongs to which revision.
 
 ## Targets and results
 
-Every figure is from run R25 at commit f2f96c7: the sign-off command's reports (S19, S20, S21) unless the row
+Every figure is from release run R34 at commit 976b869: the sign-off command's reports (S26 to S29) unless the row
 names one of the project's scripts, which ran on the same final layouts (`make checks`, `make loop-slack`,
-`make eco-checks`, `make metal-checks`). The 40 um bump grid row is from release 1.1 (R22, `make ir-grid`); the
-grid is the same in all three revisions, and the metal revision's was not run.
+`make eco-checks`, `make metal-checks`, `make rds96-checks`). The three released revisions' figures equal those
+of R25. The 40 um bump grid row is from release 1.1 (R22, `make ir-grid`) for the released grid, which is the same
+in all three revisions, and from R34 (`make rds96-ir-grid`) for the derivative.
 
-| Target | Limit | Base (S19) | Underflow ECO (S20) | Metal revision (S21) |
-| --- | --- | --- | --- | --- |
-| Core clock | 640 ps (1.5625 GHz) | setup +21.0 ps at SS | setup +13.1 ps at SS | setup +12.9 ps at SS |
-| Hold at SS, TT and FF | at least 0 | +17.6 ps SS, +9.6 ps TT, +0.36 ps FF | +17.6, +9.6, +1.79 ps | +17.6, +9.6, +1.79 ps |
-| Port budgets | from the mean clock arrival | clocks check passes (core clock port registers within 17.1 ps of the mean, limit 32) | passes (17.4 ps) | passes (17.4 ps) |
-| Core clock insertion delay | at most 380 ps | 259.4 ps (clock-tree script, SS) | 260.2 ps | 260.2 ps |
-| Core clock skew | at most 60 ps | 34.1 ps (clock-tree script, SS) | 34.6 ps | 34.6 ps |
-| SLVT share | at most 32% of cells | 11.9% (SLVT script) | 12.2% | 12.2% |
-| Starting utilization | 62% | 61.27% (floorplan script) | 61.32% with the ECO's cells | 61.29% (from its synthesized netlist) |
-| Static IR drop, specification's feed, 5 mW a macro | at most 2% per rail | 1.03% VDD (7.18 mV), 1.15% VSS (8.08 mV), 334.9 mW at TT | 1.03% VDD, 1.15% VSS, 335.0 mW | 1.03% VDD, 1.15% VSS, 335.0 mW |
-| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.27% VDD, 3.35% VSS (R22): missed | 3.27% VDD, 3.35% VSS (R22): missed | not run; same grid |
-| Equivalence | proven | equiv 6 of 6, rtl passes; the project's step passes | equiv 6 of 6, rtl passes; the project's step passes | equiv 6 of 6 (against its synthesis-level netlist), rtl passes; the project's step passes in 19 s |
-| Window loops | at least 70 ps at SS | debit 174.4 ps, credit 108.3 ps (loop script) | debit 71.4 ps with the clamp, credit 107.4 ps | debit 71.4 ps, credit 107.4 ps |
-| Routing and DRC | M1 to M7, no violation | routing, DRC (85 of 425 windows) and LVS pass | pass | routing and LVS pass; DRC passes on its 85 windows and on three further draws (seeds 31 to 33) |
-| Placed cells | about 85,000 | 93,709 (flow) | 93,809 | 93,809, the same cells in the same places |
-| ECO disturbance | at most 200 added or moved | - | 100 added, 4 moved, 0 removed: 104 (disturbance script) | 0 added, moved or removed against the underflow ECO (frozen check); 11 spare gates and 22 nets rerouted |
-| Scan | 16 chains | 16,509 flops; scan shift passes | 16,524 flops, chain 6 of 1,108; scan shift passes | 16,524 flops; scan shift passes |
-| Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20; 22 of 22 control mutants of the new clears (`make metal-mutants`) |
+| Target | Limit | Base (S26) | Underflow ECO (S27) | Metal revision (S28) | Derivative (S29) |
+| --- | --- | --- | --- | --- | --- |
+| Core clock | 640 ps (1.5625 GHz) | setup +21.0 ps at SS | setup +13.1 ps at SS | setup +12.9 ps at SS | setup +6.58 ps at SS |
+| Hold at SS, TT and FF | at least 0 | +17.6 ps SS, +9.6 ps TT, +0.36 ps FF | +17.6, +9.6, +1.79 ps | +17.6, +9.6, +1.79 ps | +16.3, +10.9, +5.67 ps |
+| Hold at FF on the SRAM inputs | 5 ps for later bases and derivatives (CR-14) | +0.36 ps, released as it is | +1.79 ps | +1.79 ps | 15.60 ps (macro hold script, S29's parasitics) |
+| Port budgets | from the mean clock arrival | clocks check passes (core clock port registers within 17.1 ps of the mean, limit 32) | passes (17.4 ps) | passes (17.4 ps) | passes (16.1 ps) |
+| Core clock insertion delay | at most 380 ps | 259.4 ps (clock-tree script, SS) | 260.2 ps | 260.2 ps | 259.8 ps |
+| Core clock skew | at most 60 ps | 34.1 ps (clock-tree script, SS) | 34.6 ps | 34.6 ps | 36.1 ps |
+| SLVT share | at most 32% of cells | 11.9% (SLVT script) | 12.2% | 12.2% | 11.9% |
+| Starting utilization | 62% | 61.27% (floorplan script) | 61.32% with the ECO's cells | 61.29% (from its synthesized netlist) | 61.68% |
+| Outline | 1.5 to 1 | 241.38 x 160.92 um | the base's | the base's | 246.24 x 164.16 um, 40,423 um2 (goal at most 40,423) |
+| Static IR drop, specification's feed, 5 mW a macro | at most 2% per rail | 1.03% VDD (7.18 mV), 1.15% VSS (8.08 mV), 334.9 mW at TT | 1.03% VDD, 1.15% VSS, 335.0 mW | 1.03% VDD, 1.15% VSS, 335.0 mW | 1.49% VDD (10.4 mV), 1.58% VSS (11.0 mV), 340.9 mW |
+| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.27% VDD, 3.35% VSS (R22): missed | 3.27% VDD, 3.35% VSS (R22): missed | not run; same grid | 3.74% VDD, 3.91% VSS (R34): missed |
+| Equivalence | proven | equiv 6 of 6, rtl passes; the project's step passes | equiv 6 of 6, rtl passes; the project's step passes | equiv 6 of 6 (against its synthesis-level netlist), rtl passes; the project's step passes | equiv and rtl pass; the project's step passes in 20 s |
+| Window loops | at least 70 ps at SS | debit 174.4 ps, credit 108.3 ps (loop script) | debit 71.4 ps with the clamp, credit 107.4 ps | debit 71.4 ps, credit 107.4 ps | debit 125.6 ps with the clamp, credit 120.8 ps |
+| Routing and DRC | M1 to M7, no violation | routing, DRC (85 of 425 windows) and LVS pass | pass | routing and LVS pass; DRC passes on its 85 windows and on 15 further draws (seeds 31 to 45) | routing, DRC (85 windows) and LVS pass; 0 router violations |
+| Placed cells | about 85,000 | 93,709 (flow) | 93,809 | 93,809, the same cells in the same places | 102,157 against about 85,000 planned at 96 (CR-19) |
+| Spares | - | 60 gates in three clusters | the base's | 11 of the 60 taken into use | 15 clusters of 20 gates and 2 scan flops |
+| Scan | 16 chains | 16,509 flops; scan shift passes | 16,524 flops, chain 6 of 1,108; scan shift passes | 16,524 flops; scan shift passes | 17,595 flops; scan shift passes in 1,428 steps |
+| Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20; 22 of 22 control mutants of the new clears (`make metal-mutants`) | 99.3%; 28 of 30, control 20 of 20 |
+| Throughput | 1,000 beats a thousand cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 
 ## Status
 
-Closed: every specification target above, in all three revisions, in run R25. `signoff/pending` lists only the
-derivative's items. The three revisions rebuild byte for byte from a clean checkout of commit 4bd6419, after the
-derivative's changes to the shared flow scripts (`make released-check`, all three DEFs OK).
+Closed: every specification target above, in all four levels, in release run R34. `signoff/pending` is empty.
+The three released revisions rebuild byte for byte from a clean checkout (`make released-check`, all three DEFs
+OK, at commit 2e397d8 after the derivative's change to the clock tree stage and again in R34).
 
 Open and known weaknesses:
 
+- Release run R34 exited 2, on the derivative's 40 um grid step alone (see Release 1.3). The release target's fix
+  (commit 49335d8) was tried on that run's report and on bad reports, not in a release run.
+- The derivative's drop on the 40 um bump grid is 3.74% on VDD and 3.91% on VSS (R34), about 14% and 17% over
+  the base's. It is not a specification limit. The worst nodes lie on the south edge on VDD (216.6, 5.1 um) and at
+  the north-east corner on VSS (239.5, 144.0 um), 42 and 48 um from the centre of the nearest bump of their net,
+  against 35 to 44 um on the base, and the derivative draws 1.8% more power (CR-21).
+- The derivative places 102,157 cells against about 85,000 planned. Hold buffers are 11,077 of them, two thirds on
+  scan chain links (CR-19, `runs/cr19-cell-classes.rst`). This is recorded for a later area and power recovery.
+- 436 of the derivative's 5,915 SRAM input pins have no hold check in the macro hold script, which leaves them
+  out of its worst figure. They were not listed pin by pin.
 - The metal revision's rerouted wiring was only partly inside the windows that sign-off DRC checked: 27.5% of its
   area in S21's 85 windows and 79.0% with seeds 31 to 33 (release 1.2). Twelve more draws (seeds 34 to 45, all
   clean, run R27, CR-16) bring it to 99.8%, with 21 of the 22 touched nets wholly checked. 2.4% of
@@ -122,41 +170,17 @@ CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME, four threa
 machine at commit 8a01eb9 in 878 s, with all 25 steps of the five lanes, the derivative's among them. At release
 1.2 it passed in 924 s (dc2300e) and 659 s (88d8cc7) with 18 steps (CR-15).
 
-## 96-connection derivative (work in progress)
+## 96-connection derivative
 
-![Derivative, run R32: 41 macros in the two rows, 13 staging macros in the north row after the address RAM and the six sub-command macros](doc/images/rds96_layout.png)
+![Derivative, release run R34: 41 macros in the two rows, 13 staging macros in the north row after the address RAM and the six sub-command macros](doc/images/rds96_layout.png)
 
 The derivative's RTL is made by `make rds96-rtl` from `rtl/` with the patches of `eco/` and `NUM_CONN` 96. Its
 first synthesis gave 80,425 cells and 17,573 registers (run R02 had 80,992 at 96 with the plan's RTL). The outline
 was fixed at its first floorplan that placed legally (run R26): die 246.24 x 164.16 um, core 241.92 x 159.84 um,
-61.7% by the floorplan script. The RTL was frozen with it. The locked limits do not hold the outline yet. The plan
-was reviewed before the floorplan script was written (review rows RV-1 to RV-7).
-
-Figures are from run R32 at commit 8a01eb9 (flow and the clock-tree script) and from the whole sign-off S23 on run
-R29 at commit 734a163, the last whole run. Runs R30 to R32 came after S23 and have not been signed off.
-
-| Target | Limit | Derivative |
-| --- | --- | --- |
-| Core clock | 640 ps | setup +5.01 ps at SS (flow, R32); +15.1 ps in S23 (R29) |
-| Hold | at least 0, and 5 ps at FF on the SRAM inputs | +4.99 ps at FF (flow, R32); +6.52 ps in S23; SRAM inputs not measured on R32 (4.70 ps on R26, before the flow's margin) |
-| Insertion delay and skew | 380 and 60 ps | 284.4 and 56.7 ps at SS (clock-tree script, R32) |
-| SLVT share | 32% | 13.0% (R31) |
-| Starting utilization | 62% | 61.68% (floorplan script) |
-| Static IR drop, 5 mW a macro | 2% per rail | 2.055% VDD in S23 (R29): missed, pending; R31 and R32 spread the SRAM clock buffers that caused it, not yet measured |
-| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.74% VDD, 3.90% VSS (R29): missed |
-| Slew | 320 ps | 320.3 ps at one clock gate's scan enable in S23: missed, pending; repaired in R30 to R32, not yet measured |
-| Window loops | 70 ps at SS | debit 117.5 ps with the clamp, credit 111.3 ps (loop script, R31) |
-| Equivalence | proven | equiv passes in S23; the project's step passes on R31 and in CI |
-| Routing | M1 to M7, no violation | 0 router violations (R32); routing, LVS and DRC on 85 windows pass in S23 |
-| Placed cells | about 85,000 planned at 96 | 102,620 (R32) |
-| Spares | clusters over the die | 15 clusters of 20 gates and 2 scan flops (`3_spares.txt`) |
-| Function | bench, 90% coverage, mutants | S23: bench 16 items, 99.3% lines, mutants 28 of 30 and 20 of 20; `bench_beats_per_kcycle` 1000 |
-
-Closed: function, coverage and mutants at 96 connections, outline and RTL freeze, layout to GDS with timing met in
-the flow, the window loops, equivalence and the project's checks (the clock tree on R32, the rest on R31). Open:
-`signoff/pending` lists S23's drop and slew misses, whose fixes (R30 to R32) await a whole sign-off run; hold on the
-SRAM inputs and the other project checks are not measured on R32; the outline is not yet in the locked limits; the
-40 um grid misses 2%.
+61.7% by the floorplan script. The RTL was frozen with it, and the outline is in the locked limits. The plan was
+reviewed before the floorplan script was written (review rows RV-1 to RV-7), and the part 1 layouts afterwards
+(CR-17 to CR-21). Its layout runs are R26 to R33 (`runs/runs.rst`), and R34's final DEF is byte for byte R33's.
+Its figures are in the table above.
 
 ## Building and testing
 
@@ -175,7 +199,7 @@ and the equivalence of its routed netlist.
 | `make synth floorplan place cts grt route final views` | the layout flow, stage by stage, into `build/flow` and `build/views` |
 | `make checks`, `make checks-test` | the project's own checks, and each on the bad input that it must fail |
 | `make model`, `make model-cex` | the Murphi models, and the counterexample of each fix (outside CI) |
-| `make signoff` | all three revisions from a clean checkout to GDS and views, the whole sign-off of each, then the project's checks on each |
+| `make signoff` | all four levels from a clean checkout to GDS and views, the whole sign-off of each, the project's checks on each, the derivative's 40 um grid drop, and the released revisions against release 1.2 |
 | `make eco-layout eco-final eco-views` | the underflow ECO on the base's final database, into `build/flow_eco` and `build/views_eco` |
 | `make eco-netlist` | the ECO's synthesis-level netlist (the base's synthesis netlist with the patch), sign-off's equivalence reference for the ECO |
 | `make eco-checks`, `make eco-disturbance-test` | the project's checks, disturbance count and equivalence on the ECO, and the count on a bad layout |
@@ -188,6 +212,8 @@ and the equivalence of its routed netlist.
 | `make rds96-rtl rds96-synth rds96-final rds96-views` | the derivative's RTL, synthesis and layout, into `build/rds96`, `build/flow96` and `build/views96` |
 | `make rds96-checks`, `make rds96-checks-test`, `make rds96-macro-hold-test` | the project's checks on the derivative (hold at FF on the SRAM inputs with its last sign-off's parasitics among them), and the floorplan and hold checks on bad inputs |
 | `make rds96-ir-grid` | the drop check of the derivative with the feed points of a 40 um bump grid |
+| `make rds96-clock-spread` | every clock sink of the derivative's final layout with the tree above it, the spread by sink group and the slowest tree stages |
+| `make cell-classes`, `make rds96-cell-classes` | a level's cells by class at each stage, and the sinks of its hold buffers |
 | `make released-check`, `make released-check-test` | rebuilds the three released revisions and compares their final DEFs with release 1.2's, and the compare on a changed copy |
 | `make metal-drc-cover METAL_DRC_RUNS=...` | how much of the metal revision's rerouted wiring given DRC runs checked |
 | `make loop-slack`, `make clock-tree` | window loop slack and clock skew and insertion delay on the final layout |
@@ -201,6 +227,6 @@ do the rest. `build/` may be a link to a cache folder; every result is rebuilt f
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, power and budgets
 - `doc/interface.rst`: ports, fields, registers and outcomes, the reference for verification
-- `doc/integration.rst`: integration notes for the three revisions, with the hand-off views
+- `doc/integration.rst`: integration notes for the four levels, with the hand-off views
 - `doc/design_review.rst`: the review table
 - `runs/runs.rst`: the table of layout runs, with a record of each run that decided something
