@@ -77,5 +77,5 @@ The derivative's final DEF is byte for byte run R33's, so every layout figure of
 436 SRAM input pins have no hold check at all in the macro hold script. It counts them and leaves them out of
 the worst figure. They were not listed pin by pin in this run.
 
-The derivative's layout picture (``make rds96-picture``) was made from this run's final stage, and CI ran alone
-at commit 49335d8 after it.
+The derivative's layout picture (``make rds96-picture``) was made from this run's final stage. CI ran alone at
+commit 49335d8 after the run and passed all 25 steps in 1,022 s.

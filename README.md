@@ -167,7 +167,8 @@ Open and known weaknesses:
   estimate.
 
 CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME, four threads a lane) passed alone on the
-machine at commit 8a01eb9 in 878 s, with all 25 steps of the five lanes, the derivative's among them. At release
+machine at commit 49335d8 in 1,022 s, with all 25 steps of the five lanes, the derivative's among them, after
+release run R34. It passed at 8a01eb9 in 878 s. At release
 1.2 it passed in 924 s (dc2300e) and 659 s (88d8cc7) with 18 steps (CR-15).
 
 ## 96-connection derivative
