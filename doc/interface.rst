@@ -248,7 +248,8 @@ The capsule builder is expected to build an NVMe read of ``SEGLEN`` bytes at ``O
 PDU stream
 ----------
 
-The TCP offload engine delivers each C2HData PDU whole, as consecutive beats ending with ``pdu_tlast``. PDUs of
+The TCP offload engine delivers each C2HData PDU whole, as consecutive beats ending with ``pdu_tlast``, and
+``pdu_tvalid`` may fall between the beats of a PDU. PDUs of
 different connections may follow each other in any order. The block accepts one beat a cycle, also when headers
 of one connection come back to back.
 
@@ -328,9 +329,13 @@ DATAL toward its parent, which completes with ``LOST`` set, and its connection i
      - DATAO differs from the bytes received for the segment, or ``DATAO + DATAL > SEGLEN``
      - drop, debit DATAL from the window, count in ``CHECK_ERRORS``, abort the connection
 
+A PDU that fails a header check (header digest, lookup or range) and whose ``pdu_tlast`` or ``pdu_tkeep`` also
+disagrees with PLEN is counted and reported for the header check alone, with one abort at most.
+
 A placed PDU debits DATAL from its connection's outstanding bytes, adds DATAL to the bytes received for its
 segment, and writes its data to host memory at the parent's ``HADDR + OFFSET + DATAO``. When a segment has
-received all its bytes, its entry is cleared and its slot is free again.
+received all its bytes, its entry is cleared and its slot is free again at the fourth edge after the header beat
+of the PDU that completes the segment (edge 4 of the ingress pipeline), whatever the length of that PDU.
 
 The data digest is checked after the last data byte. A wrong data digest leaves the PDU placed and the
 connection running. It is counted in ``DDGST_ERRORS`` and the parent completes with ``DDGST`` set. A PDU's
@@ -519,7 +524,11 @@ connection, or when software writes ``ABORT``. It runs as follows:
    counted as lost in its parent, which then completes with ``LOST`` set, and the entry is cleared.
 4. The connection's outstanding bytes are set to zero and all its slots are freed.
 
-One abort runs at a time. A request that arrives while one runs waits for it, and a second request for a
+A ``CONN_CONFIG`` write that enables the connection before its abort has started is undone when the abort
+starts. One written after the start takes effect when the abort ends.
+
+One abort runs at a time, and waiting requests run lowest connection first. A request that arrives while one
+runs waits for it, and a second request for a
 connection that is already waiting or aborting is merged. Step 1 takes effect when the request is taken, so a
 waiting connection is already disabled and drops its new headers. ``STATUS`` bit 2 shows that an abort is running or
 waiting. Software enables the connection again by writing ``CONN_CONFIG``.
@@ -528,7 +537,8 @@ Registers
 ---------
 
 The AHB-Lite slave takes 32-bit accesses (``hsize`` 2) at word addresses. Any other size gets an ERROR
-response. Addresses that the table leaves out read zero and ignore writes, and a write to a read-only register
+response. Addresses that the table leaves out read zero and ignore writes, bits outside the listed fields read
+as zero and are ignored on write, and a write to a read-only register
 is ignored with an OKAY response. Registers in the core domain are reached through a request and acknowledge
 handshake across the clock domains, with the transfer held in wait states, which takes about eight ``ahb_hclk``
 cycles.
@@ -577,7 +587,8 @@ cycles.
      - ``ABORT``
      - RW
      - core
-     - write: [6:0] connection to abort. Read: [6:0] connection of the last request, [31] abort running or
+     - write: [6:0] connection to abort. Read: [6:0] connection of the last write, also of one at or above
+       ``NUM_CONN`` (error aborts leave it), [31] abort running or
        waiting. A write of a connection at or above ``NUM_CONN`` starts no abort
    * - 0x01C
      - ``ERR_INFO``
@@ -703,7 +714,9 @@ Where requests meet
      - applied one at a time in any order, with the same final count and status
    * - abort and PDUs of the same connection
      - a PDU whose header arrived before the abort request is placed or dropped as usual, and its bytes are
-       never also counted as lost. Later headers are dropped
+       never also counted as lost. Later headers are dropped. After an error abort, every later header of the
+       connection whose PDU raised it is dropped (for a late framing error, every header after that PDU's last
+       beat)
    * - ``CONN_CONFIG`` write and PDU or issue on the same connection
      - the window and enable are written, the outstanding bytes and slots are untouched
    * - clear of ``UNDERFLOW_INFO`` bit 31 and a window underflow in one core cycle (underflow ECO and metal

@@ -386,8 +386,9 @@ Errors and aborts
 -----------------
 
 The PDU checks run in the order of *Bordeaux-RDS interface*, PDU stream. A PDU that fails any of them is
-dropped up to its ``pdu_tlast``, and a header digest, framing, lookup or range error on an enabled connection
-aborts that connection, because NVMe/TCP treats these as fatal transport errors and does not resend the data.
+dropped up to its ``pdu_tlast``. A framing, header digest or range error aborts the connection, and a lookup
+failure does so only if the connection is enabled, because NVMe/TCP treats these as fatal transport errors and
+does not resend the data.
 Without the abort, the PDU's slot, window bytes and parent tag would be held for ever.
 
 *Bordeaux-RDS interface* settles these points of the design:
