@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 170000                      # ceiling: twice the 85,000 planned placed cells
+cells = 85000                       # planned placed cells
 
 [limits]
 ir_drop_pct = 2.0                   # static drop per rail

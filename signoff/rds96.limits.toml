@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 170000                      # ceiling: twice the 85,000 placed cells planned at 96 connections
+cells = 85000                       # placed cells planned at 96 connections
 
 [limits]
 ir_drop_pct = 2.0                   # static drop per rail
