@@ -519,19 +519,27 @@ connection, or when software writes ``ABORT``. It runs as follows:
 
 1. The connection is disabled, and its new headers are dropped as lookup failures without a further abort.
 2. The abort waits until the connection's headers already in the ingress pipeline, and any issue choice in
-   flight, have written their results.
+   flight, have written their results. It also waits until every sub-command already chosen for the connection
+   (the one presented on ``sub_data`` and the one that the issue holds behind it) has been taken with
+   ``sub_ready``. Their segments are then counted as lost in step 3, so a completion never leaves before the last
+   sub-command of its parent.
 3. It reads the connection's eight entries in cycles without a header. Each valid entry's remaining bytes are
    counted as lost in its parent, which then completes with ``LOST`` set, and the entry is cleared.
 4. The connection's outstanding bytes are set to zero and all its slots are freed.
+
+While such a sub-command waits, the abort, ``ABORT`` bit 31 and ``STATUS`` bit 2 stay set, and aborts requested
+for other connections wait behind it. A sub-command of another connection holds an abort only while a
+sub-command of the aborted connection waits behind it. The capsule builder must therefore not hold
+``sub_ready`` low while it waits for an abort to end.
 
 A ``CONN_CONFIG`` write that enables the connection before its abort has started is undone when the abort
 starts. One written after the start takes effect when the abort ends.
 
 One abort runs at a time, and waiting requests run lowest connection first. A request that arrives while one
-runs waits for it, and a second request for a
-connection that is already waiting or aborting is merged. Step 1 takes effect when the request is taken, so a
-waiting connection is already disabled and drops its new headers. ``STATUS`` bit 2 shows that an abort is running or
-waiting. Software enables the connection again by writing ``CONN_CONFIG``.
+runs waits for it, and a second request for a connection that is already waiting or aborting is merged. Step 1
+takes effect when the request is taken, so a waiting connection is already disabled and drops its new headers.
+``STATUS`` bit 2 shows that an abort is running or waiting. Software enables the connection again by writing
+``CONN_CONFIG``.
 
 Registers
 ---------
@@ -669,9 +677,12 @@ counters for 128 cycles, with ``cmd_ready`` and ``pdu_tready`` low, so that no e
 match a late PDU. A beat or command offered in the first cycle after the scrub is accepted. A late PDU for a
 sub-command issued before the reset is dropped as a lookup failure on a disabled connection.
 
-An AHB access to a core register while the core is in reset ends at once with an ERROR response, and raises no
-request. An access that waits for the scrub to end is held in wait states and then served. ``STATUS`` bit 0 is
-set while ``core_rst_n`` is low and until its release has reached the AHB clock domain.
+The AHB domain sees the core reset through ``STATUS`` bit 0, which is set from the second ``ahb_hclk`` edge after
+``core_rst_n`` falls until the fourth edge after it rises (one edge later if the synchronizer's first stage
+resolves late). An AHB access to a core register ends with an ERROR response and raises no request when its
+address phase is taken while bit 0 is set, or when bit 0 sets while the access waits for the core. An access
+that the core served before its reset ends OKAY, and a read returns the value read. An access that waits for
+the scrub to end is held in wait states and then served.
 
 An AHB reset alone leaves the traffic running and clears ``IRQ_ENABLE`` and the slave's own state. While
 ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high at every ``ahb_hclk`` edge, whatever ``ahb_hready`` does, and
@@ -709,7 +720,10 @@ Where requests meet
      - the PDU's update goes first, then the abort, then the issue, which waits. They never write one entry in
        one cycle
    * - parent address RAM: read for a header and write of an accepted command
-     - the header's read goes first, the command's write waits at most one cycle
+     - the header's read goes first. The command's write also waits while the parent counters read the row of
+       its tag, which tags t and t + 128 share
+   * - parent counters: updates of tags t and t + 128 three cycles apart
+     - the later update waits one cycle, since the two tags share a row of the counter RAMs
    * - parent counters: a PDU's bytes, an abort's lost bytes and a command's unissued bytes for one parent
      - applied one at a time in any order, with the same final count and status
    * - abort and PDUs of the same connection
@@ -717,6 +731,8 @@ Where requests meet
        never also counted as lost. Later headers are dropped. After an error abort, every later header of the
        connection whose PDU raised it is dropped (for a late framing error, every header after that PDU's last
        beat)
+   * - abort and a sub-command of the same connection not yet taken
+     - the abort waits until ``sub_ready`` takes it, and its bytes count as lost
    * - ``CONN_CONFIG`` write and PDU or issue on the same connection
      - the window and enable are written, the outstanding bytes and slots are untouched
    * - clear of ``UNDERFLOW_INFO`` bit 31 and a window underflow in one core cycle (underflow ECO and metal

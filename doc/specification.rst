@@ -161,7 +161,9 @@ count RAM.
 Ingress pipeline
 ----------------
 
-A header beat is accepted into the input register at edge 0. After acceptance a beat does not stall. The
+A header beat is accepted into the input register at edge 0. Past the input slice a beat does not stall. While
+staging or the descriptor queue is nearly full, the hold keeps beats in the input slice, and the latency limit
+of 7 cycles leaves that wait out as contention. The
 lookup reads the sub-command table through read port A, which goes ahead of the abort's read port B, and the
 table's write port also gives the lookup priority. The parent address read goes ahead of a command's write,
 and staging takes one beat a cycle. The only bypass is the one-deep bypass of an entry's received count.
@@ -382,6 +384,11 @@ or zero on completion, with a bypass for back-to-back updates of one tag. PDU up
 cycles, because PDUs are at least two beats, so at least half the cycles are free for abort and issue updates. A
 completion enters the completion queue, and the tag is freed when it does.
 
+Tags t and t + 128 share a row of both counter RAMs, and the macro returns unknown data for a row that it writes
+at the same edge. An update whose partner tag is in the add stage therefore waits a cycle, so that its read never
+meets the partner's write-back. A command's parent write waits in any cycle in which the pipeline reads its row,
+and updates to that row wait while the write is pending, so the write goes through within a few cycles.
+
 Errors and aborts
 -----------------
 
@@ -463,8 +470,9 @@ meanwhile, about eight ``ahb_hclk`` cycles. The request's address and data regis
 request is up and have no reset. No port is on a divided or generated clock.
 
 Each domain has a reset synchronizer of two non-scan flops that assert asynchronously and release on the second
-edge. A third synchronizer on ``ahb_hclk`` takes ``core_rst_n`` and forms the core-in-reset flag of the AHB
-domain. Flops inside use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
+edge. A third synchronizer on ``ahb_hclk`` takes ``core_rst_n``, and two more flops sample its output into the
+core-in-reset flag of the AHB domain, because that output asserts at once and must reach every state bit of the
+slave at the same edge. Flops inside use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
 synchronizers pass the reset pin straight through.
 
 A core reset alone does the following:
@@ -475,8 +483,9 @@ A core reset alone does the following:
 - All connection, parent, staging and register state of the core is cleared.
 - After release, the sub-command table and the count RAM are scrubbed for 128 cycles with ``cmd_ready`` and
   ``pdu_tready`` low, so that no entry from before the reset matches a late PDU.
-- The core-in-reset flag sets at once in the AHB domain. While it is set, an access to a core register ends with
-  an ERROR response and raises no request. An access during the scrub waits in wait states.
+- The core-in-reset flag sets at the second ``ahb_hclk`` edge after ``core_rst_n`` falls. While it is set, an
+  access to a core register ends with an ERROR response and raises no request. The acknowledge's read data has
+  no reset, so a read that the core served before its reset still returns its value. An access during the scrub waits in wait states.
 
 An AHB reset alone leaves the traffic running. It clears ``IRQ_ENABLE`` and the slave's own state. A core write
 that was already requested completes in the core. After either reset no new request is raised until the

@@ -66,7 +66,7 @@
        end else if (addr == REG_CONN_CONFIG) begin
 --- a/tb/rds_tb_core.svh
 +++ b/tb/rds_tb_core.svh
-@@ -1243,6 +1243,8 @@
+@@ -1242,6 +1242,8 @@
        Segment seg;
        stat_pdus++;
        p.arrival = stat_pdus;
@@ -752,13 +752,13 @@
        case (name)
 @@ -2613,6 +3119,7 @@
          "connections": return 150000.0;
-         "directed": return 200000.0;
+         "directed": return 300000.0;
          "underflow": return 30000.0;
 +        "clear": return 40000.0;
          default: return 40000.0;
        endcase
      endfunction
-@@ -2642,6 +3149,7 @@
+@@ -2647,6 +3154,7 @@
          "ahb_reset_ready": test_ahb_reset_ready();
          "connections": test_connections();
          "underflow": test_underflow();

@@ -412,12 +412,12 @@
 @@ -2301,6 +2612,7 @@
          "errors": return 120000.0;
          "connections": return 150000.0;
-         "directed": return 200000.0;
+         "directed": return 300000.0;
 +        "underflow": return 30000.0;
          default: return 40000.0;
        endcase
      endfunction
-@@ -2329,6 +2641,7 @@
+@@ -2334,6 +2646,7 @@
          "ahb_reset_exit": test_ahb_reset_exit();
          "ahb_reset_ready": test_ahb_reset_ready();
          "connections": test_connections();

@@ -534,6 +534,8 @@ module rds #(
         .tag_free_tag       (tag_free_tag),
         .scrub_busy         (scrub_busy),
         .scrub_row          (scrub_row),
+        .parent_wr_valid    (pa_wr_valid),
+        .parent_wr_row      (pa_wr_tag[6:0]),
         .cpl_valid_q        (cpl_valid_q),
         .cpl_ready          (cpl_ready),
         .cpl_data           (cpl_data)
@@ -686,6 +688,7 @@ module rds #(
         .sub_valid_q          (sub_valid_q),
         .sub_ready            (sub_ready),
         .sub_data             (sub_data),
+        .abort_conn           (abort_disable_conn),
         .issue_busy           (issue_busy)
     );
 

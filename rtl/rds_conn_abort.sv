@@ -162,7 +162,8 @@ module rds_conn_abort #(
                     state        <= SETTLE;
                     settle_count <= '0;
                 end
-                // The walk waits for any issue choice in flight, which may still write an entry of this connection
+                // The walk waits for any issue choice in flight, which may still write an entry of this
+                // connection, and for a sub-command of this connection that has not yet been handed over
                 SETTLE: begin
                     if (settle_count != 3'(SETTLE_CYCLES - 1)) begin
                         settle_count <= settle_count + 3'd1;

@@ -75,6 +75,10 @@ module rds_drain #(
     input  logic                 scrub_busy,
     input  logic [6:0]           scrub_row,
 
+    // PARENT WRITE OF A NEW COMMAND
+    input  logic                 parent_wr_valid,
+    input  logic [6:0]           parent_wr_row,
+
     // COMPLETIONS
     output logic                 cpl_valid_q,
     input  logic                 cpl_ready,
@@ -381,11 +385,26 @@ module rds_drain #(
     logic [7:0]  pick_tag;
     logic [21:0] pick_bytes;
     logic [3:0]  pick_status;
+    logic [7:0]  a_tag;
+    logic [7:0]  a_partner;
+    logic        abort_clash;
+    logic        issue_clash;
+    logic        own_clash;
+
+    // Tags t and t ^ 128 share a row of the counter RAMs, which return unknown data for a row that
+    // they write at the same edge. An update whose partner is in A would be read in R while the
+    // partner writes back from C, so it waits a cycle. The same tag is served by the bypass. A new
+    // command's parent write waits while R reads its row, so updates to that row also wait while the
+    // write is pending, which keeps a stream of updates to the partner from holding it back.
+    assign a_partner   = {~a_tag[7], a_tag[6:0]};
+    assign abort_clash = (a_valid & (abort_upd_tag == a_partner)) | (parent_wr_valid & (abort_upd_tag[6:0] == parent_wr_row));
+    assign issue_clash = (a_valid & (issue_upd_tag == a_partner)) | (parent_wr_valid & (issue_upd_tag[6:0] == parent_wr_row));
+    assign own_clash   = (a_valid & (own_tag == a_partner)) | (parent_wr_valid & (own_tag[6:0] == parent_wr_row));
 
     assign admit           = ~scrub_busy & ((32'(cpl_count) + 32'(r_valid) + 32'(d_valid) + 32'(a_valid) + 32'(c_valid)) < CPL_DEPTH);
-    assign abort_upd_ready = admit & abort_upd_valid;
-    assign issue_upd_ready = admit & issue_upd_valid & ~abort_upd_valid;
-    assign own_grant       = admit & own_valid & ~abort_upd_valid & ~issue_upd_valid;
+    assign abort_upd_ready = admit & abort_upd_valid & ~abort_clash;
+    assign issue_upd_ready = admit & issue_upd_valid & ~abort_upd_valid & ~issue_clash;
+    assign own_grant       = admit & own_valid & ~abort_upd_valid & ~issue_upd_valid & ~own_clash;
 
     always_comb begin
         if (abort_upd_valid) begin
@@ -406,14 +425,13 @@ module rds_drain #(
     // COUNTER PIPELINE
     // R presents the reads, D registers the macro data, A adds, C compares and writes back.
     // The count RAM takes the write at the end of C, so an update up to three cycles behind
-    // another on the same tag reads a stale row and takes the newer value from C, H1 or H2.
+    // another on the same tag reads a stale or unknown row and takes the newer value from C, H1 or H2.
     logic [7:0]  r_tag;
     logic [21:0] r_bytes;
     logic [3:0]  r_status;
     logic [7:0]  d_tag;
     logic [21:0] d_bytes;
     logic [3:0]  d_status;
-    logic [7:0]  a_tag;
     logic [21:0] a_bytes;
     logic [3:0]  a_status;
     logic [25:0] a_count;

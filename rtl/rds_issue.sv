@@ -53,6 +53,7 @@ module rds_issue #(
     input  logic                sub_ready,
     output logic [95:0]         sub_data,
 
+    input  logic [6:0]          abort_conn,
     output logic                issue_busy
 );
 
@@ -271,8 +272,12 @@ module rds_issue #(
     assign issue_upd_bytes  = (state == NOPATH) ? remaining : 22'd0;
     assign issue_upd_status = (state == NOPATH) ? STATUS_NOPATH : STATUS_DESC;
 
-    // A choice is busy from its read of the connection state until its credit and table entry are written
-    assign issue_busy = (state == READ) | (state == EVALUATE) | (state == PICK) | (state == WRITE);
+    // A choice is busy from its read of the connection state until its credit and table entry are written.
+    // For the connection being aborted it stays busy until its sub-command has been handed over, so that
+    // the abort never counts a segment lost whose sub-command is still in the block.
+    assign issue_busy = (state == READ) | (state == EVALUATE) | (state == PICK) | (state == WRITE)
+                        | ((state == SEND) & (pick_conn == abort_conn))
+                        | (sub_valid_q & (sub_data[22:16] == abort_conn));
     assign desc_pop   = (state == IDLE) & desc_valid;
 
     // STATE MACHINE

@@ -31,8 +31,13 @@ module rds_parent_table (
 );
 
     // HOST ADDRESS RAM
-    // A header's read takes the single port, and the command's write waits
-    assign pa_wr_grant = pa_wr_valid & ~pa_rd_valid;
+    // A header's read takes the single port, and the command's write waits. The command writes its
+    // expected bytes with the same grant, so it also waits while the counter pipeline reads that row
+    // of the expected-bytes RAM, whose read would return unknown data for the other tag of the row.
+    logic exp_row_read;
+
+    assign exp_row_read = exp_rd_valid & (exp_rd_tag[6:0] == exp_wr_tag[6:0]);
+    assign pa_wr_grant  = pa_wr_valid & ~pa_rd_valid & ~exp_row_read;
 
     rds_sram_sp_256x64 u_addr_ram (
         .clk         (clk),

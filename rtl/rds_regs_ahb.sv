@@ -45,9 +45,17 @@ module rds_regs_ahb #(
     } state_t;
 
     state_t state;
-    logic   core_in_reset;
 
-    assign core_in_reset = ~core_rst_ahb_n;
+    // CORE-IN-RESET FLAG
+    // The core reset's synchronizer asserts at once, so its output is sampled twice before any state bit or
+    // the request sees it. Every user then sees the reset at the same edge.
+    logic core_reset_meta;
+    logic core_in_reset;
+
+    always_ff @(posedge ahb_hclk) begin
+        core_reset_meta <= ~core_rst_ahb_n;
+        core_in_reset   <= core_reset_meta;
+    end
 
     // DATA PHASE REGISTERS
     // These capture at every edge with hready high, also during reset, so that an address phase in the first
@@ -105,24 +113,28 @@ module rds_regs_ahb #(
 
     // LOCAL REGISTERS
     logic        irq_enable;
+    logic        irq_enable_write;
     logic        local_write;
     logic [31:0] local_rdata;
+
+    // A write to a local register takes its data at the end of its data phase, the edge at which a read
+    // pipelined behind it registers its data, so that read takes the write data
+    assign irq_enable_write = local_write & (state == READY) & (phase_addr[11:2] == 10'h003);
 
     always_comb begin
         case (dec_addr[11:2])
             10'h000: local_rdata = ID_VALUE;
             10'h001: local_rdata = {16'd0, 8'd32, 8'(NUM_CONN)};
             10'h002: local_rdata = {29'd0, abort_busy_sync, fatal_sync, core_in_reset};
-            10'h003: local_rdata = {31'd0, irq_enable};
+            10'h003: local_rdata = {31'd0, irq_enable_write ? ahb_hwdata[0] : irq_enable};
             default: local_rdata = '0;
         endcase
     end
 
-    // A write to a local register takes its data at the end of its data phase
     always_ff @(posedge ahb_hclk) begin
         if (!ahb_rst_n) begin
             irq_enable <= 1'b0;
-        end else if (local_write && state == READY && phase_addr[11:2] == 10'h003) begin
+        end else if (irq_enable_write) begin
             irq_enable <= ahb_hwdata[0];
         end
     end
@@ -137,11 +149,15 @@ module rds_regs_ahb #(
 
     // REQUEST
     // The request flop ignores the AHB reset, so a request already raised completes in the core and its
-    // acknowledge is seen to fall before the next one. Address and data carry no reset. A data phase that
-    // the AHB reset cuts raises nothing, because its write data never arrived.
+    // acknowledge is seen to fall before the next one. Address and data carry no reset and load in every
+    // cycle of CORE_START until the request rises, whatever the AHB reset does, so the request flop alone
+    // decides whether a phase that the reset cuts is raised, and a raised request always finds its own
+    // fields. A data phase that the reset cut before its last edge raises nothing.
+    logic capture;
     logic raise;
 
-    assign raise = (state == CORE_START) & ahb_rst_n & ~core_in_reset & ~req & ~ack_sync;
+    assign capture = (state == CORE_START) & ~req & ~ack_sync;
+    assign raise   = capture & ahb_rst_n & ~core_in_reset;
 
     always_ff @(posedge ahb_hclk) begin
         if (!core_rst_ahb_n) begin
@@ -154,7 +170,7 @@ module rds_regs_ahb #(
     end
 
     always_ff @(posedge ahb_hclk) begin
-        if (raise) begin
+        if (capture) begin
             req_addr  <= phase_addr[11:2];
             req_write <= phase_write;
             req_wdata <= ahb_hwdata;

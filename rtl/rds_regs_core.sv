@@ -230,11 +230,11 @@ module rds_regs_core #(
 
     // The AHB side takes ack_rdata only for a read and only once the acknowledge has crossed, and the
     // register holds while the acknowledge is up. It therefore loads in every cycle of a request before
-    // the acknowledge, which keeps the scrub and the write flag out of its enable.
+    // the acknowledge, which keeps the scrub and the write flag out of its enable. It has no reset, because
+    // the AHB side sees a core reset two of its edges after the core does and may still take the data of a
+    // read that the core served before the reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            ack_rdata <= '0;
-        end else if (req_sync && !ack) begin
+        if (req_sync && !ack) begin
             ack_rdata <= read_data;
         end
     end

@@ -267,8 +267,8 @@
       end else if (addr == REG_ABORT) begin
         int conn;
         conn = data[6:0];
+        abort_last_conn = conn;
         if (conn < num_conn) begin
-          abort_last_conn = conn;
           if (conn_en[conn])
             abort_conn(conn);
           conn_abort_pend[conn] = 1'b0;

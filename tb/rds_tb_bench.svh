@@ -114,6 +114,9 @@
 
 `include "rds_tb_core.svh"
 `include "rds_tb_ahb.svh"
+`include "rds_tb_counters.svh"
+`include "rds_tb_abort_send.svh"
+`include "rds_tb_ahb_order.svh"
 `include "rds_tb_tests.svh"
 
   endclass

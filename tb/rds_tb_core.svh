@@ -1188,7 +1188,6 @@
       conn_abort_cycle[conn] = cyc;
       conn_abort_pend[conn] = 1'b0;
       cnt_aborts++;
-      abort_last_conn = conn;
       for (int s = 0; s < 8; s++) begin
         Segment seg;
         seg = entry[conn][s];

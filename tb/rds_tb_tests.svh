@@ -2300,7 +2300,7 @@
         "resets": return 40000.0;
         "errors": return 120000.0;
         "connections": return 150000.0;
-        "directed": return 200000.0;
+        "directed": return 300000.0;
         default: return 40000.0;
       endcase
     endfunction
@@ -2315,6 +2315,11 @@
         "top_rows": test_top_rows();
         "debit_credit": test_debit_credit();
         "dr2": test_dr2();
+        "counter_rows": test_counter_rows();
+        "counter_expect": test_counter_expect();
+        "counter_starve": test_counter_starve();
+        "abort_send": test_abort_send();
+        "irq_read": test_irq_read();
         "dr3": test_dr3();
         "dr6": test_dr6();
         "dr7": test_dr7();
@@ -2341,7 +2346,8 @@
       if (name == "directed")
         names = '{"dr2", "dr3", "dr6", "dr7", "late_digest", "abort_inflight", "repeat_pdu", "empty_group",
                  "abort_issue", "bypass_write", "ahb_post_reset", "ahb_reset_exit", "ahb_reset_ready", "connections",
-                 "test_mode", "top_rows", "debit_credit"};
+                 "test_mode", "top_rows", "debit_credit", "counter_rows", "counter_expect",
+                 "counter_starve", "abort_send", "irq_read"};
       else begin
         int first;
         first = 0;
