@@ -357,9 +357,22 @@ proc eco_place_and_route_changes {before what} {
 # The patch's cells go into the filler gaps near their nets, and the wires between them can come out
 # long: the clear of the reported connection missed its 640 ps crossing bound by 80 ps on the base of
 # run R16. Setup is repaired by sizes and buffers ahead of hold.
+# The window loops keep 70 ps of setup slack at SS with the clamp in place, as in the base. Repair works
+# them to 80 ps, because placing and routing its changes can take a few picoseconds back. Both targets
+# below are taken off again before hold repair and the final report.
 set before [eco_cell_masters]
+set loop_starts [get_cells {u_conn_state.debit_current* u_conn_state.credit_current*}]
+set loop_ends [get_pins u_conn_state.g_row*.row_outstanding*/D]
+set_max_delay [expr {640 - 80}] -from $loop_starts -to $loop_ends
+
+# The metal revision decodes its clears from the request registers, and its loads and wires slow the paths
+# from them into the core by up to 30 ps, so repair keeps those paths 40 ps inside the crossing bound.
+set request_registers [get_cells u_regs.u_ahb.req_*]
+set_max_delay [expr {640 - 40}] -ignore_clock_latency -from $request_registers -to [get_clocks core_clk]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence size,buffer -skip_last_gasp -skip_vt_swap -verbose
+unset_path_exceptions -from $loop_starts -to $loop_ends
+unset_path_exceptions -from $request_registers -to [get_clocks core_clk]
 eco_place_and_route_changes $before "setup repair"
 eco_extract repaired
 puts "eco: after setup repair, worst over SS and FF"

@@ -33,8 +33,11 @@ MASTERS = {
     "NOR2": ("NOR2x1_ASAP7_75t_L", lambda a, b: ~(a | b)),
     "OR2": ("OR2x2_ASAP7_75t_L", lambda a, b: a | b),
     "INV": ("INVx2_ASAP7_75t_L", lambda a: ~a),
+    "AO22": ("AO22x1_ASAP7_75t_L", lambda a, b: a & b),
 }
 INPUT_PINS = {1: ["A"], 2: ["A", "B"]}
+# A spare AO22 keeps B1 and B2 on its cluster's low tie, so it serves as an AND of A1 and A2.
+FORM_PINS = {"AO22": ["A1", "A2"]}
 
 
 PlanError = eco_plan.PlanError
@@ -94,7 +97,8 @@ class Plan:
             if forms and value != self.values[output]:
                 raise PlanError(f"the forms of {label} compute different things")
             self.values[output] = value
-            forms.append((master, dict(zip(INPUT_PINS[len(form_inputs)], form_inputs))))
+            pins = FORM_PINS.get(form_kind, INPUT_PINS[len(form_inputs)])
+            forms.append((master, dict(zip(pins, form_inputs))))
         self.gates.append((label, forms, output))
         return [output]
 
@@ -249,9 +253,25 @@ def plan_patch(netlist, seed, mistake=False):
 
     write_n = plan.gate("write_n", "NAND2", [plan.nets(strobe, "the write strobe", avoid),
                                              plan.nets(wdata_31, "write data bit 31", avoid)])
-    upper = plan.gate("upper", "AND2", [nets(0, range(4, 10), "address bits 9:4 clear"), nets(0, [3], "address bit 3 clear")],
-                      ("NOR2", [plan.nets(~word(0, range(4, 10)) & mask, "address bits 9:4 not all clear", avoid),
-                                nets(8, [3], "address bit 3 set")]))
+    # Where no net decodes bits 9:4, two nets that decode parts of them are joined by one more gate.
+    def clear_bits(bits, what):
+        if design.nets_with(word(0, bits)):
+            return nets(0, bits, what)
+        for split in range(1, len(bits)):
+            low, high = bits[:split], bits[split:]
+            if design.nets_with(word(0, low)) and design.nets_with(word(0, high)):
+                parts = [nets(0, high, f"address bits {high[-1]}:{high[0]} clear"),
+                         nets(0, low, f"address bits {low[-1]}:{low[0]} clear")]
+                return plan.gate(f"clear_{high[-1]}_{low[0]}", "AND2", parts, ("AO22", parts))
+        raise PlanError(f"no net carries {what}, nor two parts of it")
+
+    upper_bits = list(range(4, 10))
+    upper_forms = []
+    if design.nets_with(~word(0, upper_bits) & mask):
+        upper_forms.append(("NOR2", [plan.nets(~word(0, upper_bits) & mask, "address bits 9:4 not all clear", avoid),
+                                     nets(8, [3], "address bit 3 set")]))
+    upper = plan.gate("upper", "AND2", [clear_bits(upper_bits, "address bits 9:4 clear"),
+                                        nets(0, [3], "address bit 3 clear")], *upper_forms)
     bits_2_0 = plan.gate("bits_2_0", "NOR2", [nets(0, [2], "address bit 2 clear"), nets(0, [0], "address bit 0 clear")],
                          ("AND2", [nets(4, [2], "address bit 2 set"), nets(1, [0], "address bit 0 set")]))
     select = {}
