@@ -8,6 +8,8 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/regs_reset.mk
+include tools/latency.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco_metal.mk
@@ -46,12 +48,15 @@ signoff: final views eco-final eco-views eco-synth eco-netlist metal-final metal
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks flow-check loop-slack equiv CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
 	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory regs-reset latency || status=1; \
 	$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(SIGNOFF) run signoff/rds96.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rds96-checks || status=1; \
+	$(MAKE) --no-print-directory latency LATENCY_DESIGN=build/rds96/design.json LATENCY_DIR=build/checks96/latency \
+	    || status=1; \
 	$(MAKE) --no-print-directory rds96-ir-grid; $(call GRID_READ,build/ir_grid96/signoff/report.json) || status=1; \
 	$(MAKE) --no-print-directory released-check || status=1; \
 	test $$status -eq 0
@@ -81,7 +86,7 @@ TREE_RUN = CLOCK_DEF=$(TREE_DEF) CLOCK_DB=$(TREE_DB) CLOCK_PARASITICS=$(TREE_PAR
 
 checks: floorplan-check slvt-share clock-tree scan-shift xcheck xcheck-netlist
 checks-test: floorplan-check-test slvt-share-test clock-tree-test scan-shift-test xcheck-test flow-check-test \
-    equiv-test
+    equiv-test regs-reset-test latency-test
 
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config $(FLOW_CONFIG) --netlist $(SYNTH_NETLIST)
@@ -126,9 +131,9 @@ scan-shift-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the flow goes as far as it can. The target fails at
-# the end if any step failed. Five lanes run side by side: the base's function and early checks, the
-# ECO's, the metal revision's, the flow of the base through routing followed by the layout stages and
-# equivalence of the ECO and of the metal revision, and the 96-connection derivative's.
+# the end if any step failed. Five lanes run side by side: the base's function, register-block, latency
+# and early checks, the ECO's, the metal revision's, the flow of the base through routing followed by the
+# layout stages and equivalence of the ECO and of the metal revision, and the 96-connection derivative's.
 # Each step's output is kept in build/ci, and printed at the end where the step failed.
 CI_DIR ?= build/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
@@ -147,6 +152,8 @@ CI_ECO_EARLY = $(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) --early $(ECO_N
 
 CI_BASE_LANE = $(call CI_STEP,model-test,$(PYTHON) -m pytest -q tests); \
     $(call CI_STEP,function,$(SIGNOFF) run signoff/rds.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-function); \
+    $(call CI_STEP,regs-reset,$(MAKE) --no-print-directory regs-reset regs-reset-test); \
+    $(call CI_STEP,latency,$(MAKE) --no-print-directory latency latency-test); \
     $(call CI_STEP,early,$(CI_EARLY))
 
 CI_ECO_LANE = $(call CI_STEP,eco-synth,$(MAKE) --no-print-directory eco-rtl eco-synth); \
@@ -197,7 +204,7 @@ ci:
 	@echo "== summary"; cat $(CI_DIR)/summary.txt; echo "total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
 	    for step in $$(awk '$$2 == "FAIL" {print $$1}' $(CI_DIR)/summary.txt); do \
 	        echo "== $$step (last lines)"; tail -30 $(CI_DIR)/$$step.log; done; \
-	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 25 || { echo "ci: not every step reported"; exit 1; }; \
+	    test $$(wc -l < $(CI_DIR)/summary.txt) -eq 27 || { echo "ci: not every step reported"; exit 1; }; \
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
 
 # RELEASED REVISIONS
