@@ -208,12 +208,19 @@ ci:
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
 
 # RELEASED REVISIONS
-# The base, the underflow ECO and the metal revision must rebuild byte for byte as release 1.2 made them
-# (release run R25). The test changes one byte of a copy and passes only when the compare fails on it.
-RELEASED_SUMS = runs/release-1.2-def.sha256
-.PHONY: released-check released-check-test
-released-check: final eco-final metal-final
+# All four levels must rebuild byte for byte as the layouts of run R35 made them, from the repaired RTL
+# (runs/release-1.4-def.sha256, written by released-sums from that run's final DEFs). Release 1.2's sums, which
+# the three revisions met up to commit e3f4c66, stay in runs/. The test changes one byte of a copy and passes
+# only when the compare fails on it.
+RELEASED_SUMS = runs/release-1.4-def.sha256
+RELEASED_DEFS = $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def \
+    $(R96_RESULTS)/6_final.def
+.PHONY: released-check released-check-test released-sums
+released-check: final eco-final metal-final rds96-final
 	sha256sum -c $(RELEASED_SUMS)
+
+released-sums: final eco-final metal-final rds96-final
+	sha256sum $(RELEASED_DEFS) > $(RELEASED_SUMS)
 
 released-check-test: final
 	mkdir -p $(CHECK_DIR)/released
