@@ -129,7 +129,9 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(GRT_SCRIPTS)
 route: $(FLOW_RESULTS)/5_route.def
 
 REPAIR_HOLD_MARGIN ?= 5
-REPAIR_CONSTANT_NETS ?=
+# The scan enable's nets are repaired once more with case analysis lifted, since sign-off limits their slew:
+# a staging clock gate's enable read 344.6 ps against 320 on the base of run R35.
+REPAIR_CONSTANT_NETS ?= 1
 POST_ROUTE_SKEW_TARGET ?= 57
 REPAIR_SCRIPTS = $(addprefix flow/,post_route_repair.tcl macro_hold.tcl clock_balance.tcl clock_balance_run.tcl corner_libs.tcl vt_policy.tcl layer_rc.tcl config.mk)
 # The threshold policy's settings, from the flow's configuration; a derivative's own lines come last and win.
