@@ -48,11 +48,13 @@ signoff: final views eco-final eco-views eco-synth eco-netlist metal-final metal
 	$(SIGNOFF) run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks flow-check loop-slack equiv CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
 	    SCAN_DEF=$(FLOW_RESULTS)/6_final.def EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory regs-reset latency || status=1; \
+	$(MAKE) --no-print-directory regs-reset latency sram-hold || status=1; \
 	$(SIGNOFF) run signoff/rds_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory sram-hold SRAM_HOLD_LEVEL=rds_eco SRAM_HOLD_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(SIGNOFF) run signoff/rds_eco_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory sram-hold SRAM_HOLD_LEVEL=rds_eco_metal SRAM_HOLD_RESULTS=$(METAL_RESULTS) || status=1; \
 	$(SIGNOFF) run signoff/rds96.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rds96-checks || status=1; \
 	$(MAKE) --no-print-directory latency LATENCY_DESIGN=build/rds96/design.json LATENCY_DIR=build/checks96/latency \
@@ -303,6 +305,27 @@ grid-trial:
 .PHONY: picture
 picture:
 	convert $(FLOW_WORK)/final.png -resize 800x -strip -colors 128 doc/images/rds_layout.png
+
+# HOLD AT THE SRAM INPUTS
+# Hold at FF on the SRAM inputs of a level's final layout, with the FF parasitics of the level's last whole
+# sign-off, against the 5 ps of the review table (CR-14) that every base after release 1.3 keeps. The level is
+# the base unless SRAM_HOLD_LEVEL and SRAM_HOLD_RESULTS name another. The test sets a limit that no pin meets.
+SRAM_HOLD_LEVEL ?= rds
+SRAM_HOLD_RESULTS ?= $(FLOW_RESULTS)
+SRAM_HOLD_SPEF = build/signoff/$(SRAM_HOLD_LEVEL)/parasitics/FF.spef
+SRAM_HOLD_RUN = STAGE_DB=$(SRAM_HOLD_RESULTS)/6_final.odb SPEF=$(SRAM_HOLD_SPEF) SDC_FILE=constraints/rds.sdc \
+    SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) MACRO_HOLD_LIMIT=$(1) $(OPENROAD_EXE) -threads $(THREADS) \
+    -exit scripts/macro_hold.tcl | grep "^macro hold"; test $${PIPESTATUS[0]} -eq 0
+.PHONY: sram-hold sram-hold-test
+sram-hold:
+	@test -f $(SRAM_HOLD_SPEF) || { echo "macro hold: no sign-off parasitics $(SRAM_HOLD_SPEF)"; exit 1; }
+	$(call SRAM_HOLD_RUN,5)
+
+sram-hold-test:
+	mkdir -p $(CHECK_DIR)
+	{ $(call SRAM_HOLD_RUN,1000); } > $(CHECK_DIR)/sram_hold_test.log 2>&1; test $$? -ne 0
+	grep "^macro hold:.* MISS (limit 1000.0 ps)" $(CHECK_DIR)/sram_hold_test.log
+	@echo "macro hold test: a limit of 1000 ps fails, as expected"
 
 # WINDOW LOOPS
 # Setup slack of both window loops at SS on the final layout, with its extracted parasitics.

@@ -74,6 +74,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export RDS_SDC_FILE = $(PROJECT_DIR)/constraints/rds.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Hold repair works to 10 ps more at the SRAM clock pins, so that sign-off keeps the 5 ps at FF there that every
+# base after release 1.3 must keep (flow/macro_hold.tcl). Run R35's first base kept 3.68 ps at a staging
+# macro's write data pin without it.
+export MACRO_HOLD_MARGIN = 10
+
 # GLOBAL ROUTE
 # Repair on global-route parasitics changes cells, so a full route of the repaired netlist and the
 # threshold-voltage policy follow it.

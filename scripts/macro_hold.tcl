@@ -26,10 +26,13 @@ if {![llength $pins]} {
 set worst ""
 set worst_pin ""
 set unconstrained 0
+set unchecked {}
 foreach pin $pins {
     set slack [get_property $pin slack_min]
     if {![string is double -strict $slack] || $slack > 1e20} {
         incr unconstrained
+        regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {} port
+        dict incr unchecked $port
         continue
     }
 
@@ -41,6 +44,10 @@ foreach pin $pins {
 if {$worst eq ""} {
     puts "macro hold: no macro input pin has a hold check"
     exit 2
+}
+# Pins without a hold check, by macro pin name
+foreach port [lsort [dict keys $unchecked]] {
+    puts [format "macro hold: no check on %d %s pins" [dict get $unchecked $port] $port]
 }
 set verdict [expr {$worst >= $limit ? "ok" : "MISS"}]
 puts [format "macro hold: %d SRAM input pins, %d without a check, worst %.2f ps at FF %s (limit %.1f ps) %s" \
