@@ -248,18 +248,19 @@ power-sources:
 # COARSER BUMP GRID
 # The chip's budget may rest on a coarser bump grid than the feed model of the specification. The drop
 # check of the sign-off command is run once with the feed points of such a grid, for the integration notes.
-# The ECO's grid is the base's, so both revisions take the base's feed points:
-# make ir-grid IR_GRID_CONFIG=signoff/rds_eco.toml IR_GRID_FLOW=build/flow_eco IR_GRID_DIR=build/ir_grid_eco
+# The ECO's grid is the base's, so both revisions take the feed points of the base's floorplan:
+# make ir-grid IR_GRID_CONFIG=signoff/rds_eco.toml IR_GRID_FLOW=build/flow_eco IR_GRID_FEED=build/flow IR_GRID_DIR=build/ir_grid_eco
 # The derivative has its own grid and feed file (make rds96-ir-grid).
 IR_GRID_PITCH ?= 40
 IR_GRID_DIR ?= build/ir_grid
 IR_GRID_CONFIG ?= signoff/rds.toml
 IR_GRID_FLOW ?= $(FLOW_WORK)
+IR_GRID_FEED ?= $(IR_GRID_FLOW)
 IR_GRID_POWER ?= signoff/rds_power.toml
 .PHONY: ir-grid
 ir-grid:
 	mkdir -p $(IR_GRID_DIR)
-	STAGE_DB=$(IR_GRID_FLOW)/results/asap7/rds/base/2_floorplan.odb POWER_SOURCES=$(IR_GRID_DIR)/rds_power.toml \
+	STAGE_DB=$(IR_GRID_FEED)/results/asap7/rds/base/2_floorplan.odb POWER_SOURCES=$(IR_GRID_DIR)/rds_power.toml \
 	    BUMP_PITCH=$(IR_GRID_PITCH) BUMP_PAD=$(BUMP_PAD) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/power_sources.tcl \
 	    > $(IR_GRID_DIR)/sources.log 2>&1
 	sed 's#"$(IR_GRID_POWER)"#"$(IR_GRID_DIR)/rds_power.toml"#' $(IR_GRID_CONFIG) > $(IR_GRID_DIR)/$(notdir $(IR_GRID_CONFIG))

@@ -741,6 +741,8 @@ Where requests meet
        bit 0 stays set too
    * - clear of ``ERR_INFO`` bit 31 and a dropped PDU in one core cycle (metal revision)
      - the clear goes first, so bit 31 is set with the drop's cause and connection
+   * - write of ``IRQ_ENABLE`` and a read of it whose address phase is taken at the write's data-phase edge
+     - the read returns the written value
    * - AHB access during a core reset or during an AHB reset
      - see Resets
    * - completions of parents that finish in the same cycle

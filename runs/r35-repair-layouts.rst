@@ -86,7 +86,11 @@ run, which this layout no longer is. The release run records its own.
   hold check: 39 ``wclk``, 12 ``wdata_in`` and 320 ``wmask_in`` pins.
 
 With both changes (commit 348f1e4) the base was laid out again: +13.97 ps of setup at SS and +5.10 ps of hold at
-FF in the flow, 95,372 cells, no router violation. The derivative's layout does not change with them, since its
+FF in the flow, 95,372 cells, no router violation. The ECO on it ended at +5.76 ps and +5.09 ps with 97 cells
+added and the debit loop at 71.6 ps with the clamp, and the metal revision at the same slacks with 12 spare gates
+taken and no cell added, removed, moved or resized (95,469 cells in both). A whole sign-off of the new base was started
+and stopped after 18 of its checks had passed, to leave the machine to the release run. With its FF parasitics the
+new base kept 13.84 ps of hold at the SRAM inputs (``make sram-hold``). The derivative's layout does not change with them, since its
 configuration already set both. The final DEFs of the four levels are in ``runs/release-1.4-def.sha256``, which
 the release run must rebuild byte for byte.
 

@@ -362,3 +362,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 93,709; ECO and metal 93,809; derivative 102,157
      - :doc:`r34-release`
+   * - R35
+     - e108dac, then 348f1e4 for the base
+     - all four levels of the repaired RTL to GDS and views; whole sign-off S30 of the first base (electrical and record failed)
+     - base +13.97, ECO and metal +5.76, derivative +18.41 (flow)
+     - 0
+     - base +5.10, ECO and metal +5.09, derivative +7.00 (flow, FF)
+     - 0
+     - 0
+     - base 95,372; ECO and metal 95,469; derivative 101,192
+     - :doc:`r35-repair-layouts`
