@@ -351,15 +351,15 @@ def plan(netlist, prefix, seed):
         _, d_net = patch.cell("AND2x2_ASAP7_75t_L", {"A": core_reset, "B": hold_or_take})
         patch.repin(name, "D", d_net)
 
-    # Read path: word 5 read 0 in the base, so its bits join the acknowledge data's D inputs by an OR.
+    # Read path: word 5 read 0 in the base, so its bits join the acknowledge data's D inputs by an OR. The
+    # acknowledge data has no reset, so the term takes the register's load condition alone, without the reset.
     load_nets = design.nets_with(load)
     if load_nets:
         load_net = min(load_nets, key=lambda net: (len(netlist.loads[net]), net))
-        _, read_n = patch.cell("NAND3x1_ASAP7_75t_L", {"A": core_reset, "B": load_net, "C": select})
+        _, read_n = patch.cell("NAND2x1_ASAP7_75t_L", {"A": load_net, "B": select})
     else:
-        _, read = patch.cell("AND4x1_ASAP7_75t_L", {
-            "A": core_reset, "B": design.true_output(req_sync, patch), "C": design.inverted_output(ack),
-            "D": select})
+        _, read = patch.cell("AND3x1_ASAP7_75t_L", {
+            "A": design.true_output(req_sync, patch), "B": design.inverted_output(ack), "C": select})
         _, read_n = patch.cell("INVx1_ASAP7_75t_L", {"A": read})
     for bit, name in [(31, flag)] + list(enumerate(info)):
         register = ack_rdata[bit]
