@@ -2,19 +2,19 @@ name,figure,value
 rds,bench_beats_per_kcycle,1000
 rds,bench_measure_end_ns,3850
 rds,bench_measure_start_ns,1229
-rds,cell_area_um2,14136.7
+rds,cell_area_um2,14275.8
 rds,core_area_um2,37123.6
 rds,die_area_um2,38842.9
-rds,excepted_endpoints,5125
+rds,excepted_endpoints,5123
 rds,exceptions,13
-rds,hold_slack_ns,0.000359
+rds,hold_slack_ns,0.002372
 rds,max_delays_ns,0.64
 rds,period_ns,0.64
-rds,power_mw,334.909
-rds,setup_slack_ns,0.021024
-rds,synth_cells,74261
-rds,timed_endpoints,78115
-rds,wire_length_um,1.01346e+06
+rds,power_mw,334.55
+rds,setup_slack_ns,0.019855
+rds,synth_cells,75124
+rds,timed_endpoints,78121
+rds,wire_length_um,971845
 rds96,bench_beats_per_kcycle,1000
 rds96,bench_measure_end_ns,3850
 rds96,bench_measure_start_ns,1229
@@ -34,19 +34,19 @@ rds96,wire_length_um,997208
 rds_eco,bench_beats_per_kcycle,1000
 rds_eco,bench_measure_end_ns,3850
 rds_eco,bench_measure_start_ns,1229
-rds_eco,cell_area_um2,14150.6
+rds_eco,cell_area_um2,14293.2
 rds_eco,core_area_um2,37123.6
 rds_eco,die_area_um2,38842.9
-rds_eco,excepted_endpoints,5157
+rds_eco,excepted_endpoints,5155
 rds_eco,exceptions,13
-rds_eco,hold_slack_ns,0.001788
+rds_eco,hold_slack_ns,0.002372
 rds_eco,max_delays_ns,0.64
 rds_eco,period_ns,0.64
-rds_eco,power_mw,334.955
-rds_eco,setup_slack_ns,0.013068
-rds_eco,synth_cells,74359
-rds_eco,timed_endpoints,78175
-rds_eco,wire_length_um,1.01619e+06
+rds_eco,power_mw,334.593
+rds_eco,setup_slack_ns,0.019336
+rds_eco,synth_cells,75221
+rds_eco,timed_endpoints,78181
+rds_eco,wire_length_um,973982
 rds_eco_metal,bench_beats_per_kcycle,1000
 rds_eco_metal,bench_measure_end_ns,3850
 rds_eco_metal,bench_measure_start_ns,1229
