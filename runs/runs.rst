@@ -372,3 +372,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 95,372; ECO and metal 95,469; derivative 101,192
      - :doc:`r35-repair-layouts`
+   * - R36
+     - 5add64b, ``make signoff`` from a clean checkout (release run, stopped after the ECO)
+     - all four levels to GDS and views, byte for byte as R35; S31 base SIGNOFF PASS, S32 ECO failed its rtl check
+     - base +19.9, ECO +19.3 (sign-off)
+     - 0
+     - base and ECO +2.37 (sign-off, FF)
+     - 0
+     - 0
+     - as R35 before the ECO plan's fix
+     - :doc:`r36-release`

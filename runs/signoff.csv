@@ -34,32 +34,32 @@ rds96,wire_length_um,997208
 rds_eco,bench_beats_per_kcycle,1000
 rds_eco,bench_measure_end_ns,3850
 rds_eco,bench_measure_start_ns,1229
-rds_eco,cell_area_um2,14293.2
+rds_eco,cell_area_um2,14291.9
 rds_eco,core_area_um2,37123.6
 rds_eco,die_area_um2,38842.9
 rds_eco,excepted_endpoints,5155
 rds_eco,exceptions,13
-rds_eco,hold_slack_ns,0.002372
+rds_eco,hold_slack_ns,0.002431
 rds_eco,max_delays_ns,0.64
 rds_eco,period_ns,0.64
-rds_eco,power_mw,334.593
-rds_eco,setup_slack_ns,0.019336
+rds_eco,power_mw,334.592
+rds_eco,setup_slack_ns,0.019855
 rds_eco,synth_cells,75221
 rds_eco,timed_endpoints,78181
-rds_eco,wire_length_um,973982
+rds_eco,wire_length_um,973915
 rds_eco_metal,bench_beats_per_kcycle,1000
 rds_eco_metal,bench_measure_end_ns,3850
 rds_eco_metal,bench_measure_start_ns,1229
-rds_eco_metal,cell_area_um2,14150.6
+rds_eco_metal,cell_area_um2,14291.9
 rds_eco_metal,core_area_um2,37123.6
 rds_eco_metal,die_area_um2,38842.9
-rds_eco_metal,excepted_endpoints,5165
+rds_eco_metal,excepted_endpoints,5163
 rds_eco_metal,exceptions,13
-rds_eco_metal,hold_slack_ns,0.001788
+rds_eco_metal,hold_slack_ns,0.002432
 rds_eco_metal,max_delays_ns,0.64
 rds_eco_metal,period_ns,0.64
-rds_eco_metal,power_mw,334.956
-rds_eco_metal,setup_slack_ns,0.012856
-rds_eco_metal,synth_cells,74370
-rds_eco_metal,timed_endpoints,78175
-rds_eco_metal,wire_length_um,1.01665e+06
+rds_eco_metal,power_mw,334.592
+rds_eco_metal,setup_slack_ns,0.019855
+rds_eco_metal,synth_cells,75233
+rds_eco_metal,timed_endpoints,78181
+rds_eco_metal,wire_length_um,974287
