@@ -8,11 +8,14 @@ edge, and the AHB fabric, clocks and test at its south edge. It is delivered as 
 ECO, which differs in its handling of a window underflow, and the metal revision, which is the underflow ECO
 with ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 clearable by software and shares its base layers. A fourth level,
 the 96-connection derivative, has the metal revision's function at 96 connections with 41 SRAM macros on an
-outline of its own. It is released with the other three in release 1.3.
+outline of its own. All four levels are released in release 1.4, whose release run is R36. That run lays them
+out from a clean checkout and must rebuild the final DEFs of run R35 byte for byte, so the layout figures below are
+those of run R35. The base is signed off in R36 (sign-off S31), and the underflow ECO, the metal revision and
+the derivative in whole sign-offs S35 to S38 on the same layouts after R36, since R36 stopped after the ECO's
+sign-off found a fault of its plan. The README gives the verdicts and what is still open.
 
 The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
-figures below are in *Bordeaux-RDS specification*. Until the outline is fixed at RTL freeze, sizes and delays are
-estimates.
+figures below are in *Bordeaux-RDS specification*.
 
 Clocks
 ------
@@ -50,8 +53,10 @@ a domain lasts until the second clock edge after its pin rises, so the clock mus
   and ``cpl_valid`` at once. After release the block scrubs its tables for 128 ``core_clk`` cycles with
   ``cmd_ready`` and ``pdu_tready`` low. Sub-commands issued before the reset are lost, and their late PDUs are
   dropped.
-- While the core is in reset, core-register accesses end with an ERROR response. Software sees the reset in
-  ``STATUS`` bit 0 and must configure the connections and path groups again.
+- The AHB domain sees a core reset in ``STATUS`` bit 0 from the second ``ahb_hclk`` edge after ``core_rst_n``
+  falls. A core-register access ends with an ERROR response when bit 0 is set at its address phase or sets while
+  it waits, and an access that the core served before its reset ends OKAY. After the reset, software must
+  configure the connections and path groups again.
 - An AHB reset alone leaves the traffic running and clears ``IRQ_ENABLE``. The slave drives ``ahb_hreadyout``
   high from the moment ``ahb_hresetn`` falls, as AHB-Lite requires, so a fabric whose data-phase select resets
   to this slave is not stalled by it. An access in the first cycle after the release is held in wait states
@@ -67,10 +72,10 @@ The die is 241.38 x 160.92 um (run R05), a 1.5 to 1 rectangle derived in *Bordea
 Floorplan. The outline is fixed with the RTL freeze at commit 77bd5c8.
 
 Each interface has its pins on one edge, next to the neighbour it connects to. The SRAM macros stand in two rows
-along the north and south edges, so the west and east pins lie between the rows. The pin counts and spans are in
-*Bordeaux-RDS specification*, Floorplan.
+along the north and south edges, so the west and east pins lie between the rows. The pin counts are in
+*Bordeaux-RDS specification*, Floorplan, and the stretches below are those of run R35.
 
-- West: the PDU stream, on M4 and M6, between about 38 and 112 um from the south end of the die.
+- West: the PDU stream, on M4 and M6, between about 38 and 115 um from the south end of the die.
 - North: command intake and sub-commands, on M5 and M7, between about 4 and 111 um from the west end of the die.
 - East: completions and host writes, on M4 and M6, between about 38 and 121 um from the south end of the die.
 - South: AHB-Lite with ``ahb_hclk`` and ``ahb_hresetn`` on M5 between about 61 and 108 um from the west end,
@@ -86,8 +91,8 @@ Port budgets
 
 A budget is the external share of the period on all ports of the interface, inputs and outputs alike, so a
 ``ready`` has the same budget as its ``valid``. The chip side of a port (the partner's clock to output, or its
-setup, and the wire between the blocks) must fit inside it. The block meets the rest with margin, as derived in
-*Bordeaux-RDS specification*, Port budgets.
+setup, and the wire between the blocks) must fit inside it. The rest of the period is the block's, with the margin
+derived in *Bordeaux-RDS specification*, Port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +134,7 @@ setup, and the wire between the blocks) must fit inside it. The block meets the 
      -
      - 3.0 ns
 
-Hold is met for an external minimum delay of 0 on every input. The outputs change no earlier than the
+Hold is timed for an external minimum delay of 0 on every input. The outputs change no earlier than the
 clock-to-output of the fast Liberty view, which the partner's hold check must use.
 
 What the integrator provides
@@ -142,34 +147,37 @@ What the integrator provides
 - The two resets, asynchronous and glitch free, each with its clock running for the release.
 - Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
   19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power at the bench
-  workload plus the 5 mW that the specification assumes for it. On that model the base draws 334.9 mW at TT,
-  200 mW of it the macros' assumed share, and drops 1.03% (7.18 mV) on VDD at a clock leaf and 1.15% (8.08 mV)
-  on VSS (release run R25). Both ECO revisions drop the same, at 335.0 mW. The macros' clocks are gated by their enables, so their own power follows their access rate:
-  the workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
-- For the chip's budget, the same layouts fed from bumps on a 40 um grid with 16 um pads drop 3.27% (22.9 mV) on VDD and 3.35% (23.5 mV) on VSS
-  in the base and 3.27% and 3.35% in the underflow ECO (``make ir-grid``, one run of the sign-off command's drop
-  check on each layout of run R22, which release 1.2 repeats). The metal revision has the same grid and was not
-  run on this feed. Both rails miss the 2% target there. The worst nodes lie near the die's corners,
-  35 to 44 um from the nearest bump of their net, and the spread through M8 and M9 over that distance sets the
-  drop. In a trial with M8 and M9 at their widest (2.0 um at 6.0 um) and M6 and M7 straps over the macros, the
-  base still dropped 2.21% on VDD and 2.31% on VSS there (run R21). The chip's own drop down to the M9 pins
-  comes on top.
+  workload plus the 5 mW that the specification assumes for it. The macros' assumed share is 200 mW. On that
+  model the base draws 334.6 mW at TT and drops 1.13% (7.91 mV) on VDD at an SRAM clock buffer and 1.08% (7.59
+  mV) on VSS at a clock buffer (sign-off S31 of release run R36), and the two ECO revisions
+  draw 334.6 mW and drop 1.13% (7.92 mV) on VDD and 1.08% (7.59 mV) on VSS (sign-offs S35 and S36). The macros' clocks are gated by their enables, so their own power follows their access rate. The
+  workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
+- For the chip's budget, the same layouts fed from bumps on a 40 um grid with 16 um pads give
+  3.26% (22.8 mV) on VDD at a clock leaf on the south edge (225.6, 7.8 um) and 3.37% (23.6 mV) on VSS at a
+  staging macro in the south-west corner (6.3, 19.2 um) in the base, and the same to 0.01% in the underflow ECO
+  before its plan's last fix (``make ir-grid``, one run of the sign-off command's drop check on each layout of run
+  R35). Both miss the 2% target there. The metal revision has the
+  same grid and is not run on this feed. The chip's own drop down to the M9 pins comes on top.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
-  access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset.
+  access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset. A read of
+  ``IRQ_ENABLE`` whose address phase falls in the data phase of a write to it returns the written value.
+- A capsule builder that does not hold ``sub_ready`` low while it waits for an abort to end. An abort waits until
+  the sub-commands already chosen for its connection have been taken with ``sub_ready``, and aborts of other
+  connections wait behind it (*Bordeaux-RDS interface*, Connection abort).
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
   ``test_mode`` high and both clocks at 10 ns. In the base, chains 0 to 14 hold 1,093 or 1,094 flops and chain 15
-  holds 110, so a load takes 1,094 shift cycles, about 10.9 us. In both ECO revisions, chain 6 holds 1,108 flops,
-  so a load takes 1,108 cycles, about 11.1 us (release run R25).
+  holds 112, so a load takes 1,094 shift cycles, about 10.9 us. In both ECO revisions, chains 4 and 5 hold 1,101
+  flops each, so a load takes 1,101 cycles, about 11.0 us (run R35).
 
 Revisions
 ---------
 
 All three revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the
-base's final layout with 100 cells added, 4 cells moved and nothing removed (release run R22). The metal
-revision is the underflow ECO's final layout with its wiring changed and every cell where it was, so it shares
-the underflow ECO's base layers (the cells, taps, end caps and fill) and differs only in signal wiring on M2 to
-M7. It takes 11 spare gates beside the register block into use.
+base's final layout with 97 cells added, 27 moved, 148 resized and none removed, not counting fill (run R35).
+The metal revision is the underflow ECO's final layout with its wiring changed and every cell where it was, so it
+shares the underflow ECO's base layers (the cells, taps, end caps and fill) and differs only in signal wiring on
+M2 to M7. It takes 12 spare gates into use, all in the cluster beside the register block (run R35). One of them is an AO22 whose B inputs stay on the low tie, so that it acts as an AND.
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +203,11 @@ M7. It takes 11 spare gates beside the register block into use.
      - cleared only by a core reset
      - cleared only by a core reset
      - also cleared by a write with bit 31 set
-   * - flops
-     - 16,509 in the scan chains
-     - 16,524: the flag, its connection and the connection register behind it join an existing chain and
+   * - flops (run R35)
+     - 16,511 in the scan chains
+     - 16,526: the flag, its connection and the connection register behind it join chains 4 and 5 and
        existing clock leaves
-     - 16,524, as in the underflow ECO
+     - 16,526, as in the underflow ECO
 
 What software does after an underflow and after a dropped PDU differs between the revisions:
 
@@ -221,9 +229,8 @@ The register details are in *Bordeaux-RDS interface*, Window underflow and Error
 The derivative (level ``rds96``) is for a port that needs 96 connections. It is the metal revision's function
 with ``NUM_CONN`` set to 96, so ``PARAM`` bits 7:0 read 96 and software handles an underflow and a dropped PDU as
 in the metal revision. Its RTL is ``rtl/`` with the underflow and metal patches of ``eco/`` applied and the top's
-``NUM_CONN`` default set to 96 (``make rds96-rtl``). It has its own synthesis and layout. The outline and the RTL
-were fixed together at run R26. The derivative is signed off in release 1.3 (release run R34), whose final
-layout is byte for byte that of run R33. Floorplan, pins and macro places are those of runs R26 to R34.
+``NUM_CONN`` default set to 96 (``make rds96-rtl``). It has its own synthesis and layout. Its outline was fixed
+at run R26, and it is released with the other levels in release 1.4.
 
 Ports and registers are those of the released revisions. No port width depends on ``NUM_CONN``, because
 ``pdu_tuser`` and the connection fields of ``sub_data`` and the registers are 7 bits wide for up to 128
@@ -249,20 +256,20 @@ the longer edges.
      - 237.06 x 156.60 um, 580 rows
      - 241.92 x 159.84 um, 592 rows
    * - starting utilization
-     - 61.2% (run R05)
-     - 61.7% (run R26)
+     - 61.3% (run R35)
+     - 61.8% (run R35)
    * - placed cells, without fill, taps and macros
-     - 93,709 in the base (release run R25)
-     - 102,157 (release run R34)
+     - 95,372 in the base, 95,469 in the ECO revisions (run R35)
+     - 101,192 (run R35)
    * - scan flops in 16 chains
-     - 16,509 in the base, 16,524 in the ECO revisions
-     - 17,595, the 30 spare flops among them (run R32)
+     - 16,511 in the base, 16,526 in the ECO revisions (run R35)
+     - 17,597, the 30 spare flops among them (run R35)
    * - spare cells
      - 60 gates in three clusters, no flop
      - 15 clusters, each of 20 gates and two scan flops (``SDFHx1``)
    * - supply pins, M9 straps 1.6 um wide at 6.48 um per net
-     - 36 VDD and 37 VSS (release run R25)
-     - 37 VDD and 38 VSS (run R32)
+     - 36 VDD and 37 VSS (run R35)
+     - 37 VDD and 38 VSS (run R35)
 
 Clocks, resets, port budgets, drivers and loads are as for the released revisions, and the budgets count from the
 derivative's own mean clock arrival, which its Liberty views carry.
@@ -272,7 +279,7 @@ Outline and pins
 
 The outline follows the base's rule, derived in *Bordeaux-RDS specification*, 96-connection derivative. Each
 interface keeps its edge, and the west and east pins still lie between the macro rows, which leave the middle of
-the core from y = 35.78 to 127.44 um. The table gives the pin centres of run R32 in um from the south end of the
+the core from y = 35.78 to 127.44 um. The table gives the pin centres of run R35 in um from the south end of the
 west and east edges and from the west end of the north and south edges. It was written from the final DEF by
 ``scripts/outline_tables.py``.
 
@@ -335,7 +342,7 @@ Macros
 
 The macros stand in the base's two rows. The north row starts with the address RAM and the six sub-command
 macros, followed by 13 staging macros, and the south row holds the other 19 staging macros and the two counter
-RAMs at the south-east corner. The table gives the lower-left corners from the components of run R32's final
+RAMs at the south-east corner. The table gives the lower-left corners from the components of run R35's final
 DEF, written by the same script.
 
 .. list-table::
@@ -398,51 +405,47 @@ pitches, and with end straps at every channel row between two macros. The supply
 the released revisions. The 41 macros account for 205 mW at the 5 mW a macro that the specification assumes.
 
 The core tree has the base's structure from ``core_clk`` at the middle of the south edge and reaches 17,489 flop
-clock pins and 81 SRAM clock pins (run R32). The derivative's layout differs at the SRAM clock pins in three ways:
+clock pins and 81 SRAM clock pins (run R35). Two settings of the derivative's layout act at the SRAM clock pins:
 
 - Each SRAM clock buffer stands a third of the way from its tap towards the macro's clock gate, so that the
   buffers do not stack at one channel row end.
-- Hold repair works to 10 ps more at the SRAM clock pins, so that at least 5 ps of hold remain at FF on the macro
-  inputs at sign-off (Known limits).
-- Every tree buffer that feeds SRAM clock buffers is at least a BUFx12f. The tree builder had sized two such taps
-  for their earlier loads, which set the skew at 56.7 ps in run R32 (36.1 ps in run R33).
+- Every tree buffer that feeds SRAM clock buffers is at least a BUFx12f, as such taps are in the base's tree. The
+  tree builder sizes them before the SRAM clock buffers join them, and a weaker tap would raise the skew.
 
 Figures at sign-off
 ~~~~~~~~~~~~~~~~~~~
 
-The derivative was signed off in release run R34 (sign-off S29 and the project's checks on the same layout).
+The figures are those of whole sign-off S37 and the project's checks on the layout of run R35, which release run
+R36 rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release run R34
+     - Run R35, sign-off S37
    * - setup WNS at SS
-     - +6.58 ps, from ``hw_ready`` to ``u_drain.accepted_desc_q[1]``
+     - +25.3 ps, from ``u_cmd_intake.reserve_valid`` to ``u_cmd_intake.taken_index[1]``
    * - hold WNS at SS, TT and FF
-     - +16.3, +10.9 and +5.67 ps
-   * - hold at the SRAM input pins at FF
-     - 15.60 ps at ``u_staging.g_bank[4].g_lane[2].u_sram.u_macro/wdata_in[49]``, with sign-off's FF parasitics.
-       436 of the 5,915 pins have no hold check and are not in the figure
-   * - core clock insertion delay at SS (FF)
-     - 259.8 ps (173.3 ps)
-   * - core clock skew at SS (FF)
-     - 36.1 ps (30.4 ps)
+     - +18.2, +11.5 and +6.38 ps
+   * - hold at the SRAM input pins at FF, with sign-off's FF parasitics
+     - 16.85 ps at ``u_staging.g_bank[3].g_lane[0].u_sram.u_macro/wdata_in[13]``. 436 of the 5,915 pins have no
+       hold check: 40 ``wclk`` pins, and 384 ``wmask_in`` and 12 ``wdata_in`` pins that constants drive
+   * - core clock insertion delay and skew at SS and FF
+     - 264.8 and 35.5 ps at SS, 177.0 and 30.5 ps at FF (clock-tree script)
    * - port registers' spread from the mean clock arrival at SS
-     - 16.1 ps
-   * - power at TT, with 5 mW a macro
-     - 340.9 mW
-   * - static drop on the specification's feed
-     - 1.49% on VDD (10.4 mV), 1.58% on VSS (11.0 mV)
+     - within 10.6 ps of the mean (limit 32 ps)
+   * - static drop on the specification's feed, and power at TT with 5 mW a macro
+     - 1.24% (8.65 mV) on VDD and 1.61% (11.3 mV) on VSS, 340.9 mW
    * - static drop on a 40 um bump grid with 16 um pads
-     - 3.74% on VDD (26.2 mV), 3.91% on VSS (27.3 mV), against 3.27% and 3.35% for the base. The worst nodes lie on
-       the south edge (VDD) and at the north-east corner (VSS), 42 and 48 um from the nearest bump of their net
+     - 3.92% (27.4 mV) on VDD at a clock buffer near the south-east corner (231.1, 13.8 um) and 4.13% (28.9 mV) on
+       VSS at an SRAM clock buffer near the south-west corner (14.8, 20.5 um) (``make rds96-ir-grid`` on run R35's
+       layout). It is not a limit
 
 The chip must time the SRAM inputs with the real macros' fast views, as for the released revisions (Known
 limits). The hold figure above rests on the kit's typical-only estimate of the macros.
 
-For test, chains 0 to 14 hold 1,163 to 1,172 flops and chain 15 holds 110 (runs R32 and R34), so a load takes 1,172
-shift cycles, about 11.7 us at 10 ns.
+For test, chains 0 to 14 hold 1,163 to 1,171 flops and chain 15 holds 112 (run R35), so a load takes 1,171 shift
+cycles, about 11.7 us at 10 ns.
 
 Views
 ~~~~~
@@ -473,8 +476,8 @@ views must be kept in their own folder and never mixed with a released revision'
 
 Each corner is extracted and timed in sessions of its own. The Liberty views are written in functional mode from
 the SDC without its port driving cells, and the timing reports of both modes use the view's parasitics at that
-corner. As for the released revisions, the signed-off figures are those of the sign-off command, not of these
-reports.
+corner. As for the released revisions, the figures that count for sign-off are those of the sign-off command,
+not of these reports.
 
 Hand-off views
 --------------
@@ -508,9 +511,9 @@ so a mask set for it reuses the underflow ECO's base-layer masks.
      - setup and hold in each mode at SS, TT and FF on the view's parasitics: worst slack, total negative slack,
        slew and load limits, and the worst endpoints of each clock group
 
-The timing reports come from the views' own timing run. The figures that are signed off come from the sign-off
-command, whose own extraction and settings read the worst setup slack at SS up to about 10 ps better than the
-views' run does (run R12: +17.2 ps against +6.5 ps on the sign-off command's parasitics and +9.9 ps on the views').
+The timing reports come from the views' own timing run. The figures that count for sign-off come from the sign-off
+command, whose own extraction and settings read a different worst setup slack at SS. For the base, release run R36
+gives +19.9 ps (S31), against +14.0 ps in the views' report of the same layout.
 
 Known limits
 ------------
@@ -518,14 +521,17 @@ Known limits
 - In the base revision a window underflow is fatal. The block keeps running, but software must reset the core.
   The underflow ECO saturates the count at zero and reports the connection in ``UNDERFLOW_INFO``, and the metal
   revision also lets software clear ``FATAL`` and ``ERR_INFO``.
-- Hold at FF in the base keeps 0.36 ps (sign-off, release run R22) from ``u_subcmd_table.pending_data[38]`` to
-  the write data pin ``wdata_in[38]`` of ``u_subcmd_table.g_ram[2].u_sram.u_macro``. The underflow ECO and the
-  metal revision keep 1.79 ps, at ``wdata_in[31]`` of the same macro. The macro's hold figure is the kit's
-  typical-only estimate, with the 10% derate of our constraints, so the chip has no margin there: the real
-  macro's fast view, or a clock that reaches the macro later than our extraction says, can turn it into a hold
-  violation. The chip must time these write data pins with the real macro's fast view before tape-out. Any
-  later base or derivative will keep at least 5 ps of hold at FF on every macro pin, because the macros' views
-  are estimates without a fast corner of their own.
+- Every level of release 1.4 must keep at least 5 ps of hold at FF on every macro pin, because the macros'
+  views are estimates without a fast corner of their own. The hold repair of the base and of the derivative works
+  to 10 ps more at the SRAM clock pins, and the project's macro hold check holds the base, the underflow ECO and
+  the metal revision to 5 ps on sign-off's FF parasitics. Release run R36 gives
+  13.84 ps at ``u_staging.g_bank[2].g_lane[0].u_sram.u_macro/wdata_in[14]`` in all three, on the FF parasitics of
+  S31, S35 and S36. 371 of the 5,769 macro input pins have no hold check there: 39 ``wclk`` pins, and 320
+  ``wmask_in`` and 12 ``wdata_in`` pins that constants drive.
+  The macro's hold figure is the kit's typical-only estimate with the 10% derate of our
+  constraints, so the real macro's fast view, or a clock that reaches the macro later than our extraction says,
+  can still turn such a pin into a hold violation. The chip must time the SRAM inputs with the real macros' fast
+  views before tape-out.
 - The floorplan and the 40 macros of the released revisions hold for ``NUM_CONN`` = 80 only, and the
   derivative's outline and 41 macros for 96 only. Another value changes the sub-command macro count and the
   outline.
@@ -539,11 +545,12 @@ Known limits
   them is an estimate, and the chip must replace them with real macros of the same pins and size.
 - In every revision the range failure behind an underflow aborts the connection, and the abort zeroes the count
   before anything reads it, so the ECO's clamp is not seen at the ports.
-- Each ECO revision's final netlist is proved equal to its patched RTL by the project's equivalence step, and by
+- Each ECO revision's final netlist is checked against its patched RTL by the project's equivalence step, and by
   the sign-off command against its synthesis-level netlist (the base's synthesis netlist with the underflow
-  patch, and for the metal revision also the metal gates). The sign-off command's RTL check rests about 75 of its
-  compare points, the data digest syndrome registers among them, on random cycles instead of a proof, in every
-  revision.
+  patch, and for the metal revision also the metal gates). The sign-off command's RTL check can rest compare
+  points on random cycles instead of a proof: it rests 78, 75, 78 and 77 compare points in the base, the
+  underflow ECO, the metal revision and the derivative, the data digest syndrome registers of the ingress among
+  them (sign-offs S31, S35, S36 and S37).
 - ``ahb_hresetn`` drives ``ahb_hreadyout`` high directly while it is low. It must stay low for at least three
   ``ahb_hclk`` edges, or see ``ahb_hready`` high at one of them, and the masters and the fabric must leave reset
   no earlier than it (*Bordeaux-RDS interface*, Resets).
