@@ -49,7 +49,24 @@ What was not run
 ----------------
 
 The run was stopped before the metal revision's and the derivative's sign-off, since the metal revision's
-database came from the faulty ECO and the session's time did not allow a second release run. The underflow ECO,
-the metal revision and the derivative were signed off afterwards in the working build on layouts whose DEFs are
-those of ``runs/release-1.4-def.sha256`` (README, Release 1.4). No release run has yet signed off all four levels
-of the repaired RTL together.
+database came from the faulty ECO and the session's time did not allow a second release run. No release run has
+yet signed off all four levels of the repaired RTL together.
+
+Sign-offs after the run
+-----------------------
+
+In the working build at commit ee15d9b, on layouts whose DEFs are those of ``runs/release-1.4-def.sha256``, one
+whole sign-off at a time with ``--record``:
+
+- S35, underflow ECO: ``SIGNOFF PASS rds_eco: 29 passed``. Setup +19.9 ps at SS, hold +2.43 ps at FF. Its project
+  checks passed but the loop script: the debit loop keeps 69.0 ps with the clamp against 70 (CR-33).
+- S36, metal revision: ``SIGNOFF PASS rds_eco_metal: 29 passed``, frozen against the ECO with 0 changes. Its
+  project checks passed but the same loop figure. The rerouted wiring lay 40.6% inside S36's DRC windows.
+- S37, derivative: 27 passed, and the lock check failed on two rows that ``signoff/pending`` held for the loop
+  miss, since the locked pending list is empty. Setup +25.3 ps at SS, hold +6.38 ps at FF, drop 1.24% and 1.61%
+  at 340.9 mW. Its project checks passed (hold at the SRAM inputs 16.85 ps, latency 6 cycles over 57,546 PDUs).
+  The rows were taken out, the lock check alone passed for all four levels, and S38 ran the derivative again.
+- S38, derivative: ``SIGNOFF PASS rds96: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record``, with the figures of S37.
+
+CI passed at commit ee15d9b with all 27 steps in 2,302 s, at low priority beside S35 and S36.

@@ -18,19 +18,19 @@ rds,wire_length_um,971845
 rds96,bench_beats_per_kcycle,1000
 rds96,bench_measure_end_ns,3850
 rds96,bench_measure_start_ns,1229
-rds96,cell_area_um2,15248.2
+rds96,cell_area_um2,15193.6
 rds96,core_area_um2,38668.5
 rds96,die_area_um2,40422.8
 rds96,excepted_endpoints,5163
 rds96,exceptions,13
-rds96,hold_slack_ns,0.005673
+rds96,hold_slack_ns,0.006375
 rds96,max_delays_ns,0.64
 rds96,period_ns,0.64
-rds96,power_mw,340.937
-rds96,setup_slack_ns,0.006576
-rds96,synth_cells,80384
-rds96,timed_endpoints,82592
-rds96,wire_length_um,997208
+rds96,power_mw,340.861
+rds96,setup_slack_ns,0.025297
+rds96,synth_cells,80351
+rds96,timed_endpoints,82599
+rds96,wire_length_um,1.01683e+06
 rds_eco,bench_beats_per_kcycle,1000
 rds_eco,bench_measure_end_ns,3850
 rds_eco,bench_measure_start_ns,1229
