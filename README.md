@@ -126,7 +126,7 @@ layouts.
 Closed: the five RTL defects of the repair, each with a test; the documents' rules; the four levels laid out from the
 repaired RTL and rebuilt byte for byte from a clean checkout (R36, the ECO's and the metal revision's DEFs before
 the plan's fix); `SIGNOFF PASS` of the base in R36 (S31) and of the underflow ECO and the metal revision in the
-working build (S35, S36); every specification target of the table above on every level but the one below, and
+working build (S35, S36); every target of the table above on every level but the ECO revisions' debit loop (below), and
 `SIGNOFF PASS` of the derivative in the working build (S38). `signoff/pending` is empty.
 
 Open and known weaknesses:
