@@ -470,9 +470,9 @@ meanwhile, about eight ``ahb_hclk`` cycles. The request's address and data regis
 request is up and have no reset. No port is on a divided or generated clock.
 
 Each domain has a reset synchronizer of two non-scan flops that assert asynchronously and release on the second
-edge. A third synchronizer on ``ahb_hclk`` takes ``core_rst_n``, and two more flops sample its output into the
-core-in-reset flag of the AHB domain, because that output asserts at once and must reach every state bit of the
-slave at the same edge. Flops inside use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
+edge. A third synchronizer on ``ahb_hclk`` takes ``core_rst_n``, and a two-flop synchronizer takes its output into
+the core-in-reset flag of the AHB domain, because that output asserts at once and must reach every state bit of
+the slave at the same edge. Flops inside use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
 synchronizers pass the reset pin straight through.
 
 A core reset alone does the following:

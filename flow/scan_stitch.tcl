@@ -170,8 +170,9 @@ foreach inst [$block getInsts] {
 }
 
 # SYNCHRONIZER PAIRS
-# A first stage takes data from another clock and feeds exactly one flop, its next stage, through
-# at most its reset gate. Flops that capture qualified data feed more and need no pairing.
+# A first stage takes data from another clock, or sits in a synchronizer instance, and feeds exactly
+# one flop, its next stage, through at most its reset gate. Flops that capture qualified data feed
+# more and need no pairing.
 set follower {}
 set led {}
 dict for {inst root} $domain_of {
@@ -183,7 +184,7 @@ dict for {inst root} $domain_of {
             set foreign 1
         }
     }
-    if {!$foreign} continue
+    if {!$foreign && ![string match *_sync.stage1* [$inst getName]]} continue
     set next [lindex $flops 0]
     if {![dict exists $domain_of $next] || [dict get $domain_of $next] ne $root || [dict exists $led $next]} {
         error "scan stitch: synchronizer stage [$inst getName] feeds [$next getName], which cannot follow it"

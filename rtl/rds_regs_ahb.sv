@@ -47,15 +47,16 @@ module rds_regs_ahb #(
     state_t state;
 
     // CORE-IN-RESET FLAG
-    // The core reset's synchronizer asserts at once, so its output is sampled twice before any state bit or
-    // the request sees it. Every user then sees the reset at the same edge.
-    logic core_reset_meta;
+    // The core reset's synchronizer asserts at once, so its output is synchronized again before any state bit
+    // or the request sees it. Every user then sees the reset at the same edge.
     logic core_in_reset;
 
-    always_ff @(posedge ahb_hclk) begin
-        core_reset_meta <= ~core_rst_ahb_n;
-        core_in_reset   <= core_reset_meta;
-    end
+    rds_sync u_core_reset_sync (
+        .clk   (ahb_hclk),
+        .rst_n (1'b1),
+        .d     (~core_rst_ahb_n),
+        .q     (core_in_reset)
+    );
 
     // DATA PHASE REGISTERS
     // These capture at every edge with hready high, also during reset, so that an address phase in the first

@@ -132,7 +132,7 @@ module regs_reset_tb;
     string field_names [FIELDS] = '{"state", "ahb_hreadyout_q", "ahb_hresp", "ahb_hrdata", "local_write", "req",
                                     "req_addr", "req_write", "req_wdata", "phase_valid", "phase_fresh", "phase_age",
                                     "phase_addr", "phase_write", "phase_size", "irq_enable", "ahb_irq",
-                                    "status_stage1", "status_stage2", "core_in_reset", "core_reset_meta"};
+                                    "status_stage1", "status_stage2", "core_reset_stage2", "core_reset_stage1"};
     int    field_widths [FIELDS] = '{3, 1, 1, 32, 1, 1, 10, 1, 32, 1, 1, 2, 12, 1, 3, 1, 1, 3, 3, 1, 1};
 
     function automatic logic [31:0] field_value(input int index);
@@ -156,9 +156,9 @@ module regs_reset_tb;
             16: return 32'(dut.u_ahb.ahb_irq);
             17: return 32'(dut.u_status_sync.stage1);
             18: return 32'(dut.u_status_sync.stage2);
-            19: return 32'(dut.u_ahb.core_in_reset);
 `ifdef SAMPLED_CORE_RESET
-            20: return 32'(dut.u_ahb.core_reset_meta);
+            19: return 32'(dut.u_ahb.u_core_reset_sync.stage2);
+            20: return 32'(dut.u_ahb.u_core_reset_sync.stage1);
 `endif
             default: return '0;
         endcase
@@ -189,9 +189,9 @@ module regs_reset_tb;
             16: force dut.u_ahb.ahb_irq = deposit[16][0];
             17: force dut.u_status_sync.stage1 = deposit[17][2:0];
             18: force dut.u_status_sync.stage2 = deposit[18][2:0];
-            19: force dut.u_ahb.core_in_reset = deposit[19][0];
 `ifdef SAMPLED_CORE_RESET
-            20: force dut.u_ahb.core_reset_meta = deposit[20][0];
+            19: force dut.u_ahb.u_core_reset_sync.stage2 = deposit[19][0:0];
+            20: force dut.u_ahb.u_core_reset_sync.stage1 = deposit[20][0:0];
 `endif
             default: ;
         endcase
@@ -216,9 +216,9 @@ module regs_reset_tb;
             16: release dut.u_ahb.ahb_irq;
             17: release dut.u_status_sync.stage1;
             18: release dut.u_status_sync.stage2;
-            19: release dut.u_ahb.core_in_reset;
 `ifdef SAMPLED_CORE_RESET
-            20: release dut.u_ahb.core_reset_meta;
+            19: release dut.u_ahb.u_core_reset_sync.stage2;
+            20: release dut.u_ahb.u_core_reset_sync.stage1;
 `endif
             default: ;
         endcase
