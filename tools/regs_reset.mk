@@ -1,14 +1,14 @@
 # REGISTER BLOCK RESET ARRIVAL
 # Poppy runs tests/regs_reset_tb.sv on the register block, with every resolution of a reset's arrival edge
-# that differs between the slave's flops. The slave's two-flop sample of the core reset is listed among those
-# flops when the slave has it.
+# that differs between the slave's flops. The stages of the slave's core reset synchronizer are listed among
+# those flops when the slave has it.
 POPPY ?= poppy
 REGS_RESET_DIR ?= build/checks/regs_reset
 REGS_RESET_SUPPORT = rtl/rds_regs.sv rtl/rds_regs_core.sv rtl/rds_sync.sv rtl/rds_reset_sync.sv
 REGS_RESET_SIM = $(POPPY) sim --top regs_reset_tb --seed 1 --threads 1 --build-threads $(THREADS)
 
 # Simulation of the block with the slave $(1), logged to $(2)
-REGS_RESET_RUN = $(REGS_RESET_SIM) $$(grep -q core_reset_meta $(1) && echo +define+SAMPLED_CORE_RESET) \
+REGS_RESET_RUN = $(REGS_RESET_SIM) $$(grep -q u_core_reset_sync $(1) && echo +define+SAMPLED_CORE_RESET) \
     tests/regs_reset_tb.sv $(1) $(REGS_RESET_SUPPORT) > $(2) 2>&1
 
 .PHONY: regs-reset regs-reset-test
@@ -25,8 +25,7 @@ regs-reset:
 regs-reset-test:
 	rm -rf $(REGS_RESET_DIR)/bad_core $(REGS_RESET_DIR)/bad_ahb
 	mkdir -p $(REGS_RESET_DIR)/bad_core $(REGS_RESET_DIR)/bad_ahb
-	sed -e '/core_in_reset   <= core_reset_meta;/d' \
-	    -e 's/^    logic core_in_reset;/    logic core_in_reset;\n    assign core_in_reset = ~core_rst_ahb_n;/' \
+	sed -e '/^    rds_sync u_core_reset_sync (/,/^    );/c\    assign core_in_reset = ~core_rst_ahb_n;' \
 	    rtl/rds_regs_ahb.sv > $(REGS_RESET_DIR)/bad_core/rds_regs_ahb.sv
 	grep -q "assign core_in_reset = ~core_rst_ahb_n;" $(REGS_RESET_DIR)/bad_core/rds_regs_ahb.sv
 	sed -e 's/assign capture = (state == CORE_START) & ~req & ~ack_sync;/assign capture = (state == CORE_START) \& ahb_rst_n \& ~core_in_reset \& ~req \& ~ack_sync;/' \
