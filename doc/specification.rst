@@ -233,7 +233,9 @@ Both loops must close with at least 70 ps of setup slack at SS, placed and route
 clamp (*Bordeaux-RDS design review*, DR-5 and DR-8). Repair alone stops at zero slack, so layout times the paths
 from the count registers to the rows 70 ps short of the period (a constraint of the flow only, which sign-off
 and the views do not read), and cells of the loops' units on paths with less than 80 ps of slack are moved to
-SLVT after each repair and on the routed layout. Run R07 holds 128 ps on the debit loop and 118 ps on the credit
+SLVT after each repair and on the routed layout. That target keeps the repair's worst end negative until the
+routed layout, and a repair that misses its worst end leaves the others where they are, so every repair is set
+to close the other ends within reach as well. Run R07 holds 128 ps on the debit loop and 118 ps on the credit
 loop.
 
 We estimate the loop from the kit's SS Liberty (0.63 V, 100 C) of the SLVT sequential, simple, AO and OA cells and
@@ -1143,7 +1145,7 @@ undecided. Sign-off's RTL check compares the ECO's final netlist with the patche
 The ECO itself is a script on the base's final database (``make eco-layout``). The nets that it needs are found
 in the base netlist by their function, by a bit-parallel simulation from random register values, since only the
 registers keep their names: the underflow condition (borrow or excess) and, for each of the 24 result bits, the
-net where the subtractor makes it. The patch has 98 cells: an OR with the condition on each result bit, whose
+net where the subtractor makes it. The patch has 97 cells on the base of run R37: an OR with the condition on each result bit, whose
 net carries the complement, a buffer for the condition, the 15 flops of ``underflow_conn``, the flag and
 ``underflow_info_conn`` with their next-state gates, the address decode, the clear and the read terms. The new
 flops take the scan enable and chain position of a register of their unit that has no enable. The
@@ -1155,6 +1157,10 @@ the base of run R16. After
 placement each new flop takes the nearest leaf of its clock tree that drives flops alone, at most two new flops
 to a leaf, since a flop placed by its data can lie far from the leaf of the register whose chain it joins, and
 leaves that drive clock gates arrive about 90 ps early (run R15).
+The base can place the underflow condition's gate by the underflow register, far from the subtractor (57 um
+on the base of run R37, which left the debit loop 40.4 ps with the clamp). The stage therefore moves that gate
+next to the gates that drive it, puts the condition buffer beside it and gives the gate's other loads a buffer
+of their own, so that the clamp's condition makes no round trip.
 The final stage, the GDS and the views then follow as for the base.
 
 What stays frozen is listed in the ECO's sign-off configuration: ports, pin shapes and order, the outline, the

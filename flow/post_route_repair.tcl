@@ -169,10 +169,11 @@ place_and_route_changes $before "slew and hold repair"
 # Slew repair places its buffers where the filler cells leave room, and the wires to them can come out
 # longer than estimated (an expect RAM write data bit missed setup by 61 ps in run R16). Setup is
 # therefore repaired once more on the extracted wires, by cell sizes alone, so that no cell moves far.
+# Rerouting the resized cells' nets takes a few picoseconds back, so the repair aims at 10 ps.
 repair_extract routed
 set before [cell_masters]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence size -skip_last_gasp -skip_vt_swap -verbose
+repair_timing -setup -setup_margin 10 -sequence size -skip_last_gasp -skip_vt_swap -verbose
 place_and_route_changes $before "setup repair"
 
 # FILLER CELLS AND SUPPLIES
