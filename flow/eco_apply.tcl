@@ -201,6 +201,59 @@ if {[llength $unplaced]} {
     error "eco: no place found for [[lindex $unplaced 0] getName] and [expr {[llength $unplaced] - 1}] more"
 }
 
+# UNDERFLOW CONDITION
+# The base places the condition's gate by the underflow register, its one late load, and that can be far
+# from the subtractor that drives the gate (57 um on the base of run R37, which left the debit loop 40 ps
+# with the clamp). The clamp takes the condition back to the result bits, so the gate moves to the centre
+# of the gates that drive it, whose inputs from flops come early, and the condition buffer goes beside it.
+set condition_buffer [eco::find_inst eco_underflow_1]
+set condition_net [[$condition_buffer findITerm A] getNet]
+set condition_gate ""
+foreach iterm [$condition_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set condition_gate [$iterm getInst]
+    }
+}
+if {$condition_gate eq "" || ![dict exists $base_cells [$condition_gate getName]]} {
+    error "eco: the condition buffer is not driven by a cell of the base"
+}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [$condition_gate getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    foreach source [$net getITerms] {
+        set driver [$source getInst]
+        if {![$source isOutputSignal] || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+}
+if {!$count} {
+    error "eco: no gate drives the condition's gate [$condition_gate getName]"
+}
+
+# The gate's other loads stay where they are, behind a buffer of their own beside the gate, so that the
+# long wire back to them hangs off neither the gate nor the condition buffer.
+eco::net eco_condition_far_n
+eco::cell eco_condition_far BUFx4f_ASAP7_75t_L
+eco::pin eco_condition_far A [$condition_net getName]
+eco::move_loads [$condition_net getName] eco_condition_far_n [list [$condition_buffer getName] eco_condition_far]
+eco::pin eco_condition_far Y eco_condition_far_n
+foreach inst [list $condition_gate $condition_buffer [eco::find_inst eco_condition_far]] {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+}
+dict unset base_cells [$condition_gate getName]
+foreach iterm [$condition_gate getITerms] {
+    eco::touch [$iterm getNet]
+}
+puts [format "eco: condition gate %s moved to %.1f %.1f" [$condition_gate getName] \
+    [expr {double($sum_x / $count) / $dbu}] [expr {double($sum_y / $count) / $dbu}]]
+
 proc eco_lock_and_place {base_cells} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -358,12 +411,12 @@ proc eco_place_and_route_changes {before what} {
 # long: the clear of the reported connection missed its 640 ps crossing bound by 80 ps on the base of
 # run R16. Setup is repaired by sizes and buffers ahead of hold.
 # The window loops keep 70 ps of setup slack at SS with the clamp in place, as in the base. Repair works
-# them to 80 ps, because placing and routing its changes can take a few picoseconds back. Both targets
+# them to 95 ps, because placing and routing its changes can take more than 10 ps back. Both targets
 # below are taken off again before hold repair and the final report.
 set before [eco_cell_masters]
 set loop_starts [get_cells {u_conn_state.debit_current* u_conn_state.credit_current*}]
 set loop_ends [get_pins u_conn_state.g_row*.row_outstanding*/D]
-set_max_delay [expr {640 - 80}] -from $loop_starts -to $loop_ends
+set_max_delay [expr {640 - 95}] -from $loop_starts -to $loop_ends
 
 # The metal revision decodes its clears from the request registers, and its loads and wires slow the paths
 # from them into the core by up to 30 ps, so repair keeps those paths 40 ps inside the crossing bound.
