@@ -418,10 +418,10 @@ set loop_starts [get_cells {u_conn_state.debit_current* u_conn_state.credit_curr
 set loop_ends [get_pins u_conn_state.g_row*.row_outstanding*/D]
 set_max_delay [expr {640 - 95}] -from $loop_starts -to $loop_ends
 
-# The metal revision decodes its clears from the request registers, and its loads and wires slow the paths
-# from them into the core by up to 30 ps, so repair keeps those paths 40 ps inside the crossing bound.
+# The metal revision decodes its clears from the request registers, and its loads and wires slowed a path
+# from them into the core by 47.6 ps on run R37, so repair keeps those paths 60 ps inside the crossing bound.
 set request_registers [get_cells u_regs.u_ahb.req_*]
-set_max_delay [expr {640 - 40}] -ignore_clock_latency -from $request_registers -to [get_clocks core_clk]
+set_max_delay [expr {640 - 60}] -ignore_clock_latency -from $request_registers -to [get_clocks core_clk]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence size,buffer -skip_last_gasp -skip_vt_swap -verbose
 unset_path_exceptions -from $loop_starts -to $loop_ends
