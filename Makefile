@@ -210,7 +210,7 @@ ci:
 	    ! grep -q FAIL $(CI_DIR)/summary.txt
 
 # RELEASED REVISIONS
-# All four levels must rebuild byte for byte as the layouts of run R35 made them, from the repaired RTL
+# All four levels must rebuild byte for byte as the layouts of run R37 made them
 # (runs/release-1.4-def.sha256, written by released-sums from that run's final DEFs). Release 1.2's sums, which
 # the three revisions met up to commit e3f4c66, stay in runs/. The test changes one byte of a copy and passes
 # only when the compare fails on it.
