@@ -146,7 +146,7 @@ metal-checks: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST)
 # PICTURE OF THE CHANGED AREA
 # The nets that the metal stage touched, its spare cluster's tie net aside, over the cells of the area that
 # they cross, for the README beside the release picture.
-METAL_AREA ?= 95 35 192 95
+METAL_AREA ?= 15 12 105 68
 .PHONY: metal-picture
 metal-picture: $(METAL_RESULTS)/6_final.gds
 	nets=$$(awk '/^Nets touched/ {on = 1; next} /^$$/ {on = 0} on {print $$1}' $(METAL_REPORTS)/metal_spares.txt \
