@@ -382,3 +382,14 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - as R35 before the ECO plan's fix
      - :doc:`r36-release`
+   * - R37
+     - a3cf6a6 to 7715b57
+     - all four levels with the wrapped core-in-reset flag to GDS and views: first base -7.77, then the repair of
+       reachable ends and a 10 ps post-route aim; the ECO's condition gate moved and its 60 ps crossing guard
+     - base +3.62, ECO and metal +3.62, derivative +12.97 (flow)
+     - 0
+     - base, ECO and metal +5.29, derivative +5.63 (flow, FF)
+     - 0
+     - 0
+     - base 94,883; ECO and metal 94,981; derivative 102,328
+     - :doc:`r37-layouts`
