@@ -393,3 +393,13 @@ cell area without taps, fill and macros. A dash means the stage was not reached 
      - 0
      - base 94,883; ECO and metal 94,981; derivative 102,328
      - :doc:`r37-layouts`
+   * - R38
+     - 7715b57, ``make signoff`` from a clean checkout (release run)
+     - all four levels to GDS and views, byte for byte as R37; SIGNOFF PASS in S40 to S43 and every project check
+     - base +9.6, ECO and metal +9.6, derivative +20.4 (sign-off)
+     - 0
+     - base, ECO and metal +4.20, derivative +5.13 (sign-off, FF)
+     - 0
+     - 0
+     - as R37
+     - :doc:`r38-release`
