@@ -8,11 +8,10 @@ edge, and the AHB fabric, clocks and test at its south edge. It is delivered as 
 ECO, which differs in its handling of a window underflow, and the metal revision, which is the underflow ECO
 with ``FATAL`` bit 0 and ``ERR_INFO`` bit 31 clearable by software and shares its base layers. A fourth level,
 the 96-connection derivative, has the metal revision's function at 96 connections with 41 SRAM macros on an
-outline of its own. All four levels are released in release 1.4, whose release run is R36. That run lays them
-out from a clean checkout and must rebuild the final DEFs of run R35 byte for byte, so the layout figures below are
-those of run R35. The base is signed off in R36 (sign-off S31), and the underflow ECO, the metal revision and
-the derivative in whole sign-offs S35 to S38 on the same layouts after R36, since R36 stopped after the ECO's
-sign-off found a fault of its plan. The README gives the verdicts and what is still open.
+outline of its own. All four levels are released in release 1.4, whose release run is R38. That run lays them
+out from a clean checkout and rebuilt the final DEFs of run R37 byte for byte, so the layout figures below are
+those of run R37, and the sign-off figures are those of R38's whole sign-offs S40 (base), S41 (underflow ECO),
+S42 (metal revision) and S43 (derivative). The README gives the verdicts and what is still open.
 
 The behaviour at the ports and registers is given in *Bordeaux-RDS interface*. The derivations behind the
 figures below are in *Bordeaux-RDS specification*.
@@ -73,7 +72,7 @@ Floorplan. The outline is fixed with the RTL freeze at commit 77bd5c8.
 
 Each interface has its pins on one edge, next to the neighbour it connects to. The SRAM macros stand in two rows
 along the north and south edges, so the west and east pins lie between the rows. The pin counts are in
-*Bordeaux-RDS specification*, Floorplan, and the stretches below are those of run R35.
+*Bordeaux-RDS specification*, Floorplan, and the stretches below are those of run R37.
 
 - West: the PDU stream, on M4 and M6, between about 38 and 115 um from the south end of the die.
 - North: command intake and sub-commands, on M5 and M7, between about 4 and 111 um from the west end of the die.
@@ -148,16 +147,16 @@ What the integrator provides
 - Supply on the M9 straps. The block's static drop is judged on the feed model of the specification: bumps on a
   19.44 um grid, VDD and VSS alternating, with 16 um pads, and each macro at its own Liberty power at the bench
   workload plus the 5 mW that the specification assumes for it. The macros' assumed share is 200 mW. On that
-  model the base draws 334.6 mW at TT and drops 1.13% (7.91 mV) on VDD at an SRAM clock buffer and 1.08% (7.59
-  mV) on VSS at a clock buffer (sign-off S31 of release run R36), and the two ECO revisions
-  draw 334.6 mW and drop 1.13% (7.92 mV) on VDD and 1.08% (7.59 mV) on VSS (sign-offs S35 and S36). The macros' clocks are gated by their enables, so their own power follows their access rate. The
+  model the base draws 334.7 mW at TT and drops 0.98% (6.84 mV) on VDD at an inverter by a staging macro and 0.93%
+  (6.51 mV) on VSS at a flop of the abort unit (sign-off S40 of release run R38), and the two ECO revisions draw
+  334.8 mW with the same drops (sign-offs S41 and S42). The macros' clocks are gated by their enables, so their
+  own power follows their access rate. The
   workload reads a staging macro in about 10% of the cycles and writes it in about 20%.
-- For the chip's budget, the same layouts fed from bumps on a 40 um grid with 16 um pads give
-  3.26% (22.8 mV) on VDD at a clock leaf on the south edge (225.6, 7.8 um) and 3.37% (23.6 mV) on VSS at a
-  staging macro in the south-west corner (6.3, 19.2 um) in the base, and the same to 0.01% in the underflow ECO
-  before its plan's last fix (``make ir-grid``, one run of the sign-off command's drop check on each layout of run
-  R35). Both miss the 2% target there. The metal revision has the
-  same grid and is not run on this feed. The chip's own drop down to the M9 pins comes on top.
+- For the chip's budget, the same layouts fed from bumps on a 40 um grid with 16 um pads give 3.23% (22.6 mV) on
+  VDD at the expect RAM in the south-east corner (234.9, 18.8 um) and 3.36% (23.5 mV) on VSS at a staging macro in
+  the south-west corner (6.3, 19.2 um) in the base, and the same to 0.01% in the underflow ECO (``make ir-grid``,
+  one run of the sign-off command's drop check on each layout of run R37). Both miss the 2% target there. The
+  metal revision has the same grid and is not run on this feed. The chip's own drop down to the M9 pins comes on top.
 - An AHB-Lite fabric that makes 32-bit word accesses (``hsize`` 2) and accepts wait states. A core-register
   access takes about eight ``ahb_hclk`` cycles, and longer during the scrub after a core reset. A read of
   ``IRQ_ENABLE`` whose address phase falls in the data phase of a write to it returns the written value.
@@ -167,17 +166,18 @@ What the integrator provides
 - A level-sensitive interrupt input for ``ahb_irq``, which is on ``ahb_hclk``.
 - For test, 16 scan chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ahb_hclk``, with ``scan_en`` and
   ``test_mode`` high and both clocks at 10 ns. In the base, chains 0 to 14 hold 1,093 or 1,094 flops and chain 15
-  holds 112, so a load takes 1,094 shift cycles, about 10.9 us. In both ECO revisions, chains 4 and 5 hold 1,101
-  flops each, so a load takes 1,101 cycles, about 11.0 us (run R35).
+  holds 112, so a load takes 1,094 shift cycles, about 10.9 us. In both ECO revisions, chains 3 and 4 hold 1,101
+  and 1,100 flops, so a load takes 1,101 cycles, about 11.0 us (run R37).
 
 Revisions
 ---------
 
 All three revisions have the same ports, pins, outline, power grid and clock tree. The underflow ECO is the
-base's final layout with 97 cells added, 27 moved, 148 resized and none removed, not counting fill (run R35).
+base's final layout with 98 cells added, 5 moved, 105 resized and none removed, not counting fill (run R37).
+The moved cells include the underflow condition's gate, which the ECO takes next to the subtractor.
 The metal revision is the underflow ECO's final layout with its wiring changed and every cell where it was, so it
 shares the underflow ECO's base layers (the cells, taps, end caps and fill) and differs only in signal wiring on
-M2 to M7. It takes 12 spare gates into use, all in the cluster beside the register block (run R35). One of them is an AO22 whose B inputs stay on the low tie, so that it acts as an AND.
+M2 to M7. It takes 12 spare gates into use, all in the cluster beside the register block (run R37). One of them is an AO22 whose B inputs stay on the low tie, so that it acts as an AND.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +203,9 @@ M2 to M7. It takes 12 spare gates into use, all in the cluster beside the regist
      - cleared only by a core reset
      - cleared only by a core reset
      - also cleared by a write with bit 31 set
-   * - flops (run R35)
+   * - flops (run R37)
      - 16,511 in the scan chains
-     - 16,526: the flag, its connection and the connection register behind it join chains 4 and 5 and
+     - 16,526: the flag, its connection and the connection register behind it join chains 3 and 4 and
        existing clock leaves
      - 16,526, as in the underflow ECO
 
@@ -256,20 +256,20 @@ the longer edges.
      - 237.06 x 156.60 um, 580 rows
      - 241.92 x 159.84 um, 592 rows
    * - starting utilization
-     - 61.3% (run R35)
-     - 61.8% (run R35)
+     - 61.3% (run R37)
+     - 61.8% (run R37)
    * - placed cells, without fill, taps and macros
-     - 95,372 in the base, 95,469 in the ECO revisions (run R35)
-     - 101,192 (run R35)
+     - 94,883 in the base, 94,981 in the ECO revisions (run R37)
+     - 102,328 (run R37)
    * - scan flops in 16 chains
-     - 16,511 in the base, 16,526 in the ECO revisions (run R35)
-     - 17,597, the 30 spare flops among them (run R35)
+     - 16,511 in the base, 16,526 in the ECO revisions (run R37)
+     - 17,597, the 30 spare flops among them (run R37)
    * - spare cells
      - 60 gates in three clusters, no flop
      - 15 clusters, each of 20 gates and two scan flops (``SDFHx1``)
    * - supply pins, M9 straps 1.6 um wide at 6.48 um per net
-     - 36 VDD and 37 VSS (run R35)
-     - 37 VDD and 38 VSS (run R35)
+     - 36 VDD and 37 VSS (run R37)
+     - 37 VDD and 38 VSS (run R37)
 
 Clocks, resets, port budgets, drivers and loads are as for the released revisions, and the budgets count from the
 derivative's own mean clock arrival, which its Liberty views carry.
@@ -279,7 +279,7 @@ Outline and pins
 
 The outline follows the base's rule, derived in *Bordeaux-RDS specification*, 96-connection derivative. Each
 interface keeps its edge, and the west and east pins still lie between the macro rows, which leave the middle of
-the core from y = 35.78 to 127.44 um. The table gives the pin centres of run R35 in um from the south end of the
+the core from y = 35.78 to 127.44 um. The table gives the pin centres of run R37 in um from the south end of the
 west and east edges and from the west end of the north and south edges. It was written from the final DEF by
 ``scripts/outline_tables.py``.
 
@@ -342,7 +342,7 @@ Macros
 
 The macros stand in the base's two rows. The north row starts with the address RAM and the six sub-command
 macros, followed by 13 staging macros, and the south row holds the other 19 staging macros and the two counter
-RAMs at the south-east corner. The table gives the lower-left corners from the components of run R35's final
+RAMs at the south-east corner. The table gives the lower-left corners from the components of run R37's final
 DEF, written by the same script.
 
 .. list-table::
@@ -405,7 +405,7 @@ pitches, and with end straps at every channel row between two macros. The supply
 the released revisions. The 41 macros account for 205 mW at the 5 mW a macro that the specification assumes.
 
 The core tree has the base's structure from ``core_clk`` at the middle of the south edge and reaches 17,489 flop
-clock pins and 81 SRAM clock pins (run R35). Two settings of the derivative's layout act at the SRAM clock pins:
+clock pins and 81 SRAM clock pins (run R37). Two settings of the derivative's layout act at the SRAM clock pins:
 
 - Each SRAM clock buffer stands a third of the way from its tap towards the macro's clock gate, so that the
   buffers do not stack at one channel row end.
@@ -415,36 +415,36 @@ clock pins and 81 SRAM clock pins (run R35). Two settings of the derivative's la
 Figures at sign-off
 ~~~~~~~~~~~~~~~~~~~
 
-The figures are those of whole sign-off S37 and the project's checks on the layout of run R35, which release run
-R36 rebuilt byte for byte.
+The figures are those of whole sign-off S43 of release run R38 and the project's checks on the layout of run R37,
+which R38 rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run R35, sign-off S37
+     - Run R37, sign-off S43
    * - setup WNS at SS
-     - +25.3 ps, from ``u_cmd_intake.reserve_valid`` to ``u_cmd_intake.taken_index[1]``
+     - +20.4 ps, from ``u_cmd_intake.taken_pending`` to ``u_cmd_intake.taken_index[13]``
    * - hold WNS at SS, TT and FF
-     - +18.2, +11.5 and +6.38 ps
+     - +20.6, +11.3 and +5.13 ps
    * - hold at the SRAM input pins at FF, with sign-off's FF parasitics
-     - 16.85 ps at ``u_staging.g_bank[3].g_lane[0].u_sram.u_macro/wdata_in[13]``. 436 of the 5,915 pins have no
+     - 14.52 ps at ``u_staging.g_bank[5].g_lane[3].u_sram.u_macro/wmask_in[11]``. 436 of the 5,915 pins have no
        hold check: 40 ``wclk`` pins, and 384 ``wmask_in`` and 12 ``wdata_in`` pins that constants drive
    * - core clock insertion delay and skew at SS and FF
-     - 264.8 and 35.5 ps at SS, 177.0 and 30.5 ps at FF (clock-tree script)
+     - 264.7 and 35.7 ps at SS, 176.9 and 31.6 ps at FF (clock-tree script)
    * - port registers' spread from the mean clock arrival at SS
-     - within 10.6 ps of the mean (limit 32 ps)
+     - within 15.4 ps of the mean (limit 32 ps)
    * - static drop on the specification's feed, and power at TT with 5 mW a macro
-     - 1.24% (8.65 mV) on VDD and 1.61% (11.3 mV) on VSS, 340.9 mW
+     - 1.57% (11.0 mV) on VDD and 1.28% (8.95 mV) on VSS, 340.9 mW
    * - static drop on a 40 um bump grid with 16 um pads
-     - 3.92% (27.4 mV) on VDD at a clock buffer near the south-east corner (231.1, 13.8 um) and 4.13% (28.9 mV) on
-       VSS at an SRAM clock buffer near the south-west corner (14.8, 20.5 um) (``make rds96-ir-grid`` on run R35's
-       layout). It is not a limit
+     - 4.20% (29.4 mV) on VDD at an SRAM clock buffer near the south-east corner (231.1, 7.8 um) and 3.90% (27.3
+       mV) on VSS at a staging macro in the north-east corner (239.5, 144.0 um) (``make rds96-ir-grid`` in release
+       run R38). It is not a limit
 
 The chip must time the SRAM inputs with the real macros' fast views, as for the released revisions (Known
 limits). The hold figure above rests on the kit's typical-only estimate of the macros.
 
-For test, chains 0 to 14 hold 1,163 to 1,171 flops and chain 15 holds 112 (run R35), so a load takes 1,171 shift
+For test, chains 0 to 14 hold 1,163 to 1,172 flops and chain 15 holds 112 (run R37), so a load takes 1,172 shift
 cycles, about 11.7 us at 10 ns.
 
 Views
@@ -512,8 +512,8 @@ so a mask set for it reuses the underflow ECO's base-layer masks.
        slew and load limits, and the worst endpoints of each clock group
 
 The timing reports come from the views' own timing run. The figures that count for sign-off come from the sign-off
-command, whose own extraction and settings read a different worst setup slack at SS. For the base, release run R36
-gives +19.9 ps (S31), against +14.0 ps in the views' report of the same layout.
+command, whose own extraction and settings read a different worst setup slack at SS. For the base, release run R38
+gives +9.6 ps (S40), against +3.6 ps in the views' report of the same layout.
 
 Known limits
 ------------
@@ -524,9 +524,9 @@ Known limits
 - Every level of release 1.4 must keep at least 5 ps of hold at FF on every macro pin, because the macros'
   views are estimates without a fast corner of their own. The hold repair of the base and of the derivative works
   to 10 ps more at the SRAM clock pins, and the project's macro hold check holds the base, the underflow ECO and
-  the metal revision to 5 ps on sign-off's FF parasitics. Release run R36 gives
-  13.84 ps at ``u_staging.g_bank[2].g_lane[0].u_sram.u_macro/wdata_in[14]`` in all three, on the FF parasitics of
-  S31, S35 and S36. 371 of the 5,769 macro input pins have no hold check there: 39 ``wclk`` pins, and 320
+  the metal revision to 5 ps on sign-off's FF parasitics. Release run R38 gives
+  15.15 ps at ``u_subcmd_table.g_ram[4].u_sram.u_macro/wdata_in[14]`` in all three, on the FF parasitics of
+  S40, S41 and S42. 371 of the 5,769 macro input pins have no hold check there: 39 ``wclk`` pins, and 320
   ``wmask_in`` and 12 ``wdata_in`` pins that constants drive.
   The macro's hold figure is the kit's typical-only estimate with the 10% derate of our
   constraints, so the real macro's fast view, or a clock that reaches the macro later than our extraction says,
@@ -548,9 +548,9 @@ Known limits
 - Each ECO revision's final netlist is checked against its patched RTL by the project's equivalence step, and by
   the sign-off command against its synthesis-level netlist (the base's synthesis netlist with the underflow
   patch, and for the metal revision also the metal gates). The sign-off command's RTL check can rest compare
-  points on random cycles instead of a proof: it rests 78, 75, 78 and 77 compare points in the base, the
-  underflow ECO, the metal revision and the derivative, the data digest syndrome registers of the ingress among
-  them (sign-offs S31, S35, S36 and S37).
+  points on random cycles instead of a proof: it rests the next states of 76, 74, 77 and 76 registers in the
+  base, the underflow ECO, the metal revision and the derivative on them, the data digest syndrome registers of
+  the ingress among them (sign-offs S40 to S43).
 - ``ahb_hresetn`` drives ``ahb_hreadyout`` high directly while it is low. It must stay low for at least three
   ``ahb_hclk`` edges, or see ``ahb_hready`` high at one of them, and the masters and the fabric must leave reset
   no earlier than it (*Bordeaux-RDS interface*, Resets).

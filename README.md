@@ -18,36 +18,18 @@ changes of both ECOs are patches in `eco/`.
 The 96-connection derivative (level `rds96`) is the metal revision's function at `NUM_CONN` 96 with 41 SRAM
 macros, on an outline of its own (see 96-connection derivative below).
 
-![Routed layout of the base, run R35 and release run R36 (the same DEF): macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
+![Routed layout of the base, run R37 and release run R38 (the same DEF): macro rows along the north and south edges, logic and datapath between them](doc/images/rds_layout.png)
 
-![Metal revision, run R35 and release run R36: the nets that its stage rerouted besides its spare clusters' tie nets, in green, from the spare cluster beside the register block (right) to the register block's decode and FATAL's next-state gate (left)](doc/images/rds_metal_area.png)
+![Metal revision, run R37 and release run R38: the nets that its stage rerouted, its spare cluster's tie net aside, in green, between the spare cluster beside the register block and the gates that they join, above the south macro row](doc/images/rds_metal_area.png)
 
 ## Release 1.4
 
-Release 1.4 repairs five defects in the RTL that all four levels share, and lays every level out again from
-the repaired RTL. **It is not signed off as a release:** no single release run has yet given `SIGNOFF PASS` at
-every level of the repaired RTL.
-
-- Release run R36 (`runs/r36-release.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
-  checkout of commit 5add64b in an empty build folder. It built all four levels with their views, and their final
-  DEFs equal run R35's byte for byte. It gave `SIGNOFF PASS rds` (S31, 28 passed; frozen, antenna, rebuilt, levels,
-  faults and record not applicable), and the base's project checks passed. The underflow ECO's sign-off (S32)
-  failed its rtl check on 8 acknowledge data registers, a fault of the ECO plan, and the run was stopped after the
-  ECO's checks, before the metal revision and the derivative.
-- After the ECO plan's fix (commit abe4ece), the ECO and the metal revision were laid out again in the working
-  build, and whole sign-offs ran there on the layouts of `runs/release-1.4-def.sha256`: `SIGNOFF PASS rds_eco`
-  (S35, 29 passed), `SIGNOFF PASS rds_eco_metal` (S36, 29 passed; its frozen check found 0 changes against the
-  ECO in ports, pins, outline, clock tree, base layers and M8, V8 and M9). The derivative's S37 passed 27 checks and
-  failed only its lock check, on two rows that `signoff/pending` then held for the ECO's loop miss below, since the
-  locked pending list is empty. The rows were taken out, the lock check alone passed for every level, and the
-  derivative's whole sign-off runs again as S38: `SIGNOFF PASS rds96: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with the figures of S37.
-- The project's loop script misses on both ECO revisions: the debit loop keeps 69.0 ps with the clamp against 70.
-  It cannot stand in `signoff/pending`, whose locked list is empty, so it is listed here and in the review table
-  (CR-33). Every other project check of the release target passed on each level where it ran: floorplan, SLVT
-  share, clock tree, scan shift, four-state reset, flow, equivalence, hold at the SRAM inputs, register block
-  reset arrival and first payload byte latency, and the ECO's disturbance count.
-
-The next release run is the release target again, on these commits, which must give the same DEFs.
+Release 1.4 repairs six defects in the RTL that all four levels share, and lays every level out again from the
+repaired RTL. Release run R38 (`runs/r38-release.rst`) was `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 7715b57 in an empty build folder. It rebuilt the four final
+DEFs of run R37 (`runs/release-1.4-def.sha256`) byte for byte, gave `SIGNOFF PASS` at every level (S40 to S43),
+and every project check of the release target passed. **Release 1.4 is signed off.** The commits after 7715b57
+change documents, records and pictures only.
 
 Hand-off for chip integration: `make views`, `make eco-views`, `make metal-views` and `make rds96-views` write each
 level's GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC of each mode and timing reports into
@@ -56,27 +38,32 @@ levels.
 
 ### What changed since release 1.3
 
-- RTL (review rows CR-22 to CR-27, each with a test that fails on the RTL before its mend):
+- RTL (review rows CR-22 to CR-27 and CR-34, each mend with a test that fails on the RTL before it):
   - Tags t and t + 128 share a row of the counter RAMs, whose read of a row being written returns unknown data.
     An update waits a cycle while its partner is in the add stage, a command's parent write waits while the
     pipeline reads its row, and updates to that row wait while the write is pending (`counter_rows`,
     `counter_expect`, `counter_starve`).
   - An abort waits until the aborted connection's sub-commands already chosen have been taken with `sub_ready`,
     so no sub-command leaves after its parent's completion (`abort_send`).
-  - The AHB slave samples the core-in-reset flag twice before its state bits and the request see it, the
-    acknowledge's read data keeps its value across a core reset, and the request's fields load in every cycle of
-    the data phase so that the request flop alone sees the AHB reset (`make regs-reset`, which resolves the
-    reset's arrival edge in every way that differs between the slave's flops).
+  - The AHB slave takes the core-in-reset flag through a synchronizer instance before its state bits and the
+    request see it, the acknowledge's read data keeps its value across a core reset, and the request's fields load
+    in every cycle of the data phase so that the request flop alone sees the AHB reset (`make regs-reset`, which
+    resolves the reset's arrival edge in every way that differs between the slave's flops).
   - A read of `IRQ_ENABLE` behind a write to it returns the written value (`irq_read`).
 - Checks: the locked planned size is 85,000 cells again (CR-28). A monitor measures every PDU of every bench run
   from its header beat to the staging write of its first payload byte (`make latency`, requirement 7).
-- Layout (run R35, `runs/r35-repair-layouts.rst`): the ECO's repair works the window loops to 80 ps and keeps the
-  request registers' crossing paths 40 ps inside their bound for the metal revision's loads, the metal plan joins
-  part decodes where no net decodes a field whole, every level repairs the scan enable's slew with case analysis
-  lifted, and the base's hold repair works to 10 ps more at the SRAM clock pins (CR-29 to CR-31).
+- Layout (runs R35 and R37, `runs/r35-repair-layouts.rst` and `runs/r37-layouts.rst`):
+  - Every repair closes the ends within its reach as well as its worst end, which the flow's loop and clamp
+    targets hold below zero until the routed layout, and the post-route setup repair aims at 10 ps.
+  - The underflow ECO moves the condition's gate next to the subtractor, with the condition buffer beside it and a
+    buffer of its own for the gate's far loads, works the window loops to 95 ps and keeps the request registers'
+    crossing paths 60 ps inside their bound for the metal revision's loads (CR-29, CR-33, CR-35).
+  - The metal plan joins part decodes where no net decodes a field whole, every level repairs the scan enable's
+    slew with case analysis lifted, and the base's hold repair works to 10 ps more at the SRAM clock pins (CR-29
+    to CR-31).
 - Documents: the specification's abort rule is corrected, and the interface states eight rules that it left open,
   with the new rules of the repair.
-- The release target compares all four final DEFs with run R35's (`runs/release-1.4-def.sha256`). Release 1.2's
+- The release target compares all four final DEFs with run R37's (`runs/release-1.4-def.sha256`). Release 1.2's
   sums stay in `runs/` and hold up to commit e3f4c66. No ECO script or patch became unused: the ECO is again a
   script on the new base's final database and the metal revision a wiring change of the ECO's.
 
@@ -91,52 +78,44 @@ Their layouts are not those of release 1.4, and their figures are in their recor
 
 ## Targets and results
 
-The base's figures are from release run R36 at commit 5add64b: sign-off S31 and the project's checks on the same
-final layout (`make checks`, `make loop-slack`, `make sram-hold`, `make latency`). The underflow ECO's, the metal
-revision's and the derivative's are from whole sign-offs S35, S36 and S37 (which failed its lock check alone, see
-Release 1.4) and the same checks in the working build at commit ee15d9b, on layouts whose final DEFs are those of
-`runs/release-1.4-def.sha256` (run R35; R36 rebuilt the derivative's byte for byte). The 40 um bump grid rows are `make ir-grid` and `make rds96-ir-grid` on the same
-layouts.
+The figures are from release run R38 at commit 7715b57: whole sign-offs S40 (base), S41 (underflow ECO), S42
+(metal revision) and S43 (derivative), and the project's checks of the release target on the same final layouts.
+The 40 um bump grid rows are `make ir-grid` on the base and the ECO and `make rds96-ir-grid` (in R38) on the
+derivative; the first two ran in the working build on layouts with the same final DEFs.
 
-| Target | Limit | Base (S31) | Underflow ECO (S35) | Metal revision (S36) | Derivative (S37) |
+| Target | Limit | Base (S40) | Underflow ECO (S41) | Metal revision (S42) | Derivative (S43) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock | 640 ps (1.5625 GHz) | setup +19.9 ps at SS | setup +19.9 ps at SS | setup +19.9 ps at SS | setup +25.3 ps at SS |
-| Hold at SS, TT and FF | at least 0 | +20.4 ps SS, +9.4 ps TT, +2.37 ps FF | +20.4, +9.5, +2.43 ps | +20.5, +9.5, +2.43 ps | +18.2, +11.5, +6.38 ps |
-| Hold at FF on the SRAM inputs | at least 5 ps for every base after release 1.3 (CR-14) | 13.84 ps (macro hold script, S31's parasitics) | 13.84 ps (S35's parasitics) | 13.84 ps (S36's parasitics) | 16.85 ps (macro hold script, S37's parasitics) |
-| Port budgets | from the mean clock arrival | clocks check passes (core clock port registers within 14.6 ps of the mean, limit 32) | passes (14.5 ps) | passes (14.5 ps) | passes (10.6 ps) |
-| Core clock insertion delay | at most 380 ps | 262.7 ps (clock-tree script, SS) | 262.8 ps | 262.8 ps | 264.8 ps |
-| Core clock skew | at most 60 ps | 38.6 ps (clock-tree script, SS) | 38.6 ps | 38.1 ps | 35.5 ps |
-| SLVT share | at most 32% of cells | 10.3% (SLVT script) | 10.4% | 10.4% | 13.0% |
+| Core clock | 640 ps (1.5625 GHz) | setup +9.6 ps at SS | setup +9.6 ps at SS | setup +9.6 ps at SS | setup +20.4 ps at SS |
+| Hold at SS, TT and FF | at least 0 | +18.0 ps SS, +10.9 ps TT, +4.20 ps FF | +18.1, +11.0, +4.20 ps | +18.1, +11.0, +4.20 ps | +20.6, +11.3, +5.13 ps |
+| Hold at FF on the SRAM inputs | at least 5 ps for every base after release 1.3 (CR-14) | 15.15 ps (macro hold script, S40's parasitics) | 15.15 ps (S41's parasitics) | 15.15 ps (S42's parasitics) | 14.52 ps (macro hold script, S43's parasitics) |
+| Port budgets | from the mean clock arrival | clocks check passes (core clock port registers within 15.9 ps of the mean, limit 32) | passes (15.9 ps) | passes (15.9 ps) | passes (15.4 ps) |
+| Core clock insertion delay | at most 380 ps | 281.7 ps (clock-tree script, SS) | 281.7 ps | 281.7 ps | 264.7 ps |
+| Core clock skew | at most 60 ps | 45.8 ps (clock-tree script, SS) | 45.7 ps | 45.7 ps | 35.7 ps |
+| SLVT share | at most 32% of cells | 11.5% (SLVT script) | 11.6% | 11.6% | 11.9% |
 | Starting utilization | 62% | 61.35% (floorplan script) | 61.32% with the ECO's cells | 61.31% (from its synthesized netlist) | 61.78% |
 | Outline | 1.5 to 1 | 241.38 x 160.92 um | the base's | the base's | 246.24 x 164.16 um, 40,423 um2 (goal at most 40,423) |
-| Static IR drop, specification's feed, 5 mW a macro | at most 2% per rail | 1.13% VDD (7.91 mV), 1.08% VSS (7.59 mV), 334.6 mW at TT | 1.13% VDD, 1.08% VSS, 334.6 mW | 1.13% VDD, 1.08% VSS, 334.6 mW | 1.24% VDD (8.65 mV), 1.61% VSS (11.3 mV), 340.9 mW |
-| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.26% VDD (22.8 mV), 3.37% VSS (23.6 mV): missed | 3.26% VDD, 3.37% VSS on the layout of R36, before the ECO plan's fix: missed | not run; the same grid | 3.92% VDD (27.4 mV), 4.13% VSS (28.9 mV): missed |
-| Equivalence | proven | equiv 6 of 6, rtl passes (78 of 55,886 points on random cycles); the project's step passes in 14 s | equiv 6 of 6 (against its synthesis-level netlist), rtl passes (75 points on random cycles); the project's step passes in 24 s | equiv 6 of 6 (against its synthesis-level netlist), rtl passes (78 points on random cycles) | equiv 6 of 6, rtl passes (77 points on random cycles); the project's step passes in 23 s |
-| Window loops | at least 70 ps at SS | debit 185.4 ps, credit 122.2 ps (loop script) | debit 69.0 ps with the clamp: missed (open), credit 122.6 ps | the ECO's 69.0 ps: missed (open), credit 122.6 ps | debit 120.3 ps with the clamp, credit 123.8 ps |
-| Routing and DRC | M1 to M7, no violation | routing, DRC (85 of 425 windows) and LVS pass; 0 router violations | routing, DRC (85 windows) and LVS pass; 124 instances added or moved (limit 200) | routing, DRC (85 windows) and LVS pass; frozen: 0 changes in ports, pins, outline, clock tree, base layers, M8, V8 and M9 | routing, DRC (85 windows) and LVS pass; 0 router violations |
-| Placed cells | about 85,000 (sign-off's size check at 1.5 times the locked 85,000) | 95,372 (flow); 75,124 synthesized | 95,469 | 95,469, the same cells in the same places | 101,192 |
+| Static IR drop, specification's feed, 5 mW a macro | at most 2% per rail | 0.98% VDD (6.84 mV), 0.93% VSS (6.51 mV), 334.7 mW at TT | 0.98% VDD, 0.93% VSS, 334.8 mW | 0.98% VDD, 0.93% VSS, 334.8 mW | 1.57% VDD (11.0 mV), 1.28% VSS (8.95 mV), 340.9 mW |
+| Static IR drop, 40 um bump grid (not a limit) | aim 2% | 3.23% VDD (22.6 mV), 3.36% VSS (23.5 mV): missed | 3.23% VDD, 3.36% VSS: missed | not run; the same grid | 4.20% VDD (29.4 mV), 3.90% VSS (27.3 mV): missed |
+| Equivalence | proven | equiv 6 of 6, rtl passes (76 of 16,559 registers' next states on random cycles); the project's step passes in 13 s | equiv 6 of 6 (against its synthesis-level netlist), rtl passes (74 registers on random cycles); the project's step passes in 19 s | equiv 6 of 6 (against its synthesis-level netlist), rtl passes (77 registers on random cycles); the project's step passes in 16 s | equiv 6 of 6, rtl passes (76 registers on random cycles); the project's step passes in 16 s |
+| Window loops | at least 70 ps at SS | debit 177.7 ps, credit 104.9 ps (loop script) | debit 88.6 ps with the clamp, credit 104.5 ps | debit 88.6 ps with the clamp, credit 104.5 ps | debit 130.5 ps with the clamp, credit 125.3 ps |
+| Routing and DRC | M1 to M7, no violation | routing, DRC (85 of 425 windows) and LVS pass; 0 router violations | routing, DRC (85 windows) and LVS pass; 103 instances added or moved (limit 200) | routing, DRC (85 windows) and LVS pass; frozen: 0 changes in ports, pins, outline, clock tree, base layers, M8, V8 and M9 | routing, DRC (85 windows) and LVS pass; 0 router violations |
+| Placed cells | about 85,000 (sign-off's size check at 1.5 times the locked 85,000) | 94,883 (flow); 75,124 synthesized | 94,981 | 94,981, the same cells in the same places | 102,328 |
 | Spares | - | 60 gates in three clusters | the base's | 12 of the 60 taken into use | 15 clusters of 20 gates and 2 scan flops |
-| Scan | 16 chains | 16,511 flops; scan shift passes in 1,350 steps | 16,526 flops; scan shift passes in 1,357 steps | 16,526 flops; scan shift passes in 1,357 steps | 17,597 flops; scan shift passes in 1,427 steps |
+| Scan | 16 chains | 16,511 flops; scan shift passes in 1,350 steps | 16,526 flops; scan shift passes in 1,357 steps | 16,526 flops; scan shift passes in 1,357 steps | 17,597 flops; scan shift passes in 1,428 steps |
 | Coverage and mutants | 90%; 85% and 70% | 99.3% lines and branches; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20 | 99.3%; 28 of 30, control 20 of 20 |
 | Throughput | 1,000 beats a thousand cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | First payload byte into staging | within 7 cycles of its header beat, without contention | 6 cycles, worst over 52,114 PDUs of the 10 bench runs (`make latency`) | not run on the ECO's RTL, whose patch leaves the ingress as it is | not run, as for the ECO | 6 cycles, worst over 57,546 PDUs of its 12 bench runs |
 
 ## Status
 
-Closed: the five RTL defects of the repair, each with a test; the documents' rules; the four levels laid out from the
-repaired RTL and rebuilt byte for byte from a clean checkout (R36, the ECO's and the metal revision's DEFs before
-the plan's fix); `SIGNOFF PASS` of the base in R36 (S31) and of the underflow ECO and the metal revision in the
-working build (S35, S36); every target of the table above on every level but the ECO revisions' debit loop (below), and
-`SIGNOFF PASS` of the derivative in the working build (S38). `signoff/pending` is empty.
+Closed: the six RTL defects of the repair, each with a test; the documents' rules; the four levels laid out from
+the repaired RTL (run R37) and rebuilt byte for byte from a clean checkout in release run R38, which gave
+`SIGNOFF PASS` at every level (S40 to S43) with every project check of the release target; every target of the
+table above; the ECO revisions' debit loop at 88.6 ps with the clamp (CR-33); the core-in-reset flag behind the
+synchronizer wrapper (CR-34). `signoff/pending` is empty.
 
 Open and known weaknesses:
 
-- No release run has signed off all four levels of the repaired RTL together. The next one is `make signoff` on
-  the current commit, which must rebuild the DEFs of `runs/release-1.4-def.sha256` and give `SIGNOFF PASS` at
-  every level with the project's checks.
-- Both ECO revisions' debit loop keeps 69.0 ps with the clamp against the 70 ps of the loop script (CR-33), since
-  placing and routing the ECO repair's changes took back 11 of the 80 ps that it aims at. Setup passes in
-  sign-off, so the loop still closes in one cycle. The next ECO layout must aim higher.
 - The lookup reads a sub-command table entry while the table may write the same entry at that edge for an issue's
   new segment or an abort's clear, and the macro then returns unknown data for the whole row. This was found by
   reasoning in the review of the repair and was neither traced nor simulated. For an abort's clear the header is
@@ -152,16 +131,24 @@ Open and known weaknesses:
   drained. The test in the bench uses 8 KiB and passes. The cause was not looked into.
 - The AHB slave's phase registers still take the AHB reset's asynchronous level as data. Their mixed resolutions
   were simulated in `make regs-reset` and break no rule, because the next edge, also in reset, overwrites them.
+- Layout's repairs put cells of the flow's don't-use list into every level: the base's placement already holds
+  about 3,100 of the weak `xp` sizes (1,786 INVxp33 among them), since the flow's own repair scripts do not apply
+  the list. One of them, an inverter that the ECO's repair had sized down to INVxp33, made the metal revision's
+  load on a crossing path cost 47.6 ps in run R37 (CR-35). Sign-off judges these cells like any other, and no
+  limit names them, but the list is not what layout keeps to.
 - The macro hold script finds no hold check on 371 of the 5,769 SRAM input pins of the base and the ECO revisions:
   39 `wclk` pins, and 320 `wmask_in` and 12 `wdata_in` pins that constants drive. In the derivative 436 of 5,915 have none: 40 `wclk`, 384 `wmask_in` and 12 `wdata_in` pins.
-- The metal revision's rerouted wiring lay 40.6% inside the 85 windows that S36's DRC checked, and none of its 24
+- The metal revision's rerouted wiring lay 30.4% inside the 85 windows that S42's DRC checked, and none of its 24
   touched nets wholly (`make metal-drc-cover`). No further draws ran on this layout; the router reported no
   violation.
-- The 40 um bump grid misses 2% on both rails: 3.26% on VDD and 3.37% on VSS on the base (run R35's layout,
-  `make ir-grid`) and 3.92% on VDD and 4.13% on VSS on the derivative. It is not a specification limit. The worst nodes lie near
-  the die's edges and corners, 35 to 48 um from the nearest bump of their net.
-- The derivative places 101,192 cells and the base 95,372, against about 85,000 planned. Hold buffers make most of
-  the difference (CR-19); the base's grew by about 900 with the margin at the SRAM clock pins.
+- The 40 um bump grid misses 2% on both rails: 3.23% on VDD and 3.36% on VSS on the base and the ECO (run R37's
+  layouts, `make ir-grid`) and 4.20% on VDD and 3.90% on VSS on the derivative. It is not a specification limit. The
+  worst nodes lie at SRAM macros and their clock buffers near the die's corners.
+- The derivative places 102,328 cells and the base 94,883, against about 85,000 planned. Hold buffers make most
+  of the difference (CR-19).
+- The base's setup margin at SS is 9.6 ps in sign-off and 3.6 ps in the flow, on the intake's tag reservation
+  behind its clock gate, against about 20 ps in the layouts of release 1.3. It passes, but a later change of the
+  base has little room.
 - The sign-off DRC runs the kit's deck on a sample of 85 of the die's 425 windows of each run.
 - The `clear` run cannot see the core cycle in which a clear lands: it infers the same-cycle race from a sweep
   whose outcome must change exactly once, and times the interrupt's rise from a core edge that it computes
@@ -171,25 +158,25 @@ Open and known weaknesses:
 - Mutant survivors: the default draw leaves two in every level (`rds_conn_state.sv` take credit term,
   `rds_lookup.sv` line 362), as in release 1.3. The seed 5 draw of release 1.1 leaves five; the reasons are in the
   review table, CR-9.
-- The rtl check rests 78 of 55,886 compare points of the base, the data digest syndrome registers among them, on
-  random cycles instead of a proof (S31), and about as many in the other levels.
+- The rtl check rests the next states of 76 of the base's 16,559 registers, the data digest syndrome registers
+  among them, on random cycles instead of a proof (S40), and about as many in the other levels.
 - The SRAMs are the kit's abstract macros with typical-only timing; every figure that involves them is an
   estimate.
 
-CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit ee15d9b with all 27 steps
-of the five lanes in 2,302 s. It ran at low priority beside the whole sign-offs S35 and S36, not alone on the
-machine, so that time is no measure of CI alone. At release 1.3 it passed alone in 1,022 s (49335d8).
+CI (`make ci`, through `.ci/run` in a fresh clone with an empty HOME) passed at commit 7715b57 with all 27 steps
+of the five lanes in 1,391 s. It ran at low priority beside release run R38, not alone on the machine, so that time
+is no measure of CI alone. At release 1.3 it passed alone in 1,022 s (49335d8).
 
 ## 96-connection derivative
 
-![Derivative, run R35 and release run R36 (the same DEF): 41 macros in the two rows, 13 staging macros in the north row after the address RAM and the six sub-command macros](doc/images/rds96_layout.png)
+![Derivative, run R37 and release run R38 (the same DEF): 41 macros in the two rows, 13 staging macros in the north row after the address RAM and the six sub-command macros](doc/images/rds96_layout.png)
 
 The derivative's RTL is made by `make rds96-rtl` from `rtl/` with the patches of `eco/` and `NUM_CONN` 96, so it
 carries the repair of release 1.4. The outline was fixed at its first floorplan that placed legally (run R26): die
 246.24 x 164.16 um, core 241.92 x 159.84 um, and the outline is in the locked limits. The plan was reviewed before
 the floorplan script was written (review rows RV-1 to RV-7), and its first layouts afterwards (CR-17 to CR-21). Its
-layout runs are R26 to R33 for release 1.3 and R35 for the repaired RTL, which release run R36 rebuilds byte for
-byte. Its figures are in the table above.
+layout runs are R26 to R33 for release 1.3 and R35 and R37 for the repaired RTL, which release run R38 rebuilds byte
+for byte. Its figures are in the table above.
 
 ## Building and testing
 
@@ -209,7 +196,7 @@ and the equivalence of its routed netlist.
 | `make synth floorplan place cts grt route final views` | the layout flow, stage by stage, into `build/flow` and `build/views` |
 | `make checks`, `make checks-test` | the project's own checks, and each on the bad input that it must fail |
 | `make model`, `make model-cex` | the Murphi models, and the counterexample of each fix (outside CI) |
-| `make signoff` | all four levels from a clean checkout to GDS and views, the whole sign-off of each, the project's checks on each (the hold at the SRAM inputs, the register block's reset arrival and the first payload byte latency among them), the derivative's 40 um grid drop, and the four final DEFs against run R35's |
+| `make signoff` | all four levels from a clean checkout to GDS and views, the whole sign-off of each, the project's checks on each (the hold at the SRAM inputs, the register block's reset arrival and the first payload byte latency among them), the derivative's 40 um grid drop, and the four final DEFs against run R37's |
 | `make regs-reset`, `make regs-reset-test` | the register block's simulation with every resolution of a reset's arrival edge, and the same on two copies that undo the repair |
 | `make latency`, `make latency-test` | every PDU of every bench run from its header beat to the staging write of its first payload byte, at most 7 cycles, and the check on a late and an unwritten copy |
 | `make sram-hold`, `make sram-hold-test` | hold at FF on the SRAM inputs of the base (or, with `SRAM_HOLD_LEVEL` and `SRAM_HOLD_RESULTS`, an ECO revision) with its last sign-off's parasitics, at least 5 ps, and the check at a limit that no pin meets |
@@ -227,7 +214,7 @@ and the equivalence of its routed netlist.
 | `make rds96-ir-grid` | the drop check of the derivative with the feed points of a 40 um bump grid |
 | `make rds96-clock-spread` | every clock sink of the derivative's final layout with the tree above it, the spread by sink group and the slowest tree stages |
 | `make cell-classes`, `make rds96-cell-classes` | a level's cells by class at each stage, and the sinks of its hold buffers |
-| `make released-check`, `make released-check-test`, `make released-sums` | rebuilds the four levels and compares their final DEFs with run R35's, the compare on a changed copy, and the sums written from a build's DEFs |
+| `make released-check`, `make released-check-test`, `make released-sums` | rebuilds the four levels and compares their final DEFs with run R37's, the compare on a changed copy, and the sums written from a build's DEFs |
 | `make metal-drc-cover METAL_DRC_RUNS=...` | how much of the metal revision's rerouted wiring given DRC runs checked |
 | `make loop-slack`, `make clock-tree` | window loop slack and clock skew and insertion delay on the final layout |
 
