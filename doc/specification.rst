@@ -522,10 +522,10 @@ the fabric samples nothing while the pin is low.
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched by location after global
 placement. There are 16 chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ahb_hclk``. Chains stay in
 one clock domain and do not end on a synchronizer's first stage. The reset synchronizers and the SRAM macros are
-outside the chains. Of the base layout's 16,509 scan flops (release run R18), 110 are in the AHB domain and make up
+outside the chains. Of the base layout's 16,511 scan flops (run R37), 112 are in the AHB domain and make up
 chain 15. The other 16,399 are shared out so that chains 0 to 14 hold 1,093 or 1,094 flops each. A load takes 1,094
-shift cycles, about 10.9 us at the 100 MHz shift clock. The underflow ECO adds its 15 flops to chain 6,
-which then holds 1,108.
+shift cycles, about 10.9 us at the 100 MHz shift clock. The underflow ECO adds its 15 flops to chains 3 and 4,
+which then hold 1,101 and 1,100.
 
 Clock gates are ASAP7 ICG cells behind ``rds_clock_gate``, with the test enable driven from ``scan_en``. The
 connection state has one gate per row, since only a few rows change in a cycle.
@@ -1181,9 +1181,9 @@ function in the synthesized netlist and keeps them out of repair, so that they k
 target, this constraint is the flow's own, and sign-off reads the committed SDC. The patch drives its new inputs
 from ``debit_valid`` through an inverter of its own, since that flop already drives the credit loop's paths.
 On the base of run R12 the clamp met setup by 1.19 ps with 103 cells, 98 of the patch and 5 of hold repair, and
-the debit loop kept 88.7 ps with it in place. On the released base (run R18) the ECO ends at +5.96 ps with 98
-cells, and the debit loop keeps 76.6 ps with the clamp in place. The figures of the released ECO are in the
-README.
+the debit loop kept 88.7 ps with it in place. On the base of release 1.4 (run R37) the ECO ends at +3.62 ps in
+the flow with 98 cells added, and the debit loop keeps 88.6 ps with the clamp in place. The figures of the released
+ECO are in the README.
 
 Because the range failure behind every underflow also aborts the connection, and the abort zeroes the count
 before anything reads it, the clamp cannot be seen at the ports. The testbench checks the flag, its connection
