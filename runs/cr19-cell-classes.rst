@@ -346,17 +346,10 @@ works to the worse of SS and FF at each endpoint. The margins are:
      - 5, 3
 
 The base's log total is exactly its 8,923 hold buffers. The derivative's is 11,421 against 11,414 in its final
-DEF, since later repair took out a few. Some lines from the derivative's ``4_1_cts.log``::
-
-   macro hold: 81 macro clock pins with 10 ps more hold uncertainty
-   repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -setup -verbose
-   [INFO RSZ-0046] Found 2692 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 2973 hold buffers.
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 2973 buffers, because 2973 were left of its limit.
-   repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -hold -verbose
-   [INFO RSZ-0046] Found 5193 endpoints with hold violations.
-       final |     143 |    5572 |            0 |    +1.6% |  10.001 |   0.000 | u_staging.g_desc\[1\].host_line\[10\]$_DFFE_PP_/SI
-   [INFO RSZ-0032] Inserted 5572 hold buffers.
+DEF, since later repair took out a few. In the derivative's clock-tree stage, with 10 ps more hold uncertainty at
+its 81 macro clock pins, the setup repair's own hold step found 2,692 endpoints with hold violations and stopped
+at its buffer limit after 2,973 buffers, and the hold repair then found 5,193 and inserted 5,572 buffers, ending
+at +10.0 ps.
 
 To find what the buffers serve, the script follows each hold buffer's output through further hold, repair and port
 buffers to the first other cell or port, and groups those sink pins. A buffer whose chain ends in more than one

@@ -57,7 +57,7 @@ R29 (commit 52c2329)
 The project's checks passed on R29's final layout (``make rds96-checks``): floorplan and scan (41 macros, 17,595
 scan flops in 16 chains, the 30 spare flops among them), SLVT share 12.5%, clock tree at SS and FF, scan shift
 through every chain, four-state reset check on RTL and netlist, the flow check, both loops, and the equivalence
-of the routed netlist with the derivative's RTL (eqcheck exit 0 in 18 s). The power grid's feed points equal
+of the routed netlist with the derivative's RTL (the equivalence step passed in 18 s). The power grid's feed points equal
 those of run R26, since the grid follows the outline alone.
 
 Sign-off S23 on R29

@@ -13,10 +13,8 @@ The first base from the new RTL (commit a3cf6a6) ended at -7.77 ps of setup at S
 against +13.97 ps for run R35. The misses were the intake's ``reserve_tag`` and ``taken_index`` registers and
 the parent table's write data. The first two are captured behind the intake's clock gates, whose branch arrives
 24 to 28 ps before the launching flops' leaves, so they need a repair that reaches them. The clock-tree stage's
-log showed why none did::
-
-    [INFO RSZ-9933] Room was not short (9423 um^2 free, 69.8 % of the cells): further steps gained less than they cost
-    [INFO RSZ-9962] The miss is over 4 % of the period, so it was not closed at higher prices or in the clock tree.
+repair log showed why none did: with about 9,400 um2 of room left, the repair stopped because further steps gained
+less than they cost, and a miss of over 4% of the period is not closed at a higher price.
 
 The worst ends of every repair are the window loops' rows and the clamp's bits, under the flow's own targets
 (570 ps and less), which stay negative until the routed layout's threshold policy. Repair stops on its worst

@@ -136,6 +136,11 @@ Open and known weaknesses:
   the list. One of them, an inverter that the ECO's repair had sized down to INVxp33, made the metal revision's
   load on a crossing path cost 47.6 ps in run R37 (CR-35). Sign-off judges these cells like any other, and no
   limit names them, but the list is not what layout keeps to.
+- The layout's scripts outside `tools/` use options of the router's repair that OpenROAD's `repair_timing` and
+  `set_opt_config` do not have: `-hold_missed_only`, `-skip_cell_moves` and `-skip_placing_again` in the post-route
+  and ECO repairs, and `-close_reachable` in `flow/sizing.tcl`, added for release 1.4. They belong in `tools/`, and
+  a change of router must replace them. They were left in place so that the released layouts stay those of
+  release run R38.
 - The macro hold script finds no hold check on 371 of the 5,769 SRAM input pins of the base and the ECO revisions:
   39 `wclk` pins, and 320 `wmask_in` and 12 `wdata_in` pins that constants drive. In the derivative 436 of 5,915 have none: 40 `wclk`, 384 `wmask_in` and 12 `wdata_in` pins.
 - The metal revision's rerouted wiring lay 30.4% inside the 85 windows that S42's DRC checked, and none of its 24
