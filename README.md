@@ -132,8 +132,9 @@ Open and known weaknesses:
 - The AHB slave's phase registers still take the AHB reset's asynchronous level as data. Their mixed resolutions
   were simulated in `make regs-reset` and break no rule, because the next edge, also in reset, overwrites them.
 - Layout's repairs put cells of the flow's don't-use list into every level: the base's placement already holds
-  about 3,100 of the weak `xp` sizes (1,786 INVxp33 among them), since the flow's own repair scripts do not apply
-  the list. One of them, an inverter that the ECO's repair had sized down to INVxp33, made the metal revision's
+  about 3,100 of the weak `xp` sizes (1,786 INVxp33 among them), although the list is passed to the flow's stages,
+  and the project's own post-route and ECO repair scripts do not apply it at all. The cause at placement was not
+  traced. One of them, an inverter that the ECO's repair had sized down to INVxp33, made the metal revision's
   load on a crossing path cost 47.6 ps in run R37 (CR-35). Sign-off judges these cells like any other, and no
   limit names them, but the list is not what layout keeps to.
 - The layout's scripts outside `tools/` use options of the router's repair that OpenROAD's `repair_timing` and
